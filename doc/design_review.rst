@@ -1,0 +1,154 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it and recomputing its budgets. R1 to R11 come from the
+first review and S1 to S3 from a second one. Each row gives the case in which
+the plan as first written fails, the fix now in the specification and in
+"Ports, registers and packets", and the testbench run or script that must show
+it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
++test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``link_tx_ready`` seen only through a register, a byte taken at
+       one edge is still presented at the next and is sent twice, and with
+       ready toggling a byte is lost.
+     - high
+     - ``link_tx_ready`` selects the next state of the transmit data and
+       valid registers within its 10 ns budget. The outputs stay registered.
+     - ``phasemeter_tb +test=backpressure`` (ready held high through whole
+       frames, and toggled every cycle), ``+test=workload``
+   * - R2
+     - A reset of one domain at byte 5 of a 12-byte write makes the held
+       byte 6 look like a header, and a reset in mid-frame sends half a frame
+       without its header.
+     - high
+     - Every packet and frame starts with a unique START byte, escaped in
+       the body. The parser discards bytes until a START, and the transmitter
+       restarts at a packet boundary after either reset.
+     - ``phasemeter_tb +test=reset_core``, ``+test=reset_link`` (reset at
+       byte 5 of a write and in mid-frame, the next command runs once and the
+       next frame arrives whole)
+   * - R3
+     - At ``R = 32`` a new readout overwrites a history word before the
+       second channel of its unit has read it.
+     - high
+     - Rings of 40 words per channel read oldest first (480 of 512 words at
+       ``FIR_MACS = 6``), and ``R`` is at least 128.
+     - FIR unit testbench ``fir_tb`` at ``FIR_MACS = 2`` and 6 at
+       ``R = 128``, bit-exact against the model, and
+       ``phasemeter_tb +test=workload`` at ``R = 128``
+   * - R4
+     - At ``R = 32`` and ``FIR_MACS = 6`` the frames need 25.5 MB/s, more
+       than the half of the link left after responses, so unsent frames pile
+       up.
+     - medium
+     - The lowest legal ratio is derived as 128 from the largest escaped
+       frame, and smaller codes are refused with error code 3.
+     - ``phasemeter_tb +test=ratio_change`` (code 6 refused),
+       ``+test=workload`` at ``R = 128`` with ready high
+   * - R5
+     - With the ratio held in each quadrant as well as at the top, a quadrant
+       can decimate at a ratio different from the strobe, and readouts around
+       a change are wrong without a flag.
+     - medium
+     - The ratio is held only at the top and sent with every strobe. A change
+       takes effect at a telemetry boundary, clears the combs and the FIR
+       fill, and sets the refill flag.
+     - ``phasemeter_tb +test=ratio_change``
+   * - R6
+     - The partition's error and phase registers hold beat and pilot values in
+       turn, so a collection register that loads every cycle mixes pilot error
+       into ``lock_error`` and pilot phase into the wavefront.
+     - medium
+     - The partition drives ``beat_valid``, and the top's collection and
+       wavefront registers load only on it.
+     - ``phasemeter_tb +test=beat_pilot`` (beat and pilot at clearly
+       different frequencies, against the model)
+   * - R7
+     - A coefficient write meets a FIR read on the single port, units with
+       their own coefficient reads need 1.5 reads a cycle, and a
+       configuration read of the sine table meets the loop's read in every
+       cycle.
+     - medium
+     - All units share one coefficient read per product. Writes wait in a
+       one-word buffer and a bank switch waits for them. Sine-table access
+       needs both loops stopped, and a code-memory access wins over the
+       fetch, which is retried.
+     - ``phasemeter_tb +test=config_live``, ``quadrant_tb +test=config_live``
+   * - R8
+     - A latency measured from sample input to phase output covers stages 3
+       to 10 and reads 8, and would still read 8 if the table read took two
+       cycles.
+     - medium
+     - The figure is the whole ring, phase change to error change plus error
+       change to phase change, at most 10.
+     - ``quadrant_tb +test=workload`` (``FIGURE loop_latency_cycles``)
+   * - R9
+     - After reset ``lock_valid`` rises while the loops are still stopped, and
+       a one-cycle slip of ``adc_frame`` puts the pilot error on
+       ``lock_error``.
+     - medium
+     - The slot comes from a toggle at the top, checked against
+       ``adc_frame`` with a sticky flag. ``lock_valid`` needs a summed
+       quadrant whose beat loop ran for that sample, and a stopped or masked
+       quadrant adds zero.
+     - ``phasemeter_tb +test=reset_core``, ``+test=frame_align``,
+       ``+test=loop_stop`` (one quadrant stopped for a table reload)
+   * - R10
+     - The band was sized with the channels' area, which holds no logic, so
+       its height followed from neither definition of its utilization.
+     - medium
+     - The band alone is sized at 52%, giving a die of about 2992 x 1496 um,
+       a band about 437 um high and partitions of about 718 x 1059 um.
+     - floorplan check in CI (band and partition utilization)
+   * - R11
+     - The aging derate on late delays at the slow corner also lengthens the
+       capture clock of that corner's hold check, so hold there is not
+       checked without the derate.
+     - medium
+     - The timing summary runs setup with the aged constraints and hold
+       without them at both corners. The slow corner's hold check keeps the
+       derate, which is stricter than required.
+     - timing summary script on each routed level
+   * - S1
+     - The slot toggle starts when the core reset ends, which has no relation
+       to the ADC frame. Started one cycle off, the beat and pilot loops use
+       different samples, the lock-error latency grows to 11 or 12 cycles and
+       every sample raises ``frame_slip``.
+     - medium
+     - After reset the toggle waits for the first captured ``adc_frame`` and
+       gives that sample slot 0. Loops stay stopped and ``lock_valid`` low
+       until then.
+     - ``phasemeter_tb +test=frame_align`` (frames in either phase relative to
+       the end of reset, latency 10), ``+test=reset_core``
+   * - S2
+     - After a ratio change the first three readouts depend on old integrator
+       contents. A flag that ends after 32 readouts leaves the fourth frame,
+       which filters readouts 1 to 32, unflagged.
+     - medium
+     - Frames are flagged until 35 readouts have arrived, so the fifth frame
+       (readouts 9 to 40) is the first unflagged one. The same holds after
+       reset.
+     - ``phasemeter_tb +test=ratio_change`` (four flagged frames, the fifth
+       equal to the model), ``+test=reset_core``
+   * - S3
+     - With ``link_tx_ready`` held low the framer fills the buffer in about
+       ten intervals and then overwrites the frame being sent, which later
+       leaves mixed with a valid CRC.
+     - medium
+     - A frame is written only if all its words fit in the free space.
+       Otherwise it is dropped whole and counted in the next frame's header
+       and in ``STATUS``, and unread words are never overwritten.
+     - ``phasemeter_tb +test=buffer_full`` (ready low until frames drop, then
+       every frame whole, and counts and counter gaps as the model gives)

@@ -1,0 +1,727 @@
+=============================
+Ports, registers and packets
+=============================
+
+This document gives what is seen at the ports of ``phasemeter`` and of the
+partition ``quadrant``: the ports, the registers, the link packets and
+telemetry frames, the outcome wherever two requests meet on one memory,
+register or link, and what a reset of each clock domain does. The arithmetic
+behind the values is in the specification.
+
+Top-level ports
+===============
+
+A transfer on either link direction takes place at a rising edge of
+``clk_link`` at which valid and ready are both high. The sender holds data and
+valid until the transfer, and ready may change at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 7 12 49
+
+   * - Port
+     - Dir
+     - Bits
+     - Side
+     - Clock, budget
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     -
+     - core clock, 7.35 ns
+   * - ``rst_core_n``
+     - in
+     - 1
+     - west
+     - asynchronous
+     - core reset, active low
+   * - ``adc_ch0`` to ``adc_ch3``
+     - in
+     - 14 each
+     - west
+     - ``clk_core``, 3.3 ns in
+     - ADC sample of quadrant 0 to 3, two's complement, held for two cycles
+   * - ``adc_frame``
+     - in
+     - 1
+     - west
+     - ``clk_core``, 3.3 ns in
+     - high in the first of the two cycles of every sample
+   * - ``lock_error``
+     - out
+     - 16
+     - east
+     - ``clk_core``, 3.7 ns out
+     - summed beat-loop phase error, signed, 0 when ``lock_valid`` is low
+   * - ``lock_valid``
+     - out
+     - 1
+     - east
+     - ``clk_core``, 3.7 ns out
+     - ``lock_error`` carries a word
+   * - ``clk_link``
+     - in
+     - 1
+     - east
+     -
+     - link clock, 25 ns, asynchronous to ``clk_core``
+   * - ``rst_link_n``
+     - in
+     - 1
+     - east
+     - asynchronous
+     - link reset, active low
+   * - ``link_rx_data``
+     - in
+     - 8
+     - east
+     - ``clk_link``, 10 ns in
+     - command byte from the processor
+   * - ``link_rx_valid``
+     - in
+     - 1
+     - east
+     - ``clk_link``, 10 ns in
+     - ``link_rx_data`` holds a byte
+   * - ``link_rx_ready``
+     - out
+     - 1
+     - east
+     - ``clk_link``, 10 ns out
+     - the core takes a byte at this edge, low while either domain is in
+       reset
+   * - ``link_tx_data``
+     - out
+     - 8
+     - east
+     - ``clk_link``, 10 ns out
+     - response or frame byte to the processor
+   * - ``link_tx_valid``
+     - out
+     - 1
+     - east
+     - ``clk_link``, 10 ns out
+     - ``link_tx_data`` holds a byte
+   * - ``link_tx_ready``
+     - in
+     - 1
+     - east
+     - ``clk_link``, 10 ns in
+     - the processor takes the byte at this edge
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     -
+     - scan shift, opens every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     -
+     - scan mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 20
+     - west
+     -
+     - chain inputs: [2:0] top core, [3] top link, [7:4] quadrant 0,
+       [11:8] quadrant 1, [15:12] quadrant 2, [19:16] quadrant 3
+   * - ``scan_out``
+     - out
+     - 20
+     - west
+     -
+     - chain outputs, same order, not specified in functional mode
+
+``link_tx_data`` and ``link_tx_valid`` come from registers in the ``clk_link``
+domain, and ``link_tx_ready`` selects their next state, so the core sends one
+byte in every link cycle while ready stays high. No combinational path runs
+from an input to an output. ``link_rx_ready`` is a register backed by a
+two-entry buffer, so a byte offered while it is high is never lost.
+``link_tx_valid`` may go low between bytes of a packet.
+
+Partition ports
+===============
+
+Every input is registered at the partition's boundary (the ``sample`` and
+``slot`` register is loop stage 3), and every output comes straight from a
+register. All ports are on the south edge and in the ``clk_core`` domain.
+Each side of the boundary gets half the period (see the specification, section
+"Port budgets").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 68
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset, active low
+   * - ``sample``
+     - in
+     - 14
+     - ADC sample, signed, a new value every cycle from the distribution
+       register
+   * - ``slot``
+     - in
+     - 1
+     - 0 when this cycle's sample is for the beat loop, 1 for the pilot loop,
+       alternating every cycle
+   * - ``sample_valid``
+     - in
+     - 1
+     - the slot toggle is aligned to ``adc_frame``, both loops are held
+       stopped while it is 0
+   * - ``readout_strobe``
+     - in
+     - 1
+     - one cycle every ``2R`` cycles, in a slot-0 cycle, the same cycle in all
+       four partitions
+   * - ``ratio_code``
+     - in
+     - 5
+     - ``n = log2 R`` (7 to 16), valid with ``readout_strobe``
+   * - ``cfg_write``
+     - in
+     - 1
+     - one-cycle write request
+   * - ``cfg_read``
+     - in
+     - 1
+     - one-cycle read request
+   * - ``cfg_addr``
+     - in
+     - 10
+     - word address in the partition's register space
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``error``
+     - out
+     - 16
+     - beat-loop phase error (stage 7), signed, valid with ``beat_valid``
+   * - ``beat_valid``
+     - out
+     - 1
+     - ``error``, ``beat_run`` and ``phase`` carry the beat loop's values,
+       every second cycle
+   * - ``beat_run``
+     - out
+     - 1
+     - the beat loop ran when this error's sample entered stage 3
+   * - ``phase``
+     - out
+     - 32
+     - ``P[53:22]`` of the beat context, as it stood in stage 10 one cycle
+       earlier, valid with ``beat_valid``
+   * - ``readout_data``
+     - out
+     - 32
+     - readout burst word, or read data with ``cfg_done``
+   * - ``readout_valid``
+     - out
+     - 1
+     - ``readout_data`` holds a burst word
+   * - ``cfg_done``
+     - out
+     - 1
+     - one-cycle response to a request, read data on ``readout_data`` in the
+       same cycle
+   * - ``cfg_error``
+     - out
+     - 1
+     - with ``cfg_done``, the request was refused
+   * - ``status``
+     - out
+     - 6
+     - [0] beat lock, [1] pilot lock, [2] beat saturation (sticky),
+       [3] pilot saturation (sticky), [4] beat running, [5] pilot running
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - scan
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs
+
+A new request is issued only after the ``cfg_done`` of the previous one.
+``readout_valid`` and ``cfg_done`` are never high together. The readout burst
+(7 words after each strobe, see the specification, section "Readout
+intervals") has priority, and a response waits until the burst has ended. A
+request is accepted in the first cycle after ``rst_n`` rises.
+
+Register map
+============
+
+A packet address ``A`` has 16 bits. ``A[15:12]`` selects the target: 0 is the
+top, 1 to 4 are quadrants 0 to 3, and 0xF writes to all four quadrants.
+``A[11:10]`` must be 0, and ``A[9:0]`` is the word address in the target.
+For example, ``0x1005`` is quadrant 0's ``BEAT_GAINS`` and ``0xF000`` is
+``CONTROL`` of every quadrant.
+
+Reads of unused bits return 0 and writes to them are ignored. A write to
+``ID`` is refused with error code 1, and writes to the read-only bits of other
+registers are ignored. Unless the table says
+otherwise, a write takes effect in the cycle after it is executed, before its
+response is queued.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 14 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x4B50_0001
+     - block identifier
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0x0000_000F
+     - [3:0] ``SUM_MASK``, quadrant ``q`` is summed into ``lock_error`` when
+       bit ``q`` is set. [8] ``TELEMETRY_ENABLE``, frames are built while set.
+   * - 0x002
+     - ``CIC_RATIO``
+     - RW
+     - 0x0000_0007
+     - [4:0] ``n``, ``R = 2^n``. A written value (all 32 bits) outside 7 to
+       16 is refused with error code 3. Takes effect at the next telemetry
+       boundary.
+   * - 0x003
+     - ``PILOT_SCALE``
+     - RW
+     - 0
+     - signed Q0.31 pilot scale
+   * - 0x004
+     - ``PILOT_REF_LO``
+     - RW
+     - 0
+     - ``PILOT_REF[31:0]``
+   * - 0x005
+     - ``PILOT_REF_HI``
+     - RW
+     - 0
+     - ``PILOT_REF[63:32]``
+   * - 0x006
+     - ``FIR_BANK``
+     - RW
+     - 0
+     - [0] requested coefficient bank, [1] bank in use (read-only). The bank
+       in use follows the request at the next telemetry boundary.
+   * - 0x007
+     - ``STATUS``
+     - R, write clears
+     - 0
+     - [0] ``frame_slip`` (sticky), [1] ``aligned`` (read-only),
+       [15:8] ``rx_errors`` (saturating count), [23:16] ``dropped_frames``
+       (saturating count), [27:24] saturation of quadrant 3 to 0
+       (read-only). A write of any value clears bits [0], [15:8] and [23:16].
+   * - 0x100 to 0x13F
+     - ``COEFFICIENTS``
+     - RW
+     - kept
+     - tap ``h[k]`` of bank ``b``, with ``b = A[5]`` and ``k = A[4:0]``, at
+       SRAM address ``32b + k``. A write to the bank in use is refused with
+       error code 4.
+
+Bit ``24 + q`` of ``STATUS`` is the OR of quadrant ``q``'s beat and pilot
+saturation flags. It is cleared by a write to that quadrant's ``STATUS``.
+``PILOT_SCALE`` and ``PILOT_REF`` are taken at each readout strobe, so a
+readout between the writes of ``PILOT_REF_LO`` and ``PILOT_REF_HI`` is
+corrected with the new low and the old high half. A write of ``CIC_RATIO`` with
+the code already in use changes nothing and starts no refill.
+
+Quadrant registers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 8 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``beat_run``, [1] ``pilot_run``
+   * - 0x001
+     - ``BEAT_CENTRE_LO``
+     - RW
+     - 0
+     - ``C_beat[31:0]``
+   * - 0x002
+     - ``BEAT_CENTRE_HI``
+     - RW
+     - 0
+     - [21:0] ``C_beat[53:32]``
+   * - 0x003
+     - ``PILOT_CENTRE_LO``
+     - RW
+     - 0
+     - ``C_pilot[31:0]``
+   * - 0x004
+     - ``PILOT_CENTRE_HI``
+     - RW
+     - 0
+     - [21:0] ``C_pilot[53:32]``
+   * - 0x005
+     - ``BEAT_GAINS``
+     - RW
+     - 0
+     - [3:0] ``lpf_shift``, [11:8] ``err_shift``, [21:16] ``kp_shift``,
+       [29:24] ``ki_shift``
+   * - 0x006
+     - ``PILOT_GAINS``
+     - RW
+     - 0
+     - same fields as ``BEAT_GAINS``
+   * - 0x007
+     - ``CODE_FREQ``
+     - RW
+     - 0
+     - code NCO word. Values above 2^20 are stored as written, and the
+       despreader's behaviour is then not specified.
+   * - 0x008
+     - ``STATUS``
+     - R, write clears
+     - 0
+     - [5:0] as the ``status`` port. A write of any value clears the sticky
+       bits [3:2].
+   * - 0x100 to 0x1FF
+     - ``SINE_TABLE``
+     - RW
+     - kept
+     - word ``A[7:0]`` of the sine table, ``{sin16, cos16}``. Accepted only
+       while both run bits are 0, otherwise refused with error code 2.
+   * - 0x200 to 0x2FF
+     - ``CODE_MEMORY``
+     - RW
+     - kept
+     - word ``A[7:0]`` of the ranging code in bits [15:0], always accepted
+
+Addresses that neither table lists are refused with error code 1. The centre
+halves are separate registers, so a running loop sees the new low half before
+the new high half arrives. Change a running loop's centre only in steps for
+which that mixed value is harmless, or stop the loop first.
+
+Link packets
+============
+
+Framing and CRC
+---------------
+
+Every packet begins with ``0x7E`` (START). The body follows: the type byte,
+the fields, and the CRC high byte first. A body byte equal to ``0x7E`` or
+``0x7D`` is sent as ``0x7D`` (ESCAPE) followed by the byte XOR ``0x20``. The CRC
+is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF, MSB first, no
+reflection, no final XOR), taken over the unescaped body from the type byte to
+the last byte before the CRC.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Type
+     - Body after START
+     - Function
+   * - 0x01
+     - ``01 AH AL D3 D2 D1 D0 CH CL``
+     - write ``D`` to address ``A``
+   * - 0x02
+     - ``02 AH AL CH CL``
+     - read address ``A``
+
+Exactly one command is executed at a time, and the next one is parsed only
+after the response to the current one has been queued. Bytes before a START
+are discarded. A packet is discarded without a response, and ``rx_errors``
+counts it, when its CRC is wrong, its type is unknown, or a new START cuts it
+short, unless no body byte has arrived since its START. Bytes after a complete
+packet and before the next START are discarded without counting. A byte after
+ESCAPE is always XORed with ``0x20``, and a START after ESCAPE cuts the packet
+short.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Type
+     - Body after START
+     - Function
+   * - 0x81
+     - ``81 AH AL CH CL``
+     - write done
+   * - 0x82
+     - ``82 AH AL D3 D2 D1 D0 CH CL``
+     - read data
+   * - 0x8F
+     - ``8F AH AL EC CH CL``
+     - command refused with error code ``EC``
+
+``AH AL`` repeat the command's address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Code
+     - Cause
+   * - 1
+     - address not mapped (including ``A[11:10]`` not 0 and targets 5 to 14),
+       a write to ``ID``, or a read with target 0xF
+   * - 2
+     - sine-table access while a loop of that quadrant runs
+   * - 3
+     - ``CIC_RATIO`` value outside 7 to 16
+   * - 4
+     - coefficient write to the bank in use
+
+A write to target 0xF goes to all four quadrants and is answered once, after
+all four have answered. If every quadrant accepts it the response is 0x81.
+If any refuses, the response is 0x8F with that refusal's code, and the
+quadrants that accepted it have written.
+
+Examples
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Packet
+     - Bytes on the link
+   * - read ``ID``
+     - ``7E 02 00 00 A2 FC``
+   * - its response
+     - ``7E 82 00 00 4B 50 00 01 04 B8``
+   * - write ``CONTROL`` = 0x10F
+     - ``7E 01 00 01 00 00 01 0F 21 20``
+   * - its response
+     - ``7E 81 00 01 D0 D7``
+   * - write quadrant 0 ``CODE_FREQ`` = 0x7E
+     - ``7E 01 10 07 00 00 00 7D 5E AB A6``
+   * - refusal of a read at 0xF000 (CRC 0x7E65)
+     - ``7E 8F F0 00 01 7D 5E 65``
+
+Telemetry frames
+================
+
+A frame packet is ``7E A0``, the frame words, each 8 bytes big-endian, and
+the CRC, escaped like any other packet. With ``F = FIR_MACS`` a frame has
+``2F + 5`` words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Content
+   * - 0
+     - header
+   * - 1 to 2F
+     - FIR output ``y`` of channels 0 to ``2F - 1``
+   * - 2F + 1 to 2F + 4
+     - quadrant 0 to 3: ``{prompt[31:0], (early - late)[31:0]}`` from the
+       readout at the telemetry boundary, the difference modulo 2^32
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Header bits
+     - Field
+     - Content
+   * - [63:48]
+     - ``frame_counter``
+     - number of telemetry intervals since core reset with
+       ``TELEMETRY_ENABLE`` set, counting dropped frames, the first being 0
+   * - [47:40]
+     - ``flags``
+     - [7:4] beat lock of quadrants 3 to 0, [3] 0, [2] ``overflow`` (OR of
+       ``STATUS[27:24]``), [1] ``frame_slip``, [0] ``refill``
+   * - [39:32]
+     - ``dropped``
+     - frames dropped since the previous frame was written, saturating at 255
+   * - [31:24]
+     - ``channels``
+     - ``2 * FIR_MACS``
+   * - [23:16]
+     - ``ratio_code``
+     - ``n`` of the interval
+   * - [15:0]
+     -
+     - 0
+
+The flags are taken at the telemetry boundary that ends the interval.
+``refill`` is set until 35 readouts have arrived since reset or since a ratio
+change took effect. Between two frames that arrive, ``frame_counter`` advances
+by one more than the second frame's ``dropped``, unless a link reset lost
+frames.
+
+``TELEMETRY_ENABLE`` is taken at the start of each interval's results, and a
+frame that has begun is always completed. Frames already in the buffer are
+sent even after it is cleared.
+
+Frame buffer
+------------
+
+The frame buffer holds 256 words, written in a circle. A word is free once the
+link's reader has read it. A frame is written only if all its words fit in the
+free space when its interval's results begin. Otherwise the whole frame is
+dropped, ``dropped`` and ``STATUS.dropped_frames`` count it, and no unread word
+is ever overwritten. At ``FIR_MACS = 4`` a frame has 13 words, so 19 frames
+fit.
+
+Collisions
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - sine table (4)
+     - loop read in every cycle, configuration read or write
+     - While either run bit is set the configuration access is refused
+       (code 2) and the loop is unaffected. While both are clear the
+       configuration access takes the port. In that cycle the loop's stage-2
+       register captures ``read_data``, which a configuration read replaces and
+       a write leaves as it was, and the stopped contexts compute with it.
+   * - code memory (4)
+     - despreader fetch, configuration read or write
+     - The configuration access wins, and the fetch is retried in the next
+       cycle from the prefetch without any effect on the correlations. A
+       written word reaches the despreader when it is next fetched, and a copy
+       already in the three-word window keeps its old value.
+   * - history (2)
+     - FIR reads, history writes
+     - History writes have fixed slots in the schedule, so they never meet a
+       read. Configuration has no access.
+   * - coefficients
+     - FIR read, configuration write or read
+     - A write is accepted into a one-word buffer and answered, and reaches the
+       SRAM in the next cycle without a FIR read. A read waits for such a cycle
+       and returns the latest accepted write. A bank switch waits for a held
+       write.
+   * - frame buffer
+     - framer write, link reader read
+     - The write wins and the reader, which prefetches one word, waits. A frame
+       that does not fit is dropped whole.
+   * - register file
+     - configuration write, hardware update
+     - Only one command runs at a time. When a flag is set or a count
+       increases in the cycle of a clearing ``STATUS`` write, the flag stays
+       set and the count becomes 1.
+   * - ``CIC_RATIO``, ``FIR_BANK``
+     - write, telemetry boundary
+     - A write executed before the boundary cycle takes effect there. For a
+       write in the boundary cycle itself the order is free.
+   * - ``SUM_MASK``
+     - write, lock-error words
+     - Applies to the words collected after the write. For the word
+       collected in the cycle of the write the order is free.
+   * - configuration bus
+     - response, readout burst
+     - The burst has priority, and the response waits until it has ended.
+       Requests never overlap.
+   * - receive FIFO
+     - processor bytes, a busy parser
+     - ``link_rx_ready`` falls when the FIFO fills, and no byte is lost.
+   * - transmit link
+     - frame, response
+     - Packets never interleave. At a packet boundary a frame whose words are
+       all in the buffer goes before a waiting response. Otherwise the order
+       is free.
+
+Resets
+======
+
+Each reset is asynchronous on assertion and released through a synchronizer
+in its own domain. No port accepts a transfer while the logic behind it is in
+reset: ``link_rx_ready`` is low while either domain is in reset, the ADC inputs
+are ignored while the core is in reset, and the transmit side presents no new
+byte while either domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Item
+     - Core reset alone
+     - Link reset alone
+   * - registers
+     - all top and quadrant registers take their reset values, so every loop
+       is stopped, telemetry is off, ``n = 7`` and bank 0 is in use
+     - unchanged
+   * - SRAM contents
+     - kept, except a word whose write the reset interrupted
+     - kept
+   * - loops, ``lock_error``
+     - ``aligned`` is cleared. ``lock_valid`` is low until a sample taken after
+       the reset has passed the whole pipeline with the beat loop of a summed
+       quadrant running.
+     - unchanged
+   * - telemetry
+     - frame buffer emptied, ``frame_counter`` and the FIR fill restart, and
+       frames carry ``refill`` for 35 readouts
+     - frames go on being built. Those that do not fit while the link is
+       down are dropped and counted.
+   * - FIFOs
+     - cleared
+     - cleared
+   * - receive
+     - a partly received command is discarded without a response or a count
+     - a partly received command is discarded without a response or a count
+   * - transmit
+     - a byte already on ``link_tx_data`` stays until it is accepted. After it
+       the next byte is a START.
+     - ``link_tx_valid`` falls at once. Packets not yet fully sent are lost,
+       including the rest of a frame, whose words are freed. The next byte is
+       a START.
+
+``link_rx_ready`` rises a few link cycles after both domains are out of reset
+(the count is not specified). A byte offered from the first cycle after a
+reset ends is taken when ready rises, and its command runs exactly once.
+After a core reset the processor may see a packet cut short followed by a
+START, which its parser discards. When a reset cuts a command or its response,
+the processor cannot tell whether the command ran, so it must read the
+register back or repeat the command.
+
+While ``rst_n`` of a quadrant is low its outputs are 0. SRAM contents survive
+a reset, and the loops restart stopped.

@@ -1,0 +1,732 @@
+=====================================
+KURA-PM phasemeter core specification
+=====================================
+
+The core tracks the beat note and the pilot tone on each of four photodiode
+quadrants with eight digital phase-locked loops. It sends the summed beat-note
+phase error to the laser offset-lock controller once per sample, and sends
+decimated, filtered frequency, wavefront and ranging readouts to the instrument
+processor as telemetry frames. It runs on one 136 MHz core clock (``clk_core``,
+7.35 ns) with an asynchronous 40 MHz link clock (``clk_link``, 25 ns), in the
+IHP SG13G2 kit, closed to long-life grade.
+
+The ports, registers, packets and frames are specified in "Ports, registers
+and packets", and the neighbours' view is given in "Integration notes". The
+targets are the specification's limits in ``signoff/quadrant.limits.toml``
+and ``signoff/phasemeter.limits.toml``.
+
+Levels and units
+================
+
+The design has two levels. The partition ``quadrant`` is hardened once and
+placed four times (``u_quadrant0`` to ``u_quadrant3``). The top level
+``phasemeter`` holds the shared logic, four SRAMs and the four instances.
+Quadrant 0 is top-left, 1 top-right, 2 bottom-left and 3 bottom-right on the
+detector.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 50 16
+
+   * - Unit
+     - Level
+     - Function
+     - Memory
+   * - sample input
+     - phasemeter
+     - Captures the four ADC channels and ``adc_frame`` at the west edge,
+       aligns the slot toggle and distributes each sample to its partition
+     -
+   * - NCO
+     - quadrant
+     - 54-bit phase accumulator and frequency word for each of two contexts
+     -
+   * - sine table
+     - quadrant
+     - Quarter-wave sine and cosine, 256 points, both in one word
+     - 256x32
+   * - mixer
+     - quadrant
+     - 14-bit sample times 16-bit sine and cosine
+     -
+   * - low-pass filter
+     - quadrant
+     - One-pole IIR on I and Q for each context
+     -
+   * - phase detector and PI filter
+     - quadrant
+     - Error from the filtered Q arm, proportional and integral terms, new
+       frequency word
+     -
+   * - despreader
+     - quadrant
+     - Early, prompt and late correlation of the beat Q arm with the ranging
+       code
+     - 256x16
+   * - CIC decimators
+     - quadrant
+     - Third-order CIC on both frequency words, 64-bit readouts
+     -
+   * - readout port
+     - quadrant
+     - Sends readouts and configuration read data to the top on 32 bits
+     -
+   * - lock-error sum
+     - phasemeter
+     - Sums the beat-loop errors into ``lock_error``
+     -
+   * - wavefront
+     - phasemeter
+     - Horizontal and vertical phase differences, accumulated per readout
+     -
+   * - pilot correction
+     - phasemeter
+     - Subtracts the scaled pilot deviation from each beat readout
+     -
+   * - FIR
+     - phasemeter
+     - 32-tap decimating FIR with ``FIR_MACS`` multiply-accumulate units
+     - 2 x 256x64, 256x32
+   * - telemetry framer
+     - phasemeter
+     - One frame per telemetry interval
+     - 256x64
+   * - link
+     - phasemeter
+     - Byte-wide valid/ready receive and transmit, packets, CRC-16,
+       asynchronous FIFOs
+     -
+   * - configuration
+     - phasemeter
+     - Register file and the configuration bus to the partitions
+     -
+
+The design has exactly 12 single-port SRAMs: in each quadrant one
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` (``u_sine_table``) and one
+``RM_IHPSG13_1P_256x16_c2_bm_bist`` (``u_code_memory``), and at the top two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``u_history0``, ``u_history1``), one
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` (``u_coefficients``) and one
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (``u_frame_buffer``). Each is used through
+a wrapper (``sram_256x32``, ``sram_256x16``, ``sram_256x64``) that ties off
+the BIST and byte-mask pins and sets ``A_DLY`` to 1. A cycle with ``enable``
+high and ``write`` low reads, and ``read_data`` shows the word after that edge
+and holds it until the next enabled read. A write leaves ``read_data``
+unchanged.
+
+The size parameter is ``FIR_MACS``, the number of FIR units. It may be 2 to 6
+and is 4 in the RTL. It sets the number of FIR channels (``2 * FIR_MACS``) and
+the frame length, never the sample or readout rates. The planned sizes are
+17,000 cells for a quadrant and 14,000 for the top's own logic, 82,000 in all.
+
+Sample rate and the phase loop
+==============================
+
+The ADC samples at 68 MS/s. Each sample is held on the west pins for two core
+cycles, and ``adc_frame`` is high in the first of them. Both loops of a quadrant
+use the same sample, the beat loop in the first cycle (slot 0) and the pilot
+loop in the second (slot 1). The partition receives the slot bit with every
+sample, so it never has to derive the sample phase itself.
+
+After a core reset the top's slot toggle waits. At the first captured
+``adc_frame = 1`` that sample is given slot 0, the toggle runs free from then
+on, and ``aligned`` and every partition's ``sample_valid`` go high. Until then
+both loops of every quadrant are held stopped and ``lock_valid`` stays low, so
+a reset that ends in either phase of the ADC frame gives the same pipeline.
+Later, a captured ``adc_frame`` that disagrees with the toggle (high in slot 1
+or low in slot 0) sets the sticky ``frame_slip`` flag, and nothing is
+realigned.
+
+The frequency word and the phase accumulator are 54 bits wide, and the CIC
+readout keeps every bit of the word. The frequency word is accumulated and
+decimated for readout, and its quantization at readout adds a phase noise that
+falls as 1/f, set by the word's width. At 54 bits this term drops below the
+other noise sources of the loop, while narrower words limit the noise floor
+("Effect of Numerically Controlled Oscillator Bit Width in Phase Meters",
+sections II.C and IV). Truncating the readout would bring the term back, which
+is why the readouts are 64 bits with 10 fractional bits.
+
+Loop pipeline
+-------------
+
+The two contexts (beat and pilot) share one datapath, and every register of the
+loop alternates between them. The loop is a ring of exactly 10 register stages,
+five samples of its own context. The length must be even, or the contexts would
+swap slots. The context at stage ``s`` is the one at stage 3 delayed by
+``s - 3`` cycles, and stage 3 takes its context from the slot bit registered
+with the sample.
+
+Each context has its own phase accumulator ``P`` (54 bits, unsigned modulo
+2^54), integral ``I`` (54 bits, two's complement modulo 2^54) and filter state
+``yI`` and ``yQ`` (32-bit signed). Its registers are the centre ``C``
+(54 bits), ``lpf_shift`` and ``err_shift`` (4 bits each), ``kp_shift`` and
+``ki_shift`` (6 bits each) and its run bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Stage
+     - Register
+     - Operation
+   * - 1
+     - SRAM input latch, quadrant bits ``q``
+     - ``a = P[51:44]``, ``q = P[53:52]`` of the stage-10 register, with no
+       logic between that register and the macro's address pins
+   * - 2
+     - table word, captured straight from ``read_data``, and ``q``
+     - ``s = word[31:16]``, ``c = word[15:0]`` (signed), where word ``a``
+       holds the sine and cosine of ``(a + 0.5) * pi / 512``
+   * - 3
+     - sample ``x`` (14-bit signed), ``sn``, ``cs`` (16-bit signed)
+     - ``(sn, cs)`` is ``(s, c)`` for ``q = 0``, ``(c, -s)`` for 1,
+       ``(-s, -c)`` for 2 and ``(-c, s)`` for 3. Negation saturates
+       -32768 to 32767. The sample register is the partition's input register.
+   * - 4
+     - partial products
+     - any split of the two products
+   * - 5
+     - ``Ip``, ``Qp`` (30-bit signed)
+     - ``Ip = x * cs``, ``Qp = x * sn``, exact
+   * - 6
+     - ``yI``, ``yQ``
+     - ``y <= y + ((p - y) >>> lpf_shift)`` in 32 bits, ``p`` sign-extended,
+       wrapping modulo 2^32
+   * - 7
+     - ``e`` (16-bit signed)
+     - ``e = sat16((-yQ) >>> err_shift)``, with ``-yQ`` formed in 33 bits.
+       This register drives the partition's ``error`` output.
+   * - 8
+     - ``prop``, ``I``
+     - ``prop = sext54(e) << kp_shift`` and
+       ``I <= I + (sext54(e) << ki_shift)``, both modulo 2^54
+   * - 9
+     - ``F`` (54 bits)
+     - ``F = C + I + prop`` modulo 2^54
+   * - 10
+     - ``P``
+     - ``P <= P + F`` modulo 2^54
+
+Each recursion (``y``, ``I``, ``P``) reads its own context's previous value,
+which is the value two cycles earlier in the shared register, so each of these
+is a pair of registers. A shift of 54 or more in stage 8 gives 0, as the
+modulo rule implies.
+
+A context is stopped while its run bit is 0 or ``sample_valid`` is 0. Stages 8
+and 10 of a stopped context load ``I = 0`` and ``P = 0``, so ``F = C + prop``
+and the table is read at address 0 with ``q = 0``. The filter and the error
+keep computing. Writing the run bit to 1 lets the context run from the next
+cycle in which its stage 8 and stage 10 see the bit set. The ``beat_run`` flag
+is the beat run bit ANDed with ``sample_valid``, sampled with the sample at
+stage 3 and carried to stage 7.
+
+Each context has a sticky saturation flag, set whenever its stage 7
+saturates, and a lock detector. The lock detector is an 8-bit count of
+consecutive samples of that context with ``|e| < 4096``. Lock is reported while
+the count stands at 255, and the count clears when ``|e| >= 4096`` or the
+context is stopped. Note that a stopped context still computes ``e`` and can set
+its saturation flag, for example with all gains at their reset value of 0.
+
+The whole ring is 10 cycles. A change of ``P`` at stage 10 changes the error at
+stage 7 seven cycles later (stages 1 to 7), and a change of the error changes
+``P`` three cycles later (stages 8, 9 and 10). This sum is the loop-latency
+figure that ``quadrant_tb`` reports, and it must be 10 at most.
+
+Despreader
+----------
+
+The despreader works on the beat context only and is enabled for the samples
+whose ``beat_run`` flag is set. While it is disabled its accumulators and its
+code phase are held at 0.
+
+The code NCO is a 32-bit phase ``Z``. The first enabled sample uses ``Z = 0``,
+and ``Z`` advances by ``CODE_FREQ`` once per beat sample, when that sample's
+``Qp`` is at stage 5. ``CODE_FREQ`` must not exceed 2^20, one chip per sample.
+The chip index is ``c = Z[31:20]`` (4096 chips), and chip ``c`` is bit
+``c[3:0]`` of code-memory word ``c[11:4]``. Prompt uses chip ``c``, early chip
+``c + 1`` and late chip ``c - 1``, modulo 4096. A chip bit of 1 counts as +1 and
+0 as -1.
+
+Each of the accumulators ``EA``, ``PA`` and ``LA`` (48-bit signed) adds ``Qp``
+when its chip is 1 and subtracts it when its chip is 0. Code words are fetched
+into a window of three words (previous, current, next) when ``c`` crosses a
+word boundary.
+
+CIC decimators
+--------------
+
+Each context has a third-order CIC whose input is its stage-9 frequency word
+``F``, zero-extended, with 102-bit registers that wrap. For the context's
+sample index ``k``::
+
+   i1[k] = i1[k-1] + x[k]
+   i2[k] = i2[k-1] + i1[k-1]
+   i3[k] = i3[k-1] + i2[k-1]
+
+At each readout the combs work on the context's ``i3``::
+
+   d1 = i3 - i3_prev
+   d2 = d1 - d1_prev
+   d3 = d2 - d2_prev
+   readout = (d3 >> (3n - 10))[63:0]
+
+The shift is logical and ``n = log2 R`` is the ratio code. The gain of the CIC
+is ``R^3 = 2^(3n)``, so the readout is the mean frequency word with 10
+fractional bits, and 102 bits hold 54 + 48 bits at ``n = 16``.
+
+When the ratio code at a readout differs from the one at the previous
+readout, ``i3_prev``, ``d1_prev`` and ``d2_prev`` are set to 0 and the new code
+is used. The integrators are cleared only by reset and are held at 0 while the
+context is stopped. The first three readouts after a ratio change, a reset or
+a loop start are therefore not valid, and the fourth is.
+
+Readout intervals
+-----------------
+
+For the despreader, a readout interval begins with the beat sample that
+enters stage 3 together with the readout strobe and ends just before the one
+that enters with the next strobe. At each strobe the accumulators are
+snapshot and cleared, and the correlation readouts are ``acc >>> n``, low
+32 bits. The CIC combs take the integrators in the cycle after the strobe
+enters the partition, so the CIC's interval ends earlier by the fixed depth of
+the pipeline from stage 3 to the integrators. The top's wavefront
+accumulators are snapshot and cleared at the strobe with a fixed offset in the
+same way. Every interval of each of them holds exactly ``R`` samples of its
+context.
+
+After every strobe the partition sends a burst of 7 words on consecutive
+cycles, starting a fixed number of cycles (at most 32) after the strobe: beat
+readout ``[31:0]``, beat readout ``[63:32]``, pilot readout ``[31:0]``, pilot
+readout ``[63:32]``, early, prompt and late.
+
+Lock-error path
+===============
+
+The summed beat error leaves the east pins 10 cycles after its sample reached
+the west pins. The specification's limit is 11 cycles, and the spare cycle is
+kept for a repeater register on the longest hop (from quadrant 0's collection
+register at the west end of the band to the sum at the east end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Stage
+     - Level
+     - Register
+   * - 1
+     - phasemeter
+     - sample capture at the west edge
+   * - 2
+     - phasemeter
+     - distribution register below each partition
+   * - 3
+     - quadrant
+     - sample operand (partition input)
+   * - 4, 5
+     - quadrant
+     - products
+   * - 6
+     - quadrant
+     - low-pass filter
+   * - 7
+     - quadrant
+     - phase error (partition output)
+   * - 8
+     - phasemeter
+     - collection, loaded only when ``beat_valid`` is high
+   * - 9
+     - phasemeter
+     - four-way sum, saturated to 16 bits
+   * - 10
+     - phasemeter
+     - output register at the east edge
+
+Every sample takes the same number of stages to its partition, and every
+error the same number back, so the four quadrants see simultaneous samples
+and the wavefront compares phases of one instant.
+
+The error and phase ports of a partition carry the beat values in slot 0 and
+the pilot values in slot 1, and ``beat_valid`` marks the beat cycle. A
+quadrant is summed when its ``SUM_MASK`` bit is set and its ``beat_run`` flag
+is set. ``lock_error`` is the saturated 16-bit value of the 18-bit sum of the
+summed quadrants' errors, and ``lock_valid`` is high for that word when at
+least one quadrant is summed. In pilot cycles and in words with no summed
+quadrant both outputs are 0, so with the loops running ``lock_valid`` is high
+in every second cycle, 68 million words a second.
+
+Top datapath
+============
+
+Wavefront
+---------
+
+For every beat sample, with ``phi_q`` the 32-bit phase output of quadrant
+``q``::
+
+   dh = s32(phi1 - phi0) + s32(phi3 - phi2)
+   dv = s32(phi0 - phi2) + s32(phi1 - phi3)
+
+Both are 33-bit signed, sign-extended into 64-bit accumulators that are
+snapshot and cleared at each readout strobe.
+
+Pilot correction
+----------------
+
+For each quadrant and readout::
+
+   dev    = pilot_q - PILOT_REF                        (64 bits, wrapping)
+   corr_q = beat_q - ((dev * PILOT_SCALE) >>> 31)[63:0]
+
+``dev`` is signed 64-bit, ``PILOT_SCALE`` signed 32-bit (Q0.31) and the
+product 96 bits. One 64x32 multiplier is shared by the four quadrants and takes
+four 16x32 steps a product, 16 cycles a readout. A readout's correction uses
+``PILOT_SCALE`` and ``PILOT_REF`` as they stand at its strobe.
+
+FIR
+---
+
+The FIR filters the first ``2 * FIR_MACS`` of these channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Channel
+     - Input
+   * - 0 to 3
+     - ``corr_0`` to ``corr_3``
+   * - 4, 5
+     - wavefront H, wavefront V
+   * - 6 to 9
+     - ``pilot_0`` to ``pilot_3`` (uncorrected pilot readouts)
+   * - 10
+     - ``corr_0 + corr_1 + corr_2 + corr_3``, modulo 2^64
+   * - 11
+     - ``beat_0``, uncorrected
+
+It has 32 taps ``h[k]`` (32-bit signed, Q1.31) and decimates by 8. At each
+telemetry boundary, every 8 readouts, each channel gives::
+
+   y = (sum over k = 0..31 of h[k] * x[m-k]) >>> 31, low 64 bits
+
+``x[m]`` is the channel's newest readout at the boundary, ``x`` is taken as
+64-bit signed, the sum is exact, and taps older than the fill count contribute
+0. The fill count restarts at 0 at reset and when a new ratio takes effect.
+Channel ``ch`` keeps its history in ``u_history0`` when ``ch`` is even and in
+``u_history1`` when it is odd.
+
+Readout and telemetry rates
+===========================
+
+The CIC ratio ``R = 2^n`` is held only at the top (register ``CIC_RATIO``)
+and goes to the partitions as ``ratio_code`` with every readout strobe. The
+strobe comes every ``2R`` core cycles, in a slot-0 cycle, and only once the
+toggle is aligned. Eight readouts make one telemetry interval of ``16R``
+cycles and one frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Rate
+     - Formula
+     - R = 128
+     - R = 65536
+   * - lock-error words
+     - one per 2 cycles
+     - 68 M/s
+     - 68 M/s
+   * - readout interval
+     - ``2R`` cycles
+     - 1.88 us
+     - 963 us
+   * - telemetry interval
+     - ``16R`` cycles
+     - 15.05 us
+     - 7.71 ms
+
+A new ratio takes effect at the next telemetry boundary. From then on the
+partitions get the new code, the FIR fill count restarts and frames carry the
+refill flag until 35 readouts have arrived since the change. Three readouts
+are invalid after the change (see CIC decimators) and a frame filters the 32
+newest, so the frame at 32 readouts would still include them. The flag
+therefore ends with the fifth frame (readouts 9 to 40), the first one sent
+unflagged. The same flag runs for 35 readouts after reset.
+
+FIR schedule
+------------
+
+Each unit takes 4 cycles for one 64x32 product (four 16x32 steps) and serves
+two channels, so a pass over 32 taps costs ``2 x 32 x 4 = 256`` cycles. All
+units work on the same tap at the same time and share one coefficient read per
+product, at most one read in four cycles. The shortest telemetry interval is
+``16 x 128 = 2048`` cycles, so a pass fits eight times over.
+
+New readouts arrive every ``2R`` cycles while a pass runs. Each channel's
+history is a ring of 40 words (32 taps and the 8 readouts of one interval),
+read oldest first, so a pass can take up to 8 new readouts without losing a
+word that it still needs. At ``FIR_MACS = 6`` the 12 rings take 480 of the 512
+history words (240 in each SRAM). The units are split between even and odd
+channels so that each history SRAM serves at most three reads in every four
+cycles, and history writes of new readouts go in the free cycle, which is
+fixed in the schedule. Writes need at most 6 cycles per SRAM every ``2R``
+cycles, and a pass has 64 free cycles per SRAM.
+
+Link bandwidth and the lowest ratio
+-----------------------------------
+
+The link carries one byte per link cycle, 40 MB/s each way. Frames may take
+at most half of the transmit side, so that read responses always have room.
+The largest frame, at ``FIR_MACS = 6``, has 1 header word, 12 FIR words and
+4 correlation words, 17 words of 8 bytes. With the type byte and the CRC its
+body is ``1 + 136 + 2 = 139`` bytes, and with every body byte escaped the
+packet is at most ``1 + 2 x 139 = 279`` bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - R
+     - Telemetry interval
+     - Half the link carries
+     - Largest frame fits
+   * - 64
+     - 7.53 us
+     - 150 bytes
+     - no
+   * - 128
+     - 15.05 us
+     - 301 bytes
+     - yes
+
+The lowest legal ratio is therefore ``R = 128`` (``n = 7``), and the register
+refuses a code below 7 or above 16. At ``FIR_MACS = 4`` a frame has 13 words
+and at most 215 bytes.
+
+Shared memories
+===============
+
+Each single-port SRAM can be asked for twice in one cycle, and the outcome of
+every such case is given in "Ports, registers and packets", section
+"Collisions". In short, the sine table is read by the loop in every cycle and
+is open to configuration only while both loops of its quadrant are stopped. A
+configuration access to the code memory wins and the despreader's fetch is
+retried. Coefficients are written only into the bank that the FIR is not
+using, through a one-word buffer. History writes have fixed slots. In the
+frame buffer the framer's write wins and the link's reader waits, and a frame
+that does not fit is dropped whole and counted, so unread words are never
+overwritten.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk_core``
+     - 7.35 ns
+     - 40 ns
+     - everything except the link interface
+   * - ``clk_link``
+     - 25 ns, asynchronous
+     - 40 ns
+     - link receive and transmit, link sides of the FIFOs
+
+The modes are ``func`` and ``shift``, each with its own SDC. Uncertainty is
+0.22 ns for setup and 0.05 ns for hold in both. Every crossing between the
+domains goes through the ``sync_2ff`` wrapper, and the two byte FIFOs pass
+Gray-coded pointers that way.
+
+``rst_core_n`` and ``rst_link_n`` are asynchronous and active low, asserted at
+once and released through a ``reset_sync`` in their own domain. The partitions
+take the synchronized core reset from the top as a timed input. The FIFOs are
+cleared while either domain is in reset, so a reset of one domain never leaves
+a stale pointer on the other side. What a reset of one domain alone does at
+the ports is given in "Ports, registers and packets", section "Resets". In
+short, SRAM contents survive, the loops restart stopped, no port takes a
+transfer while the logic behind it is in reset, and a byte already presented
+on ``link_tx_data`` stays until it is accepted.
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1. ``scan_mode`` bypasses
+the reset synchronizers and ``scan_en`` opens every clock gate. Every register
+is a scan register, and chains never mix the two clocks. A quadrant has 4
+chains, and the top has 3 core chains and 1 link chain of its own, so the top's
+``scan_in`` and ``scan_out`` are 20 bits wide (bits 2 to 0 the top's core
+chains, bit 3 its link chain, then four bits for each quadrant in order).
+
+Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on register banks of
+32 bits or more that load on a common, infrequent enable: configuration
+registers, CIC combs, readout and snapshot registers, FIR accumulators and the
+frame header. The loop datapath loads in every cycle and is never gated.
+
+Long-life grade
+---------------
+
+A script of each level applies the grade from the installed kit at build time.
+It puts 5% OCV on early and late delays at every corner and adds the 6%
+end-of-life derate to late cell delays at the slow corner (1.08 V, 125 C),
+where setup binds. Hold binds at the fast corner, which carries no aging
+derate. The timing summary runs setup with the aged constraints and hold
+without them at both corners. The slow corner's hold check keeps the derate on
+its late clock path, which is stricter than required. The script also sets a
+maximum transition of 1.0 ns on data nets and 0.35 ns on clock nets and
+creates a double-width, double-spacing rule on Metal4 and Metal5 for the clock
+trunks. It only tightens, so the kit's own decks still apply.
+
+Period budget
+-------------
+
+Take the 7.35 ns period and subtract the 0.22 ns setup uncertainty, which
+leaves 7.13 ns. The late derates multiply every cell delay by ``1.05 x 1.06 =
+1.113``, so a register-to-register path may take at most ``7.13 / 1.113 =
+6.41`` ns at the slow corner before derating. The derates cost 0.72 ns of the
+period, and the aging part alone about 0.4 ns, close to 6% of the period (0.44
+ns). A scan flop's clock-to-output and setup at the slow corner take about
+0.45 ns and 0.25 ns, which leaves about 5.7 ns for logic and wire in every
+stage. The early derate on the unshared branch of the capture clock costs a
+few tens of picoseconds more with a balanced tree.
+
+The widest loop stages fit within this. Stage 9 adds three 54-bit operands
+(a carry-save row and one 54-bit adder), stage 8 shifts by up to 53 places and
+adds 54 bits, and stage 6 subtracts, shifts and adds in 32 bits.
+
+SRAM read path
+--------------
+
+The SRAMs' clock-to-output at the slow corner is 5.0 to 5.3 ns, depending on
+the load. With a short wire to the capture register it is about 5.2 ns, and
+derated by 1.113 it is about 5.8 ns. The period less 5.8 ns and the 0.22 ns
+uncertainty leaves 1.33 ns, and the capture register's setup of about 0.2 ns
+brings that to about 1.1 ns for the wire from the macro's data pins and any
+clock skew. One gate and the wire to reach it would take half of that, so the
+read data of every SRAM in the design is captured directly into a register
+placed beside the macro's data pins, with no logic in front of it. The
+macros' address setup times are negative (-0.2 to -0.7 ns), so their clock
+pins can be clocked early to recover read margin. Their address hold at the
+slow corner (0.85 ns) must be repaired.
+
+Port budgets
+------------
+
+The top's pins have the budgets of the specification's limits. The ADC inputs
+arrive 3.3 ns after ``clk_core``, which leaves about 3.8 ns to the capture
+register at the west edge, where the clock enters. The lock-error outputs need
+3.7 ns outside the block, so the east output register's clock arrival,
+clock-to-output and wire to the pins must fit in ``7.35 - 3.7 - 0.22 = 3.43``
+ns after derating. This is why that register stands at the east edge. The
+link has 10 ns of its 25 ns period outside the block in each direction.
+
+Every partition port is registered on both sides of the boundary, and each
+side gets half the period. A signal launched by the top must reach the
+partition's pin within 3.6 ns of the clock edge, and the partition's wire and
+capture register use the rest. Outputs are split the same way. The top's
+distribution and collection registers are placed below their partition for
+this reason.
+
+Floorplan
+=========
+
+The die is 2:1 with the long side west to east, and the data flows west to
+east along it::
+
+   north +--------+--+--------+--+--------+--+--------+
+         |  Q0    |  |  Q1    |  |  Q2    |  |  Q3    |
+   west  | SRAMs  |  | SRAMs  |  | SRAMs  |  | SRAMs  |  east
+         | logic  |  | logic  |  | logic  |  | logic  |
+         |  pins  |  |  pins  |  |  pins  |  |  pins  |
+         +--------+--+--------+--+--------+--+--------+
+   ADC ->| capture  distribution  FIR  collection  sum | -> lock error
+   clock |      top logic band, clock trunk           | <-> link
+         | [history0] [history1] [coefficients] [frame]|
+   south +---------------------------------------------+
+
+The four partitions stand in one row along the north edge, all in R0, with
+plain channels of at most 40 um between them. Each has all its signal pins on
+its south edge, facing the top's logic band, which runs the full width of the
+die below them. The band holds the sample capture at its west end, the
+distribution and collection registers below each partition, the FIR in the
+middle, and the lock-error sum, framer and link at its east end. The top's
+four SRAMs stand in a row along the south edge, mirrored (MX) so that their
+pins face north into the band.
+
+Inside a partition the two SRAMs stand at the north edge with their pins
+facing south. The NCO, mixer and loop filter sit just below them, and the CIC,
+despreader control and readout port sit near the south pin edge.
+
+Sizes
+-----
+
+The sizes follow from the utilization targets, 54% in a partition and 52% in
+the top's band. They are plan figures and are recomputed from the first
+synthesis.
+
+A partition holds about 333,000 um2 of cells (17,000 cells) and 77,600 um2 of
+SRAM (49,488 um2 for the 256x32 and 28,127 um2 for the 256x16), about
+411,000 um2 in all. At 54% this needs 761,000 um2.
+
+The band alone holds the top's own cells and SRAMs, about 352,000 um2 and
+329,000 um2 (three 256x64 at 93,181 um2 and one 256x32). At 52% this needs
+1,309,600 um2. The channels hold only repeaters and the clock trunk, and
+neither they nor the partitions count toward the band's figure.
+
+Four partitions of width ``w`` and three 40 um channels fill the die width
+``W = 4w + 120``. The die height ``W / 2`` is a partition's height
+``761,000 / w`` plus the band's ``1,309,600 / W``. This gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size (um)
+     - Utilization
+   * - partition
+     - 718 x 1059
+     - 54%
+   * - die
+     - 2992 x 1496
+     -
+   * - band
+     - 2992 x 437
+     - 52.1%
+   * - top SRAM row
+     - 2770 x 119
+     -
+   * - partition SRAM row
+     - 653 x 119
+     -
+
+The top's SRAM row (three macros of 784.48 um and one of 416.64 um) fits the
+die's width, and leaves about 318 um of the band's height for logic. A
+partition's two macros (416.64 um and 236.8 um) fit side by side in its 718 um
+width.
+
+Clock structure
+---------------
+
+``clk_core`` enters on the west edge within the band. Its trunk runs east along
+the band on Metal5 and branches on Metal4, at double width and spacing, to the
+partitions' clock pins and the band's clusters. Trunks stay out of the SRAM
+footprints, where the Metal5 straps of the macro grids run. Inside a partition
+the trunk runs north on Metal4 from the clock pin. The top's tree allows for
+each partition's internal insertion delay, which its timing views give.
+``clk_link`` enters on the east edge and serves only the link's cluster there.
+
+Power
+=====
+
+Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails,
+TopMetal1 straps and Metal5 straps over the SRAMs, whose supply pins run
+vertically on Metal4, and their supply pins are on TopMetal1. The top's grid
+adds TopMetal2 straps across the whole die, joined to the partitions'
+TopMetal1 pins, and feeds the band the same way.
+
+The static IR-drop limit of 2.5% per rail covers the whole path from the
+top's pins to a cell inside a partition, and the drops of the two levels add.
+It is shared as 1.0% inside a partition and 1.5% at the top, and each level is
+signed off against its own share.
