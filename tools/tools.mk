@@ -1,0 +1,10 @@
+# Tool commands
+
+# Synthesis reads its Tcl script, with the level in the environment
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Layout runs one OpenROAD script and exits
+PNR_RUN = laypnr -exit
+
+# Equivalence of a placed netlist with the RTL
+EQUIVALENCE_JOB = tools/eqcheck_job.sh
