@@ -1,0 +1,179 @@
+# KURA-PM build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+export PDK_ROOT FLOW_HOME THREADS
+
+# Pin the thread count, so that runs compare
+ifeq ($(filter 4 8,$(THREADS)),)
+$(error THREADS must be 4 or 8)
+endif
+
+# The flow times at the slow corner, with the grade applied
+export SIGNOFF_CORNER := slow
+export SIGNOFF_ROLE := slow
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+QUADRANT_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+PHASEMETER_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/phasemeter/*.sv))
+
+QUADRANT_DIR := $(BUILD)/quadrant
+PHASEMETER_DIR := $(BUILD)/phasemeter
+VIEW_DIR := $(QUADRANT_DIR)/views
+
+# Flow settings by level
+quadrant_SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+quadrant_SIGNAL_LAYERS := Metal2-Metal5
+quadrant_SCAN_CHAINS := clk_core 4 0
+quadrant_PLACE_DENSITY := 0.62
+phasemeter_SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+phasemeter_SIGNAL_LAYERS := Metal2-TopMetal2
+phasemeter_SCAN_CHAINS := clk_core 3 0 clk_link 1 3
+phasemeter_PLACE_DENSITY := 0.60
+
+QUADRANT_UTILIZATION := 0.54
+# Partition height over width. The plan gives 1.475 (718 x 1059 um); from
+# the first synthesis 1.30 leaves the top's band at 52% with 40 um channels.
+QUADRANT_ASPECT := 1.30
+TOP_UTILIZATION := 0.52
+CHANNEL_MIN := 20
+CHANNEL_MAX := 40
+CORE_MARGIN := 3.36
+MACRO_HALO := 10
+PARTITION_HALO := 2
+ROW_CUT := 4
+
+export QUADRANT_UTILIZATION QUADRANT_ASPECT TOP_UTILIZATION CHANNEL_MIN CHANNEL_MAX
+export CORE_MARGIN MACRO_HALO PARTITION_HALO ROW_CUT
+export QUADRANT_VIEW_LIB := $(VIEW_DIR)/quadrant_slow.lib
+export QUADRANT_VIEW_LEF := $(VIEW_DIR)/quadrant.lef
+
+# Environment of one level's steps
+level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1).func.sdc \
+	SRAM_MACROS="$($(1)_SRAM_MACROS)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
+	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" PLACE_DENSITY=$($(1)_PLACE_DENSITY)
+
+# Settings that every step's hash covers
+SETTINGS = $(THREADS) $(QUADRANT_UTILIZATION) $(QUADRANT_ASPECT) $(TOP_UTILIZATION) $(CHANNEL_MIN) \
+	$(CHANNEL_MAX) $(CORE_MARGIN) $(MACRO_HALO) $(PARTITION_HALO) $(ROW_CUT)
+
+# A step reruns only when the hash of its inputs changes. The hash file is
+# rewritten only then, so its date follows content, not the inputs' dates.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's|  .*/|  |'; echo "$(SETTINGS) $(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $@ changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+LAYOUT_STAGES := floorplan scan_swap macros pins pdn place
+
+# Synthesis, floorplan to placement, for one level
+define level_rules
+$(BUILD)/$(1)/synth.sha: FORCE $(3)
+	$$(call input_hash,tools/synth.tcl $(2) constraints/$(1).func.sdc constraints/grade.tcl $(3),$$($(1)_SRAM_MACROS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	@echo "synth: $(1)"
+	$(call level_env,$(1)) RTL_FILES="$(2)" $$(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(BUILD)/$(1)/synth.log || true
+
+$(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v $(3) FORCE
+	$$(call input_hash,flow/floorplan.tcl flow/load.tcl constraints/$(1).func.sdc constraints/grade.tcl $$< $(3),$$($(1)_SIGNAL_LAYERS))
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
+	@echo "floorplan: $(1)"
+	$(call level_env,$(1)) STAGE_INPUT=$(BUILD)/$(1)/synth.v $$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -20 $(BUILD)/$(1)/floorplan.log; exit 1; }
+	@grep "^floorplan:" $(BUILD)/$(1)/floorplan.log
+endef
+
+# One layout step reads the previous step's checkpoint
+define layout_rules
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
+	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	@echo "$(2): $(1)"
+	$(call level_env,$(1)) STAGE_INPUT=$(BUILD)/$(1)/$(3).odb $$(PNR_RUN) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { grep -E "^$(2):|ERROR|Error" $(BUILD)/$(1)/$(2).log | tail -30; exit 1; }
+	@grep -E "^$(2):" $(BUILD)/$(1)/$(2).log || true
+endef
+
+TOP_VIEWS := $(QUADRANT_VIEW_LIB) $(QUADRANT_VIEW_LEF)
+
+$(eval $(call level_rules,quadrant,$(QUADRANT_RTL),))
+$(eval $(call level_rules,phasemeter,$(PHASEMETER_RTL),$(TOP_VIEWS)))
+$(eval $(call layout_rules,quadrant,scan_swap,floorplan,))
+$(eval $(call layout_rules,quadrant,macros,scan_swap,))
+$(eval $(call layout_rules,quadrant,pins,macros,))
+$(eval $(call layout_rules,quadrant,pdn,pins,))
+$(eval $(call layout_rules,quadrant,place,pdn,))
+$(eval $(call layout_rules,phasemeter,scan_swap,floorplan,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,macros,scan_swap,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,pins,macros,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,pdn,pins,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,place,pdn,$(TOP_VIEWS)))
+
+# Quadrant abstract and timing views for the top, one corner a session
+$(VIEW_DIR)/views.sha: $(QUADRANT_DIR)/place.odb FORCE
+	$(call input_hash,flow/views.tcl flow/load.tcl constraints/quadrant.func.sdc constraints/grade.tcl $<)
+
+$(VIEW_DIR)/quadrant_%.lib: $(VIEW_DIR)/views.sha
+	@echo "views: quadrant $*"
+	$(call level_env,quadrant) STAGE_INPUT=$(QUADRANT_DIR)/place.odb VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+$(QUADRANT_VIEW_LEF): $(QUADRANT_VIEW_LIB)
+
+# Checks of the placed floorplan
+check_env = $(call level_env,$(1)) STAGE_INPUT=$(2) CHECK_UTILIZATION=$(if $(filter quadrant,$(1)),$(QUADRANT_UTILIZATION),$(TOP_UTILIZATION))
+
+.PHONY: check-quadrant check-phasemeter check-floorplan-fails
+check-quadrant: $(QUADRANT_DIR)/place.odb
+	$(call check_env,quadrant,$<) $(PNR_RUN) scripts/check_floorplan.tcl
+
+check-phasemeter: $(PHASEMETER_DIR)/place.odb
+	$(call check_env,phasemeter,$<) $(PNR_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a placement with a turned SRAM and a pin off its edge
+check-floorplan-fails: $(QUADRANT_DIR)/place.odb
+	@mkdir -p $(QUADRANT_DIR)/bad_case
+	$(call level_env,quadrant) LEVEL_DIR=$(QUADRANT_DIR)/bad_case STAGE_INPUT=$< $(PNR_RUN) tests/cases/bad_floorplan.tcl > $(QUADRANT_DIR)/bad_case/make.log 2>&1
+	@if $(call check_env,quadrant,$(QUADRANT_DIR)/bad_case/bad.odb) $(PNR_RUN) scripts/check_floorplan.tcl > $(QUADRANT_DIR)/bad_case/check.log 2>&1; then \
+		echo "check-floorplan-fails: the bad placement passed"; exit 1; \
+	else \
+		grep "FAIL" $(QUADRANT_DIR)/bad_case/check.log; echo "check-floorplan-fails: failure detected"; \
+	fi
+
+# Level targets
+.PHONY: synth-quadrant floorplan-quadrant place-quadrant placed-quadrant views-quadrant
+.PHONY: synth-phasemeter floorplan-phasemeter place-phasemeter placed-phasemeter
+synth-quadrant: $(QUADRANT_DIR)/synth.v
+floorplan-quadrant: $(QUADRANT_DIR)/floorplan.odb
+place-quadrant: $(QUADRANT_DIR)/place.odb
+placed-quadrant: place-quadrant check-quadrant
+views-quadrant: $(VIEW_DIR)/quadrant_slow.lib $(VIEW_DIR)/quadrant_typ.lib $(VIEW_DIR)/quadrant_fast.lib
+synth-phasemeter: $(PHASEMETER_DIR)/synth.v
+floorplan-phasemeter: $(PHASEMETER_DIR)/floorplan.odb
+place-phasemeter: $(PHASEMETER_DIR)/place.odb
+placed-phasemeter: place-phasemeter check-phasemeter
+
+.PHONY: placed
+placed: placed-quadrant placed-phasemeter
+
+# Equivalence of the placed netlists with the RTL
+.PHONY: equivalence-quadrant equivalence-phasemeter
+equivalence-quadrant: $(QUADRANT_DIR)/place.odb
+	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR) $(QUADRANT_RTL)
+
+equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR) $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))

@@ -1,0 +1,94 @@
+# Placement
+
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Timing-driven global placement at the slow corner under the grade
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+write_db $level_dir/global.odb
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Tie the new scan and repair buffers to the supplies
+global_connect
+
+set failures {}
+
+# Every endpoint constrained, every clock reaching its registers
+tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+if {[regexp -line {^Warning|unconstrained|unclocked|loop} $setup_log]} {
+    lappend failures "check_setup reports gaps"
+}
+
+# Macros fixed, inside the core, on the grid and apart from each other
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend failures "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        lappend failures "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend failures "$name overlaps [$other getName]"
+        }
+    }
+    lappend macros $inst
+}
+
+# Every supply pin on a net, and each supply net one connected grid
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend failures "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+foreach supply {VDD VSS} {
+    if {[catch {check_power_grid -net $supply -error_file $level_dir/place_grid_$supply.rpt} message]} {
+        lappend failures "$supply grid: $message"
+    }
+}
+
+# Worst slack at the slow corner with the grade
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $level_dir/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/place_drv.rpt
+puts [format "place: worst slack %.3f ns" [sta::worst_slack -max]]
+
+write_verilog $level_dir/place.v
+
+# Keep a failed database apart, so that make sees no placement
+if {[llength $failures]} {
+    write_db $level_dir/place_failed.odb
+    foreach failure $failures {
+        puts "place: FAIL $failure"
+    }
+    error "place: [llength $failures] checks failed"
+}
+puts "place: checks passed"
+
+write_db $level_dir/place.odb
+write_def $level_dir/place.def
