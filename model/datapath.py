@@ -133,35 +133,29 @@ def lock_word(errors, runs, sum_mask, beat=True):
 
 
 class LockSum:
-    """Collection, sum and output registers, cycle by cycle.
+    """Collection, pair-sum and output registers, cycle by cycle.
 
     step() takes the partition outputs and sum_mask of one cycle and returns
     the east pins in that cycle. Partition outputs reach the pins
-    SUM_LATENCY cycles later, and sum_mask is sampled one cycle after the
-    collection."""
+    SUM_LATENCY cycles later, and sum_mask is sampled with the collection."""
 
     def __init__(self):
         self.error = [0, 0, 0, 0]
-        self.run = [False] * 4
-        self.beat = [False] * 4
-        self.sum = (0, False)
+        self.summed = False
+        self.pairs = (0, 0, False)
         self.output = (0, False)
 
     def step(self, errors, beat_valid, beat_run, sum_mask):
         pins = self.output
-        self.output = self.sum
-        total = 0
-        summed = False
-        for quadrant in range(4):
-            if self.beat[quadrant] and self.run[quadrant] and (sum_mask >> quadrant) & 1:
-                total += signed(self.error[quadrant], 16)
-                summed = True
-        self.sum = (saturate16(total) & MASK16, summed)
-        for quadrant in range(4):
-            self.beat[quadrant] = bool(beat_valid[quadrant])
-            if beat_valid[quadrant]:
-                self.error[quadrant] = errors[quadrant] & MASK16
-                self.run[quadrant] = bool(beat_run[quadrant])
+        west, east, valid = self.pairs
+        self.output = (saturate16(west + east) & MASK16, valid)
+        self.pairs = (signed(self.error[0], 16) + signed(self.error[1], 16),
+                      signed(self.error[2], 16) + signed(self.error[3], 16),
+                      self.summed)
+        summed = [bool(beat_valid[q]) and bool(beat_run[q]) and bool((sum_mask >> q) & 1)
+                  for q in range(4)]
+        self.error = [(errors[q] & MASK16) if summed[q] else 0 for q in range(4)]
+        self.summed = any(summed)
         return pins
 
 

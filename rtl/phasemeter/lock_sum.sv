@@ -11,65 +11,57 @@ module lock_sum (
   output logic        lock_valid
 );
 
-  logic [15:0] error_collect [4];
-  logic [3:0]  run_collect;
-  logic [3:0]  beat_collect;
-  logic [3:0]  summed;
+  logic [3:0]         summed;
+  logic [15:0]        error_collect [4];
+  logic [3:0]         summed_collect;
+  logic signed [16:0] pair_west;
+  logic signed [16:0] pair_east;
+  logic               pair_valid;
   logic signed [17:0] total;
-  logic [15:0] sum_word;
-  logic        sum_valid;
 
-  // Stage 8: collection, loaded on beat words only
+  // Stage 8: collection, a quadrant that is not summed adds zero
+  assign summed = q_beat_valid & q_beat_run & sum_mask;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 4; q++)
         error_collect[q] <= '0;
-      run_collect  <= '0;
-      beat_collect <= '0;
+      summed_collect <= '0;
     end else begin
-      beat_collect <= q_beat_valid;
-      for (int q = 0; q < 4; q++) begin
-        if (q_beat_valid[q]) begin
-          error_collect[q] <= q_error[q*16 +: 16];
-          run_collect[q]   <= q_beat_run[q];
-        end
-      end
+      summed_collect <= summed;
+      for (int q = 0; q < 4; q++)
+        error_collect[q] <= summed[q] ? q_error[q*16 +: 16] : 16'd0;
     end
   end
 
-  // Stage 9: four-way sum, saturated
-  assign summed = beat_collect & run_collect & sum_mask;
-
-  always_comb begin
-    total = '0;
-    for (int q = 0; q < 4; q++)
-      if (summed[q])
-        total = total + 18'(signed'(error_collect[q]));
-  end
-
+  // Stage 9: pairwise sums, so that no stage adds four words across the die
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_word  <= '0;
-      sum_valid <= 1'b0;
+      pair_west  <= '0;
+      pair_east  <= '0;
+      pair_valid <= 1'b0;
     end else begin
-      sum_valid <= |summed;
-      if (total > 18'sd32767)
-        sum_word <= 16'h7FFF;
-      else if (total < -18'sd32768)
-        sum_word <= 16'h8000;
-      else
-        sum_word <= total[15:0];
+      pair_west  <= 17'(signed'(error_collect[0])) + 17'(signed'(error_collect[1]));
+      pair_east  <= 17'(signed'(error_collect[2])) + 17'(signed'(error_collect[3]));
+      pair_valid <= |summed_collect;
     end
   end
 
-  // Stage 10: output register at the east edge
+  // Stage 10: final sum, saturated into the output register at the east edge
+  assign total = 18'(pair_west) + 18'(pair_east);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_error <= '0;
       lock_valid <= 1'b0;
     end else begin
-      lock_error <= sum_word;
-      lock_valid <= sum_valid;
+      lock_valid <= pair_valid;
+      if (total > 18'sd32767)
+        lock_error <= 16'h7FFF;
+      else if (total < -18'sd32768)
+        lock_error <= 16'h8000;
+      else
+        lock_error <= total[15:0];
     end
   end
 
