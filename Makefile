@@ -40,6 +40,12 @@ phasemeter_SIGNAL_LAYERS := Metal2-TopMetal2
 phasemeter_SCAN_CHAINS := clk_core 3 0 clk_link 1 3
 phasemeter_PLACE_DENSITY := 0.60
 
+# Clock tree and routing
+CTS_MAX_SKEW := 0.15
+HOLD_MARGIN := 0.1
+cts_SETTINGS = $(CTS_MAX_SKEW) $(HOLD_MARGIN)
+export CTS_MAX_SKEW HOLD_MARGIN
+
 QUADRANT_UTILIZATION := 0.54
 # Partition height over width. The plan gives 1.475 (718 x 1059 um); from
 # the first synthesis 1.30 leaves the top's band at 52% with 40 um channels.
@@ -54,8 +60,11 @@ ROW_CUT := 4
 
 export QUADRANT_UTILIZATION QUADRANT_ASPECT TOP_UTILIZATION CHANNEL_MIN CHANNEL_MAX
 export CORE_MARGIN MACRO_HALO PARTITION_HALO ROW_CUT
+export QUADRANT_VIEW_DIR := $(VIEW_DIR)
 export QUADRANT_VIEW_LIB := $(VIEW_DIR)/quadrant_slow.lib
 export QUADRANT_VIEW_LEF := $(VIEW_DIR)/quadrant.lef
+QUADRANT_GDS := $(QUADRANT_DIR)/final/quadrant.gds
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # Environment of one level's steps
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1).func.sdc \
@@ -77,7 +86,7 @@ endef
 FORCE:
 .PHONY: FORCE
 
-LAYOUT_STAGES := floorplan scan_swap macros pins pdn place
+LAYOUT_STAGES := floorplan scan_swap macros pins pdn place cts route
 
 # Synthesis, floorplan to placement, for one level
 define level_rules
@@ -101,7 +110,7 @@ endef
 # One layout step reads the previous step's checkpoint
 define layout_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS))
+	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $$($(2)_SETTINGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "$(2): $(1)"
@@ -109,7 +118,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@grep -E "^$(2):" $(BUILD)/$(1)/$(2).log || true
 endef
 
-TOP_VIEWS := $(QUADRANT_VIEW_LIB) $(QUADRANT_VIEW_LEF)
+TOP_VIEWS := $(VIEW_DIR)/quadrant_slow.lib $(VIEW_DIR)/quadrant_typ.lib $(VIEW_DIR)/quadrant_fast.lib $(QUADRANT_VIEW_LEF)
 
 $(eval $(call level_rules,quadrant,$(QUADRANT_RTL),))
 $(eval $(call level_rules,phasemeter,$(PHASEMETER_RTL),$(TOP_VIEWS)))
@@ -118,19 +127,36 @@ $(eval $(call layout_rules,quadrant,macros,scan_swap,))
 $(eval $(call layout_rules,quadrant,pins,macros,))
 $(eval $(call layout_rules,quadrant,pdn,pins,))
 $(eval $(call layout_rules,quadrant,place,pdn,))
+$(eval $(call layout_rules,quadrant,cts,place,))
+$(eval $(call layout_rules,quadrant,route,cts,))
 $(eval $(call layout_rules,phasemeter,scan_swap,floorplan,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,macros,scan_swap,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,pins,macros,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,pdn,pins,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,place,pdn,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,cts,place,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,route,cts,$(TOP_VIEWS)))
 
-# Quadrant abstract and timing views for the top, one corner a session
-$(VIEW_DIR)/views.sha: $(QUADRANT_DIR)/place.odb FORCE
+# Layout stream, from the routed DEF and the cells' own layouts
+define stream_rules
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/route.odb scripts/stream_gds.py $(2)
+	@echo "gds: $(1)"
+	$(call level_env,$(1)) $(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/$(1)/final/$(1).def $$@ $(2) > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/$(1)/gds.log
+endef
+
+$(eval $(call stream_rules,quadrant,))
+$(eval $(call stream_rules,phasemeter,$(QUADRANT_VIEW_LEF) $(QUADRANT_GDS)))
+
+# Quadrant abstract and timing views for the top, from the routed
+# partition, one corner a session
+$(VIEW_DIR)/views.sha: $(QUADRANT_DIR)/route.odb FORCE
 	$(call input_hash,flow/views.tcl flow/load.tcl constraints/quadrant.func.sdc constraints/grade.tcl $<)
 
 $(VIEW_DIR)/quadrant_%.lib: $(VIEW_DIR)/views.sha
 	@echo "views: quadrant $*"
-	$(call level_env,quadrant) STAGE_INPUT=$(QUADRANT_DIR)/place.odb VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	$(call level_env,quadrant) STAGE_INPUT=$(QUADRANT_DIR)/route.odb VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@grep "^views:" $(VIEW_DIR)/views_$*.log || true
 
 $(QUADRANT_VIEW_LEF): $(QUADRANT_VIEW_LIB)
 
@@ -167,8 +193,17 @@ floorplan-phasemeter: $(PHASEMETER_DIR)/floorplan.odb
 place-phasemeter: $(PHASEMETER_DIR)/place.odb
 placed-phasemeter: place-phasemeter check-phasemeter
 
-.PHONY: placed
+cts-quadrant: $(QUADRANT_DIR)/cts.odb
+route-quadrant: $(QUADRANT_DIR)/route.odb
+gds-quadrant: $(QUADRANT_GDS)
+cts-phasemeter: $(PHASEMETER_DIR)/cts.odb
+route-phasemeter: $(PHASEMETER_DIR)/route.odb
+gds-phasemeter: $(PHASEMETER_DIR)/final/phasemeter.gds
+.PHONY: cts-quadrant route-quadrant gds-quadrant cts-phasemeter route-phasemeter gds-phasemeter
+
+.PHONY: placed routed
 placed: placed-quadrant placed-phasemeter
+routed: gds-quadrant views-quadrant gds-phasemeter
 
 # Equivalence of the placed netlists with the RTL
 .PHONY: equivalence-quadrant equivalence-phasemeter
@@ -177,3 +212,20 @@ equivalence-quadrant: $(QUADRANT_DIR)/place.odb
 
 equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
 	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR) $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+
+# Sign-off runs that CI makes, each in its own folder
+SIGNOFF_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+	@echo "ci: passed"
+
+ci-function:
+	signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/quadrant_function
+	signoff run signoff/phasemeter.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/phasemeter_function
+
+ci-layout: placed-quadrant check-floorplan-fails equivalence-quadrant
+
+ci-early: ci-layout views-quadrant synth-phasemeter
+	signoff run signoff/quadrant.toml --early $(QUADRANT_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/quadrant_early
+	signoff run signoff/phasemeter.toml --early $(PHASEMETER_DIR)/synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/phasemeter_early

@@ -23,11 +23,11 @@ set_max_transition -data_path 1.0 [all_clocks]
 set_max_transition -clock_path 0.35 [all_clocks]
 
 # Double width and spacing for clock trunks on Metal4 and Metal5, read from
-# the kit's technology LEF. Only the layout tool knows routing rules, and a
+# the platform's technology LEF. Only the layout tool knows routing rules, and a
 # database read back already holds the rule.
 if {[llength [info commands create_ndr]] && [llength [info commands ord::get_db_block]]
         && [ord::get_db_block] ne "NULL" && [[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
-    set tech_lef [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_stdcell lef sg13g2_tech.lef]
+    set tech_lef [file join $::env(FLOW_HOME) platforms ihp-sg13g2 lef sg13g2_tech.lef]
     set lef_channel [open $tech_lef]
     set lef_text [read $lef_channel]
     close $lef_channel
