@@ -261,11 +261,48 @@ Each side of the boundary gets half the period (see the specification, section
      - 4
      - chain outputs
 
+A lock bit of ``status`` is set once its context has run for 255
+consecutive samples with a phase error ``|e| < 4096`` and an in-phase level
+``a >= 4096`` (see the specification, section "Loop pipeline"). It clears in
+the first sample that fails either test and while the context is stopped, so a
+context with no tone never reports lock.
+
 A new request is issued only after the ``cfg_done`` of the previous one.
 ``readout_valid`` and ``cfg_done`` are never high together. The readout burst
 (7 words after each strobe, see the specification, section "Readout
 intervals") has priority, and a response waits until the burst has ended. A
 request is accepted in the first cycle after ``rst_n`` rises.
+
+The partition's timing at its ports is fixed, and a testbench can rely on it.
+Cycle T below is the cycle in which ``readout_strobe`` is high at the input,
+and r the cycle in which ``cfg_write`` or ``cfg_read`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Cycle
+   * - Readout burst (``readout_valid``)
+     - T+8 to T+14, in the order beat low, beat high, pilot low, pilot high,
+       early, prompt, late
+   * - Last frequency word in a beat readout
+     - that of the sample at the input in cycle T-10 (pilot: T-7)
+   * - Correlation interval
+     - the beat sample at the input in cycle T is the first of the new
+       interval, and the shift uses the ``ratio_code`` of this strobe
+   * - Comb after a ratio change
+     - the strobe that brings a new ``ratio_code`` uses zero comb delays, then
+       stores the new values
+   * - Response (``cfg_done``)
+     - r+5, or the first cycle after a burst that covers r+5
+   * - Register read data
+     - the register's value in cycle r+1
+   * - Run bit of a ``CONTROL`` write
+     - stages 8 and 10 use it from cycle r+2, for whichever context they hold
+
+``readout_data`` is 0 outside bursts and read responses, and write and error
+responses carry 0.
 
 Register map
 ============
@@ -541,8 +578,10 @@ Telemetry frames
 ================
 
 A frame packet is ``7E A0``, the frame words, each 8 bytes big-endian, and
-the CRC, escaped like any other packet. With ``F = FIR_MACS`` a frame has
-``2F + 5`` words.
+the CRC, escaped like any other packet. A frame always has 17 words and
+reports all 12 channels (see the specification, section "FIR"). With
+``F = FIR_MACS`` the first ``2F`` channels are sent as FIR outputs, and the
+others as their unfiltered readout.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +593,10 @@ the CRC, escaped like any other packet. With ``F = FIR_MACS`` a frame has
      - header
    * - 1 to 2F
      - FIR output ``y`` of channels 0 to ``2F - 1``
-   * - 2F + 1 to 2F + 4
+   * - 2F + 1 to 12
+     - readout of channels ``2F`` to 11 at the telemetry boundary, the same
+       64-bit word that the FIR takes as ``x[m]``
+   * - 13 to 16
      - quadrant 0 to 3: ``{prompt[31:0], (early - late)[31:0]}`` from the
        readout at the telemetry boundary, the difference modulo 2^32
 
@@ -578,7 +620,7 @@ the CRC, escaped like any other packet. With ``F = FIR_MACS`` a frame has
      - frames dropped since the previous frame was written, saturating at 255
    * - [31:24]
      - ``channels``
-     - ``2 * FIR_MACS``
+     - ``2 * FIR_MACS``, the number of filtered channels
    * - [23:16]
      - ``ratio_code``
      - ``n`` of the interval
@@ -603,8 +645,7 @@ The frame buffer holds 256 words, written in a circle. A word is free once the
 link's reader has read it. A frame is written only if all its words fit in the
 free space when its interval's results begin. Otherwise the whole frame is
 dropped, ``dropped`` and ``STATUS.dropped_frames`` count it, and no unread word
-is ever overwritten. At ``FIR_MACS = 4`` a frame has 13 words, so 19 frames
-fit.
+is ever overwritten. A frame has 17 words, so 15 frames fit.
 
 Collisions
 ==========

@@ -55,8 +55,8 @@ detector.
      -
    * - phase detector and PI filter
      - quadrant
-     - Error from the filtered Q arm, proportional and integral terms, new
-       frequency word
+     - Error from the filtered Q arm, level from the filtered I arm,
+       proportional and integral terms, new frequency word
      -
    * - despreader
      - quadrant
@@ -114,8 +114,8 @@ and holds it until the next enabled read. A write leaves ``read_data``
 unchanged.
 
 The size parameter is ``FIR_MACS``, the number of FIR units. It may be 2 to 6
-and is 4 in the RTL. It sets the number of FIR channels (``2 * FIR_MACS``) and
-the frame length, never the sample or readout rates. The planned sizes are
+and is 2 in the top. It sets how many channels are filtered
+(``2 * FIR_MACS``), never the frame length or the sample and readout rates. The planned sizes are
 17,000 cells for a quadrant and 14,000 for the top's own logic, 82,000 in all.
 
 Sample rate and the phase loop
@@ -192,9 +192,11 @@ Each context has its own phase accumulator ``P`` (54 bits, unsigned modulo
      - ``y <= y + ((p - y) >>> lpf_shift)`` in 32 bits, ``p`` sign-extended,
        wrapping modulo 2^32
    * - 7
-     - ``e`` (16-bit signed)
-     - ``e = sat16((-yQ) >>> err_shift)``, with ``-yQ`` formed in 33 bits.
-       This register drives the partition's ``error`` output.
+     - ``e``, ``a`` (16-bit signed each)
+     - ``e = sat16((-yQ) >>> err_shift)``, with ``-yQ`` formed in 33 bits,
+       and ``a = sat16(yI >>> err_shift)``. The ``e`` register drives the
+       partition's ``error`` output, and ``a`` goes only to the lock
+       detector.
    * - 8
      - ``prop``, ``I``
      - ``prop = sext54(e) << kp_shift`` and
@@ -213,18 +215,29 @@ modulo rule implies.
 
 A context is stopped while its run bit is 0 or ``sample_valid`` is 0. Stages 8
 and 10 of a stopped context load ``I = 0`` and ``P = 0``, so ``F = C + prop``
-and the table is read at address 0 with ``q = 0``. The filter and the error
-keep computing. Writing the run bit to 1 lets the context run from the next
-cycle in which its stage 8 and stage 10 see the bit set. The ``beat_run`` flag
-is the beat run bit ANDed with ``sample_valid``, sampled with the sample at
-stage 3 and carried to stage 7.
+and the table is read at address 0 with ``q = 0``. The filters, the error and
+the level keep computing. Writing the run bit to 1 lets the context run from
+the next cycle in which its stage 8 and stage 10 see the bit set. The
+``beat_run`` flag is the beat run bit ANDed with ``sample_valid``, sampled with
+the sample at stage 3 and carried to stage 7.
 
-Each context has a sticky saturation flag, set whenever its stage 7
-saturates, and a lock detector. The lock detector is an 8-bit count of
-consecutive samples of that context with ``|e| < 4096``. Lock is reported while
-the count stands at 255, and the count clears when ``|e| >= 4096`` or the
-context is stopped. Note that a stopped context still computes ``e`` and can set
-its saturation flag, for example with all gains at their reset value of 0.
+Each context has a sticky saturation flag, set whenever its ``e`` saturates
+(a saturated ``a`` is not flagged), and a lock detector. The lock detector is
+an 8-bit count of consecutive samples of that context with ``|e| < 4096`` and
+``a >= 4096``, so the carrier must be present and in phase. Lock is reported
+while the count stands at 255. The count clears in any sample that fails
+either test and while the context is stopped. The level test is needed
+because a context with no tone also has a small error. Note that a stopped
+context still computes ``e`` and can set its saturation flag, for example with
+all gains at their reset value of 0.
+
+In lock, ``a`` settles near ``A * 32767 / 2^(err_shift + 1)`` for a tone of
+``A`` LSB, so the smallest tone that can report lock is about
+``2^(err_shift - 2)`` LSB, 512 LSB at ``err_shift = 11``. The other tone
+leaves a ripple of a few thousand LSB on ``a`` (``a`` of the 1500 LSB pilot
+swings from about 6,700 to 14,000 beside a 3000 LSB beat), so keep each tone
+well above this minimum. The I arm feeds only the lock detector and is not
+part of the ring.
 
 The whole ring is 10 cycles. A change of ``P`` at stage 10 changes the error at
 stage 7 seven cycles later (stages 1 to 7), and a change of the error changes
@@ -385,7 +398,7 @@ four 16x32 steps a product, 16 cycles a readout. A readout's correction uses
 FIR
 ---
 
-The FIR filters the first ``2 * FIR_MACS`` of these channels:
+Every readout gives one 64-bit word on each of 12 channels:
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +425,13 @@ telemetry boundary, every 8 readouts, each channel gives::
 ``x[m]`` is the channel's newest readout at the boundary, ``x`` is taken as
 64-bit signed, the sum is exact, and taps older than the fill count contribute
 0. The fill count restarts at 0 at reset and when a new ratio takes effect.
-Channel ``ch`` keeps its history in ``u_history0`` when ``ch`` is even and in
-``u_history1`` when it is odd.
+
+Only channels 0 to ``2 * FIR_MACS - 1`` are filtered. The other channels are
+still reported in every frame, each as its ``x[m]`` of that boundary, so the
+wavefront, pilot and sum channels reach the processor at any ``FIR_MACS``.
+Channel ``ch`` is filtered by unit ``ch mod FIR_MACS``, and its history is
+kept in ``u_history0`` when that unit is even and in ``u_history1`` when it is
+odd.
 
 Readout and telemetry rates
 ===========================
@@ -477,10 +495,11 @@ Link bandwidth and the lowest ratio
 
 The link carries one byte per link cycle, 40 MB/s each way. Frames may take
 at most half of the transmit side, so that read responses always have room.
-The largest frame, at ``FIR_MACS = 6``, has 1 header word, 12 FIR words and
-4 correlation words, 17 words of 8 bytes. With the type byte and the CRC its
-body is ``1 + 136 + 2 = 139`` bytes, and with every body byte escaped the
-packet is at most ``1 + 2 x 139 = 279`` bytes.
+Every frame has 1 header word, 12 channel words (FIR outputs and unfiltered
+readouts) and 4 correlation words, 17 words of 8 bytes at any ``FIR_MACS``.
+With the type byte and the CRC its body is ``1 + 136 + 2 = 139`` bytes, and
+with every body byte escaped the packet is at most ``1 + 2 x 139 = 279``
+bytes.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +508,7 @@ packet is at most ``1 + 2 x 139 = 279`` bytes.
    * - R
      - Telemetry interval
      - Half the link carries
-     - Largest frame fits
+     - Frame fits
    * - 64
      - 7.53 us
      - 150 bytes
@@ -499,9 +518,8 @@ packet is at most ``1 + 2 x 139 = 279`` bytes.
      - 301 bytes
      - yes
 
-The lowest legal ratio is therefore ``R = 128`` (``n = 7``), and the register
-refuses a code below 7 or above 16. At ``FIR_MACS = 4`` a frame has 13 words
-and at most 215 bytes.
+The lowest legal ratio is therefore ``R = 128`` (``n = 7``) for every
+``FIR_MACS``, and the register refuses a code below 7 or above 16.
 
 Shared memories
 ===============
