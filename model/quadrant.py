@@ -305,8 +305,8 @@ class Quadrant:
         else:
             count[pilot_context] = min(count[pilot_context] + 1, 255)
         saturation = [
-            int((self.saturation[0] and not clear_sticky) or (self.saturated and not pilot_context)),
-            int((self.saturation[1] and not clear_sticky) or (self.saturated and pilot_context)),
+            int((self.saturation[0] and not clear_sticky) or (self.saturated and self.run[7] and not pilot_context)),
+            int((self.saturation[1] and not clear_sticky) or (self.saturated and self.run[7] and pilot_context)),
         ]
         status = (
             (self.count[0] == 255)

@@ -15,7 +15,8 @@ module link_tx (
 
   logic advance;
 
-  // Let ready select the next byte so that one byte leaves every link cycle
+  // Let ready select the next byte so that one byte leaves every link cycle.
+  // Data loads only from a written FIFO word, so it never shows an unwritten one.
   assign advance = !link_tx_valid || link_tx_ready;
   assign fifo_read = advance && !fifo_empty;
 
@@ -25,7 +26,8 @@ module link_tx (
       link_tx_data  <= 8'h00;
     end else if (advance) begin
       link_tx_valid <= !fifo_empty;
-      link_tx_data  <= fifo_data;
+      if (!fifo_empty)
+        link_tx_data <= fifo_data;
     end
   end
 

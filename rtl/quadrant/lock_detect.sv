@@ -40,14 +40,16 @@ module lock_detect (
     end
   end
 
-  // Keep saturation until a status write, a new event wins over the clear
+  // Keep saturation until a status write, a new event wins over the clear.
+  // Only a running context can saturate, since a stopped one reads the
+  // table before it is loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_saturation  <= 1'b0;
       pilot_saturation <= 1'b0;
     end else begin
-      beat_saturation  <= (beat_saturation && !clear_sticky) || (saturated && !pilot_context);
-      pilot_saturation <= (pilot_saturation && !clear_sticky) || (saturated && pilot_context);
+      beat_saturation  <= (beat_saturation && !clear_sticky) || (saturated && sample_running && !pilot_context);
+      pilot_saturation <= (pilot_saturation && !clear_sticky) || (saturated && sample_running && pilot_context);
     end
   end
 
