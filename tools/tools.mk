@@ -8,3 +8,6 @@ PNR_RUN = laypnr -exit
 
 # Equivalence of a placed netlist with the RTL
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
+
+# Four-state simulation with the kit's cell models, no specify blocks
+SIM_RUN = tools/sim_job.sh
