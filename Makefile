@@ -43,8 +43,10 @@ phasemeter_PLACE_DENSITY := 0.60
 # Clock tree and routing
 CTS_MAX_SKEW := 0.15
 HOLD_MARGIN := 0.1
+ROUTED_HOLD_MARGIN := 0.05
 cts_SETTINGS = $(CTS_MAX_SKEW) $(HOLD_MARGIN)
-export CTS_MAX_SKEW HOLD_MARGIN
+route_SETTINGS = $(ROUTED_HOLD_MARGIN)
+export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
 
 QUADRANT_UTILIZATION := 0.54
 # Partition height over width. The plan gives 1.475 (718 x 1059 um); from
@@ -160,6 +162,14 @@ $(VIEW_DIR)/quadrant_%.lib: $(VIEW_DIR)/views.sha
 
 $(QUADRANT_VIEW_LEF): $(QUADRANT_VIEW_LIB)
 
+# Layers of the clock trunks in a routed layout
+.PHONY: clock-trunks-quadrant clock-trunks-phasemeter
+clock-trunks-quadrant: $(QUADRANT_DIR)/route.odb
+	$(PYTHON_EXE) scripts/clock_trunk_report.py $(QUADRANT_DIR)/final/quadrant.def | tee $(QUADRANT_DIR)/clock_trunks.rpt
+
+clock-trunks-phasemeter: $(PHASEMETER_DIR)/route.odb
+	$(PYTHON_EXE) scripts/clock_trunk_report.py $(PHASEMETER_DIR)/final/phasemeter.def | tee $(PHASEMETER_DIR)/clock_trunks.rpt
+
 # Checks of the placed floorplan
 check_env = $(call level_env,$(1)) STAGE_INPUT=$(2) CHECK_UTILIZATION=$(if $(filter quadrant,$(1)),$(QUADRANT_UTILIZATION),$(TOP_UTILIZATION))
 
@@ -229,3 +239,83 @@ ci-layout: placed-quadrant check-floorplan-fails equivalence-quadrant
 ci-early: ci-layout views-quadrant synth-phasemeter
 	signoff run signoff/quadrant.toml --early $(QUADRANT_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/quadrant_early
 	signoff run signoff/phasemeter.toml --early $(PHASEMETER_DIR)/synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/phasemeter_early
+
+# Project checks beside sign-off
+#
+# Each reads the newest netlist or database that the flow has left and
+# prints a PASS or FAIL line. The *-fails targets run a check on a bad
+# input from tests/cases/ and pass only if the check fails.
+CHECK_DIR := $(BUILD)/checks
+newest_netlist = $(or $(shell ls -t $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/place.v 2>/dev/null | head -1),$(BUILD)/$(1)/place.v)
+newest_database = $(or $(shell ls -t $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/place.odb 2>/dev/null | head -1),$(BUILD)/$(1)/place.odb)
+ALL_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/quadrant/*.sv)) $(sort $(wildcard rtl/phasemeter/*.sv))
+export SIM_RUN PNR_RUN
+
+# Expect a check to fail, and show its FAIL lines
+define expect_failure
+	@if $(1) > $(2) 2>&1; then \
+		cat $(2); echo "$@: the bad input passed"; exit 1; \
+	else \
+		grep "FAIL" $(2); echo "$@: failure detected"; \
+	fi
+endef
+
+.PHONY: scan-shift-quadrant scan-shift-phasemeter scan-shift-fails
+scan-shift-quadrant:
+	$(PYTHON_EXE) scripts/scan_shift.py quadrant $(CHECK_DIR)/scan_quadrant $(call newest_netlist,quadrant)
+
+scan-shift-phasemeter:
+	$(PYTHON_EXE) scripts/scan_shift.py phasemeter $(CHECK_DIR)/scan_phasemeter $(call newest_netlist,phasemeter) $(call newest_netlist,quadrant)
+
+# One quadrant flop with its scan enable tied low must break its chain
+scan-shift-fails:
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	$(PYTHON_EXE) tests/cases/scan_enable_cut.py $(call newest_netlist,quadrant) $(CHECK_DIR)/scan_bad/quadrant.v
+	$(call expect_failure,$(PYTHON_EXE) scripts/scan_shift.py quadrant $(CHECK_DIR)/scan_bad $(CHECK_DIR)/scan_bad/quadrant.v,$(CHECK_DIR)/scan_bad/check.log)
+
+.PHONY: xcheck xcheck-fails
+xcheck:
+	scripts/xcheck.sh $(CHECK_DIR)/xcheck $(ALL_RTL)
+
+# lock_valid without its reset value must show as unknown
+xcheck-fails:
+	@mkdir -p $(CHECK_DIR)/xcheck_bad
+	sed -f tests/cases/xcheck_lock_valid_unreset.sed rtl/phasemeter/lock_sum.sv > $(CHECK_DIR)/xcheck_bad/lock_sum.sv
+	$(call expect_failure,scripts/xcheck.sh $(CHECK_DIR)/xcheck_bad $(filter-out rtl/phasemeter/lock_sum.sv,$(ALL_RTL)) $(CHECK_DIR)/xcheck_bad/lock_sum.sv,$(CHECK_DIR)/xcheck_bad/check.log)
+	@grep -q "xcheck: lock_valid unknown" $(CHECK_DIR)/xcheck_bad/check.log || { echo "xcheck-fails: lock_valid was not reported"; exit 1; }
+
+.PHONY: timing-summary-quadrant timing-summary-phasemeter timing-summary-fails
+timing-summary-quadrant:
+	$(call level_env,quadrant) $(PYTHON_EXE) scripts/timing_summary.py quadrant $(QUADRANT_DIR)
+
+timing-summary-phasemeter:
+	$(call level_env,phasemeter) $(PYTHON_EXE) scripts/timing_summary.py phasemeter $(PHASEMETER_DIR)
+
+# A setup uncertainty of 2 ns and a missing shift mode must both fail
+timing-summary-fails:
+	$(call expect_failure,$(call level_env,quadrant) SUMMARY_SDC_DIR=tests/cases/timing_summary $(PYTHON_EXE) scripts/timing_summary.py quadrant $(QUADRANT_DIR) $(CHECK_DIR)/timing_bad,$(CHECK_DIR)/timing_bad.log)
+
+.PHONY: flat-timing flat-timing-fails
+flat_env = QUADRANT_SRAMS="$(quadrant_SRAM_MACROS)" PHASEMETER_SRAMS="$(phasemeter_SRAM_MACROS)"
+
+flat-timing:
+	$(flat_env) $(PYTHON_EXE) scripts/flat_timing.py $(BUILD) $(CHECK_DIR)/flat_timing
+
+# The same setup uncertainty at the top must fail paths across the boundary
+flat-timing-fails:
+	$(call expect_failure,$(flat_env) FLAT_SDC_DIR=tests/cases/flat_timing $(PYTHON_EXE) scripts/flat_timing.py $(BUILD) $(CHECK_DIR)/flat_timing_bad,$(CHECK_DIR)/flat_timing_bad.log)
+
+.PHONY: floorplan-figures floorplan-figures-fails
+floorplan-figures:
+	$(call check_env,quadrant,$(call newest_database,quadrant)) $(PNR_RUN) scripts/floorplan_figures.tcl
+	$(call check_env,phasemeter,$(call newest_database,phasemeter)) $(PNR_RUN) scripts/floorplan_figures.tcl
+
+# A channel widened past 40 um must fail
+floorplan-figures-fails:
+	@mkdir -p $(CHECK_DIR)/figures_bad
+	$(call level_env,phasemeter) LEVEL_DIR=$(CHECK_DIR)/figures_bad STAGE_INPUT=$(call newest_database,phasemeter) $(PNR_RUN) tests/cases/wide_channel.tcl > $(CHECK_DIR)/figures_bad/make.log 2>&1
+	$(call expect_failure,$(call check_env,phasemeter,$(CHECK_DIR)/figures_bad/bad.odb) $(PNR_RUN) scripts/floorplan_figures.tcl,$(CHECK_DIR)/figures_bad/check.log)
+
+.PHONY: project-checks project-checks-fails
+project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures
+project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails

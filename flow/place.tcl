@@ -11,6 +11,25 @@ write_db $level_dir/global.odb
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Put a buffer on every switching port, so that a neighbour's wire meets
+# no logic directly, and keep these buffers through later repairs
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
+# Buffer the inputs that buffer_ports passes over, such as a reset that
+# drives its synchronizer and a bypass mux. Clocks and the scan controls,
+# which are held by case analysis, stay as they are.
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {$name in {clk_core clk_link scan_en scan_mode}} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer_$name -net_name port_net_$name
+    puts "place: buffer on input $name"
+}
+
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design

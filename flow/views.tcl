@@ -1,9 +1,8 @@
 # Partition abstract and timing view
 
-# These views are written from the placed partition and stand in for the
-# routed partition's until it exists. Each corner runs in its own session,
-# since a session with several corners gives every view the slow
-# clock-to-output and hides hold misses at the top.
+# The views are written from the routed partition with extracted wires.
+# Each corner runs in its own session, since a session with several corners
+# gives every view the slow clock-to-output and hides hold misses at the top.
 
 set level_dir $::env(LEVEL_DIR)
 set view_dir $level_dir/views
@@ -23,12 +22,18 @@ foreach line [split $sdc_text \n] {
 close $view_channel
 set ::env(STAGE_SDC) $view_sdc
 
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+
+# Extract the routed wires at this corner
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
 
 # Leave derates to the top, which applies OCV and the grade to the view's arcs
 unset_timing_derate
 
 write_timing_model -library_name quadrant_$corner $view_dir/quadrant_$corner.lib
+report_clock_latency -digits 3
+puts "views: $corner written"
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/quadrant.lef
 }

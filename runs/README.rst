@@ -1,0 +1,99 @@
+Runs
+====
+
+Each row is one build of a level from placement to a routed database, made
+with ``make routed`` at ``THREADS=8``. Slack is in ns, setup at the slow
+corner with the grade and hold at the fast corner, on the flow's own
+extraction after routing. Sign-off's figures, where a row has them, come
+from ``signoff run ... --only timing,layout`` on the same layout.
+Overflow is the global router's count against the adjusted capacity, and
+router violations are those left by detailed routing. Area is sign-off's
+``cell_area_um2`` (no fill).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Overflow
+     - Router violations
+     - Antennas
+     - Area (um2)
+   * - Q1
+     - quadrant routed
+     - 0.612
+     - 0.0
+     - -0.007
+     - 0
+     - 0
+     - 0
+     - not measured
+   * - Q2
+     - quadrant routed, sign-off timing and layout
+     - 0.612 (sign-off 0.846)
+     - 0.0
+     - 0.053 (sign-off 0.052)
+     - 0
+     - 0
+     - 0
+     - 333,520
+   * - Q3
+     - quadrant routed, sign-off timing and layout
+     - 0.610 (sign-off 0.863)
+     - 0.0
+     - 0.051 (sign-off 0.049)
+     - 0
+     - 0
+     - 0
+     - 334,180
+   * - Q4
+     - quadrant routed, whole sign-off
+     - 0.599
+     - 0.0
+     - 0.051
+     - 0
+     - 0
+     - 0
+     - see Q4's sign-off
+   * - P1
+     - phasemeter routed
+     - 0.337
+     - 0.0
+     - 0.050
+     - 133 tracks on 97 edges
+     - 0
+     - 0
+     - not measured
+   * - P2
+     - phasemeter routed, sign-off timing and layout
+     - 0.339
+     - 0.0
+     - 0.054
+     - 420 tracks on 205 edges
+     - 0
+     - 0
+     - not measured
+   * - P3
+     - phasemeter routed, sign-off timing and layout
+     - 0.341
+     - 0.0
+     - 0.051
+     - 1316 tracks on 1142 edges
+     - 0
+     - 0
+     - see P3's sign-off
+
+Records
+-------
+
+===========================  ==========  ==============================================
+Record                       Runs        Decision
+===========================  ==========  ==============================================
+``quadrant_routed_hold.rst``  Q1, Q2     Hold is repaired again on extracted wires
+``quadrant_port_buffers.rst`` Q2, Q3     Every switching port gets a buffer
+``phasemeter_overflow.rst``   P1 to P3   Overflow at the partitions' pin rows stays open
+``phasemeter_electrical.rst`` P2, P3     Scan controls and a reset port are repaired
+===========================  ==========  ==============================================
