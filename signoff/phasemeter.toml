@@ -68,3 +68,10 @@ sdc = ["constraints/phasemeter.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/phasemeter.shift.sdc"]
+
+# Scan flops and chains are added in layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

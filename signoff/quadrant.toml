@@ -30,3 +30,17 @@ input_ns = [0.1, 3.5]
 [[timing.port]]
 name = ["error", "beat_valid", "beat_run", "phase", "readout_*", "cfg_done", "cfg_error", "status", "scan_out*"]
 output_ns = [0.0, 3.5]
+
+# Scan flops and chains are added in layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The partition takes its reset already synchronized, and the scan bypass of
+# that synchronizer sits in the top
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the reset bypass for scan is in the top's synchronizer, so the partition only carries the pin for a uniform scan interface"
