@@ -88,6 +88,7 @@ class Quadrant:
         # Context and run flag of stages 4 to 9 and 4 to 7
         self.context = {stage: 0 for stage in range(4, 10)}
         self.run = {stage: 0 for stage in range(4, 8)}
+        self.despread_hold = 0
         self.beat_valid = 0
 
         # Configuration
@@ -220,8 +221,8 @@ class Quadrant:
         else:
             sine_read_data = self.sine_memory[table_address]
 
-        # Code memory port
-        enabled = beat_running
+        # Code memory port, enabled by the run flag of the beat sample at stage 5
+        enabled = self.despread_hold if context[5] else self.run[5]
         fetch_request = self.fetch_pending if enabled else 1
         fetch_slot = 2 if enabled else self.refresh_slot
         fetch_address = (self.window_base + fetch_slot - 1) & 0xFF
@@ -496,6 +497,8 @@ class Quadrant:
         self.gains = gains
         self.code_frequency = code_frequency
 
+        if not context[5]:
+            self.despread_hold = self.run[5]
         self.run = {4: run4, 5: self.run[4], 6: self.run[5], 7: self.run[6]}
         self.beat_valid = int(not context[6])
         self.context = {4: self.slot_reg, 5: context[4], 6: context[5], 7: context[6], 8: context[7], 9: context[8]}

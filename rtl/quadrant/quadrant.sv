@@ -85,6 +85,8 @@ module quadrant (
   logic [31:0]        early;
   logic [31:0]        prompt;
   logic [31:0]        late;
+  logic               despread_hold;
+  logic               despread_enabled;
 
   assign scan_out = 4'd0;
 
@@ -258,6 +260,18 @@ module quadrant (
     .status         (status)
   );
 
+  // Enable the despreader by the run flag of the beat sample at stage 5,
+  // held through the pilot cycles
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      despread_hold <= 1'b0;
+    end else if (!context_delay[5]) begin
+      despread_hold <= run_delay[5];
+    end
+  end
+
+  assign despread_enabled = context_delay[5] ? despread_hold : run_delay[5];
+
   // Code memory, a configuration access wins and the fetch retries
   assign fetch_granted = fetch_request && !code_access;
   assign code_address  = code_access ? request_address[7:0] : fetch_address;
@@ -275,7 +289,7 @@ module quadrant (
     .clk            (clk_core),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .enabled        (beat_running),
+    .enabled        (despread_enabled),
     .beat_sample    (!context_delay[5]),
     .product        (quadrature),
     .code_frequency (code_frequency),
