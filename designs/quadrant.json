@@ -42,7 +42,6 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=config_live",
       "+test=reset"
     ]
   },

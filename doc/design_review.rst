@@ -47,7 +47,8 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
        ``FIR_MACS = 6``), and ``R`` is at least 128.
      - FIR unit testbench ``fir_tb`` at ``FIR_MACS = 2`` and 6 at
        ``R = 128``, bit-exact against the model, and
-       ``phasemeter_tb +test=workload`` at ``R = 128``
+       ``phasemeter_tb +test=ratio`` (frames at ``R = 128`` and 256 against
+       the model)
    * - R4
      - At ``R = 32`` and ``FIR_MACS = 6`` the frames need 25.5 MB/s, more
        than the half of the link left after responses, so unsent frames pile
@@ -55,7 +56,7 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
      - medium
      - The lowest legal ratio is derived as 128 from the largest escaped
        frame, and smaller codes are refused with error code 3.
-     - ``phasemeter_tb +test=ratio_change`` (code 6 refused),
+     - ``phasemeter_tb +test=config`` (codes 6 and 17 refused),
        ``+test=workload`` at ``R = 128`` with ready high
    * - R5
      - With the ratio held in each quadrant as well as at the top, a quadrant
@@ -65,7 +66,8 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
      - The ratio is held only at the top and sent with every strobe. A change
        takes effect at a telemetry boundary, clears the combs and the FIR
        fill, and sets the refill flag.
-     - ``phasemeter_tb +test=ratio_change``
+     - ``phasemeter_tb +test=ratio`` (change from ``n = 7`` to 8, frames
+       flagged and then equal to the model)
    * - R6
      - The partition's error and phase registers hold beat and pilot values in
        turn, so a collection register that loads every cycle mixes pilot error
@@ -73,8 +75,8 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
      - medium
      - The partition drives ``beat_valid``, and the top's collection and
        wavefront registers load only on it.
-     - ``phasemeter_tb +test=beat_pilot`` (beat and pilot at clearly
-       different frequencies, against the model)
+     - ``phasemeter_tb +test=workload`` (beat at 10 MHz and pilot at
+       23 MHz, every lock word against the model)
    * - R7
      - A coefficient write meets a FIR read on the single port, units with
        their own coefficient reads need 1.5 reads a cycle, and a
@@ -85,7 +87,10 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
        one-word buffer and a bank switch waits for them. Sine-table access
        needs both loops stopped, and a code-memory access wins over the
        fetch, which is retried.
-     - ``phasemeter_tb +test=config_live``, ``quadrant_tb +test=config_live``
+     - ``phasemeter_tb +test=config`` (code-memory write and sine-table
+       reload while the other loops run), ``quadrant_tb +test=workload``
+       (refused table access and code-memory writes during tracking). A
+       coefficient write during FIR reads is not covered.
    * - R8
      - A latency measured from sample input to phase output covers stages 3
        to 10 and reads 8, and would still read 8 if the table read took two
@@ -104,7 +109,7 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
        quadrant whose beat loop ran for that sample, and a stopped or masked
        quadrant adds zero.
      - ``phasemeter_tb +test=reset_core``, ``+test=frame_align``,
-       ``+test=loop_stop`` (one quadrant stopped for a table reload)
+       ``+test=config`` (one quadrant stopped for a table reload)
    * - R10
      - The band was sized with the channels' area, which holds no logic, so
        its height followed from neither definition of its utilization.
@@ -140,8 +145,8 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
      - Frames are flagged until 35 readouts have arrived, so the fifth frame
        (readouts 9 to 40) is the first unflagged one. The same holds after
        reset.
-     - ``phasemeter_tb +test=ratio_change`` (four flagged frames, the fifth
-       equal to the model), ``+test=reset_core``
+     - ``phasemeter_tb +test=ratio`` (four flagged frames after reset and
+       after the change, the fifth equal to the model)
    * - S3
      - With ``link_tx_ready`` held low the framer fills the buffer in about
        ten intervals and then overwrites the frame being sent, which later
@@ -150,5 +155,6 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
      - A frame is written only if all its words fit in the free space.
        Otherwise it is dropped whole and counted in the next frame's header
        and in ``STATUS``, and unread words are never overwritten.
-     - ``phasemeter_tb +test=buffer_full`` (ready low until frames drop, then
-       every frame whole, and counts and counter gaps as the model gives)
+     - ``phasemeter_tb +test=backpressure`` (ready low until frames drop,
+       then every frame whole, with counter gaps equal to the dropped
+       counts)
