@@ -222,14 +222,16 @@ the next cycle in which its stage 8 and stage 10 see the bit set. The
 the sample at stage 3 and carried to stage 7.
 
 Each context has a sticky saturation flag, set whenever its ``e`` saturates
-(a saturated ``a`` is not flagged), and a lock detector. The lock detector is
+in a sample whose run flag is set at stage 7 (a saturated ``a`` is not
+flagged), and a lock detector. The lock detector is
 an 8-bit count of consecutive samples of that context with ``|e| < 4096`` and
 ``a >= 4096``, so the carrier must be present and in phase. Lock is reported
 while the count stands at 255. The count clears in any sample that fails
 either test and while the context is stopped. The level test is needed
-because a context with no tone also has a small error. Note that a stopped
-context still computes ``e`` and can set its saturation flag, for example with
-all gains at their reset value of 0.
+because a context with no tone also has a small error. A stopped context
+still computes ``e`` but never sets its saturation flag, because it reads the
+sine table before the table is loaded, and unknown words would otherwise set
+the flag after power-up.
 
 In lock, ``a`` settles near ``A * 32767 / 2^(err_shift + 1)`` for a tone of
 ``A`` LSB, so the smallest tone that can report lock is about
