@@ -42,7 +42,9 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=reset"
+      "+test=reset",
+      "+test=lock",
+      "+test=ratio"
     ]
   },
   "spec": "doc/plan.rst",

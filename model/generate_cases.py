@@ -129,6 +129,59 @@ def quadrant_cases(table, code):
     return len(stimulus_a), len(cycles)
 
 
+def quadrant_ratio_case(table, code):
+    """Tracking through a ratio change from n = 7 to 8, every burst kept."""
+    quadrant = Quadrant()
+    quadrant.table = list(table)
+    quadrant.code = list(code)
+    beat_centre = tone_increment(BEAT_HZ)
+    pilot_centre = tone_increment(PILOT_HZ)
+    config = [
+        (0x001, beat_centre & MASK32), (0x002, beat_centre >> 32),
+        (0x003, pilot_centre & MASK32), (0x004, pilot_centre >> 32),
+        (0x005, TRACK_BEAT_GAINS), (0x006, TRACK_PILOT_GAINS),
+        (0x007, CODE_FREQ), (0x000, 3),
+    ]
+    quadrant.reset()
+    for address, data in config:
+        quadrant.cfg_write(address, data)
+
+    # strobes every 2R cycles, six at n = 7 and the rest at n = 8
+    samples = tone_samples(2800, BEAT_HZ - 15e3, PILOT_HZ + 9e3, 0.3, 2.2, 5)
+    strobes = {}
+    cycle = 64
+    for index in range(14):
+        ratio = RATIO_CODE if index < 6 else RATIO_CODE + 1
+        strobes[cycle] = ratio
+        cycle += 2 << ratio
+    cycles = [(0, 0, 0, 0)] * IDLE
+    for n, value in enumerate(samples):
+        for half in range(2):
+            cycle = 2 * n + half
+            ratio = strobes.get(cycle, 0)
+            cycles.append((value & 0x3FFF, 1, int(ratio > 0), ratio))
+    cycles += [(0, 0, 0, 0)] * 24
+    assert max(strobes) + 16 < 2 * len(samples) + 24
+
+    # the ratio code counts only with a strobe, so other rows carry 0
+    for index in range(IDLE):
+        quadrant.step(0, index & 1, 0, 0, RATIO_CODE)
+    rows = []
+    for index, (sample, valid, strobe, ratio) in enumerate(cycles):
+        out = quadrant.step(sample, index & 1, valid, strobe, ratio if strobe else RATIO_CODE)
+        row = quadrant.status() << 50
+        row |= out["beat_valid"] << 49 | out["beat_run"] << 48
+        row |= out["error"] << 32 | out["phase"]
+        rows.append(row)
+    readouts = [word for burst in quadrant.readouts for word in burst]
+
+    stimulus = [(s & 0x3FFF) | (v << 14) | (b << 15) | (r << 16) for s, v, b, r in cycles]
+    write_hex("quadrant_ratio_stimulus.hex", stimulus, 6)
+    write_hex("quadrant_ratio_expect.hex", rows, 14)
+    write_hex("quadrant_ratio_readouts.hex", readouts, 8)
+    print(f"quadrant ratio: {len(cycles)} cycles, {len(quadrant.readouts)} readouts")
+
+
 # Phasemeter cases
 
 TOP_BEAT_GAINS = TRACK_BEAT_GAINS
@@ -237,6 +290,7 @@ def main():
     write_hex("sine_table.hex", table, 8)
     write_hex("code_memory.hex", code, 4)
     quadrant_cases(table, code)
+    quadrant_ratio_case(table, code)
     lock, without_q2, model = top_workload(table, code)
     rows = [(lock[n] << 16) | without_q2[n] for n in range(len(lock))]
     write_hex("phasemeter_lock.hex", rows, 9)

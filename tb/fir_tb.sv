@@ -244,4 +244,12 @@ module fir_tb;
     $finish;
   end
 
+  // Stop a hung pass or handshake
+  initial begin
+    #(7.35 * 100000);
+    $display("ERROR: watchdog expired at %0t", $time);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
 endmodule

@@ -8,7 +8,9 @@ module quadrant_tb;
   localparam int TRACK_ROWS = 4840;
   localparam int ROWS = LATENCY_ROWS + TRACK_ROWS;
   localparam int BURSTS = 19;
-  localparam int SETTLED_BURSTS = 3;
+  localparam int RATIO_ROWS = 5640;
+  localparam int RATIO_BURSTS = 14;
+  localparam int MAX_ROWS = RATIO_ROWS > ROWS ? RATIO_ROWS : ROWS;
 
   real period_ns = 7.35;
   string test_name = "workload";
@@ -65,8 +67,8 @@ module quadrant_tb;
   // Vectors
   logic [31:0] sine_words [256];
   logic [15:0] code_words [256];
-  logic [15:0] stimulus [ROWS];
-  logic [55:0] expected [ROWS];
+  logic [20:0] stimulus [MAX_ROWS];
+  logic [55:0] expected [MAX_ROWS];
   logic [31:0] readouts [BURSTS * 7];
   logic [41:0] config_words [11];
 
@@ -151,7 +153,7 @@ module quadrant_tb;
 
   function automatic bit status_near(input int row, input logic [5:0] value);
     for (int k = row - 3; k <= row + 3; k++)
-      if (k >= 0 && k < ROWS && expected[k][55:50] == value) return 1'b1;
+      if (k >= 0 && k < MAX_ROWS && expected[k][55:50] == value) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -177,6 +179,15 @@ module quadrant_tb;
     end
     if (!status_near(row, status))
       fail($sformatf("row %0d status %02h, expected %02h", row, status, want[55:50]));
+  endtask
+
+  // Drive the ratio code only with a strobe, and noise between strobes
+  task automatic drive_row(input int row);
+    sample = stimulus[row][13:0];
+    sample_valid = stimulus[row][14];
+    readout_strobe = stimulus[row][15];
+    if (stimulus[row][15]) ratio_code = (stimulus[row][20:16] != 5'd0) ? stimulus[row][20:16] : 5'd7;
+    else ratio_code = 5'($urandom);
   endtask
 
   task automatic play(input int first, input int count, input bit measure);
@@ -206,9 +217,7 @@ module quadrant_tb;
         have_previous = 1'b1;
       end
       row_now = row;
-      sample = stimulus[row][13:0];
-      sample_valid = stimulus[row][14];
-      readout_strobe = stimulus[row][15];
+      drive_row(row);
     end
     @(negedge clk_core);
     check_row(first + count - 1);
@@ -228,11 +237,21 @@ module quadrant_tb;
   // Readout bursts
 
   int burst_words = 0;
+  int expected_bursts = BURSTS;
+  int ratio_change_burst = -1;
   bit collect = 1'b0;
   longint strobe_cycle = -100;
   int burst_index = 0;
 
   always @(posedge clk_core) if (readout_strobe) strobe_cycle <= cycle;
+
+  // Skip the CIC words of the first three readouts after a start or a ratio
+  // change, which the specification leaves undefined. Correlations always count.
+  function automatic bit cic_settling(input int burst, input int word);
+    if (word >= 4) return 1'b0;
+    if (burst < 3) return 1'b1;
+    return ratio_change_burst >= 0 && burst >= ratio_change_burst && burst < ratio_change_burst + 3;
+  endfunction
 
   always @(negedge clk_core) begin
     if (readout_valid && cfg_done) fail("readout_valid and cfg_done together");
@@ -250,11 +269,29 @@ module quadrant_tb;
       fail($sformatf("readout_data %08h outside a burst or read response", readout_data));
 
     if (readout_valid && collect) begin
-      if (burst_words >= BURSTS * 7) fail("readout word beyond the expected bursts");
-      else if (burst_words >= SETTLED_BURSTS * 7 && readout_data !== readouts[burst_words])
+      if (burst_words >= expected_bursts * 7) fail("readout word beyond the expected bursts");
+      else if (!cic_settling(burst_words / 7, burst_words % 7) && readout_data !== readouts[burst_words])
         fail($sformatf("readout word %0d of burst %0d: %08h, expected %08h", burst_words % 7,
                        burst_words / 7, readout_data, readouts[burst_words]));
       burst_words++;
+    end
+  end
+
+  // Constant frequency words: every settled readout is the word with 10 fractional bits
+  bit constant_check = 1'b0;
+  logic [63:0] constant_readout [2];
+  int constant_words = 0;
+
+  always @(negedge clk_core) begin
+    if (constant_check && readout_valid) begin
+      if (constant_words >= 3 * 7 && constant_words % 7 < 4) begin
+        logic [31:0] want;
+        want = constant_readout[(constant_words % 7) / 2][32 * ((constant_words % 7) % 2) +: 32];
+        if (readout_data !== want)
+          fail($sformatf("constant readout word %0d of burst %0d: %08h, expected %08h", constant_words % 7,
+                         constant_words / 7, readout_data, want));
+      end
+      constant_words++;
     end
   end
 
@@ -355,9 +392,7 @@ module quadrant_tb;
       begin
         for (int row = LATENCY_ROWS; row < LATENCY_ROWS + 1500; row++) begin
           @(negedge clk_core);
-          sample = stimulus[row][13:0];
-          sample_valid = stimulus[row][14];
-          readout_strobe = stimulus[row][15];
+          drive_row(row);
         end
       end
       begin
@@ -397,6 +432,196 @@ module quadrant_tb;
     collect = 1'b0;
     if (burst_words != BURSTS * 7)
       fail($sformatf("%0d readout words, expected %0d", burst_words, BURSTS * 7));
+
+    $display("reset in the cycle of a refused response");
+    idle(4);
+    response_write = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = 10'h009;
+    cfg_wdata = 32'h0;
+    @(negedge clk_core);
+    cfg_write = 1'b0;
+    repeat (20) begin
+      if (cfg_done) break;
+      @(negedge clk_core);
+    end
+    if (!cfg_done || !cfg_error) fail("no refused response to a write of 009");
+    rst_n = 1'b0;
+    #1;
+    check_outputs_zero("at the reset edge");
+    repeat (2) begin
+      @(negedge clk_core);
+      check_outputs_zero("in reset");
+    end
+
+    // A request in the last cycle of reset is not taken
+    cfg_write = 1'b1;
+    cfg_addr = 10'h000;
+    cfg_wdata = 32'h3;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    cfg_write = 1'b0;
+    repeat (20) begin
+      @(negedge clk_core);
+      if (cfg_done) fail("response to a request made in reset");
+    end
+    read_expect(10'h000, 32'h0, 1'b0);
+  endtask
+
+  task automatic check_outputs_zero(input string when);
+    if (error !== 16'h0 || beat_valid !== 1'b0 || beat_run !== 1'b0 || phase !== 32'h0
+        || readout_data !== 32'h0 || readout_valid !== 1'b0 || cfg_done !== 1'b0 || cfg_error !== 1'b0
+        || status !== 6'h0)
+      fail($sformatf("outputs not 0 %s: error %04h phase %08h data %08h valid %0b done %0b error %0b status %02h",
+                     when, error, phase, readout_data, readout_valid, cfg_done, cfg_error, status));
+  endtask
+
+  // Lock and saturation rules on held samples
+
+  task automatic hold_sample(input logic [13:0] value, input int cycles, input bit no_lock = 1'b0);
+    sample = value;
+    sample_valid = 1'b1;
+    readout_strobe = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (no_lock && status[1:0] !== 2'b00) begin
+        fail($sformatf("lock reported with no tone, status %02h", status));
+        break;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] open_gains(input int err_shift);
+    return {2'd0, 6'd63, 2'd0, 6'd63, 4'd0, 4'(err_shift), 8'd0};
+  endfunction
+
+  function automatic logic [15:0] saturate16(input longint value);
+    if (value > 32767) return 16'h7FFF;
+    if (value < -32768) return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  // With a centre of 0 and shifts of 63 the phase stays at 0, so both
+  // contexts mix the held sample with table word 0 and the error is constant
+  task automatic open_case(input int x, input int beat_shift, input int pilot_shift);
+    longint sine0;
+    longint cosine0;
+    logic [15:0] beat_error;
+    logic [15:0] beat_level;
+    logic [15:0] pilot_error;
+    logic [15:0] pilot_level;
+    logic [1:0] locks;
+    sine0 = longint'(signed'(sine_words[0][31:16]));
+    cosine0 = longint'(signed'(sine_words[0][15:0]));
+    beat_error = saturate16((-(longint'(x) * sine0)) >>> beat_shift);
+    beat_level = saturate16((longint'(x) * cosine0) >>> beat_shift);
+    pilot_error = saturate16((-(longint'(x) * sine0)) >>> pilot_shift);
+    pilot_level = saturate16((longint'(x) * cosine0) >>> pilot_shift);
+    locks[0] = $signed(beat_error) > -4096 && $signed(beat_error) < 4096 && $signed(beat_level) >= 4096;
+    locks[1] = $signed(pilot_error) > -4096 && $signed(pilot_error) < 4096 && $signed(pilot_level) >= 4096;
+
+    write_expect(10'h005, open_gains(beat_shift), 1'b0);
+    write_expect(10'h006, open_gains(pilot_shift), 1'b0);
+    hold_sample(14'(x), 600);
+    if (!beat_valid) @(negedge clk_core);
+    $display("sample %0d, shifts %0d and %0d: error %0d, level %0d, lock %02b", x, beat_shift, pilot_shift,
+             $signed(beat_error), $signed(beat_level), locks);
+    if (error !== beat_error) fail($sformatf("sample %0d: error %04h, expected %04h", x, error, beat_error));
+    if (status[1:0] !== locks) fail($sformatf("sample %0d: lock bits %02b, expected %02b", x, status[1:0], locks));
+  endtask
+
+  task automatic clear_status(input string what);
+    hold_sample(14'd0, 20);
+    write_expect(10'h008, 32'h0, 1'b0);
+    idle(2);
+    if (status[3:2] !== 2'b00) fail($sformatf("saturation flags %02b after a STATUS write (%s)", status[3:2], what));
+    read_expect(10'h008, {26'd0, status}, 1'b0);
+  endtask
+
+  task automatic lock_run();
+    load_memories();
+
+    $display("no tone: both loops running on zero samples");
+    configure(3, 8);
+    hold_sample(14'd0, 700, 1'b1);
+    if (status !== 6'h30) fail($sformatf("status %02h with no tone, expected 30", status));
+
+    $display("open loop: lock thresholds on a constant error and level");
+    write_expect(10'h000, 32'h0, 1'b0);
+    for (int address = 1; address <= 4; address++) write_expect(10'(address), 32'h0, 1'b0);
+    write_expect(10'h005, open_gains(1), 1'b0);
+    write_expect(10'h006, open_gains(1), 1'b0);
+    write_expect(10'h000, 32'h3, 1'b0);
+    open_case(81, 1, 1);
+    open_case(-81, 1, 1);
+    open_case(82, 1, 1);
+    open_case(-82, 1, 1);
+    open_case(4097, 15, 15);
+    open_case(4096, 15, 15);
+    open_case(4097, 15, 6);
+    if (status[3:2] !== 2'b00) fail($sformatf("saturation flags %02b without a saturated error", status[3:2]));
+
+    $display("open loop: CIC readouts of constant words, integrators past bit 70");
+    write_expect(10'h000, 32'h0, 1'b0);
+    constant_readout[0] = {54'h3F_FFFF_FFF0_1234, 10'd0};
+    constant_readout[1] = {54'h3F_FFF0_0000_4321, 10'd0};
+    write_expect(10'h001, constant_readout[0][41:10], 1'b0);
+    write_expect(10'h002, 32'(constant_readout[0][63:42]), 1'b0);
+    write_expect(10'h003, constant_readout[1][41:10], 1'b0);
+    write_expect(10'h004, 32'(constant_readout[1][63:42]), 1'b0);
+    write_expect(10'h000, 32'h3, 1'b0);
+    sample = '0;
+    sample_valid = 1'b1;
+    @(negedge clk_core);
+    while (slot !== 1'b1) @(negedge clk_core);
+    constant_check = 1'b1;
+    for (int strobe = 0; strobe < 540; strobe++) begin
+      ratio_code = 5'd7;
+      readout_strobe = 1'b1;
+      @(negedge clk_core);
+      readout_strobe = 1'b0;
+      for (int k = 1; k < 256; k++) begin
+        ratio_code = 5'($urandom);
+        @(negedge clk_core);
+      end
+    end
+    constant_check = 1'b0;
+    if (constant_words != 540 * 7) fail($sformatf("%0d constant readout words, expected %0d", constant_words, 540 * 7));
+    write_expect(10'h000, 32'h0, 1'b0);
+    for (int address = 1; address <= 4; address++) write_expect(10'(address), 32'h0, 1'b0);
+    write_expect(10'h000, 32'h3, 1'b0);
+
+    $display("saturation flags of one running context at a time, and their clear");
+    open_case(400, 0, 15);
+    if (status[3:2] !== 2'b01) fail($sformatf("saturation flags %02b, expected 01", status[3:2]));
+    clear_status("beat");
+    open_case(-400, 15, 0);
+    if (status[3:2] !== 2'b10) fail($sformatf("saturation flags %02b, expected 10", status[3:2]));
+    clear_status("pilot");
+    open_case(-400, 0, 0);
+    if (status[3:2] !== 2'b11) fail($sformatf("saturation flags %02b, expected 11", status[3:2]));
+    clear_status("both");
+  endtask
+
+  // Tracking through a ratio change, with every burst checked
+  task automatic ratio_run();
+    $readmemh("tests/cases/quadrant_ratio_stimulus.hex", stimulus);
+    $readmemh("tests/cases/quadrant_ratio_expect.hex", expected);
+    $readmemh("tests/cases/quadrant_ratio_readouts.hex", readouts);
+    load_memories();
+    configure(3, 8);
+    idle(8);
+    write_expect(10'h008, 32'h0, 1'b0);
+    idle(8);
+
+    $display("tracking from R = 128 to R = 256");
+    expected_bursts = RATIO_BURSTS;
+    ratio_change_burst = 6;
+    collect = 1'b1;
+    play(0, RATIO_ROWS, 1'b0);
+    collect = 1'b0;
+    if (burst_words != RATIO_BURSTS * 7)
+      fail($sformatf("%0d readout words, expected %0d", burst_words, RATIO_BURSTS * 7));
   endtask
 
   initial begin
@@ -417,6 +642,8 @@ module quadrant_tb;
     case (test_name)
       "workload": workload();
       "reset": reset_run();
+      "lock": lock_run();
+      "ratio": ratio_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
