@@ -11,3 +11,6 @@ EQUIVALENCE_JOB = tools/eqcheck_job.sh
 
 # Four-state simulation with the kit's cell models, no specify blocks
 SIM_RUN = tools/sim_job.sh
+
+# Parameter of the simulation's top, NAME=VALUE follows
+SIM_PARAMETER = -G
