@@ -35,10 +35,14 @@ quadrant_SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_
 quadrant_SIGNAL_LAYERS := Metal2-Metal5
 quadrant_SCAN_CHAINS := clk_core 4 0
 quadrant_PLACE_DENSITY := 0.62
+quadrant_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 phasemeter_SRAM_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 phasemeter_SIGNAL_LAYERS := Metal2-TopMetal2
 phasemeter_SCAN_CHAINS := clk_core 3 0 clk_link 1 3
 phasemeter_PLACE_DENSITY := 0.60
+# The band's long buses and pin rows need more of Metal2 and Metal3 than
+# the partition's short wires
+phasemeter_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4-TopMetal2 0.15
 
 # Clock tree and routing
 CTS_MAX_SKEW := 0.15
@@ -53,14 +57,13 @@ QUADRANT_UTILIZATION := 0.54
 # the first synthesis 1.30 leaves the top's band at 52% with 40 um channels.
 QUADRANT_ASPECT := 1.30
 TOP_UTILIZATION := 0.52
-CHANNEL_MIN := 20
 CHANNEL_MAX := 40
 CORE_MARGIN := 3.36
 MACRO_HALO := 10
 PARTITION_HALO := 2
 ROW_CUT := 4
 
-export QUADRANT_UTILIZATION QUADRANT_ASPECT TOP_UTILIZATION CHANNEL_MIN CHANNEL_MAX
+export QUADRANT_UTILIZATION QUADRANT_ASPECT TOP_UTILIZATION CHANNEL_MAX
 export CORE_MARGIN MACRO_HALO PARTITION_HALO ROW_CUT
 export QUADRANT_VIEW_DIR := $(VIEW_DIR)
 export QUADRANT_VIEW_LIB := $(VIEW_DIR)/quadrant_slow.lib
@@ -71,10 +74,11 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 # Environment of one level's steps
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1).func.sdc \
 	SRAM_MACROS="$($(1)_SRAM_MACROS)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
-	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" PLACE_DENSITY=$($(1)_PLACE_DENSITY)
+	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
+	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)"
 
 # Settings that every step's hash covers
-SETTINGS = $(THREADS) $(QUADRANT_UTILIZATION) $(QUADRANT_ASPECT) $(TOP_UTILIZATION) $(CHANNEL_MIN) \
+SETTINGS = $(THREADS) $(QUADRANT_UTILIZATION) $(QUADRANT_ASPECT) $(TOP_UTILIZATION) \
 	$(CHANNEL_MAX) $(CORE_MARGIN) $(MACRO_HALO) $(PARTITION_HALO) $(ROW_CUT)
 
 # A step reruns only when the hash of its inputs changes. The hash file is
@@ -112,7 +116,7 @@ endef
 # One layout step reads the previous step's checkpoint
 define layout_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $$($(2)_SETTINGS))
+	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $$($(1)_LAYER_ADJUSTMENTS) $$($(2)_SETTINGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "$(2): $(1)"
@@ -163,12 +167,27 @@ $(VIEW_DIR)/quadrant_%.lib: $(VIEW_DIR)/views.sha
 $(QUADRANT_VIEW_LEF): $(QUADRANT_VIEW_LIB)
 
 # Layers of the clock trunks in a routed layout
-.PHONY: clock-trunks-quadrant clock-trunks-phasemeter
-clock-trunks-quadrant: $(QUADRANT_DIR)/route.odb
+.PHONY: clock-trunks-quadrant clock-trunks-phasemeter clock-trunks-fails
+clock-trunks-quadrant:
 	$(PYTHON_EXE) scripts/clock_trunk_report.py $(QUADRANT_DIR)/final/quadrant.def | tee $(QUADRANT_DIR)/clock_trunks.rpt
 
-clock-trunks-phasemeter: $(PHASEMETER_DIR)/route.odb
+clock-trunks-phasemeter:
 	$(PYTHON_EXE) scripts/clock_trunk_report.py $(PHASEMETER_DIR)/final/phasemeter.def | tee $(PHASEMETER_DIR)/clock_trunks.rpt
+
+# One trunk wire moved to Metal3 must fail
+clock-trunks-fails:
+	@mkdir -p $(CHECK_DIR)/trunk_bad
+	$(PYTHON_EXE) tests/cases/trunk_on_metal3.py $(QUADRANT_DIR)/final/quadrant.def $(CHECK_DIR)/trunk_bad/quadrant.def | tee $(CHECK_DIR)/trunk_bad/case.log
+	$(call expect_failure,$(PYTHON_EXE) scripts/clock_trunk_report.py $(CHECK_DIR)/trunk_bad/quadrant.def,$(CHECK_DIR)/trunk_bad/check.log)
+	@net=$$(awk '{print $$2}' $(CHECK_DIR)/trunk_bad/case.log); \
+	grep "exception $$net Metal3 .* wire below Metal4" $(CHECK_DIR)/trunk_bad/check.log || { echo "clock-trunks-fails: the moved wire of $$net was not reported"; exit 1; }
+
+# Pictures of the routed levels for the documents
+.PHONY: pictures
+pictures:
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(QUADRANT_DIR)/final/quadrant.def doc/images/quadrant.png --width 400
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(PHASEMETER_DIR)/final/phasemeter.def doc/images/phasemeter.png --lef $(QUADRANT_VIEW_LEF) --width 800
 
 # Checks of the placed floorplan
 check_env = $(call level_env,$(1)) STAGE_INPUT=$(2) CHECK_UTILIZATION=$(if $(filter quadrant,$(1)),$(QUADRANT_UTILIZATION),$(TOP_UTILIZATION))
@@ -227,7 +246,7 @@ equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
 SIGNOFF_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-layout ci-early
-ci: ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early fir-bench
 	@echo "ci: passed"
 
 ci-function:
@@ -239,6 +258,34 @@ ci-layout: placed-quadrant check-floorplan-fails equivalence-quadrant
 ci-early: ci-layout views-quadrant synth-phasemeter
 	signoff run signoff/quadrant.toml --early $(QUADRANT_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/quadrant_early
 	signoff run signoff/phasemeter.toml --early $(PHASEMETER_DIR)/synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/phasemeter_early
+
+# FIR unit testbench at the smallest and largest FIR_MACS, with the coefficient
+# write that lands in a FIR read cycle
+FIR_BENCH_DIR := $(BUILD)/fir_bench
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FIR_BENCH_FILES := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	rtl/common/clock_gate.sv rtl/common/sram_256x32.sv rtl/common/sram_256x64.sv \
+	rtl/phasemeter/fir_mac.sv rtl/phasemeter/fir.sv tb/fir_tb.sv
+
+.PHONY: fir-bench
+fir-bench:
+	@mkdir -p $(FIR_BENCH_DIR)
+	@printf '%s\n' $(FIR_BENCH_FILES) > $(FIR_BENCH_DIR)/fir_tb.f
+	@failed=0; \
+	for macs in 2 6; do \
+		log=$(FIR_BENCH_DIR)/fir_macs$$macs.log; \
+		echo "fir-bench: FIR_MACS = $$macs, log $$log"; \
+		timeout 600 $(SIM_RUN) fir_tb $(FIR_BENCH_DIR)/fir_tb.f $(SIM_PARAMETER) FIR_MACS=$$macs > $$log 2>&1; \
+		status=$$?; \
+		grep -E "ERROR|BENCH" $$log | sed 's/^/  /'; \
+		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log; then \
+			echo "fir-bench: FIR_MACS = $$macs PASS"; \
+		else \
+			echo "fir-bench: FIR_MACS = $$macs FAIL (exit status $$status)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 
 # Project checks beside sign-off
 #
@@ -317,5 +364,5 @@ floorplan-figures-fails:
 	$(call expect_failure,$(call check_env,phasemeter,$(CHECK_DIR)/figures_bad/bad.odb) $(PNR_RUN) scripts/floorplan_figures.tcl,$(CHECK_DIR)/figures_bad/check.log)
 
 .PHONY: project-checks project-checks-fails
-project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures
-project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails
+project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter
+project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails

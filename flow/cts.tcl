@@ -15,15 +15,16 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
-# Give the trunk nets, those that reach no register or macro clock pin, the
-# double-width, double-spacing rule. Their layers are Metal4 and Metal5.
+# Give the trunk nets the double-width, double-spacing rule. A trunk net
+# reaches no clock pin of a register, clock gate or SRAM (CLK, A_CLK), so
+# the branch to a partition's clk_core is a trunk and continues inside it.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set leaf 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] || [[$iterm getMTerm] getName] eq "CLK")} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK}} {
             set leaf 1
             break
         }

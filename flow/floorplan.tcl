@@ -57,14 +57,10 @@ if {$level eq "quadrant"} {
     set partition_height [expr {[$partition getHeight] / double($dbu)}]
     set partitions 4
 
-    # Size the band alone at its utilization, then solve the 2:1 die
-    # W * (W / 2 - partition height) = band area for the channel width.
-    set utilization $::env(TOP_UTILIZATION)
-    set band_area [expr {($cell_area + $macro_area) / $utilization}]
-    set width [expr {$partition_height + sqrt($partition_height ** 2 + 2 * $band_area)}]
-    set channel [expr {($width - $partitions * $partition_width) / ($partitions - 1)}]
-    set channel [expr {min($::env(CHANNEL_MAX), max($::env(CHANNEL_MIN), $channel))}]
-    set channel [expr {floor($channel / $site_width) * $site_width}]
+    # Take the widest channels that the specification allows. The channel
+    # mouths carry every partition's pin row and the clock trunk, and at
+    # 20 um they overflowed in global routing.
+    set channel [expr {floor($::env(CHANNEL_MAX) / $site_width) * $site_width}]
     set core_width [expr {$partitions * $partition_width + ($partitions - 1) * $channel}]
 
     # Keep the rails off the die edge, so that supply pins stay on TopMetal2
@@ -74,7 +70,8 @@ if {$level eq "quadrant"} {
     set die_height [snap [expr {$die_width / 2}] $row_height]
     set core_height [expr {$die_height - 2 * $margin_y}]
     set band_height [expr {$core_height - $partition_height}]
-    puts [format "floorplan: channel %.2f um, band %.1f um high" $channel $band_height]
+    set band_utilization [expr {($cell_area + $macro_area) / ($core_width * $band_height)}]
+    puts [format "floorplan: channel %.2f um, band %.1f um high, %.1f%% used" $channel $band_height [expr {100 * $band_utilization}]]
 }
 
 initialize_floorplan -site CoreSite \

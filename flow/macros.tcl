@@ -64,6 +64,24 @@ if {$level eq "quadrant"} {
     }
     puts [format "macros: channels %.2f um" $channel]
 
+    # Keep global placement out of the channels and their mouths, 40 um
+    # deep and 20 um either side, where the pins at the partitions' corners
+    # and the trunk need the tracks. The blockages are soft, so repair and
+    # trunk buffers may still stand there.
+    set mouth_depth 40.0
+    set mouth_side 20.0
+    set partition_bottom [expr {$core_uy - [macro_height [find_macro quadrant *u_quadrant0]]}]
+    for {set index 1} {$index < 4} {incr index} {
+        set channel_west [expr {$core_lx + $index * $partition_width + ($index - 1) * $channel}]
+        set blockage [odb::dbBlockage_create $block \
+            [ord::microns_to_dbu [expr {$channel_west - $mouth_side}]] \
+            [ord::microns_to_dbu [expr {$partition_bottom - $mouth_depth}]] \
+            [ord::microns_to_dbu [expr {$channel_west + $channel + $mouth_side}]] \
+            [ord::microns_to_dbu $core_uy]]
+        $blockage setSoft
+    }
+    puts "macros: soft blockages over 3 channels and their mouths"
+
     # Top SRAMs along the south edge in data-flow order, mirrored so that
     # their pins face north into the band
     set memories [list \

@@ -47,13 +47,32 @@ if {$level eq "phasemeter"} {
     global_connect
 }
 
-# Lower the capacity of the crowded lower layers, which shortens detailed
-# routing. Removing the overflow takes the top more rounds than the early
-# end allows, so the count of rounds is given.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
-global_route -congestion_report_file $level_dir/route_congestion.rpt -congestion_iterations 100 -verbose
+# Keep the trunk nets on Metal4 and Metal5. Only the vias into a buffer's
+# own pins go below.
+set trunks {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        lappend trunks [$net getName]
+    }
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+puts "route: [llength $trunks] trunk nets on Metal4 and Metal5"
+
+# Lower the capacity of the crowded lower layers by the level's own
+# adjustments. Stop where an edge has no free track. Overflow against the
+# adjusted capacity alone is reported and left to detailed routing.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+tee -variable global_log [list global_route -congestion_report_file $level_dir/route_congestion.rpt -verbose]
+set overflow 0
+set edges 0
+regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $global_log -> edges overflow
+puts "route: global route overflow $overflow tracks on $edges gcell edges"
+if {$overflow && ![string match "*all have free tracks*" $global_log]} {
+    error "route: global route leaves gcell edges without a free track"
+}
 estimate_parasitics -global_routing
 puts [format "route: global route, setup %.3f ns at slow, hold %.3f ns at fast" [scene_slack slow max] [scene_slack fast min]]
 

@@ -7,8 +7,9 @@ corner with the grade and hold at the fast corner, on the flow's own
 extraction after routing. Sign-off's figures, where a row has them, come
 from ``signoff run ... --only timing,layout`` on the same layout.
 Overflow is the global router's count against the adjusted capacity, and
-router violations are those left by detailed routing. Area is sign-off's
-``cell_area_um2`` (no fill).
+router violations are those left by detailed routing. DRC is the count of
+markers from sign-off's run of the kit's deck, where one was run. Area is
+sign-off's ``cell_area_um2`` (no fill).
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +22,7 @@ router violations are those left by detailed routing. Area is sign-off's
      - Overflow
      - Router violations
      - Antennas
+     - DRC
      - Area (um2)
    * - Q1
      - quadrant routed
@@ -30,6 +32,7 @@ router violations are those left by detailed routing. Area is sign-off's
      - 0
      - 0
      - 0
+     - not run
      - not measured
    * - Q2
      - quadrant routed, sign-off timing and layout
@@ -39,6 +42,7 @@ router violations are those left by detailed routing. Area is sign-off's
      - 0
      - 0
      - 0
+     - not run
      - 333,520
    * - Q3
      - quadrant routed, sign-off timing and layout
@@ -48,6 +52,7 @@ router violations are those left by detailed routing. Area is sign-off's
      - 0
      - 0
      - 0
+     - not run
      - 334,180
    * - Q4
      - quadrant routed, whole sign-off
@@ -57,7 +62,18 @@ router violations are those left by detailed routing. Area is sign-off's
      - 0
      - 0
      - 0
+     - not run
      - see Q4's sign-off
+   * - Q5
+     - quadrant routed from the current RTL, whole sign-off
+     - 0.623 (sign-off 0.849)
+     - 0.0
+     - 0.052 (sign-off 0.055)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 334,180
    * - P1
      - phasemeter routed
      - 0.337
@@ -66,6 +82,7 @@ router violations are those left by detailed routing. Area is sign-off's
      - 133 tracks on 97 edges
      - 0
      - 0
+     - not run
      - not measured
    * - P2
      - phasemeter routed, sign-off timing and layout
@@ -75,6 +92,7 @@ router violations are those left by detailed routing. Area is sign-off's
      - 420 tracks on 205 edges
      - 0
      - 0
+     - not run
      - not measured
    * - P3
      - phasemeter routed, sign-off timing and layout
@@ -84,16 +102,49 @@ router violations are those left by detailed routing. Area is sign-off's
      - 1316 tracks on 1142 edges
      - 0
      - 0
+     - not run
      - see P3's sign-off
+   * - P4
+     - phasemeter routed from the current RTL, whole sign-off
+     - 0.397
+     - 0.0
+     - 0.052
+     - 3 tracks on 3 edges
+     - 0
+     - 0
+     - see P4's sign-off
+     - see P4's sign-off
 
 Records
 -------
 
-===========================  ==========  ==============================================
-Record                       Runs        Decision
-===========================  ==========  ==============================================
-``quadrant_routed_hold.rst``  Q1, Q2     Hold is repaired again on extracted wires
-``quadrant_port_buffers.rst`` Q2, Q3     Every switching port gets a buffer
-``phasemeter_overflow.rst``   P1 to P3   Overflow at the partitions' pin rows stays open
-``phasemeter_electrical.rst`` P2, P3     Scan controls and a reset port are repaired
-===========================  ==========  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Runs
+     - Decision
+   * - ``quadrant_routed_hold.rst``
+     - Q1, Q2
+     - Hold is repaired again on extracted wires
+   * - ``quadrant_port_buffers.rst``
+     - Q2, Q3
+     - Every switching port gets a buffer
+   * - ``phasemeter_overflow.rst``
+     - P1 to P3
+     - Overflow at the partitions' pin rows stays open
+   * - ``phasemeter_electrical.rst``
+     - P2, P3
+     - Scan controls and a reset port are repaired
+   * - ``phasemeter_congestion.rst``
+     - P3, P4
+     - Wider channels, spread pins, the top's own layer adjustments
+   * - ``clock_trunks.rst``
+     - Q4, Q5, P3, P4
+     - Trunks kept on Metal4 and Metal5, and a stricter trunk report
+   * - ``quadrant_signoff.rst``
+     - Q5
+     - Layout and timing pass, the testbench fails on the RTL
+   * - ``phasemeter_signoff.rst``
+     - P4
+     - Whole sign-off of the top

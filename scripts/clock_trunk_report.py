@@ -5,10 +5,19 @@ import re
 import sys
 
 TRUNK_LAYERS = ("Metal4", "Metal5")
+LOWER_LAYERS = ("Metal1", "Metal2", "Metal3")
+TRUNK_RULE = "clock_trunk"
 
-# A piece below Metal4 that lies within this distance of a cell on its net
-# is the way down to that cell's pin, not part of the trunk.
-ACCESS_REACH_UM = 2.0
+# Clock pins of registers, clock gates and SRAMs. A clock net that reaches
+# one of these is a leaf net.
+LEAF_PINS = ("CLK", "A_CLK")
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
 
 
 def read_sizes():
@@ -26,17 +35,35 @@ def read_cells(text, units, sizes):
     boxes = {}
     pattern = r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"
     for name, master, x, y, orientation in re.findall(pattern, section):
-        width, height = sizes.get(master, (0.0, 0.0))
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        left, bottom = int(x) / units, int(y) / units
-        boxes[name] = (left, bottom, left + width, bottom + height)
+        left, bottom = int(x), int(y)
+        boxes[name] = (left, bottom, left + round(width * units), bottom + round(height * units))
     return boxes
 
 
-def read_nets(path):
-    with open(path) as handle:
-        text = handle.read()
+def read_ports(text, units):
+    # Outline of each port's pin shape, by net
+    section = text[text.index("\nPINS "):text.index("\nEND PINS")]
+    boxes = {}
+    for body in section.split(";\n"):
+        net = re.search(r"\+ NET (\S+)", body)
+        shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", body)
+        if net and shape and place:
+            x, y = int(place.group(1)), int(place.group(2))
+            turn = ORIENTATIONS[place.group(3)]
+            corners = [turn(int(shape.group(1)), int(shape.group(2))), turn(int(shape.group(3)), int(shape.group(4)))]
+            xs = [x + corner[0] for corner in corners]
+            ys = [y + corner[1] for corner in corners]
+            boxes.setdefault(net.group(1), []).append((min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
+def read_nets(text):
     section = text[text.index("\nNETS "):text.index("\nEND NETS")]
     for body in section.split(";\n")[1:]:
         body = body.strip()
@@ -44,70 +71,89 @@ def read_nets(path):
             yield body
 
 
-def segments(body):
-    # Each routed piece starts with ROUTED or NEW, then its layer, points and vias
+def pieces(body):
+    # Each piece starts with ROUTED or NEW: its layer, TAPER for a wire at
+    # the default width, then points, and a via or a patch (RECT) at the end
     for piece in re.split(r"\b(?:ROUTED|NEW)\s+", body)[1:]:
-        layer = piece.split()[0]
+        piece = piece.split("+")[0]
+        words = piece.split()
+        layer = words[0]
+        tapered = "TAPER" in words[:2]
+        patch = "RECT" in words
         points = []
-        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece.split("RECT")[0]):
             x = points[-1][0] if x == "*" else int(x)
             y = points[-1][1] if y == "*" else int(y)
             points.append((x, y))
+        via = re.search(r"\)\s+(Via\w*|TopVia\w*)", piece)
         length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:]))
-        yield layer, length, points
+        yield layer, tapered, patch, via.group(1) if via else None, length, points
 
 
-def near(points, box, units):
-    left, bottom, right, top = box
-    return all(
-        left - ACCESS_REACH_UM <= x / units <= right + ACCESS_REACH_UM
-        and bottom - ACCESS_REACH_UM <= y / units <= top + ACCESS_REACH_UM
-        for x, y in points
-    )
+def inside(point, box):
+    x, y = point
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
 def main():
     def_path = sys.argv[1]
-    units = 1000
     with open(def_path) as handle:
-        for line in handle:
-            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = int(match.group(1))
-                break
-
-    with open(def_path) as handle:
-        boxes = read_cells(handle.read(), units, read_sizes())
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = read_cells(text, units, read_sizes())
+    ports = read_ports(text, units)
+    print(f"trunk: {def_path}")
+    print("trunk: a trunk net is a clock net that reaches no CLK or A_CLK pin (register, clock gate, SRAM)")
+    print("trunk: a trunk segment is every routed wire of such a net with a length, on any layer and at any width")
+    print("trunk: a segment must lie on Metal4 or Metal5 at the clock_trunk width, and the net must carry that rule")
+    print("trunk: left out is the pin access, the vias, patches and wires that lie wholly inside")
+    print("trunk: the outline of a cell or port pin of the same net; its length is listed by layer")
 
     trunks = 0
     lengths = {}
     access = {}
     exceptions = []
-    for body in read_nets(def_path):
-        name = body.split()[1]
-        if "NONDEFAULTRULE clock_trunk" not in body:
+    for body in read_nets(text):
+        header = body.split("+")[0]
+        name = header.split()[1]
+        clock = "USE CLOCK" in body or f"NONDEFAULTRULE {TRUNK_RULE}" in body
+        connections = re.findall(r"\( (\S+) (\S+) \)", header)
+        if not clock or any(pin in LEAF_PINS for _, pin in connections):
             continue
         trunks += 1
-        cells = [boxes[cell] for cell in re.findall(r"\( (\S+) \S+ \)", body.split("+")[0]) if cell in boxes]
-        for layer, length, points in segments(body):
-            if length == 0:
-                continue
-            if layer in TRUNK_LAYERS:
+        if f"NONDEFAULTRULE {TRUNK_RULE}" not in body:
+            exceptions.append((name, "-", 0.0, f"not under {TRUNK_RULE}"))
+        outlines = [boxes[cell] for cell, _ in connections if cell in boxes] + ports.get(name, [])
+        for layer, tapered, patch, via, length, points in pieces(body):
+            trunk_wire = length > 0 and layer in TRUNK_LAYERS and not tapered
+            if trunk_wire:
                 lengths[layer] = lengths.get(layer, 0) + length
-            elif any(near(points, box, units) for box in cells):
+                continue
+            if length == 0 and layer not in LOWER_LAYERS:
+                continue
+            if points and any(all(inside(point, box) for point in points) for box in outlines):
                 access[layer] = access.get(layer, 0) + length
+            elif length > 0:
+                reason = "wire at the default width" if layer in TRUNK_LAYERS else "wire below Metal4"
+                exceptions.append((name, layer, length / units, reason))
             else:
-                exceptions.append((name, layer, length / units))
+                where = f"at {points[0][0] / units:.2f} {points[0][1] / units:.2f}"
+                exceptions.append((name, layer, 0.0, f"{via or 'patch'} below Metal4 off the net's pins {where}"))
 
-    print(f"trunk: {def_path}")
-    print(f"trunk: {trunks} nets under clock_trunk")
-    print(f"{'Layer':<10}{'Trunk (um)':>12}{'Pin access (um)':>18}")
-    for layer in sorted(set(lengths) | set(access)):
-        print(f"{layer:<10}{lengths.get(layer, 0) / units:>12.1f}{access.get(layer, 0) / units:>18.1f}")
-    for name, layer, length in exceptions:
-        print(f"trunk: exception {name} {layer} {length:.2f} um")
-    print(f"trunk: {len(exceptions)} segments off Metal4 and Metal5")
-    return 1 if exceptions or not trunks else 0
+    print(f"trunk: {trunks} trunk nets")
+    print(f"{'Layer':<10}{'Trunk wire (um)':>18}{'Pin access (um)':>18}")
+    for layer in LOWER_LAYERS + TRUNK_LAYERS:
+        print(f"{layer:<10}{lengths.get(layer, 0) / units:>18.1f}{access.get(layer, 0) / units:>18.1f}")
+    for name, layer, length, reason in exceptions:
+        print(f"trunk: exception {name} {layer} {length:.2f} um, {reason}")
+    if not trunks:
+        print("trunk: FAIL no trunk nets found")
+        return 1
+    if exceptions:
+        print(f"trunk: FAIL {len(exceptions)} exceptions in {trunks} trunk nets")
+        return 1
+    print(f"trunk: PASS every segment of {trunks} trunk nets on Metal4 or Metal5 under {TRUNK_RULE}")
+    return 0
 
 
 if __name__ == "__main__":

@@ -1,16 +1,26 @@
 # Layout picture
+import argparse
 import os
-import sys
+import re
 
 import klayout.db as db
 import klayout.lay as lay
 
-def main():
-    definition, picture = sys.argv[1], sys.argv[2]
-    extra_lefs = [os.path.abspath(path) for path in sys.argv[3:]]
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+# Routing layers and their colours, lowest first. Metal1 holds the rails
+# and pin stubs, which would cover everything else at this size.
+ROUTING_COLOURS = [
+    ("Metal2", 0x2b83ba),
+    ("Metal3", 0x1a9641),
+    ("Metal4", 0xfdae61),
+    ("Metal5", 0xd7191c),
+    ("TopMetal1", 0x7b3294),
+    ("TopMetal2", 0x404040),
+]
+CONGESTION = db.LayerInfo(1000, 0, "CONGESTION")
 
-    # Read the kit's views with the DEF
+
+def read_layout(definition, extra_lefs):
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.macro_resolution_mode = 1
@@ -18,20 +28,84 @@ def main():
             os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     for size in ("256x16", "256x32", "256x64"):
         lefs.append(os.path.join(kit, "sg13g2_sram", "lef", f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef"))
-    config.lef_files = lefs + extra_lefs
+    config.lef_files = lefs + [os.path.abspath(path) for path in extra_lefs]
     config.read_lef_with_def = False
-    print(f"picture: reading {definition}")
+    layout = db.Layout()
+    layout.read(definition, options)
+    return layout
 
-    # Draw outlines and pins only, which keeps the picture readable at this size
+
+def keep_macros(layout, top):
+    # Drop the standard cells, whose frames would hide the wires, and keep
+    # the SRAMs and partitions as outlines
+    removed = 0
+    for instance in list(top.each_inst()):
+        if not re.match(r"RM_IHPSG13_|quadrant$", instance.cell.name):
+            instance.delete()
+            removed += 1
+    return removed
+
+
+def add_congestion(layout, top, report):
+    # Mark every gcell edge over its capacity from the global router's report
+    layer = layout.layer(CONGESTION)
+    count = 0
+    with open(report) as handle:
+        for match in re.finditer(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", handle.read()):
+            box = db.DBox(*(float(value) for value in match.groups()))
+            top.shapes(layer).insert(box)
+            count += 1
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("definition")
+    parser.add_argument("picture")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--congestion")
+    parser.add_argument("--width", type=int, default=800)
+    arguments = parser.parse_args()
+
+    print(f"picture: reading {arguments.definition}")
+    layout = read_layout(arguments.definition, arguments.lef)
+    top = layout.top_cell()
+    removed = keep_macros(layout, top)
+    print(f"picture: {removed} standard cells left out")
+    if arguments.congestion:
+        print(f"picture: {add_congestion(layout, top, arguments.congestion)} congested gcell edges from {arguments.congestion}")
+
+    # Draw the wires of the top cell and the macros' frames
     view = lay.LayoutView()
-    view.load_layout(definition, options, True)
-    view.max_hier()
-    view.add_missing_layers()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("cell-box-color", "#000000")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    shown = [(db.LayerInfo(layer), colour) for layer, colour in ROUTING_COLOURS]
+    shown.append((db.LayerInfo("OUTLINE"), 0x000000))
+    if arguments.congestion:
+        shown.append((CONGESTION, 0xff00ff))
+    for info, colour in shown:
+        index = layout.find_layer(info)
+        if index is None:
+            continue
+        properties = lay.LayerPropertiesNode()
+        found = layout.get_info(index)
+        properties.source = f"{found.layer}/{found.datatype}@1"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0 if info == CONGESTION else 1
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier_levels = 1
     view.zoom_fit()
-    view.save_image(picture, 800, 400)
-    print(f"picture: wrote {picture}")
+
+    box = top.dbbox()
+    height = max(200, round(arguments.width * box.height() / box.width()))
+    view.save_image(arguments.picture, arguments.width, height)
+    print(f"picture: wrote {arguments.picture}, {arguments.width} x {height}")
+
 
 main()

@@ -2,6 +2,9 @@
 include = "signoff/phasemeter.limits.toml"
 design = "designs/phasemeter.json"
 
+# The die is about 4.4 mm2, and the decks' time follows its area
+patience = 3
+
 [files]
 synth = "build/phasemeter/synth.v"
 def = "build/phasemeter/final/phasemeter.def"
