@@ -53,9 +53,10 @@ route_SETTINGS = $(ROUTED_HOLD_MARGIN)
 export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
 
 QUADRANT_UTILIZATION := 0.54
-# Partition height over width. The plan gives 1.475 (718 x 1059 um); from
-# the first synthesis 1.30 leaves the top's band at 52% with 40 um channels.
-QUADRANT_ASPECT := 1.30
+# Partition height over width. The plan gives 1.475 (718 x 1059 um). The
+# 2:1 die, four partitions and 40 um channels fix the band's height, and
+# from the synthesized areas 1.355 starts the band at 52%.
+QUADRANT_ASPECT := 1.355
 TOP_UTILIZATION := 0.52
 CHANNEL_MAX := 40
 CORE_MARGIN := 3.36

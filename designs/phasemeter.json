@@ -85,7 +85,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=ratio",
-      "+test=frame_align"
+      "+test=frame_align",
+      "+test=open_loop"
     ]
   },
   "spec": "doc/plan.rst",

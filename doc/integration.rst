@@ -128,8 +128,8 @@ After both resets, with both clocks running and ADC frames arriving:
    ``PILOT_SCALE`` and ``PILOT_REF``, and ``SUM_MASK`` if not all four
    quadrants are to be summed.
 #. Clear the quadrants' saturation flags with a write to 0xF008 and the top's
-   flags with a write to 0x0007. A stopped loop computes its error with
-   whatever gains it has, so the flags can be set before this point.
+   flags with a write to 0x0007. A stopped loop never sets its saturation
+   flag, so this only clears what an earlier run of the loops left.
 #. Start the loops with a write of 3 to 0xF000 (or 1 for the beat loops only).
    ``lock_valid`` follows about ten cycles later.
 #. Set the ratio with a write of ``n`` to ``CIC_RATIO`` (0x0002). It takes

@@ -265,7 +265,7 @@ class Quadrant:
         # stage 7
         scaled = (-self.y_now[1]) >> self.err_shift[tag6["context"]]
         error = saturate(scaled, 16)
-        if error != scaled:
+        if tag6["run"] and error != scaled:
             self.sticky |= 1 << (2 + tag6["context"])
         level = saturate(self.y_now[0] >> self.err_shift[tag6["context"]], 16)
         if tag6["run"] and abs(error) < 4096 and level >= 4096:

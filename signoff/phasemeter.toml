@@ -78,3 +78,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Clock-domain crossings, all between the link interface and the core
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_link_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset also clears the other domain's FIFO halves, through a reset synchronizer in that domain, so that a reset of one domain alone leaves no stale pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_rx_fifo.write_gray", "u_control.u_rx_fifo.read_gray", "u_control.u_tx_fifo.write_gray", "u_control.u_tx_fifo.read_gray"]
+modes = ["func"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_rx_fifo.storage", "u_control.u_tx_fifo.storage"]
+modes = ["func"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, and is not rewritten until the synchronized read pointer frees it"

@@ -344,11 +344,12 @@ module phasemeter_tb;
   bit slip_now = 1'b0;
 
   bit frames_only = 1'b0;
+  logic [13:0] held_sample = '0;
   longint reset_release_cycle = 0;
 
   always @(negedge clk_core) begin
     if (frames_only) begin
-      for (int q = 0; q < 4; q++) adc_ch[q] <= '0;
+      for (int q = 0; q < 4; q++) adc_ch[q] <= held_sample;
       adc_frame <= !adc_frame;
     end else if (playing) begin
       for (int q = 0; q < 4; q++) adc_ch[q] <= samples[play_index][14 * q +: 14];
@@ -388,6 +389,8 @@ module phasemeter_tb;
   longint last_lock_cycle = -1;
   bit switched = 1'b0;
   bit expect_quiet = 1'b1;
+  bit check_held_error = 1'b0;
+  logic [15:0] held_error = '0;
   logic [32:0] observed [2 * SAMPLES + 40];
 
   always @(negedge clk_core) begin
@@ -402,6 +405,8 @@ module phasemeter_tb;
       lock_count++;
     end
     if (!lock_valid && lock_error !== 16'h0) fail($sformatf("lock_error %04h without lock_valid", lock_error));
+    if (check_held_error && lock_valid && lock_error !== held_error)
+      fail($sformatf("lock_error %04h on a held sample, expected %04h", lock_error, held_error));
     if (compare_mode != COMPARE_OFF && start_cycle >= 0 && offset >= 10 && offset < 10 + 2 * play_count) begin
       int n;
       n = int'((offset - 10) / 2);
@@ -653,28 +658,38 @@ module phasemeter_tb;
     join
     if (!switched) fail("sum never dropped the stopped quadrant");
 
-    $display("saturation flags of one context at a time, loops stopped");
+    $display("saturation flags: both contexts stopped at err_shift 0");
     write_reg(16'hF000, 32'h0);
-    saturate_one(16'hF005, 16'hF006, 4'b0100);
-    saturate_one(16'hF006, 16'hF005, 4'b1000);
+    saturate_run(32'h0000_0002, 32'h0000_0002, 2'b00, 4'b0000);
+
+    $display("saturation flags: beat running at err_shift 0, pilot stopped at err_shift 0");
+    saturate_run(32'h0000_0002, 32'h0000_0002, 2'b01, 4'b0100);
+
+    $display("saturation flags: pilot running at err_shift 0, beat running at err_shift 15");
+    saturate_run(32'h0000_0F02, 32'h0000_0002, 2'b11, 4'b1000);
   endtask
 
-  // Saturate one context with err_shift 0 and keep the other below the limit with err_shift 15
-  task automatic saturate_one(input logic [15:0] saturated, input logic [15:0] quiet, input logic [3:0] flags);
+  // Play samples with the given gains and run bits, then stop the loops and check the flags.
+  // A stopped context keeps its phase at 0, so err_shift 0 saturates its error as well.
+  task automatic saturate_run(input logic [31:0] beat_gains, input logic [31:0] pilot_gains,
+                              input logic [1:0] run, input logic [3:0] flags);
     logic [31:0] status;
-    write_reg(saturated, 32'h0000_0002);
-    write_reg(quiet, 32'h0000_0F02);
+    write_reg(16'hF005, beat_gains);
+    write_reg(16'hF006, pilot_gains);
     write_reg(16'hF008, 32'h0);
-    expect_quiet = 1'b1;
+    expect_quiet = !run[0];
+    write_reg(16'hF000, {30'h0, run});
     start_samples(300);
     wait (!playing);
+    write_reg(16'hF000, 32'h0);
     for (int q = 0; q < 4; q++) begin
       read_value(16'h1008 + 16'(q) * 16'h1000, status);
-      if (status[3:0] !== flags)
-        fail($sformatf("quadrant %0d STATUS %02h, expected flags %01h", q, status[5:0], flags));
+      if (status[5:0] !== {2'b00, flags})
+        fail($sformatf("quadrant %0d STATUS %02h, expected %02h", q, status[5:0], {2'b00, flags}));
     end
     read_value(16'h0007, status);
-    if (status[27:24] !== 4'hF) fail($sformatf("top STATUS saturation %01h, expected f", status[27:24]));
+    if (status[27:24] !== {4{|flags}})
+      fail($sformatf("top STATUS saturation %01h, expected %01h", status[27:24], {4{|flags}}));
   endtask
 
   task automatic backpressure_run();
@@ -751,6 +766,44 @@ module phasemeter_tb;
                        telemetry_expect[w - 1]));
   endtask
 
+  // Open loops on one held sample: a centre of 0 and shifts of 63 keep every
+  // phase at 0, so each context mixes the sample with table word 0
+  task automatic open_loop_run();
+    logic [31:0] status;
+    load_memories();
+    for (int address = 1; address <= 4; address++) write_reg(16'hF000 + 16'(address), 32'h0);
+    write_reg(16'hF005, 32'h3F3F_0000);
+    write_reg(16'hF006, 32'h3F3F_0F00);
+    write_reg(16'h0001, 32'h0000_0001);
+    write_reg(16'hF000, 32'h3);
+
+    $display("held sample 4097: beat error saturated low, pilot in lock");
+    held_sample = 14'd4097;
+    held_error = 16'h8000;
+    expect_quiet = 1'b0;
+    frames_only = 1'b1;
+    repeat (200) @(negedge clk_core);
+    check_held_error = 1'b1;
+    repeat (800) @(negedge clk_core);
+    if (lock_count == 0) fail("no lock word from quadrant 0");
+    for (int q = 0; q < 4; q++) begin
+      read_value(16'h1008 + 16'(q) * 16'h1000, status);
+      if (status[5:0] !== 6'h36)
+        fail($sformatf("quadrant %0d STATUS %02h, expected 36", q, status[5:0]));
+    end
+
+    $display("held sample -4097: beat error saturated high");
+    check_held_error = 1'b0;
+    held_sample = -14'sd4097;
+    held_error = 16'h7FFF;
+    repeat (200) @(negedge clk_core);
+    check_held_error = 1'b1;
+    repeat (400) @(negedge clk_core);
+    check_held_error = 1'b0;
+    read_value(16'h0007, status);
+    if (status[27:24] !== 4'hF) fail($sformatf("top STATUS saturation %01h, expected f", status[27:24]));
+  endtask
+
   task automatic frame_align_run();
     logic [31:0] status;
     load_memories();
@@ -803,6 +856,7 @@ module phasemeter_tb;
       "backpressure": backpressure_run();
       "ratio": ratio_run();
       "frame_align": frame_align_run();
+      "open_loop": open_loop_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
