@@ -245,14 +245,20 @@ equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
 
 # Sign-off runs that CI makes, each in its own folder
 SIGNOFF_OUT := $(BUILD)/ci
+SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-function-quadrant ci-function-phasemeter ci-layout ci-early
 ci: ci-function ci-layout ci-early fir-bench
 	@echo "ci: passed"
 
-ci-function:
-	signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/quadrant_function
-	signoff run signoff/phasemeter.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/phasemeter_function
+# The two levels' function checks are independent, so make -j runs them side by side
+ci-function: ci-function-quadrant ci-function-phasemeter
+
+ci-function-quadrant:
+	signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_function
+
+ci-function-phasemeter:
+	signoff run signoff/phasemeter.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_function
 
 ci-layout: placed-quadrant check-floorplan-fails equivalence-quadrant
 
@@ -367,3 +373,10 @@ floorplan-figures-fails:
 .PHONY: project-checks project-checks-fails
 project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter
 project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails
+
+# Whole sign-off of every level from a clean checkout, then the project's own checks
+.PHONY: signoff
+signoff: routed
+	signoff run signoff/quadrant.toml -j $(THREADS) --out $(BUILD)/signoff_full/quadrant
+	signoff run signoff/phasemeter.toml -j $(THREADS) --out $(BUILD)/signoff_full/phasemeter
+	$(MAKE) project-checks project-checks-fails

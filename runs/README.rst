@@ -74,6 +74,16 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - 334,180
+   * - Q6
+     - quadrant with the 1.355 aspect, whole sign-off: SIGNOFF PASS
+     - 0.687 (sign-off 0.897)
+     - 0.0
+     - 0.052 (sign-off 0.054)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 335,014
    * - P1
      - phasemeter routed
      - 0.337

@@ -24,6 +24,7 @@ name = "quadrant"
 lef = "build/quadrant/views/quadrant.lef"
 gds = "build/quadrant/final/quadrant.gds"
 lib = { slow = "build/quadrant/views/quadrant_slow.lib", typical = "build/quadrant/views/quadrant_typ.lib", fast = "build/quadrant/views/quadrant_fast.lib" }
+report = "build/signoff_full/quadrant/report.json"
 
 # Functional ports in shift keep their functional budgets
 [[timing.port]]
