@@ -255,10 +255,10 @@ ci: ci-function ci-layout ci-early fir-bench
 ci-function: ci-function-quadrant ci-function-phasemeter
 
 ci-function-quadrant:
-	signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_function
+	signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_function
 
 ci-function-phasemeter:
-	signoff run signoff/phasemeter.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_function
+	signoff run signoff/phasemeter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_function
 
 ci-layout: placed-quadrant check-floorplan-fails equivalence-quadrant
 

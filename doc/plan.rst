@@ -726,6 +726,40 @@ die's width, and leaves about 318 um of the band's height for logic. A
 partition's two macros (416.64 um and 236.8 um) fit side by side in its 718 um
 width.
 
+The first synthesis changed these figures. A partition has 270,600 um2 of
+cells with 77,600 um2 of SRAM, and the top's own logic 444,400 um2 with
+329,000 um2 of SRAM. At 54% the partition's core is 647,100 um2. The 2:1 die
+with four partitions and 40 um channels then fixes the band's height, and a
+partition height-to-width ratio of 1.355 starts the band at 52%. The outline
+at RTL freeze is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size (um)
+     - Utilization at floorplan
+   * - partition (die)
+     - 696.96 x 945.00
+     - 54%
+   * - channel
+     - 39.84
+     -
+   * - top die
+     - 2914.08 x 1459.08
+     -
+   * - band
+     - 2907.36 x 506.5
+     - 52.5%
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that records the quadrant's first passing
+sign-off. A change to ``rtl/`` after it needs a reason from a report, a
+review finding or a failing test, named in its commit.
+
 Clock structure
 ---------------
 
