@@ -124,6 +124,16 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - see P4's sign-off
      - see P4's sign-off
+   * - P5
+     - phasemeter on the Q6 partition, band at 52.5%, whole sign-off: SIGNOFF PASS
+     - 0.258 (sign-off 0.443)
+     - 0.0
+     - 0.059 (sign-off 0.062)
+     - 3 tracks on 3 edges
+     - 0
+     - 0
+     - 0
+     - 584,614
 
 Records
 -------
@@ -155,6 +165,15 @@ Records
    * - ``quadrant_signoff.rst``
      - Q5
      - Layout and timing pass, the testbench fails on the RTL
+   * - ``first_placement.rst``
+     - S1, S2
+     - FIR_MACS = 2, and the lock sum adds in pairs
+   * - ``quadrant_signoff_pass.rst``
+     - Q6
+     - The quadrant is signed off
    * - ``phasemeter_signoff.rst``
-     - P4
-     - Whole sign-off of the top
+     - P4, P5
+     - The top is signed off
+   * - ``timing_and_clock_reports.rst``
+     - Q6, P5
+     - Timing summary met in every mode and corner, clock-trunk report open
