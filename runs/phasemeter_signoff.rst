@@ -112,3 +112,11 @@ databases, with every path across the partition boundary meeting setup and
 hold at both corners. The top's static drop is fed over its TopMetal2 pins,
 and the partition's own drop (0.08%) adds to it, 0.15% in all against the
 2.5% budget.
+
+Eight mutants survive at the top, within both bars (27 of 30 drawn, 15 of 20
+control): bit 40 of a FIR unit's accumulator, the sign bit of one in-phase
+filter (it changes only the lock time), the control path's stream restart, a
+code-memory fetch grant and in-flight flag that need a fetch to meet a
+configuration access, a partition's request register without reset, a CIC
+ratio register that loads every cycle (the top changes the ratio only with a
+strobe) and the end of a response in the transmit packer.
