@@ -380,3 +380,27 @@ signoff: routed
 	signoff run signoff/quadrant.toml -j $(THREADS) --out $(BUILD)/signoff_full/quadrant
 	signoff run signoff/phasemeter.toml -j $(THREADS) --out $(BUILD)/signoff_full/phasemeter
 	$(MAKE) project-checks project-checks-fails
+
+# Hand-off views of each level: GDS, LEF, Liberty and SPEF by corner, netlist,
+# constraints by mode and the grade script
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff handoff-quadrant handoff-phasemeter
+handoff: handoff-quadrant handoff-phasemeter
+
+define handoff_recipe
+	@mkdir -p $(HANDOFF)/$(1)
+	@for corner in slow typ fast; do \
+		echo "handoff: $(1) $$corner"; \
+		$(call level_env,$(1)) STAGE_INPUT=$(BUILD)/$(1)/route.odb VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
+			$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/$(1)/final/$(1).gds constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/grade.tcl $(HANDOFF)/$(1)/
+	@ls $(HANDOFF)/$(1)
+endef
+
+handoff-quadrant: gds-quadrant
+	$(call handoff_recipe,quadrant)
+
+handoff-phasemeter: gds-phasemeter
+	$(call handoff_recipe,phasemeter)
