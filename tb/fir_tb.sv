@@ -75,7 +75,7 @@ module fir_tb;
     .pass_done        (pass_done)
   );
 
-  // Coefficient request helpers; the bench is the only requester
+  // Coefficient request tasks, the bench is the only requester
   task automatic coefficient_write(input logic [5:0] address, input logic [31:0] value,
                                    output logic refused, output int latency);
     @(negedge clk);
