@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one build of a level from placement to a routed database, made
-with ``make routed`` at ``THREADS=8``. Slack is in ns, setup at the slow
+Each row is one build of a level, made with ``make placed`` (rows S) or
+``make routed`` (rows Q and P) at ``THREADS=8``. Slack is in ns, setup at the slow
 corner with the grade and hold at the fast corner, on the flow's own
 extraction after routing. Sign-off's figures, where a row has them, come
 from ``signoff run ... --only timing,layout`` on the same layout.
@@ -24,6 +24,36 @@ sign-off's ``cell_area_um2`` (no fill).
      - Antennas
      - DRC
      - Area (um2)
+   * - S1
+     - quadrant placed, ideal clocks (first synthesis)
+     - 0.690
+     - 0.0
+     - not repaired
+     - not routed
+     - not routed
+     - not routed
+     - not run
+     - not measured
+   * - S1
+     - phasemeter placed, ideal clocks, FIR_MACS = 4
+     - -0.034
+     - -0.034
+     - not repaired
+     - not routed
+     - not routed
+     - not routed
+     - not run
+     - not measured
+   * - S2
+     - phasemeter placed, ideal clocks, FIR_MACS = 2
+     - -0.062
+     - not read
+     - not repaired
+     - not routed
+     - not routed
+     - not routed
+     - not run
+     - not measured
    * - Q1
      - quadrant routed
      - 0.612
