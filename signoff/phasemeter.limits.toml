@@ -71,3 +71,8 @@ min = 68.0
 [[goal]]
 figure = "bench_lock_latency_cycles"
 max = 11
+
+# outline at RTL freeze, 2914.08 x 1459.08 um (2:1), band at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 4251876

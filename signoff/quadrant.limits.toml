@@ -46,3 +46,8 @@ min = 68.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 10
+
+# outline at RTL freeze, 696.96 x 945.00 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 658628
