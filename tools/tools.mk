@@ -14,3 +14,6 @@ SIM_RUN = tools/sim_job.sh
 
 # Parameter of the simulation's top, NAME=VALUE follows
 SIM_PARAMETER = -G
+
+# Hold repair on the routed layout, sourced by the route stage
+export ROUTED_REPAIR := tools/routed_repair.tcl
