@@ -37,8 +37,12 @@ if {[llength [info commands create_ndr]] && [llength [info commands ord::get_db_
     foreach layer {Metal4 Metal5} {
         regexp "\nLAYER $layer\n(.*?)\nEND $layer" $lef_text -> body
         regexp {\n\s*WIDTH\s+([0-9.]+)\s*;} $body -> width
-        # The minimum spacing is the first entry of the parallel run length table.
-        regexp {SPACINGTABLE.*?\n\s*WIDTH\s+[0-9.]+\s+([0-9.]+)} $body -> spacing
+        # The minimum spacing is the first entry of the parallel run length
+        # table. Every quantifier stays greedy, since Tcl takes a pattern's
+        # greed from its first one.
+        if {![regexp {SPACINGTABLE\s+PARALLELRUNLENGTH[ 0-9.]+\n\s*WIDTH\s+[0-9.]+\s+([0-9.]+)} $body -> spacing]} {
+            error "grade: no spacing table for $layer in $tech_lef"
+        }
         lappend trunk_widths $layer [expr {2 * $width}]
         lappend trunk_spacings $layer [expr {2 * $spacing}]
     }

@@ -58,14 +58,16 @@ set_output_delay {*}$link_edge -max 1.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$link_edge -min 0.0 [get_ports {scan_out[3]}]
 
 # Asynchronous resets
-# The core reset is asserted at any time and released through its two-flop
-# synchronizer, so bound its wire to one core period and drop the hold check.
+# Bound each reset pin to one period of its own clock. With the bypass off,
+# the pin reaches no register but the two flops of its synchronizer.
 set_max_delay 7.35 -ignore_clock_latency -from [get_ports rst_core_n]
-# Assertion is asynchronous, so no hold relation exists at the port.
+# Drop removal on the release. Only the first flop can go metastable, as
+# designed, because the second loads the first one's cleared 0 on that edge.
 set_false_path -hold -from [get_ports rst_core_n]
-# The link reset, likewise, bounded to one link period.
+# Link reset, bounded to one link period
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_link_n]
-# Assertion is asynchronous, so no hold relation exists at the port.
+# Drop removal on the release. Only the first flop can go metastable, as
+# designed, because the second loads the first one's cleared 0 on that edge.
 set_false_path -hold -from [get_ports rst_link_n]
 
 # Clock domain crossings

@@ -49,14 +49,18 @@ set_output_delay {*}$link_edge -max 3.7 [get_ports {scan_out[3]}]
 set_output_delay {*}$link_edge -min 0.0 [get_ports {scan_out[3]}]
 
 # Asynchronous resets
-# In shift the reset pins drive the flops' clears through the bypass. Bound
-# each to one shift period and drop the hold check of an asynchronous pin.
+# The bypass takes both reset pins to every register's clear. The tester
+# holds them high while the shift clocks run and moves them only with both
+# clocks stopped, a shift period or more from any clock edge, so each pin is
+# bounded to that period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n]
-# Assertion is asynchronous, so no hold relation exists at the port.
+# Drop removal, because by the tester's rule no clock edge comes within a
+# shift period of a reset edge.
 set_false_path -hold -from [get_ports rst_core_n]
-# The link reset, bounded to one shift period likewise.
+# Link reset, bounded to one shift period likewise
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_link_n]
-# Assertion is asynchronous, so no hold relation exists at the port.
+# Drop removal, because by the tester's rule no clock edge comes within a
+# shift period of a reset edge.
 set_false_path -hold -from [get_ports rst_link_n]
 
 # Clock domain crossings

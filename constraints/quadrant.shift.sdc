@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-# Select the reset bypass as the tester does in shift.
+# Set scan mode as the tester does. The reset bypass is in the top, which
+# drives rst_n straight from its reset pin in shift.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
