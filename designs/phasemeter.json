@@ -86,7 +86,8 @@
       "+test=backpressure",
       "+test=ratio",
       "+test=frame_align",
-      "+test=open_loop"
+      "+test=open_loop",
+      "+test=frame_data"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,7 +44,8 @@
       "+test=workload",
       "+test=reset",
       "+test=lock",
-      "+test=ratio"
+      "+test=ratio",
+      "+test=high_ratio"
     ]
   },
   "spec": "doc/plan.rst",

@@ -119,4 +119,6 @@ filter (it changes only the lock time), the control path's stream restart, a
 code-memory fetch grant and in-flight flag that need a fetch to meet a
 configuration access, a partition's request register without reset, a CIC
 ratio register that loads every cycle (the top changes the ratio only with a
-strobe) and the end of a response in the transmit packer.
+strobe) and the end of a response in the transmit packer. The run record
+"Tests for the surviving mutants" gives the tests and arguments for these
+eight.

@@ -58,6 +58,8 @@ of the drop is measured at the top. Four mutants survive, none in control
 logic: two registers without reset that no legal input can expose (a comb
 delay cleared by the first strobe after reset, and a mixer stage whose state
 nothing keeps while the gains are 0) and two high CIC integrator bits that
-only readouts at high ratio codes reach. The clock-trunk report still lists
+only readouts at high ratio codes reach. The run record "Tests for the
+surviving mutants" gives the tests and arguments for these four. The
+clock-trunk report still lists
 21 pin-access pieces below Metal4 (``clock_trunks.rst``), which stands open
 in ``signoff/pending``.

@@ -10,6 +10,9 @@ module phasemeter_tb;
   localparam int RESULT_WORDS = FRAME_WORDS - 1;
   localparam int FRAME_BODY = 1 + 8 * FRAME_WORDS + 2;
   localparam real LINK_PERIOD = 25.0;
+  localparam logic signed [13:0] FRAME_SAMPLE = 14'sd1000;
+  localparam logic [15:0] FRAME_CODE_FIRST = 16'h0001;
+  localparam logic [15:0] FRAME_CODE_LAST = 16'h8000;
 
   real period_ns = 7.35;
   string test_name = "workload";
@@ -616,6 +619,13 @@ module phasemeter_tb;
     write_refused(16'h0100, 32'h1234, 4);
     write_reg(16'h0120, 32'h0BAD_CAFE);
     read_reg(16'h0120, 32'h0BAD_CAFE);
+
+    // A read response is longer than its command, so the later commands wait
+    // in the receive FIFO while each response is sent
+    $display("reads queued back to back");
+    for (int k = 0; k < 8; k++) push_read(k % 2 ? 16'h0120 : 16'h0000);
+    for (int k = 0; k < 8; k++)
+      check_response(k % 2 ? 16'h0120 : 16'h0000, 8'h82, k % 2 ? 32'h0BAD_CAFE : 32'h4B50_0001, 1'b1);
     read_refused(16'h0800, 1);
     read_refused(16'h5000, 1);
     read_refused(16'hF001, 1);
@@ -802,6 +812,90 @@ module phasemeter_tb;
     check_held_error = 1'b0;
     read_value(16'h0007, status);
     if (status[27:24] !== 4'hF) fail($sformatf("top STATUS saturation %01h, expected f", status[27:24]));
+
+    // The in-phase level of a negative sample stays negative at any lpf_shift
+    $display("held sample -1 at lpf_shift 8: no lock on a negative level");
+    write_reg(16'hF005, 32'h3F3F_0008);
+    write_reg(16'hF006, 32'h3F3F_0008);
+    held_sample = -14'sd1;
+    for (int poll = 0; poll < 10; poll++) begin
+      repeat (800) @(negedge clk_core);
+      for (int q = 0; q < 4; q++) begin
+        read_value(16'h1008 + 16'(q) * 16'h1000, status);
+        if (status[1:0] !== 2'b00)
+          fail($sformatf("quadrant %0d lock bits %02b on a negative level", q, status[1:0]));
+      end
+    end
+  endtask
+
+  // Open loops on a held sample with CODE_FREQ 0. Quadrant 0 runs on a
+  // centre with low bits set, so its readout is a constant word that fills
+  // every 16-bit step of the FIR. The other quadrants stay at phase 0 and
+  // correlate a constant product with chips 4095, 0 and 1, which are set to
+  // 1, 1 and 0 so that early and late differ.
+  task automatic frame_data_run();
+    logic [53:0] centre;
+    logic [63:0] readout;
+    logic signed [63:0] tap_sum;
+    logic signed [127:0] filtered;
+    logic signed [31:0] product;
+    logic [31:0] early;
+    logic [31:0] prompt;
+    logic [31:0] late;
+    logic [63:0] want [1:16];
+    bit known [1:16];
+    int first;
+    load_memories();
+
+    $display("frame contents: constant readouts, FIR on every step, correlations");
+    centre = 54'h15_2B3C_4D5E_6F71;
+    readout = {centre, 10'd0};
+    for (int address = 1; address <= 7; address++) write_reg(16'hF000 + 16'(address), 32'h0);
+    write_reg(16'h1001, centre[31:0]);
+    write_reg(16'h1002, 32'(centre[53:32]));
+    write_reg(16'hF005, 32'h3F3F_0000);
+    write_reg(16'hF006, 32'h3F3F_0000);
+    for (int k = 0; k < 32; k++) write_reg(coefficients[k][47:32], coefficients[k][31:0]);
+    write_reg(16'h0006, 32'h1);
+    write_reg(16'hF200, {16'h0, FRAME_CODE_FIRST});
+    write_reg(16'hF2FF, {16'h0, FRAME_CODE_LAST});
+    write_reg(16'h0001, 32'h0000_010F);
+    write_reg(16'hF000, 32'h3);
+
+    // Expected words from the specification's formulas
+    tap_sum = 0;
+    for (int k = 0; k < 32; k++) tap_sum += 64'(signed'(coefficients[k][31:0]));
+    filtered = 128'(signed'(readout)) * 128'(tap_sum);
+    product = 32'(signed'(FRAME_SAMPLE) * signed'(sine_words[0][31:16]));
+    prompt = FRAME_CODE_FIRST[0] ? product : -product;
+    early = FRAME_CODE_FIRST[1] ? product : -product;
+    late = FRAME_CODE_LAST[15] ? product : -product;
+    for (int w = 1; w <= 16; w++) begin
+      want[w] = 64'h0;
+      known[w] = 1'b1;
+    end
+    want[1] = 64'(filtered >>> 31);
+    known[5] = 1'b0;
+    known[6] = 1'b0;
+    want[11] = readout;
+    want[12] = readout;
+    known[13] = 1'b0;
+    for (int w = 14; w <= 16; w++) want[w] = {prompt, early - late};
+
+    held_sample = FRAME_SAMPLE;
+    expect_quiet = 1'b0;
+    frames_only = 1'b1;
+    wait_frames(6);
+    read_reg(16'h0006, 32'h3);
+    first = frames;
+    wait_frames(2);
+    for (int f = first; f < first + 2; f++) begin
+      if (frame_flags[f][0]) fail($sformatf("frame %0d still flagged refill", f));
+      for (int w = 1; w <= 16; w++)
+        if (known[w] && frame_words[f][w] !== want[w])
+          fail($sformatf("frame %0d word %0d %016h, expected %016h", f, w, frame_words[f][w], want[w]));
+    end
+    $display("%0d frames checked: FIR channel 0 %016h, correlation words %016h", 2, want[1], want[14]);
   endtask
 
   task automatic frame_align_run();
@@ -857,6 +951,7 @@ module phasemeter_tb;
       "ratio": ratio_run();
       "frame_align": frame_align_run();
       "open_loop": open_loop_run();
+      "frame_data": frame_data_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

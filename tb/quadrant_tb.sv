@@ -11,6 +11,7 @@ module quadrant_tb;
   localparam int RATIO_ROWS = 5640;
   localparam int RATIO_BURSTS = 14;
   localparam int MAX_ROWS = RATIO_ROWS > ROWS ? RATIO_ROWS : ROWS;
+  localparam int HIGH_RATIO_STROBES = 16;
 
   real period_ns = 7.35;
   string test_name = "workload";
@@ -624,6 +625,46 @@ module quadrant_tb;
       fail($sformatf("%0d readout words, expected %0d", burst_words, RATIO_BURSTS * 7));
   endtask
 
+  // Constant centres near 2^54 at R = 8192 take the second integrators past
+  // bit 86 after about 92,000 samples, so 16 intervals reach the top bits
+  task automatic high_ratio_run();
+    load_memories();
+
+    $display("open loop: CIC readouts at R = 8192, integrators past bit 86");
+    write_expect(10'h000, 32'h0, 1'b0);
+    constant_readout[0] = {54'h3F_FFFF_FFF0_1234, 10'd0};
+    constant_readout[1] = {54'h3F_FFF0_0000_4321, 10'd0};
+    write_expect(10'h001, constant_readout[0][41:10], 1'b0);
+    write_expect(10'h002, 32'(constant_readout[0][63:42]), 1'b0);
+    write_expect(10'h003, constant_readout[1][41:10], 1'b0);
+    write_expect(10'h004, 32'(constant_readout[1][63:42]), 1'b0);
+    write_expect(10'h005, open_gains(15), 1'b0);
+    write_expect(10'h006, open_gains(15), 1'b0);
+    write_expect(10'h000, 32'h3, 1'b0);
+
+    sample = '0;
+    sample_valid = 1'b1;
+    @(negedge clk_core);
+    while (slot !== 1'b1) @(negedge clk_core);
+    constant_check = 1'b1;
+    for (int strobe = 0; strobe < HIGH_RATIO_STROBES; strobe++) begin
+      ratio_code = 5'd13;
+      readout_strobe = 1'b1;
+      @(negedge clk_core);
+      readout_strobe = 1'b0;
+      for (int k = 1; k < 2 * 8192; k++) begin
+        ratio_code = 5'($urandom);
+        @(negedge clk_core);
+      end
+      if (strobe % 4 == 3) $display("%0d readouts at R = 8192", strobe + 1);
+    end
+    idle(16);
+    constant_check = 1'b0;
+    if (constant_words != HIGH_RATIO_STROBES * 7)
+      fail($sformatf("%0d constant readout words, expected %0d", constant_words, HIGH_RATIO_STROBES * 7));
+    write_expect(10'h000, 32'h0, 1'b0);
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -644,6 +685,7 @@ module quadrant_tb;
       "reset": reset_run();
       "lock": lock_run();
       "ratio": ratio_run();
+      "high_ratio": high_ratio_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -655,7 +697,7 @@ module quadrant_tb;
 
   // Watchdog
   initial begin
-    #(period_ns * 200000);
+    #(period_ns * 400000);
     $display("watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
