@@ -1,21 +1,21 @@
 #!/bin/bash
-# Equivalence job for one level's placed netlist
+# Equivalence job for one level's netlist
 #
-# Usage: tools/eqcheck_job.sh LEVEL LEVEL_DIR RTL_FILES...
-# Writes LEVEL_DIR/eqcheck/in/{ref.v,net.v} and LEVEL_DIR/eqcheck/job.yaml,
-# then runs the check from LEVEL_DIR/eqcheck.
+# Usage: tools/eqcheck_job.sh LEVEL NETLIST WORK_DIR RTL_FILES...
+# Writes WORK_DIR/in/{ref.v,net.v} and WORK_DIR/job.yaml, then runs the
+# check from WORK_DIR.
 set -euo pipefail
 
 level=$1
-level_dir=$2
-shift 2
+netlist=$2
+# eqcheck refuses paths through a symbolic link, and build/ is one
+work=$(realpath -m "$3")
+shift 3
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-# eqcheck refuses paths through a symbolic link, and build/ is one
-work=$(realpath -m "$level_dir")/eqcheck
 mkdir -p "$work/in"
 
-echo "eqcheck: $level, in $work"
+echo "eqcheck: $level, $netlist, in $work"
 
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in $SRAM_MACROS; do
@@ -43,8 +43,8 @@ gatesyn ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" --remove-port scan_ou
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" "$@"
 
 # Netlist copy with scan_out turned into a wire
-echo "eqcheck: copying the placed netlist"
-python3 - "$level_dir/place.v" "$work/in/net.v" <<'EDIT'
+echo "eqcheck: copying the netlist"
+python3 - "$netlist" "$work/in/net.v" <<'EDIT'
 import re, sys
 text = open(sys.argv[1]).read()
 end = text.index(");") + 2
@@ -68,10 +68,21 @@ coarse_cells: true
 clock: $clocks
 constants: {scan_en: 0, scan_mode: 0}
 budget_wall_s: 1200
+threads: ${THREADS:-4}
 report_json: 'report.json'
 $extra
 JOB
 
 echo "eqcheck: running"
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml | tee run.log || status=$?
+
+# List the gates that the checker suspects, then the verdict
+sed -n 's/.*diagnosis: suspect: \([^ ]*\) .*/equivalence: suspect \1/p' run.log
+if [ "$status" -eq 0 ]; then
+    echo "equivalence: $level PASS"
+else
+    echo "equivalence: $level FAIL (exit status $status)"
+fi
+exit "$status"
