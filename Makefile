@@ -41,8 +41,10 @@ phasemeter_SIGNAL_LAYERS := Metal2-TopMetal2
 phasemeter_SCAN_CHAINS := clk_core 3 0 clk_link 1 3
 phasemeter_PLACE_DENSITY := 0.60
 # The band's long buses and pin rows need more of Metal2 and Metal3 than
-# the partition's short wires
-phasemeter_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4-TopMetal2 0.15
+# the partition's short wires. The drawn trunks take about a fifth of Metal5
+# in the band's centre and stand in the global route as blockages, so
+# Metal3 and the trunk layers keep less in reserve.
+phasemeter_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.05 TopMetal1-TopMetal2 0.15
 
 # Clock tree and routing
 CTS_MAX_SKEW := 0.15
@@ -71,6 +73,7 @@ export QUADRANT_VIEW_LIB := $(VIEW_DIR)/quadrant_slow.lib
 export QUADRANT_VIEW_LEF := $(VIEW_DIR)/quadrant.lef
 QUADRANT_GDS := $(QUADRANT_DIR)/final/quadrant.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
 
 # Environment of one level's steps
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1).func.sdc \
@@ -93,7 +96,7 @@ endef
 FORCE:
 .PHONY: FORCE
 
-LAYOUT_STAGES := floorplan scan_swap macros pins pdn place cts route
+LAYOUT_STAGES := floorplan scan_swap macros pins pdn place cts trunks route
 
 # Synthesis, floorplan to placement, for one level
 define level_rules
@@ -117,7 +120,7 @@ endef
 # One layout step reads the previous step's checkpoint
 define layout_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $$($(1)_LAYER_ADJUSTMENTS) $$($(2)_SETTINGS))
+	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) $(if $(filter trunks,$(2)),flow/trunk_plan.py flow/trunk_wiring.tcl) $(if $(filter route,$(2)),flow/trunk_wiring.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $(if $(filter route,$(2)),$$($(1)_LAYER_ADJUSTMENTS)) $$($(2)_SETTINGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "$(2): $(1)"
@@ -135,14 +138,16 @@ $(eval $(call layout_rules,quadrant,pins,macros,))
 $(eval $(call layout_rules,quadrant,pdn,pins,))
 $(eval $(call layout_rules,quadrant,place,pdn,))
 $(eval $(call layout_rules,quadrant,cts,place,))
-$(eval $(call layout_rules,quadrant,route,cts,))
+$(eval $(call layout_rules,quadrant,trunks,cts,))
+$(eval $(call layout_rules,quadrant,route,trunks,))
 $(eval $(call layout_rules,phasemeter,scan_swap,floorplan,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,macros,scan_swap,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,pins,macros,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,pdn,pins,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,place,pdn,$(TOP_VIEWS)))
 $(eval $(call layout_rules,phasemeter,cts,place,$(TOP_VIEWS)))
-$(eval $(call layout_rules,phasemeter,route,cts,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,trunks,cts,$(TOP_VIEWS)))
+$(eval $(call layout_rules,phasemeter,route,trunks,$(TOP_VIEWS)))
 
 # Layout stream, from the routed DEF and the cells' own layouts
 define stream_rules
@@ -224,12 +229,14 @@ place-phasemeter: $(PHASEMETER_DIR)/place.odb
 placed-phasemeter: place-phasemeter check-phasemeter
 
 cts-quadrant: $(QUADRANT_DIR)/cts.odb
+trunks-quadrant: $(QUADRANT_DIR)/trunks.odb
 route-quadrant: $(QUADRANT_DIR)/route.odb
 gds-quadrant: $(QUADRANT_GDS)
 cts-phasemeter: $(PHASEMETER_DIR)/cts.odb
+trunks-phasemeter: $(PHASEMETER_DIR)/trunks.odb
 route-phasemeter: $(PHASEMETER_DIR)/route.odb
 gds-phasemeter: $(PHASEMETER_DIR)/final/phasemeter.gds
-.PHONY: cts-quadrant route-quadrant gds-quadrant cts-phasemeter route-phasemeter gds-phasemeter
+.PHONY: cts-quadrant trunks-quadrant route-quadrant gds-quadrant cts-phasemeter trunks-phasemeter route-phasemeter gds-phasemeter
 
 .PHONY: placed routed
 placed: placed-quadrant placed-phasemeter
@@ -238,10 +245,35 @@ routed: gds-quadrant views-quadrant gds-phasemeter
 # Equivalence of the placed netlists with the RTL
 .PHONY: equivalence-quadrant equivalence-phasemeter
 equivalence-quadrant: $(QUADRANT_DIR)/place.odb
-	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR) $(QUADRANT_RTL)
+	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/place.v $(QUADRANT_DIR)/eqcheck $(QUADRANT_RTL)
 
 equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
-	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR) $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/place.v $(PHASEMETER_DIR)/eqcheck $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+
+# Equivalence of the routed netlists with the RTL, as a project check that
+# starts no flow step. Sign-off's RTL comparison leaves the wide products to
+# random cycles, and this proof covers them.
+.PHONY: equivalence-routed-quadrant equivalence-routed-phasemeter equivalence-fails
+equivalence-routed-quadrant:
+	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/final/quadrant.v $(QUADRANT_DIR)/eqcheck_routed $(QUADRANT_RTL)
+
+equivalence-routed-phasemeter:
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/final/phasemeter.v $(PHASEMETER_DIR)/eqcheck_routed $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+
+# One gate swapped deep in the cone of a mixer product bit must fail the
+# proof, and the checker must name that gate
+EQUIVALENCE_BAD = $(CHECK_DIR)/equivalence_bad
+
+equivalence-fails:
+	@mkdir -p $(EQUIVALENCE_BAD)
+	$(PYTHON_EXE) tests/cases/product_gate_swap.py $(QUADRANT_DIR)/final/quadrant.v $(EQUIVALENCE_BAD)/quadrant.v 'u_mixer.in_phase_high[15]' | tee $(EQUIVALENCE_BAD)/case.log
+	@if $(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(EQUIVALENCE_BAD)/quadrant.v $(EQUIVALENCE_BAD)/eqcheck $(QUADRANT_RTL) > $(EQUIVALENCE_BAD)/check.log 2>&1; then \
+		echo "equivalence-fails: the swapped gate passed"; exit 1; \
+	fi
+	@grep "^equivalence: quadrant FAIL" $(EQUIVALENCE_BAD)/check.log
+	@cell=$$(awk '{print $$2}' $(EQUIVALENCE_BAD)/case.log); \
+	grep -x "equivalence: suspect $$cell" $(EQUIVALENCE_BAD)/check.log || { echo "equivalence-fails: $$cell was not named"; exit 1; }
+	@echo "equivalence-fails: failure detected"
 
 # Sign-off runs that CI makes, each in its own folder
 SIGNOFF_OUT := $(BUILD)/ci
@@ -371,8 +403,8 @@ floorplan-figures-fails:
 	$(call expect_failure,$(call check_env,phasemeter,$(CHECK_DIR)/figures_bad/bad.odb) $(PNR_RUN) scripts/floorplan_figures.tcl,$(CHECK_DIR)/figures_bad/check.log)
 
 .PHONY: project-checks project-checks-fails
-project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter
-project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails
+project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter equivalence-routed-quadrant equivalence-routed-phasemeter
+project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails equivalence-fails
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
 .PHONY: signoff
@@ -381,26 +413,84 @@ signoff: routed
 	signoff run signoff/phasemeter.toml -j $(THREADS) --out $(BUILD)/signoff_full/phasemeter
 	$(MAKE) project-checks project-checks-fails
 
-# Hand-off views of each level: GDS, LEF, Liberty and SPEF by corner, netlist,
-# constraints by mode and the grade script
+# Hand-off of each level
+#
+# GDS, LEF, Liberty and SPEF by corner, the netlist with and without supply
+# pins, a standalone SDC by mode, the grade script, the timing summary, the
+# routed-clock report and a manifest. The hand-off packages the routed layout
+# as it stands and starts no flow step, because the stage hashes cover
+# THREADS and a rebuild would hand over a layout that sign-off never saw.
+# Every check runs even after another fails, and the manifest step fails last.
 HANDOFF := $(BUILD)/handoff
+STA_RUN ?= sta -no_init -exit
+export STA_RUN
 
-.PHONY: handoff handoff-quadrant handoff-phasemeter
-handoff: handoff-quadrant handoff-phasemeter
+.PHONY: handoff handoff-quadrant handoff-phasemeter handoff-check-fails
 
-define handoff_recipe
-	@mkdir -p $(HANDOFF)/$(1)
-	@for corner in slow typ fast; do \
-		echo "handoff: $(1) $$corner"; \
-		$(call level_env,$(1)) STAGE_INPUT=$(BUILD)/$(1)/route.odb VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
-			$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/$(1)/final/$(1).gds constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/grade.tcl $(HANDOFF)/$(1)/
-	@ls $(HANDOFF)/$(1)
+# The top's hand-off goes on after a check of the partition's fails
+handoff:
+	@status=0; $(MAKE) handoff-quadrant || status=1; $(MAKE) handoff-phasemeter || status=1; exit $$status
+
+# Record the command that wrote hand-off files, and the exit status of a check
+handoff_note = printf '%s\t%s\n' "$(2)" "$(3)" >> $(HANDOFF)/$(1)/work/commands.tsv
+define handoff_check
+	@{ $(3); } 2>&1 | tee $(HANDOFF)/$(1)/work/$(2).log; printf '%s\t%s\n' "$(2)" "$${PIPESTATUS[0]}" >> $(HANDOFF)/$(1)/work/checks.tsv
 endef
 
-handoff-quadrant: gds-quadrant
-	$(call handoff_recipe,quadrant)
+# Views from the routed database, one corner a session. The top reads the
+# partition's handed-over Liberty from here on.
+handoff_env = $(call level_env,$(1)) STAGE_INPUT=$(BUILD)/$(1)/route.odb QUADRANT_VIEW_DIR=$(HANDOFF)/quadrant
 
-handoff-phasemeter: gds-phasemeter
-	$(call handoff_recipe,phasemeter)
+define handoff_views
+	@for input in $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds $(2); do \
+		test -f $$input || { echo "handoff: FAIL $$input is missing, run the flow first"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/work
+	@for corner in slow typ fast; do \
+		echo "handoff: $(1) $$corner"; \
+		$(call handoff_env,$(1)) VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF)/$(1) \
+			$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/work/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$(1)/work/handoff_$$corner.log; exit 1; }; \
+		$(call handoff_note,$(1),$(1)_$$corner.spef $(1)_$$corner.lib,VIEW_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl); \
+	done
+	@$(call handoff_note,$(1),$(1).lef $(1).v $(1)_power.v,VIEW_CORNER=slow $(PNR_RUN) flow/handoff.tcl)
+	cp $(BUILD)/$(1)/final/$(1).gds constraints/grade.tcl $(HANDOFF)/$(1)/
+	@$(call handoff_note,$(1),$(1).gds,cp $(BUILD)/$(1)/final/$(1).gds)
+	@$(call handoff_note,$(1),grade.tcl,cp constraints/grade.tcl)
+	$(call handoff_env,$(1)) $(PYTHON_EXE) scripts/standalone_sdc.py $(1) $(BUILD)/$(1)/route.odb $(HANDOFF)/$(1) $(HANDOFF)/$(1)
+	@$(call handoff_note,$(1),$(1).func.sdc $(1).shift.sdc,$(PYTHON_EXE) scripts/standalone_sdc.py $(1) $(BUILD)/$(1)/route.odb $(HANDOFF)/$(1) $(HANDOFF)/$(1))
+endef
+
+# Summary and reports on the handed-over SPEF and SDC, the plain session last
+summary_command = $(call handoff_env,$(1)) $(PYTHON_EXE) scripts/timing_summary.py $(1) $(BUILD)/$(1) $(HANDOFF)/$(1)/work \
+	--sdc-dir $(HANDOFF)/$(1) --spef-dir $(HANDOFF)/$(1) --table $(HANDOFF)/$(1)/timing_summary.rst
+trunk_command = $(PYTHON_EXE) scripts/clock_trunk_report.py $(BUILD)/$(1)/final/$(1).def
+check_command = $(call level_env,$(1)) CHECK_SRAMS="$($(1)_SRAM_MACROS)" $(PYTHON_EXE) scripts/handoff_check.py $(1) \
+	$(HANDOFF)/$(1) $(HANDOFF)/$(1)/work/timing_summary.json $(HANDOFF)/$(1)/work/check
+
+define handoff_reports
+	$(call handoff_check,$(1),timing-summary,$(call summary_command,$(1)) $(2))
+	@$(call handoff_note,$(1),timing_summary.rst,$(PYTHON_EXE) scripts/timing_summary.py $(1) $(BUILD)/$(1) $(HANDOFF)/$(1)/work --sdc-dir $(HANDOFF)/$(1) --spef-dir $(HANDOFF)/$(1) --table $(HANDOFF)/$(1)/timing_summary.rst $(2))
+	$(call handoff_check,$(1),clock-trunks,$(call trunk_command,$(1)) | tee $(HANDOFF)/$(1)/clock_trunks.rpt)
+	@$(call handoff_note,$(1),clock_trunks.rpt,$(call trunk_command,$(1)))
+	$(call handoff_check,$(1),plain-session,$(call check_command,$(1)) $(3))
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(1) $(HANDOFF)/$(1)
+endef
+
+handoff-quadrant:
+	$(call handoff_views,quadrant,)
+	$(call handoff_reports,quadrant,,)
+
+handoff-phasemeter:
+	$(call handoff_views,phasemeter,$(HANDOFF)/quadrant/quadrant.v $(HANDOFF)/quadrant/quadrant_slow.spef $(HANDOFF)/quadrant/quadrant_slow.lib)
+	$(call handoff_check,phasemeter,flat-timing,$(flat_env) $(PYTHON_EXE) scripts/flat_timing.py $(BUILD) \
+		$(HANDOFF)/phasemeter/work/flat_timing --handoff $(HANDOFF) --results $(HANDOFF)/phasemeter/work/flat_timing.json)
+	$(call handoff_reports,phasemeter,--flat $(HANDOFF)/phasemeter/work/flat_timing.json,$(HANDOFF)/quadrant/quadrant)
+
+# A view SDC with 2 ns of setup uncertainty must time apart from the summary
+handoff-check-fails:
+	@rm -rf $(CHECK_DIR)/handoff_bad && mkdir -p $(CHECK_DIR)/handoff_bad
+	cp $(HANDOFF)/quadrant/quadrant*.v $(HANDOFF)/quadrant/quadrant_*.spef $(HANDOFF)/quadrant/grade.tcl $(CHECK_DIR)/handoff_bad/
+	sed 's/-setup 0.22/-setup 2.0/' $(HANDOFF)/quadrant/quadrant.func.sdc > $(CHECK_DIR)/handoff_bad/quadrant.func.sdc
+	cp $(HANDOFF)/quadrant/quadrant.shift.sdc $(CHECK_DIR)/handoff_bad/
+	$(call expect_failure,$(call level_env,quadrant) CHECK_SRAMS="$(quadrant_SRAM_MACROS)" $(PYTHON_EXE) scripts/handoff_check.py quadrant \
+		$(CHECK_DIR)/handoff_bad $(HANDOFF)/quadrant/work/timing_summary.json $(CHECK_DIR)/handoff_bad/check,$(CHECK_DIR)/handoff_bad/check.log)

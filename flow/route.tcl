@@ -10,54 +10,10 @@ lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal4-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
-# The partition's abstract carries no antenna values, so a top net across
-# its edge can break the rule in the GDS while the checker passes. Put a
-# diode beside each partition input and beside each gate that a partition
-# drives.
-if {$level eq "phasemeter"} {
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set diodes 0
-    proc add_diode {net x y} {
-        global block diode diodes
-        set cell [odb::dbInst_create $block $diode "partition_diode_$diodes"]
-        [$cell findITerm A] connect $net
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        incr diodes
-    }
-    foreach partition [$block getInsts] {
-        if {[[$partition getMaster] getName] ne "quadrant"} continue
-        foreach iterm [$partition getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] found x y
-                add_diode $net $x [expr {[[$partition getBBox] yMin] - [ord::microns_to_dbu 8]}]
-            } else {
-                foreach load [$net getITerms] {
-                    if {[$load isInputSignal] && [$load getInst] ne $partition && ![[$load getInst] isBlock]} {
-                        add_diode $net {*}[[$load getInst] getLocation]
-                    }
-                }
-            }
-        }
-    }
-    puts "route: $diodes diodes at partition pins"
-    detailed_placement
-    global_connect
-}
-
-# Keep the trunk nets on Metal4 and Metal5. Only the vias into a buffer's
-# own pins go below.
-set trunks {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-        lappend trunks [$net getName]
-    }
-}
-set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
-puts "route: [llength $trunks] trunk nets on Metal4 and Metal5"
+# Keep other nets at the trunk rule's spacing from the trunks
+source [file join [file dirname [info script]] trunk_wiring.tcl]
+set trunk_plan $level_dir/trunks.plan
+puts "route: [hold_trunk_spacing $trunk_plan] blockages beside the trunks"
 
 # Lower the capacity of the crowded lower layers by the level's own
 # adjustments. Stop where an edge has no free track. Overflow against the
@@ -76,22 +32,42 @@ if {$overflow && ![string match "*all have free tracks*" $global_log]} {
 estimate_parasitics -global_routing
 puts [format "route: global route, setup %.3f ns at slow, hold %.3f ns at fast" [scene_slack slow max] [scene_slack fast min]]
 
-# Repair antennas on the global routes
+# Repair antennas on the global routes. The placement is checked once the
+# trunks are signal wiring again, since their stacks cover the cells' pins.
 repair_antennas sg13g2_antennanp -ratio_margin 10
-check_placement -verbose
 
 # Route on the level's layers, Metal1 for pin access
 set route_options [list -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1]
 detailed_route -output_drc $level_dir/route_drc.rpt {*}$route_options
 
+# Turn the trunks into signal wiring under the trunk rule for the repair,
+# so that its extraction sees them
+hold_trunk_spacing
+set trunk_nets [draw_trunks $trunk_plan signal]
+set trunk_length [wire_length $trunk_nets]
+puts [format "route: %d trunk nets as signal wiring, %.1f um" [llength $trunk_nets] [expr {$trunk_length / double($dbu)}]]
+
 # Repair hold on extracted wires. The routed clock reaches the SRAMs later
 # than the tree's estimate, which took up to 0.1 ns of the hold margin into
 # their data and address pins at fast.
 set extract_options [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args $extract_options -route_args $route_options
 
-# Route once more, since extraction drops the router's patches
+source $::env(ROUTED_REPAIR)
+
+# Route once more, since extraction drops the router's patches. The repair's
+# routing may have moved the trunks, so they go back as drawn and are held
+# as special wiring meanwhile.
+set moved [expr {[wire_length $trunk_nets] != $trunk_length}]
+draw_trunks $trunk_plan special
+hold_trunk_spacing $trunk_plan
 detailed_route -output_drc $level_dir/route_drc.rpt {*}$route_options
+hold_trunk_spacing
+draw_trunks $trunk_plan signal
+if {[wire_length $trunk_nets] != $trunk_length} {
+    error "route: the trunks differ from the plan"
+}
+puts "route: trunks back as drawn[expr {$moved ? ", after the repair had moved some" : ""}]"
+
 set antennas [check_antennas -report_file $level_dir/route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
@@ -107,7 +83,9 @@ write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 
 # Time the extracted layout at both corners
-extract_parasitics {*}$extract_options -for_timing
+extract_parasitics {*}$extract_options
+write_spef $level_dir/route.spef
+read_spef $level_dir/route.spef
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 report_worst_slack -max -digits 3

@@ -26,7 +26,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
 # Extract the routed wires at this corner
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $view_dir/quadrant_$corner.spef
+read_spef $view_dir/quadrant_$corner.spef
 
 # Leave derates to the top, which applies OCV and the grade to the view's arcs
 unset_timing_derate

@@ -91,7 +91,10 @@ if {$stage eq "place"} {
     fail "no clock tree exists in $::env(STAGE_INPUT)"
 } else {
     if {$stage eq "route"} {
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+        set spef [file join [file dirname $::env(STAGE_INPUT)] figures.spef]
+        write_spef $spef
+        read_spef $spef
     } else {
         estimate_parasitics -placement
     }
