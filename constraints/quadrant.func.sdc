@@ -22,9 +22,16 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
 # Inputs from the top's distribution and configuration registers
-set partition_inputs [get_ports {rst_n sample slot sample_valid readout_strobe ratio_code cfg_write cfg_read cfg_addr cfg_wdata}]
+set partition_inputs [get_ports {sample slot sample_valid readout_strobe ratio_code cfg_write cfg_read cfg_addr cfg_wdata}]
 set_input_delay {*}$core_edge -max 3.5 $partition_inputs
 set_input_delay {*}$core_edge -min 0.1 $partition_inputs
+
+# Reset from the top's synchronizer. One flop feeds all four partitions
+# across the die, and its release reaches a partition's pin up to 4.9 ns
+# after the registers' clock, so the partition's own reset tree gets what
+# is left of the period.
+set_input_delay {*}$core_edge -max 5.0 [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0.1 [get_ports rst_n]
 
 # Outputs to the top's collection and readout registers
 set partition_outputs [get_ports {error beat_valid beat_run phase readout_data readout_valid cfg_done cfg_error status}]
