@@ -63,6 +63,33 @@ def read_ports(text, units):
     return boxes
 
 
+def read_rules(text, units):
+    """Width and spacing of each layer under each non-default rule of the DEF, in um."""
+    rules = {}
+    if "\nNONDEFAULTRULES " not in text:
+        return rules
+    section = text[text.index("\nNONDEFAULTRULES "):text.index("\nEND NONDEFAULTRULES")]
+    for body in section.split(";")[1:]:
+        name = re.search(r"-\s+(\S+)", body)
+        if not name:
+            continue
+        layers = {}
+        for layer, options in re.findall(r"\+ LAYER (\S+)((?:\s+(?:WIDTH|SPACING|WIREEXT|DIAGWIDTH)\s+\d+)+)", body):
+            values = dict((key, int(value) / units) for key, value in re.findall(r"(WIDTH|SPACING)\s+(\d+)", options))
+            layers[layer] = values
+        rules[name.group(1)] = layers
+    return rules
+
+
+def rule_text(rules, name):
+    if name is None:
+        return "default", "-", "-"
+    layers = rules.get(name, {})
+    widths = "/".join(f"{layers[layer]['WIDTH']:.2f}" if "WIDTH" in layers.get(layer, {}) else "?" for layer in TRUNK_LAYERS)
+    spacings = "/".join(f"{layers[layer]['SPACING']:.2f}" if "SPACING" in layers.get(layer, {}) else "none" for layer in TRUNK_LAYERS)
+    return name, widths, spacings
+
+
 def read_nets(text):
     section = text[text.index("\nNETS "):text.index("\nEND NETS")]
     for body in section.split(";\n")[1:]:
@@ -102,6 +129,7 @@ def main():
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     boxes = read_cells(text, units, read_sizes())
     ports = read_ports(text, units)
+    rules = read_rules(text, units)
     print(f"trunk: {def_path}")
     print("trunk: a trunk net is a clock net that reaches no CLK or A_CLK pin (register, clock gate, SRAM)")
     print("trunk: a trunk segment is every routed wire of such a net with a length, on any layer and at any width")
@@ -110,6 +138,7 @@ def main():
     print("trunk: the outline of a cell or port pin of the same net; its length is listed by layer")
 
     trunks = 0
+    nets = []
     lengths = {}
     access = {}
     exceptions = []
@@ -121,6 +150,9 @@ def main():
         if not clock or any(pin in LEAF_PINS for _, pin in connections):
             continue
         trunks += 1
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", body)
+        net_lengths = {}
+        nets.append((name, rule.group(1) if rule else None, net_lengths, len(exceptions)))
         if f"NONDEFAULTRULE {TRUNK_RULE}" not in body:
             exceptions.append((name, "-", 0.0, f"not under {TRUNK_RULE}"))
         outlines = [boxes[cell] for cell, _ in connections if cell in boxes] + ports.get(name, [])
@@ -128,6 +160,7 @@ def main():
             trunk_wire = length > 0 and layer in TRUNK_LAYERS and not tapered
             if trunk_wire:
                 lengths[layer] = lengths.get(layer, 0) + length
+                net_lengths[layer] = net_lengths.get(layer, 0) + length
                 continue
             if length == 0 and layer not in LOWER_LAYERS:
                 continue
@@ -144,6 +177,16 @@ def main():
     print(f"{'Layer':<10}{'Trunk wire (um)':>18}{'Pin access (um)':>18}")
     for layer in LOWER_LAYERS + TRUNK_LAYERS:
         print(f"{layer:<10}{lengths.get(layer, 0) / units:>18.1f}{access.get(layer, 0) / units:>18.1f}")
+
+    # List every trunk net with its rule as the DEF gives it
+    print(f"trunk: width and spacing on {' and '.join(TRUNK_LAYERS)} in um; a rule without SPACING in the DEF shows none")
+    print(f"{'Net':<40}{'Metal4 (um)':>13}{'Metal5 (um)':>13}  {'Rule':<13}{'Width':<11}{'Spacing':<11}{'Exceptions':>10}")
+    ends = [first for _, _, _, first in nets[1:]] + [len(exceptions)]
+    for (name, rule, net_lengths, first), end in zip(nets, ends):
+        rule_name, widths, spacings = rule_text(rules, rule)
+        print(f"{name:<40}{net_lengths.get('Metal4', 0) / units:>13.2f}{net_lengths.get('Metal5', 0) / units:>13.2f}  "
+              f"{rule_name:<13}{widths:<11}{spacings:<11}{end - first:>10}")
+
     for name, layer, length, reason in exceptions:
         print(f"trunk: exception {name} {layer} {length:.2f} um, {reason}")
     if not trunks:

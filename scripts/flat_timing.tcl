@@ -42,28 +42,21 @@ foreach partition $partitions {
 }
 puts "flat: parasitics $::env(FLAT_TOP_SPEF), $::env(FLAT_PARTITION_SPEF)"
 
+# Keep the constraints as the timer holds them, for the derates and uncertainty
+write_sdc $report_dir/${mode}_${corner}_$::env(SIGNOFF_ROLE).sdc
+
 # Slack of the paths through a partition pin
 set boundary [get_pins -of_objects $partitions]
 foreach check $checks {
     set side [dict get {setup max hold min} $check]
-    tee -variable worst_text [list report_checks -through $boundary -path_delay $side -format end -group_path_count 1 -digits 3]
-    set slacks [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)\s*$} $worst_text]
-    if {[llength $slacks] == 0} {
-        error "flat: no $check path crosses the boundary"
-    }
-    set worst 1e9
-    foreach {line slack} $slacks {
-        set worst [expr {min($worst, $slack)}]
-    }
-    tee -variable failing_text [list report_checks -through $boundary -path_delay $side -format end -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -digits 3]
-    set total 0.0
-    set failing 0
-    foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \(VIOLATED\)\s*$} $failing_text] {
-        set total [expr {$total + $slack}]
-        incr failing
-    }
-    report_checks -through $boundary -path_delay $side -group_path_count 5 -sort_by_slack -digits 3 > $report_dir/${mode}_${corner}_$check.rpt
+    set stem $report_dir/${mode}_${corner}_$check
+    report_checks -through $boundary -path_delay $side -sort_by_slack -group_path_count 1 -digits 3 -no_line_splits > $stem.worst.rpt
+    report_checks -through $boundary -path_delay $side -format end -slack_max 0 -group_path_count 100000 \
+        -endpoint_path_count 1 -digits 3 -no_line_splits > $stem.failing.rpt
+    report_checks -through $boundary -path_delay $side -group_path_count 5 -sort_by_slack -digits 3 > $stem.rpt
     tee -variable design_text [list report_worst_slack -$side -digits 3]
-    regexp {(-?[0-9.]+)\s*$} [string trim $design_text] -> design_worst
-    puts [format "flat-result: %s %s %s %.3f %.3f %d %s" $mode $corner $check $worst $total $failing $design_worst]
+    if {![regexp {(-?[0-9.]+)\s*$} [string trim $design_text] -> design_worst]} {
+        error "flat: no design slack read for $check"
+    }
+    puts "flat-result: $mode $corner $check $design_worst"
 }

@@ -1,5 +1,7 @@
 # Timing summary by mode and corner
+import argparse
 import glob
+import json
 import os
 import re
 import shlex
@@ -7,6 +9,7 @@ import subprocess
 import sys
 
 MODES = ("func", "shift")
+CHECKS = ("setup", "hold")
 CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 SESSION_SECONDS = 900
 
@@ -17,6 +20,13 @@ SESSIONS = (
     ("slow", "fast", ("hold",)),
     ("fast", "fast", ("setup", "hold")),
 )
+
+END_LINE = re.compile(r"^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$")
+END_HEADERS = re.compile(r"^((max|min)_delay/(setup|hold) group \S+|Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+|No paths found\.)$")
+
+
+class Unread(Exception):
+    pass
 
 
 def newest_database(level_dir):
@@ -39,9 +49,107 @@ def extracted_spef(build, level, corner, database):
     return newest, newest
 
 
+def read_text(path):
+    if not os.path.isfile(path):
+        raise Unread(f"{path} is missing")
+    with open(path) as handle:
+        return handle.read()
+
+
+def worst_path(path):
+    """Slack, startpoint and endpoint of the first path of a report sorted by slack."""
+    text = read_text(path)
+    if text.strip() == "No paths found.":
+        return None
+    start = re.search(r"^Startpoint: (\S+)", text, re.M)
+    end = re.search(r"^Endpoint: (\S+)", text, re.M)
+    slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)", text, re.M)
+    if not (start and end and slack):
+        raise Unread(f"no worst path read from {path}")
+    return float(slack.group(1)), start.group(1), end.group(1)
+
+
+def failing_endpoints(path):
+    """Worst negative slack of each endpoint in an end-format report."""
+    failing = {}
+    for line in read_text(path).splitlines():
+        line = line.strip()
+        if not line or END_HEADERS.match(line) or line.startswith("[INFO "):
+            continue
+        match = END_LINE.match(line)
+        if not match:
+            raise Unread(f"unread line in {path}: {line}")
+        endpoint, slack = match.group(1), float(match.group(5))
+        if slack < 0:
+            failing[endpoint] = min(slack, failing.get(endpoint, 0.0))
+    return failing
+
+
+def check_figures(stem):
+    """WNS, TNS, failing endpoints and the worst path of one check's reports."""
+    worst = worst_path(f"{stem}.worst.rpt")
+    failing = failing_endpoints(f"{stem}.failing.rpt")
+    if worst is None:
+        raise Unread(f"no path timed in {stem}.worst.rpt")
+    slack, start, end = worst
+    return {"wns": slack, "tns": round(sum(failing.values()), 3), "failing": len(failing),
+            "startpoint": start, "endpoint": end}
+
+
+def constraint_figures(path):
+    """Derates and uncertainty of the constraints that the timer wrote back."""
+    text = read_text(path)
+    derates = []
+    for options, value in re.findall(r"^set_timing_derate((?: -\S+)+) ([0-9.]+)\s*$", text, re.M):
+        words = [word.lstrip("-") for word in options.split()]
+        side = "early" if "early" in words else "late"
+        kind = " ".join(word.replace("_delay", "") for word in words if word not in ("early", "late")) or "cell and net"
+        derates.append(f"{kind} {side} {float(value):.2f}")
+    uncertainty = [f"{clock} {side} {float(value):.2f}" for side, value, clock
+                   in re.findall(r"^set_clock_uncertainty -(setup|hold) ([0-9.]+) (?:\[get_clocks \{)?(\w+)", text, re.M)]
+    if not derates or not uncertainty:
+        raise Unread(f"no derate or uncertainty read from {path}")
+    return {"derates": ", ".join(derates), "uncertainty": ", ".join(sorted(uncertainty))}
+
+
+def table_text(title, underline, lines, settings, rows, failures):
+    header = ("Mode", "Corner", "Check", "Aging derate", "WNS (ns)", "TNS (ns)", "Failing endpoints",
+              "Worst startpoint", "Worst endpoint")
+    text = f"{title}\n{underline * len(title)}\n\n" + "".join(f"{line}\n\n" for line in lines)
+    text += settings_text(settings) + ".. list-table::\n   :header-rows: 1\n\n"
+    body = [(row["mode"], row["corner"], row["check"], "yes" if row["aged"] else "no", f"{row['wns']:.3f}",
+             f"{row['tns']:.3f}", str(row["failing"]), f"``{row['startpoint']}``", f"``{row['endpoint']}``")
+            for row in rows]
+    for row in [header] + body:
+        text += "   * - " + "\n     - ".join(row) + "\n"
+    if failures:
+        text += "\nFailures:\n\n" + "".join(f"- {message}\n" for message in failures)
+    return text
+
+
+def settings_text(settings):
+    """Table of the derates, uncertainty and parasitics of each session."""
+    text = ".. list-table::\n   :header-rows: 1\n\n"
+    header = ("Mode", "Corner", "Aging derate", "Derates", "Uncertainty (ns)", "Parasitics")
+    body = [(setting["mode"], setting["corner"], "yes" if setting["aged"] else "no", setting["derates"],
+             setting["uncertainty"], setting["parasitics"]) for setting in settings]
+    for row in [header] + body:
+        text += "   * - " + "\n     - ".join(row) + "\n"
+    return text + "\n"
+
+
 def main():
-    level, level_dir = sys.argv[1], sys.argv[2]
-    out_dir = sys.argv[3] if len(sys.argv) > 3 else level_dir
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("level_dir")
+    parser.add_argument("out_dir", nargs="?")
+    parser.add_argument("--sdc-dir", default=os.environ.get("SUMMARY_SDC_DIR", "constraints"))
+    parser.add_argument("--spef-dir", help="folder of LEVEL_CORNER.spef, in place of sign-off's extraction")
+    parser.add_argument("--flat", help="results of flat_timing.py to add as the boundary's section")
+    parser.add_argument("--table", help="where the table goes, by default beside the reports")
+    arguments = parser.parse_args()
+    level, level_dir = arguments.level, arguments.level_dir
+    out_dir = arguments.out_dir or level_dir
     build = os.path.dirname(os.path.normpath(level_dir))
     failures = []
 
@@ -53,7 +161,7 @@ def main():
     if database is None:
         print(f"timing-summary: FAIL no database in {level_dir}")
         sys.exit(1)
-    sdc_dir = os.environ.get("SUMMARY_SDC_DIR", "constraints")
+    sdc_dir = arguments.sdc_dir
     print(f"timing-summary: {level}, {database}, constraints from {sdc_dir}/")
     report_dir = os.path.join(out_dir, "timing_summary")
     os.makedirs(report_dir, exist_ok=True)
@@ -65,21 +173,36 @@ def main():
     # Pick parasitics for each corner
     spefs = {}
     for corner in CORNER_NAMES:
-        spefs[corner], note = extracted_spef(build, level, corner, database)
+        if arguments.spef_dir:
+            spefs[corner] = os.path.join(arguments.spef_dir, f"{level}_{corner}.spef")
+            if not os.path.isfile(spefs[corner]):
+                fail(f"{spefs[corner]} is missing")
+                spefs[corner] = None
+            note = spefs[corner]
+        else:
+            spefs[corner], note = extracted_spef(build, level, corner, database)
         print(f"timing-summary: {corner} parasitics: {note}")
+    if arguments.spef_dir and None in spefs.values():
+        sys.exit(1)
 
     # One session for each mode, corner and grade role
     results = {}
+    sessions = []
     for mode in MODES:
         for corner, role, checks in SESSIONS:
             environment = dict(os.environ, STAGE_INPUT=database, SIGNOFF_ROLE=role, SIGNOFF_CORNER=corner,
                                SUMMARY_MODE=mode, SUMMARY_CORNER=corner, SUMMARY_CHECKS=" ".join(checks),
-                               SUMMARY_DIR=report_dir)
+                               SUMMARY_DIR=report_dir, SUMMARY_SDC_DIR=sdc_dir)
             environment.pop("SUMMARY_SPEF", None)
             if spefs[corner]:
                 environment["SUMMARY_SPEF"] = spefs[corner]
             log_path = os.path.join(report_dir, f"{mode}_{corner}_{role}.log")
             print(f"timing-summary: {mode} {corner} ({' '.join(checks)}), log {log_path}")
+            for check in checks:
+                for suffix in ("worst.rpt", "failing.rpt"):
+                    stale = os.path.join(report_dir, f"{mode}_{corner}_{check}.{suffix}")
+                    if os.path.exists(stale):
+                        os.remove(stale)
             try:
                 with open(log_path, "w") as log:
                     status = subprocess.run(command + ["scripts/timing_summary.tcl"], env=environment, stdout=log,
@@ -87,48 +210,94 @@ def main():
             except subprocess.TimeoutExpired:
                 fail(f"{mode} {corner} ran past {SESSION_SECONDS} s")
                 continue
-            with open(log_path) as log:
-                text = log.read()
+            text = read_text(log_path)
             if status != 0:
                 fail(f"{mode} {corner} session exit status {status}")
+                continue
+            try:
+                setting = constraint_figures(os.path.join(report_dir, f"{mode}_{corner}_{role}.sdc"))
+            except Unread as error:
+                fail(str(error))
+                continue
+            source = None
             for line in re.findall(r"^summary-result: (.*)$", text, re.M):
-                found_mode, found_corner, check, worst, total, source = re.match(r"(\S+) (\S+) (\S+) (\S+) (\S+) \{(.*)\}", line).groups()
-                results[(found_mode, found_corner, check)] = (float(worst), float(total), source, role)
+                found = re.match(r"(\S+) (\S+) (\S+) (\S+) (\S+) \{(.*)\}$", line)
+                if not found:
+                    fail(f"unread result line in {log_path}: {line}")
+                    continue
+                found_mode, found_corner, check, worst, total, source = found.groups()
+                stem = os.path.join(report_dir, f"{mode}_{corner}_{check}")
+                try:
+                    figures = check_figures(stem)
+                except Unread as error:
+                    fail(str(error))
+                    continue
+                # The reports and the timer's own totals must agree
+                if abs(figures["wns"] - float(worst)) > 0.0015 or abs(figures["tns"] - min(float(total), 0.0)) > 0.0015 * max(1, figures["failing"]):
+                    fail(f"{check} in {mode} at {corner}: reports give {figures['wns']:.3f}/{figures['tns']:.3f}, "
+                         f"the timer {worst}/{total}")
+                results[(found_mode, found_corner, check)] = dict(figures, mode=mode, corner=corner, check=check,
+                                                                  aged=role == "slow", role=role)
+            setting.update(mode=mode, corner=corner, aged=role == "slow", parasitics=source or "not read")
+            sessions.append(setting)
 
     # Every mode and corner must have both checks
     rows = []
     for mode in MODES:
         for corner in CORNER_NAMES:
-            for check in ("setup", "hold"):
+            for check in CHECKS:
                 if (mode, corner, check) not in results:
                     fail(f"no {check} result for {mode} at {corner}")
                     continue
-                worst, total, source, role = results[(mode, corner, check)]
-                aged = "yes" if role == "slow" else "no"
-                print(f"timing-summary: {mode:5} {corner:4} {check:5} WNS {worst:7.3f} ns  TNS {total:8.3f} ns  aged {aged:3}  {source}")
-                if worst < 0:
-                    fail(f"{check} in {mode} at {corner} misses by {-worst:.3f} ns")
-                rows.append((mode, corner, check, aged, worst, total, source))
+                row = results[(mode, corner, check)]
+                print(f"timing-summary: {mode:5} {corner:4} {check:5} WNS {row['wns']:7.3f} ns  TNS {row['tns']:8.3f} ns  "
+                      f"{row['failing']:4} failing  aged {'yes' if row['aged'] else 'no':3}  worst {row['startpoint']} -> {row['endpoint']}")
+                if row["wns"] < 0 or row["failing"]:
+                    fail(f"{check} in {mode} at {corner} misses by {-row['wns']:.3f} ns at {row['failing']} endpoints")
+                rows.append(row)
+
+    # Paths across the partition boundary, from flat timing
+    flat_rows = []
+    flat_lines = []
+    flat_settings = []
+    if arguments.flat:
+        try:
+            flat = json.loads(read_text(arguments.flat))
+        except (Unread, ValueError) as error:
+            fail(f"flat timing results not read: {error}")
+            flat = {"rows": [], "failures": [], "lines": []}
+        flat_lines = flat.get("lines", [])
+        flat_settings = flat.get("settings", [])
+        for message in flat.get("failures", []):
+            fail(f"flat timing: {message}")
+        found = {(row["mode"], row["corner"], row["check"]): row for row in flat.get("rows", [])}
+        for mode in MODES:
+            for corner in CORNER_NAMES:
+                for check in CHECKS:
+                    if (mode, corner, check) not in found:
+                        fail(f"no flat {check} result for {mode} at {corner}")
+                        continue
+                    flat_rows.append(found[(mode, corner, check)])
 
     # Table for the hand-off
-    table_path = os.path.join(out_dir, "timing_summary.rst")
+    table_path = arguments.table or os.path.join(out_dir, "timing_summary.rst")
+    lines = [f"Database ``{database}`` with the constraints of ``{sdc_dir}``. Setup at the slow corner carries "
+             "the grade's end-of-life derate on cell delays, and every other check the 5% OCV alone. A failing "
+             "endpoint has a negative slack, and TNS sums the worst slack of each. Derates and uncertainty are "
+             "read back from the timer."]
+    text = table_text(f"Timing summary: {level}", "=", lines, sessions, rows, failures)
+    if arguments.flat:
+        text += "\n" + table_text("Across the partition boundary", "-", flat_lines, flat_settings, flat_rows, [])
     with open(table_path, "w") as handle:
-        title = f"Timing summary: {level}"
-        handle.write(f"{title}\n{'=' * len(title)}\n\n")
-        handle.write(f"Database ``{database}``. Setup carries the grade's end-of-life derate at the slow corner, "
-                     "hold carries only the 5% OCV.\n\n")
-        handle.write(".. list-table::\n   :header-rows: 1\n\n")
-        header = ("Mode", "Corner", "Check", "Aging derate", "WNS (ns)", "TNS (ns)", "Parasitics")
-        for row in [header] + [(m, c, k, a, f"{w:.3f}", f"{t:.3f}", s) for m, c, k, a, w, t, s in rows]:
-            handle.write("   * - " + "\n     - ".join(row) + "\n")
-        if failures:
-            handle.write("\nFailures:\n\n" + "".join(f"- {message}\n" for message in failures))
+        handle.write(text)
+    with open(os.path.join(out_dir, "timing_summary.json"), "w") as handle:
+        json.dump({"level": level, "rows": rows, "failures": failures}, handle, indent=1)
     print(f"timing-summary: wrote {table_path}")
 
     if failures:
         print(f"timing-summary: FAIL {level}, {len(failures)} failures")
         sys.exit(1)
-    print(f"timing-summary: PASS {level}, {len(rows)} checks met")
+    print(f"timing-summary: PASS {level}, {len(rows) + len(flat_rows)} checks met")
 
 
 if __name__ == "__main__":
