@@ -2,176 +2,604 @@
 Integration notes
 =================
 
-The phasemeter core sits between the ADC front end on its west side and two
-east neighbours, the laser offset-lock controller and the instrument processor
-interface. Samples enter on the west edge, and the lock error and the link
-leave on the east edge, so the data crosses the die once along its long side.
-The ports, registers and packets are specified in "Ports, registers and
-packets".
+The phasemeter core is a 2914.08 x 1459.08 um block. Its four ``quadrant``
+partitions stand in a row along the north edge, and the top's logic band
+runs below them along the whole width, with the top's four SRAMs on the south
+edge. Samples enter on the west edge, and the lock error and the link leave
+on the east edge, so the data crosses the block once along its long side.
+You connect to it on three sides of the chip:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 66
+   :widths: 26 10 64
 
    * - Neighbour
      - Side
-     - Pins
+     - Ports
    * - ADC front end
      - west
-     - ``adc_ch0`` to ``adc_ch3``, ``adc_frame``, ``clk_core``,
-       ``rst_core_n``
+     - ``adc_ch0`` to ``adc_ch3``, ``adc_frame``, ``clk_core``, ``rst_core_n``
    * - chip test
      - west
      - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
    * - offset-lock controller
      - east
      - ``lock_error``, ``lock_valid``
-   * - instrument processor interface
+   * - instrument processor
      - east
      - ``clk_link``, ``rst_link_n``, ``link_rx_*``, ``link_tx_*``
+   * - chip power grid
+     - over the block
+     - ``VDD``, ``VSS`` on TopMetal2
 
-Pin timing
-==========
+The function of every port, the registers and the packets are specified in
+"Ports, registers and packets". These notes give what you need to place,
+clock, time, power and test the block beside your own.
 
-The budgets are taken at the block's pins, against the clock at the block's
-clock pin. The block's timing assumes that every input is driven by a cell as
-strong as ``sg13g2_buf_2`` and that every output sees at most 20 fF.
+Pins
+====
+
+Every signal pin of the top is on Metal3 except the two clock pins, which
+are on Metal5. The tables below are generated from the layout of run P5, and
+positions are pin centres in um along the edge, measured from the block's
+south-west corner. The layout will be rebuilt (the clock pins may get wider
+and the clock trunks are being rerouted), so take positions from the tables
+of the build you integrate, which are regenerated with the command in each
+table's source.
+
+.. include:: pins_phasemeter.rst
+
+Clocks
+======
+
+``clk_core`` (7.35 ns) enters on the west edge beside the ADC pins, and
+``clk_link`` (25 ns) on the east edge beside the link. The two are
+asynchronous. Each is a single pin with its own tree inside the block, so
+you drive it as a clock of your own tree and balance the insertion delays
+below against your launch and capture registers.
+
+The insertion delay is the mean clock arrival at the registers that launch or
+capture at the ports, and the skew is the spread of those registers around
+that mean. Both come from the sign-off of run P5, and will change when the
+trunks are rerouted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 58
+   :widths: 16 14 14 14 14 28
 
-   * - Pins
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Port skew, slow (ns)
+     - Port registers
+   * - ``clk_core``
+     - 2.112
+     - 1.346
+     - 0.928
+     - 0.067
+     - 80
+   * - ``clk_link``
+     - 0.506
+     - 0.314
+     - 0.212
+     - 0.004
+     - 37
+
+Across the whole ``clk_core`` tree, the partitions included, the skew is
+0.159 ns at the slow corner. The clock slew at the registers is at most
+136 ps at the typical corner (both P5), and the transition at the clock pins must
+stay within the grade's 0.35 ns limit on clock nets.
+
+Port budgets
+============
+
+The budgets count from the block's mean clock arrival at its port registers,
+that is, from the clock edge at the block's pin plus the insertion delay in
+the table above. An input delay is the time after that edge at which your
+data must be stable at the pin, and the minimum is the time before which it
+must not change. An output delay is the time your side needs between the
+pin and your capture edge. The block assumes every input is driven by a cell
+as strong as ``sg13g2_buf_2`` and that every output sees at most 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 13 13 13 13
+
+   * - Ports
      - Clock
-     - Budget
-   * - ``adc_*``
+     - Func max (ns)
+     - Func min (ns)
+     - Shift max (ns)
+     - Shift min (ns)
+   * - ``adc_*`` (in)
      - ``clk_core``
-     - Data must arrive at most 3.3 ns after the edge and must not change
-       before it (input delay 0 to 3.3 ns).
-   * - ``lock_*``
+     - 3.3
+     - 0.0
+     - 3.3
+     - 0.0
+   * - ``lock_error``, ``lock_valid`` (out)
      - ``clk_core``
-     - The block's outputs settle within 3.65 ns of the edge and do not
-       change before it. The controller has 3.7 ns for its wire and setup.
-   * - ``link_rx_data``, ``link_rx_valid``, ``link_tx_ready``
+     - 3.7
+     - 0.0
+     - 3.7
+     - 0.0
+   * - ``link_rx_data``, ``link_rx_valid``, ``link_tx_ready`` (in)
      - ``clk_link``
-     - Must arrive at most 10 ns after the edge and must not change before it.
-   * - ``link_rx_ready``, ``link_tx_data``, ``link_tx_valid``
+     - 10.0
+     - 0.0
+     - 10.0
+     - 0.0
+   * - ``link_rx_ready``, ``link_tx_data``, ``link_tx_valid`` (out)
      - ``clk_link``
-     - The block's outputs settle within 15 ns of the edge, which leaves the
-       processor interface 10 ns.
+     - 10.0
+     - 0.0
+     - 10.0
+     - 0.0
+   * - ``scan_in`` (in), bit 3 on ``clk_link``
+     - ``clk_core``
+     - 1.0
+     - 0.0
+     - 3.3
+     - 0.0
+   * - ``scan_out`` (out), bit 3 on ``clk_link``
+     - ``clk_core``
+     - 1.0
+     - 0.0
+     - 3.7
+     - 0.0
+   * - ``rst_core_n``, ``rst_link_n``
+     - none
+     - asynchronous
+     -
+     - static (see Scan test)
+     -
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     -
+     - held at 1
+     -
 
-Clock skew between the block's clock pin and a neighbour's own clock is
-balanced at the chip level, with the block's insertion delays taken from its
-timing views.
+The shift periods are 40 ns on both clocks. In the functional mode the scan
+ports have only 1 ns outside the block, because the tester reads the chains
+only in shift. No combinational path runs from an input to an output.
 
-Clocks and resets
-=================
+Resets
+======
 
-``clk_core`` (7.35 ns) enters on the west edge beside the ADC pins, and the
-ADC front end must launch its samples from the same clock. ``clk_link``
-(25 ns) enters on the east edge and is asynchronous to ``clk_core``. Both
-resets are asynchronous and active low, and either may be asserted alone.
-Both clocks must run while a reset is released, because each reset leaves
-through a synchronizer in its own domain.
+Both resets are active low and asynchronous on assertion. Each is released
+through a two-flop synchronizer in its own domain, so the clock of that
+domain must run while the reset is released. The logic leaves reset on the
+second or third rising edge after the release, depending on where the
+release falls against the first. Either reset may be asserted
+alone. What each does at the ports is specified in "Ports, registers and
+packets", section "Resets", and in short:
 
-ADC front end
-=============
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
 
-Each 14-bit sample, in two's complement, is held for two ``clk_core`` cycles,
-and ``adc_frame`` is high in the first of them. After a core reset the block
-waits for the first ``adc_frame`` and aligns to it. Until then no loop runs,
-no readout strobe or frame is produced and ``STATUS.aligned`` reads 0. A later
-slip of ``adc_frame`` by one cycle sets ``STATUS.frame_slip`` and the
-``frame_slip`` flag of every frame, and is never corrected by the block. Only
-a core reset realigns it.
+   * - Neighbour
+     - After a core reset alone
+     - After a link reset alone
+   * - ADC front end
+     - Keep sending samples and ``adc_frame``. The block aligns to the first
+       ``adc_frame`` it captures, and ignores the ADC pins until then.
+     - Nothing changes.
+   * - offset-lock controller
+     - ``lock_valid`` stays low until the loops have been started again and
+       a sample has passed the pipeline (about ten cycles after the start).
+       Hold your last correction while ``lock_valid`` is low.
+     - Nothing changes, the loops keep running.
+   * - instrument processor
+     - Wait for ``link_rx_ready``, then run the start-up sequence below from
+       step 1. The registers are back at their reset values, and the SRAM
+       contents are kept. Skip bytes up to the next START, because the reset
+       may have cut a packet.
+     - Wait for ``link_rx_ready``, then repeat or read back the command whose
+       response did not arrive. Frames lost while the link was down show as
+       a gap in ``frame_counter``.
 
-Offset-lock controller
-======================
+``link_rx_ready`` rises a few link cycles after both domains are out of
+reset, and the exact count is not specified, so you must wait for it rather
+than count cycles. A byte that you offer from the first cycle after the
+reset is taken when ready rises. The partitions take the synchronized core
+reset from the top as a timed input, so they leave reset on the same edge as
+the top's core logic.
 
-``lock_error`` carries one 16-bit signed word in every second cycle, marked by
-``lock_valid``, 68 million words a second. Each word leaves 10 cycles after its
-sample reached the west pins. In the other cycles, and while no summed
-quadrant has its beat loop running, ``lock_valid`` is low and ``lock_error`` is
-0. The controller must therefore hold its last correction when ``lock_valid``
-stays low, for example after a core reset or while every quadrant is masked.
+Link
+====
 
-Instrument processor
-====================
+The link is byte-wide in each direction with a valid and ready handshake on
+the rising edge of ``clk_link``. A byte moves at an edge where both are high,
+and the sender holds data and valid until then. The core sends one byte per
+link cycle while ``link_tx_ready`` stays high, 40 MB/s each way.
 
-The processor sends command packets on ``link_rx_*`` and receives responses
-and telemetry frames on ``link_tx_*``. It must keep ``link_tx_ready`` high for
-most of the time. At the lowest ratio (``R = 128``) frames use up to half of
-the link. Frames that find the 256-word buffer full are dropped and counted.
+Every packet begins with START (``0x7E``), followed by the body: a type byte,
+the fields and a CRC-16/CCITT-FALSE over the unescaped body, high byte
+first. A body byte ``0x7E`` or ``0x7D`` is sent as ``0x7D`` and the byte XOR
+``0x20``. Send one command at a time and wait for its response.
 
-Send one command at a time and wait for its response. A response can wait
-behind a full buffer of frames, about 4,200 bytes or 110 us, so a timeout
-should be longer than that.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Type
+     - Direction
+     - Body after START
+     - Meaning
+   * - 0x01
+     - to core
+     - ``01 AH AL D3 D2 D1 D0 CH CL``
+     - write ``D`` to address ``A``
+   * - 0x02
+     - to core
+     - ``02 AH AL CH CL``
+     - read address ``A``
+   * - 0x81
+     - from core
+     - ``81 AH AL CH CL``
+     - write done
+   * - 0x82
+     - from core
+     - ``82 AH AL D3 D2 D1 D0 CH CL``
+     - read data
+   * - 0x8F
+     - from core
+     - ``8F AH AL EC CH CL``
+     - command refused with error code ``EC``
+   * - 0xA0
+     - from core
+     - ``A0``, 17 words of 8 bytes, ``CH CL``
+     - telemetry frame
+
+A frame carries a header word, 12 channel words and 4 correlation words,
+big-endian. The header holds ``frame_counter`` [63:48], ``flags`` [47:40],
+``dropped`` [39:32], the number of filtered channels [31:24] and the ratio
+code [23:16]. A frame is built every telemetry interval of ``16R`` core
+cycles, where ``R = 2^n`` is the CIC ratio. Frames may take at most half of
+the transmit link so that responses always have room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R = 64
+     - R = 128
+   * - Telemetry interval
+     - 7.53 us
+     - 15.05 us
+   * - Half the link carries
+     - 150 bytes
+     - 301 bytes
+   * - Longest frame packet, every byte escaped
+     - 279 bytes
+     - 279 bytes
+
+The lowest legal ratio is therefore ``R = 128`` (``n = 7``), which is the
+reset value, and ``CIC_RATIO`` refuses a code below 7 or above 16. Frames
+that find the 256-word buffer full are dropped and counted. A response can
+wait behind a full buffer of frames, about 4,200 bytes or 110 us, so your
+timeout must be longer than that.
+
+Configuration registers
+=======================
+
+A 16-bit address selects the target in ``A[15:12]`` (0 for the top, 1 to 4
+for quadrants 0 to 3, 0xF for all four quadrants) and the word in
+``A[9:0]``. The fields are given in "Ports, registers and packets", section
+"Register map".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 16 34
+
+   * - Target
+     - Address
+     - Register
+     - Reset
+     - Use
+   * - top
+     - 0x000
+     - ``ID``
+     - 0x4B50_0001
+     - block identifier, read-only
+   * - top
+     - 0x001
+     - ``CONTROL``
+     - 0x0000_000F
+     - ``SUM_MASK``, ``TELEMETRY_ENABLE``
+   * - top
+     - 0x002
+     - ``CIC_RATIO``
+     - 7
+     - ``n``, from 7 to 16
+   * - top
+     - 0x003
+     - ``PILOT_SCALE``
+     - 0
+     - pilot correction scale
+   * - top
+     - 0x004, 0x005
+     - ``PILOT_REF_LO``, ``_HI``
+     - 0
+     - pilot reference
+   * - top
+     - 0x006
+     - ``FIR_BANK``
+     - 0
+     - requested and active coefficient bank
+   * - top
+     - 0x007
+     - ``STATUS``
+     - 0
+     - ``aligned``, ``frame_slip``, error and drop counts
+   * - top
+     - 0x100 to 0x13F
+     - ``COEFFICIENTS``
+     - kept
+     - FIR taps of both banks
+   * - quadrant
+     - 0x000
+     - ``CONTROL``
+     - 0
+     - run bits of the two loops
+   * - quadrant
+     - 0x001 to 0x004
+     - ``*_CENTRE_LO``, ``_HI``
+     - 0
+     - loop centre frequencies
+   * - quadrant
+     - 0x005, 0x006
+     - ``BEAT_GAINS``, ``PILOT_GAINS``
+     - 0
+     - loop filter shifts
+   * - quadrant
+     - 0x007
+     - ``CODE_FREQ``
+     - 0
+     - ranging code rate
+   * - quadrant
+     - 0x008
+     - ``STATUS``
+     - 0
+     - lock and saturation flags
+   * - quadrant
+     - 0x100 to 0x1FF
+     - ``SINE_TABLE``
+     - kept
+     - sine and cosine table
+   * - quadrant
+     - 0x200 to 0x2FF
+     - ``CODE_MEMORY``
+     - kept
+     - ranging code
 
 Start-up
 --------
 
 After both resets, with both clocks running and ADC frames arriving:
 
-#. Read ``ID`` (address 0x0000) and expect 0x4B50_0001. Read ``STATUS``
-   (0x0007) and check that ``aligned`` is 1.
-#. Load the sine table with 256 writes to 0xF100 + ``a``. Word ``a`` holds the
-   16-bit sine in [31:16] and cosine in [15:0] of ``(a + 0.5) * pi / 512``.
-   The loops are stopped after reset, so the table is open.
+#. Read ``ID`` (0x0000) and expect 0x4B50_0001. Read ``STATUS`` (0x0007) and
+   check that ``aligned`` is 1.
+#. Load the sine table with 256 writes to 0xF100 + ``a``. Word ``a`` holds
+   the 16-bit sine in [31:16] and cosine in [15:0] of ``(a + 0.5) * pi /
+   512``. The loops are stopped after reset, so the table is open.
 #. Load the ranging code with 256 writes to 0xF200 + ``w`` (or to
    0x1200 + ``w`` to 0x4200 + ``w`` for one quadrant alone), and set
    ``CODE_FREQ`` (0xF007).
 #. Load the 32 FIR taps into bank 1 (0x0120 to 0x013F), because bank 0 is in
    use after reset and refuses writes. Write ``FIR_BANK`` (0x0006) = 1 and
    read it until bit 1 is set, which happens at the next telemetry boundary.
-#. Set each loop's centre (``*_CENTRE_LO`` and ``*_CENTRE_HI``) and gains
-   (``BEAT_GAINS``, ``PILOT_GAINS``), per quadrant or with target 0xF. Set
+#. Set each loop's centre and gains, per quadrant or with target 0xF. Set
    ``PILOT_SCALE`` and ``PILOT_REF``, and ``SUM_MASK`` if not all four
    quadrants are to be summed.
-#. Clear the quadrants' saturation flags with a write to 0xF008 and the top's
-   flags with a write to 0x0007. A stopped loop never sets its saturation
-   flag, so this only clears what an earlier run of the loops left.
-#. Start the loops with a write of 3 to 0xF000 (or 1 for the beat loops only).
-   ``lock_valid`` follows about ten cycles later.
+#. Clear the quadrants' saturation flags with a write to 0xF008 and the
+   top's flags with a write to 0x0007.
+#. Start the loops with a write of 3 to 0xF000 (or 1 for the beat loops
+   only). ``lock_valid`` follows about ten cycles later.
 #. Set the ratio with a write of ``n`` to ``CIC_RATIO`` (0x0002). It takes
-   effect at the next telemetry boundary, and the frames carry ``refill``
-   until the fifth one.
+   effect at the next telemetry boundary, and frames carry ``refill`` until
+   the fifth one.
 #. Enable telemetry with a write of ``0x100 | SUM_MASK`` to ``CONTROL``
    (0x0001).
 
-The refill flag covers the loops' start only when step 8 changes the ratio.
-If you keep the reset value ``n = 7``, wait 40 readouts (``80R`` core cycles,
-75 us at ``R = 128``) after step 7 before step 9, or discard the first five
-frames.
+If you keep the reset value ``n = 7``, step 8 changes nothing and starts no
+refill, so wait 40 readouts (``80R`` core cycles, 75 us at ``R = 128``)
+after step 7 before step 9, or discard the first five frames. After a core
+reset the SRAM contents are kept, so you read ``ID`` and ``aligned``,
+request bank 1 again if it was in use, and repeat steps 5 to 9.
 
-To change the coefficients later, write the bank that is not in use and then
-request it in ``FIR_BANK``. To reload the sine table of a quadrant, stop both
-of its loops first. Its ``lock_error`` share drops out while it is stopped.
+ADC front end
+=============
 
-After a core reset
-------------------
+Launch each 14-bit two's-complement sample from ``clk_core`` and hold it for
+two cycles, with ``adc_frame`` high in the first of them. The block samples
+both loops of a quadrant from the same word, the beat loop in the first
+cycle and the pilot loop in the second. A later slip of ``adc_frame`` by one
+cycle sets ``STATUS.frame_slip`` and the ``frame_slip`` flag of every frame,
+and only a core reset realigns the block.
 
-A core reset returns every register to its reset value: the loops are
-stopped, telemetry is off, ``n`` is 7, bank 0 is in use and ``SUM_MASK`` is
-0xF. The SRAM contents are kept, so the sine table, the code and both
-coefficient banks need not be loaded again, except for a word whose write the
-reset may have cut (rewrite it if a write to an SRAM had no response). The
-first bytes received may end a packet that the reset cut short, and the
-parser must skip them up to the next START. Then:
+Offset-lock controller
+======================
 
-#. Read ``ID`` and ``STATUS.aligned`` as in step 1.
-#. If bank 1 was in use, request it again (step 4 without the load).
-#. Repeat steps 5 to 9.
+``lock_error`` carries one 16-bit signed word in every second core cycle,
+marked by ``lock_valid``, 68 million words a second. Each word leaves 10
+cycles after its sample reached the west pins. In the other cycles, and
+while no summed quadrant has its beat loop running, ``lock_valid`` is low and
+``lock_error`` is 0, so your controller must hold its last correction while
+``lock_valid`` stays low.
 
-The first frame after a core reset has ``frame_counter`` 0. Writing a ratio
-other than 7 in step 8 flags the first four frames again.
+Scan test
+=========
 
-After a link reset alone
-------------------------
+Every register is a scan register on one of 20 chains, which never mix the
+two clocks. The top has three core chains (bits 2 to 0) and one link chain
+(bit 3), and each quadrant four chains (bits 7 to 4 for quadrant 0, up to
+bits 19 to 16 for quadrant 3). The longest chain has 1,617 flops and the
+link chain 128 (the project's scan-shift check on the P5 netlist), so one load takes 1,617
+shift cycles.
 
-The core keeps running: the loops, ``lock_error`` and the registers are
-unchanged, and frames go on being built. The packets that were in flight are
-lost. Read back or repeat the command whose response did not arrive (every
-command but a ``STATUS`` write can be repeated safely). Lost frames show as a
-gap in ``frame_counter``, and frames dropped while the link was down are
-counted in the next frame's ``dropped`` field and in ``STATUS``. No other
-action is needed.
+The tester must keep to these rules in shift:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - ``scan_en``, ``scan_mode``
+     - Held at 1. ``scan_mode`` bypasses the reset synchronizers, so the
+       reset pins reach the registers' clears directly.
+   * - ``clk_core``, ``clk_link``
+     - 40 ns period on both.
+   * - ``scan_in``, ``scan_out``
+     - The shift budgets in the table of port budgets, bit 3 against
+       ``clk_link``.
+   * - ``rst_core_n``, ``rst_link_n``
+     - Held high while either shift clock runs. A reset may be asserted or
+       released only while both clocks are stopped, with at least one shift
+       period (40 ns) between the reset edge and the nearest edge of either
+       clock.
+   * - other inputs
+     - Functional budgets, as in functional mode.
+
+The reset rule is what the block's timing relies on in shift. The reset
+pins are bounded to one shift period there, and their removal is not checked,
+because a reset edge that met a running shift clock could leave any register
+in either state and corrupt the chains. In functional operation
+``scan_en`` and ``scan_mode`` must be held at 0.
+
+Power
+=====
+
+The block is fed on TopMetal2. Its ``VDD`` and ``VSS`` pins are horizontal
+straps across the whole block, which you join to the chip's grid from
+above. Inside, the top's TopMetal2 straps feed the partitions' TopMetal1
+pins and the band.
+
+The static IR-drop limit of 2.5% per rail covers the whole path from the
+block's pins to a cell inside a partition. It is shared as 1.5% for the top
+and 1.0% inside a partition, and the chip's own drop to the block's pins
+comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Share (%)
+     - VDD (%)
+     - VSS (%)
+     - Run
+   * - top, pins to partition pins and band cells
+     - 1.5
+     - 0.070
+     - 0.067
+     - P5
+   * - partition, pins to cells
+     - 1.0
+     - 0.080
+     - 0.042
+     - Q6
+   * - whole path
+     - 2.5
+     - 0.15
+     - 0.11
+     -
+
+Both figures are static and fed from ideal supplies at the pins. The top's
+figure counts each partition with the 23.84 mW of its own run (112.1 mW in
+all at the typical corner, P5).
+
+Keep-outs and layers
+--------------------
+
+The block uses every routing layer from Metal1 to TopMetal2 over its whole
+area, so route no chip wiring across it. TopMetal2 carries the block's
+supply straps and a few signal wires, and TopMetal1 the partitions' grid.
+Inside the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Use
+   * - partitions
+     - Signals on Metal1 to Metal5. Metal1 rails, TopMetal1 straps (the
+       supply pins) and Metal5 straps over the SRAMs belong to the grid.
+       The top places nothing within 2 um of a partition.
+   * - channels between partitions
+     - 39.84 um wide, repeaters and the clock trunk only (soft placement
+       blockage).
+   * - SRAMs
+     - Metal5 straps of the macro grid over each footprint, which the clock
+       trunks avoid. Cells keep 10 um from a top-level SRAM.
+   * - clock trunks
+     - Metal4 and Metal5 at double width (0.40 um) and double spacing
+       (0.42 um).
+
+Partition views
+===============
+
+The quadrant is hardened once and placed four times (``u_quadrant0`` to
+``u_quadrant3``) in R0 at y = 510.30 um, with x = 3.36, 740.16, 1476.96 and
+2213.76 um. The top uses its views as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Use at the top
+   * - LEF abstract
+     - Placement and routing. It obstructs Metal1 to TopMetal1 over the
+       whole 696.96 x 945.00 um outline and opens only the pins, so the top
+       reaches a partition only at its south pins and its TopMetal1 supply
+       pins.
+   * - Liberty, slow, typical and fast
+     - Timing at the top. Each input and output has its setup, hold and
+       clock-to-output arcs, and ``clk_core`` carries the partition's own
+       insertion delay, which the top's clock tree balances.
+   * - GDS
+     - Merged into the top's GDS. LVS treats the partition as a black box,
+       checked at its own level.
+   * - sign-off report
+     - The top's sign-off takes the partition's power and checks that its
+       own run passed on the same GDS and RTL.
+
+The partition's insertion delay from ``clk_core`` to its registers, as its
+Liberty views give it for a 0.1 ns clock transition at the pin (run Q6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Corner
+     - Min (ns)
+     - Max (ns)
+     - Mean at port registers (ns)
+   * - slow
+     - 0.970
+     - 1.102
+     - 1.092
+   * - typical
+     - 0.632
+     - 0.720
+     - 0.672
+   * - fast
+     - 0.433
+     - 0.496
+     - 0.450
+
+Every partition port is registered on both sides of the boundary, and each
+side has about half of the 7.35 ns period. The partition takes 3.5 ns outside
+on every input and output (minimum 0.1 ns in, 0.0 ns out), in both modes,
+except ``rst_n`` in functional mode. One synchronizer flop at the top
+releases all four partitions across the die, so ``rst_n`` is given 5.0 ns
+outside and the partition's own reset tree the rest of the period.
+
+.. include:: pins_quadrant.rst

@@ -207,3 +207,6 @@ Records
    * - ``timing_and_clock_reports.rst``
      - Q6, P5
      - Timing summary met in every mode and corner, clock-trunk report open
+   * - ``equivalence_products.rst``
+     - Q6, P5
+     - The routed netlists are proved against the RTL, products included
