@@ -409,8 +409,8 @@ project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-ti
 # Whole sign-off of every level from a clean checkout, then the project's own checks
 .PHONY: signoff
 signoff: routed
-	signoff run signoff/quadrant.toml -j $(THREADS) --out $(BUILD)/signoff_full/quadrant
-	signoff run signoff/phasemeter.toml -j $(THREADS) --out $(BUILD)/signoff_full/phasemeter
+	signoff run signoff/quadrant.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/quadrant
+	signoff run signoff/phasemeter.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/phasemeter
 	$(MAKE) project-checks project-checks-fails
 
 # Hand-off of each level
