@@ -404,13 +404,14 @@ floorplan-figures-fails:
 
 .PHONY: project-checks project-checks-fails
 project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter equivalence-routed-quadrant equivalence-routed-phasemeter
-project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails equivalence-fails
+project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails equivalence-fails handoff-summary-fails handoff-check-fails
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
 .PHONY: signoff
 signoff: routed
 	signoff run signoff/quadrant.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/quadrant
 	signoff run signoff/phasemeter.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/phasemeter
+	$(MAKE) handoff
 	$(MAKE) project-checks project-checks-fails
 
 # Hand-off of each level
@@ -425,7 +426,7 @@ HANDOFF := $(BUILD)/handoff
 STA_RUN ?= sta -no_init -exit
 export STA_RUN
 
-.PHONY: handoff handoff-quadrant handoff-phasemeter handoff-check-fails
+.PHONY: handoff handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
 
 # The top's hand-off goes on after a check of the partition's fails
 handoff:
@@ -460,16 +461,19 @@ define handoff_views
 	@$(call handoff_note,$(1),$(1).func.sdc $(1).shift.sdc,$(PYTHON_EXE) scripts/standalone_sdc.py $(1) $(BUILD)/$(1)/route.odb $(HANDOFF)/$(1) $(HANDOFF)/$(1))
 endef
 
-# Summary and reports on the handed-over SPEF and SDC, the plain session last
-summary_command = $(call handoff_env,$(1)) $(PYTHON_EXE) scripts/timing_summary.py $(1) $(BUILD)/$(1) $(HANDOFF)/$(1)/work \
-	--sdc-dir $(HANDOFF)/$(1) --spef-dir $(HANDOFF)/$(1) --table $(HANDOFF)/$(1)/timing_summary.rst
+# Summary and reports on the handed-over views, the plain session last. The
+# summary times the views in OpenSTA, because the layout tool's timer counts
+# a -reference_pin output budget from the early clock arrival.
+summary_arguments = $(1) $(HANDOFF)/$(1) $(HANDOFF)/$(1)/work --views \
+	--table $(HANDOFF)/$(1)/timing_summary.rst$(if $(2), --partition $(2))
+summary_command = $(call level_env,$(1)) $(PYTHON_EXE) scripts/timing_summary.py $(call summary_arguments,$(1),$(2))
 trunk_command = $(PYTHON_EXE) scripts/clock_trunk_report.py $(BUILD)/$(1)/final/$(1).def
 check_command = $(call level_env,$(1)) CHECK_SRAMS="$($(1)_SRAM_MACROS)" $(PYTHON_EXE) scripts/handoff_check.py $(1) \
 	$(HANDOFF)/$(1) $(HANDOFF)/$(1)/work/timing_summary.json $(HANDOFF)/$(1)/work/check
 
 define handoff_reports
-	$(call handoff_check,$(1),timing-summary,$(call summary_command,$(1)) $(2))
-	@$(call handoff_note,$(1),timing_summary.rst,$(PYTHON_EXE) scripts/timing_summary.py $(1) $(BUILD)/$(1) $(HANDOFF)/$(1)/work --sdc-dir $(HANDOFF)/$(1) --spef-dir $(HANDOFF)/$(1) --table $(HANDOFF)/$(1)/timing_summary.rst $(2))
+	$(call handoff_check,$(1),timing-summary,$(call summary_command,$(1),$(3)) $(2))
+	@$(call handoff_note,$(1),timing_summary.rst,$(PYTHON_EXE) scripts/timing_summary.py $(call summary_arguments,$(1),$(3)) $(2))
 	$(call handoff_check,$(1),clock-trunks,$(call trunk_command,$(1)) | tee $(HANDOFF)/$(1)/clock_trunks.rpt)
 	@$(call handoff_note,$(1),clock_trunks.rpt,$(call trunk_command,$(1)))
 	$(call handoff_check,$(1),plain-session,$(call check_command,$(1)) $(3))
@@ -494,3 +498,11 @@ handoff-check-fails:
 	cp $(HANDOFF)/quadrant/quadrant.shift.sdc $(CHECK_DIR)/handoff_bad/
 	$(call expect_failure,$(call level_env,quadrant) CHECK_SRAMS="$(quadrant_SRAM_MACROS)" $(PYTHON_EXE) scripts/handoff_check.py quadrant \
 		$(CHECK_DIR)/handoff_bad $(HANDOFF)/quadrant/work/timing_summary.json $(CHECK_DIR)/handoff_bad/check,$(CHECK_DIR)/handoff_bad/check.log)
+
+# The summary of views with 2 ns of setup uncertainty and no shift mode must fail
+handoff-summary-fails:
+	@rm -rf $(CHECK_DIR)/handoff_summary_bad && mkdir -p $(CHECK_DIR)/handoff_summary_bad
+	cp $(HANDOFF)/quadrant/quadrant.v $(HANDOFF)/quadrant/quadrant_*.spef $(HANDOFF)/quadrant/grade.tcl $(CHECK_DIR)/handoff_summary_bad/
+	sed 's/-setup 0.22/-setup 2.0/' $(HANDOFF)/quadrant/quadrant.func.sdc > $(CHECK_DIR)/handoff_summary_bad/quadrant.func.sdc
+	$(call expect_failure,$(call level_env,quadrant) $(PYTHON_EXE) scripts/timing_summary.py quadrant \
+		$(CHECK_DIR)/handoff_summary_bad $(CHECK_DIR)/handoff_summary_bad/work --views,$(CHECK_DIR)/handoff_summary_bad/check.log)

@@ -141,12 +141,16 @@ def settings_text(settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
-    parser.add_argument("level_dir")
+    parser.add_argument("level_dir", help="the level's build folder, or its hand-off folder with --views")
     parser.add_argument("out_dir", nargs="?")
     parser.add_argument("--sdc-dir", default=os.environ.get("SUMMARY_SDC_DIR", "constraints"))
     parser.add_argument("--spef-dir", help="folder of LEVEL_CORNER.spef, in place of sign-off's extraction")
     parser.add_argument("--flat", help="results of flat_timing.py to add as the boundary's section")
     parser.add_argument("--table", help="where the table goes, by default beside the reports")
+    parser.add_argument("--views", action="store_true",
+                        help="time the netlist, SPEF and SDC of a hand-off folder in OpenSTA, not the database")
+    parser.add_argument("--partition", action="append", default=[],
+                        help="path and stem of a partition's handed-over Liberty, with --views")
     arguments = parser.parse_args()
     level, level_dir = arguments.level, arguments.level_dir
     out_dir = arguments.out_dir or level_dir
@@ -157,18 +161,31 @@ def main():
         failures.append(message)
         print(f"timing-summary: FAIL {message}")
 
-    database = newest_database(level_dir)
-    if database is None:
-        print(f"timing-summary: FAIL no database in {level_dir}")
-        sys.exit(1)
-    sdc_dir = arguments.sdc_dir
-    print(f"timing-summary: {level}, {database}, constraints from {sdc_dir}/")
+    # Hand-off views in OpenSTA, or the newest database in the layout tool
+    if arguments.views:
+        database = None
+        design = os.path.join(level_dir, f"{level}.v")
+        sdc_dir = level_dir
+        arguments.spef_dir = level_dir
+        command = shlex.split(os.environ.get("STA_RUN", "sta -no_init -exit"))
+        script = "scripts/handoff_summary.tcl"
+        if not os.path.isfile(design):
+            print(f"timing-summary: FAIL {design} is missing")
+            sys.exit(1)
+    else:
+        database = design = newest_database(level_dir)
+        if database is None:
+            print(f"timing-summary: FAIL no database in {level_dir}")
+            sys.exit(1)
+        sdc_dir = arguments.sdc_dir
+        command = shlex.split(os.environ.get("PNR_RUN", ""))
+        script = "scripts/timing_summary.tcl"
+        if not command:
+            print("timing-summary: FAIL PNR_RUN is not set")
+            sys.exit(1)
+    print(f"timing-summary: {level}, {design}, constraints from {sdc_dir}/, timed by {command[0]}")
     report_dir = os.path.join(out_dir, "timing_summary")
     os.makedirs(report_dir, exist_ok=True)
-    command = shlex.split(os.environ.get("PNR_RUN", ""))
-    if not command:
-        print("timing-summary: FAIL PNR_RUN is not set")
-        sys.exit(1)
 
     # Pick parasitics for each corner
     spefs = {}
@@ -190,9 +207,13 @@ def main():
     sessions = []
     for mode in MODES:
         for corner, role, checks in SESSIONS:
-            environment = dict(os.environ, STAGE_INPUT=database, SIGNOFF_ROLE=role, SIGNOFF_CORNER=corner,
+            environment = dict(os.environ, SIGNOFF_ROLE=role, SIGNOFF_CORNER=corner,
                                SUMMARY_MODE=mode, SUMMARY_CORNER=corner, SUMMARY_CHECKS=" ".join(checks),
                                SUMMARY_DIR=report_dir, SUMMARY_SDC_DIR=sdc_dir)
+            if database:
+                environment["STAGE_INPUT"] = database
+            else:
+                environment.update(LEVEL=level, SUMMARY_VIEW_DIR=level_dir, SUMMARY_PARTITIONS=" ".join(arguments.partition))
             environment.pop("SUMMARY_SPEF", None)
             if spefs[corner]:
                 environment["SUMMARY_SPEF"] = spefs[corner]
@@ -205,7 +226,7 @@ def main():
                         os.remove(stale)
             try:
                 with open(log_path, "w") as log:
-                    status = subprocess.run(command + ["scripts/timing_summary.tcl"], env=environment, stdout=log,
+                    status = subprocess.run(command + [script], env=environment, stdout=log,
                                             stderr=subprocess.STDOUT, timeout=SESSION_SECONDS).returncode
             except subprocess.TimeoutExpired:
                 fail(f"{mode} {corner} ran past {SESSION_SECONDS} s")
@@ -214,6 +235,14 @@ def main():
             if status != 0:
                 fail(f"{mode} {corner} session exit status {status}")
                 continue
+
+            # Fail on a constraint that names nothing, which OpenSTA only warns about
+            if arguments.views:
+                for line in re.findall(r"^.*(?:Warning|Error).*$", text, re.M):
+                    fail(f"{mode} {corner} session: {line.strip()}")
+                if "summary: done" not in text:
+                    fail(f"{mode} {corner} session stopped before its last report")
+                    continue
             try:
                 setting = constraint_figures(os.path.join(report_dir, f"{mode}_{corner}_{role}.sdc"))
             except Unread as error:
@@ -281,7 +310,12 @@ def main():
 
     # Table for the hand-off
     table_path = arguments.table or os.path.join(out_dir, "timing_summary.rst")
-    lines = [f"Database ``{database}`` with the constraints of ``{sdc_dir}``. Setup at the slow corner carries "
+    if database:
+        origin = f"Database ``{database}`` with the constraints of ``{sdc_dir}``."
+    else:
+        origin = (f"Netlist ``{design}`` timed in OpenSTA with the Liberty of each corner and the SPEF and "
+                  f"constraints of ``{sdc_dir}``.")
+    lines = [f"{origin} Setup at the slow corner carries "
              "the grade's end-of-life derate on cell delays, and every other check the 5% OCV alone. A failing "
              "endpoint has a negative slack, and TNS sums the worst slack of each. Derates and uncertainty are "
              "read back from the timer."]
