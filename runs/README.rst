@@ -164,6 +164,46 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - 584,614
+   * - Q7
+     - quadrant with the trunks drawn by script, routed
+     - 0.691
+     - 0.0
+     - 0.050
+     - 0
+     - 0
+     - 0
+     - not run
+     - not measured
+   * - P6
+     - phasemeter with the trunks drawn by script, routed
+     - 0.194
+     - 0.0
+     - 0.050
+     - 14 tracks on 14 edges
+     - 0
+     - 0
+     - not run
+     - not measured
+   * - P7
+     - P6 with 20% in reserve on Metal3
+     - 0.170
+     - 0.0
+     - 0.052
+     - 1 track on 1 edge
+     - 0
+     - 0
+     - not run
+     - not measured
+   * - P8
+     - P7 with 5% in reserve on Metal4 and Metal5
+     - 0.185
+     - 0.0
+     - 0.051
+     - 0
+     - 0
+     - 0
+     - not run
+     - not measured
 
 Records
 -------
@@ -210,3 +250,12 @@ Records
    * - ``equivalence_products.rst``
      - Q6, P5
      - The routed netlists are proved against the RTL, products included
+   * - ``scripted_trunks.rst``
+     - Q7, P6 to P8
+     - Trunks drawn by script with no exception, and no overflow at the top
+   * - ``reset_exceptions.rst``
+     - P5
+     - Reset exceptions counted, and their reasons stated
+   * - ``mutant_tests.rst``
+     - Q6, P5
+     - Directed runs for the surviving mutants

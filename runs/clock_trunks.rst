@@ -77,3 +77,6 @@ counts them. Giving the trunk nets first place in detailed routing
 fail the check, and the miss stands in ``signoff/pending``. The next step
 is to route the trunk nets alone before the rest, from Metal4 pin-access
 stacks made by script at each buffer and clock gate.
+
+The trunks have since been drawn by script, with no exception left at
+either level (``scripted_trunks.rst``).
