@@ -180,6 +180,20 @@ clock-trunks-quadrant:
 clock-trunks-phasemeter:
 	$(PYTHON_EXE) scripts/clock_trunk_report.py $(PHASEMETER_DIR)/final/phasemeter.def | tee $(PHASEMETER_DIR)/clock_trunks.rpt
 
+# Other wires at the trunk rule's spacing from the trunks
+.PHONY: trunk-spacing-quadrant trunk-spacing-phasemeter trunk-spacing-fails
+trunk-spacing-quadrant:
+	$(PYTHON_EXE) scripts/trunk_spacing.py $(QUADRANT_DIR)/final/quadrant.def | tee $(QUADRANT_DIR)/trunk_spacing.rpt
+
+trunk-spacing-phasemeter:
+	$(PYTHON_EXE) scripts/trunk_spacing.py $(PHASEMETER_DIR)/final/phasemeter.def | tee $(PHASEMETER_DIR)/trunk_spacing.rpt
+
+# A signal wire 0.3 um from a trunk must fail
+trunk-spacing-fails:
+	@mkdir -p $(CHECK_DIR)/spacing_bad
+	$(PYTHON_EXE) tests/cases/wire_beside_trunk.py $(QUADRANT_DIR)/final/quadrant.def $(CHECK_DIR)/spacing_bad/quadrant.def
+	$(call expect_failure,$(PYTHON_EXE) scripts/trunk_spacing.py $(CHECK_DIR)/spacing_bad/quadrant.def,$(CHECK_DIR)/spacing_bad/check.log)
+
 # One trunk wire moved to Metal3 must fail
 clock-trunks-fails:
 	@mkdir -p $(CHECK_DIR)/trunk_bad
@@ -403,8 +417,8 @@ floorplan-figures-fails:
 	$(call expect_failure,$(call check_env,phasemeter,$(CHECK_DIR)/figures_bad/bad.odb) $(PNR_RUN) scripts/floorplan_figures.tcl,$(CHECK_DIR)/figures_bad/check.log)
 
 .PHONY: project-checks project-checks-fails
-project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter equivalence-routed-quadrant equivalence-routed-phasemeter
-project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails equivalence-fails handoff-summary-fails handoff-check-fails
+project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter trunk-spacing-quadrant trunk-spacing-phasemeter equivalence-routed-quadrant equivalence-routed-phasemeter
+project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails trunk-spacing-fails equivalence-fails handoff-summary-fails handoff-check-fails
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
 .PHONY: signoff

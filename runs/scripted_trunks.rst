@@ -42,8 +42,10 @@ name only). To hold other nets at the rule's 0.42 um, a blockage that
 overlapped each trunk caused 1,882 markers between fixed shapes in the final
 detailed route. Thin fences, 0.24 um outside each trunk wire and cut back
 wherever another trunk, obstacle or trunk pin is near, replaced them and
-left no marker. A check of the routed DEFs found no wire of another net
-within 0.42 um of a trunk wire at either level.
+left no marker. The project's spacing check (``make trunk-spacing-LEVEL``)
+finds no wire of another net within 0.42 um of a trunk wire at either level.
+The nearest stands 0.465 um away in the quadrant and 0.460 um at the top
+(runs Q8 and P9).
 
 The trunk rule itself carried no spacing until now. The grade script read
 the spacing table's first entry with a pattern whose first quantifier was
