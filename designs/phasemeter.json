@@ -82,12 +82,14 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_link",
+      "+test=reset_response",
       "+test=config",
       "+test=backpressure",
       "+test=ratio",
       "+test=frame_align",
       "+test=open_loop",
-      "+test=frame_data"
+      "+test=frame_data",
+      "+test=code_reads"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,8 +6,9 @@ the top (3 of 30 drawn, 5 of 20 in control logic). Each was applied by hand
 to a copy of the RTL outside the repository and run in the simulator
 (``tools/sim_job.sh`` with ``--x-initial 0``, so that registers start at 0 as
 in the sign-off's Verilator runs). Seven of them are now caught by new or
-stronger runs of the testbenches. Five cannot be told apart at the ports by
-any legal sequence, and the reason for each is given below.
+stronger runs of the testbenches. Five are not caught: four cannot be told
+apart at the ports by any legal sequence, and one is not reachable in a short
+run. The reason for each is given below.
 
 New and changed runs
 --------------------
@@ -36,10 +37,24 @@ New and changed runs
        formulas: the FIR output of channel 0 (``(x * sum h) >>> 31``), the
        readout channels, and ``{prompt, early - late}`` of quadrants 1 to 3,
        whose chips 4095, 0 and 1 are set to 1, 1 and 0.
+   * - phasemeter ``reset_response``
+     - A read of ``PILOT_SCALE = 0x7E7E_7E7E`` has an escaped response of 14
+       bytes, more than the transmit FIFO and the output byte hold, so with
+       ``link_tx_ready`` low it is still waiting in the core when the link
+       reset comes. No response may arrive in the 400 link cycles after the
+       reset, and two reads after it must each be answered once.
+   * - phasemeter ``code_reads``
+     - Quadrant 3 runs open on a held sample with ``CODE_FREQ = 2^20`` (a
+       fetch every 32 cycles) and a code that repeats every 8 words
+       (``2^(2k) - 1`` for ``k = 0`` to 7). Each readout interval at
+       ``R = 128`` then sums the same 128 chips at any alignment. 1712 reads
+       of its code memory, 16 queued at a time, run during 40 frames, and
+       word 16 of each frame must be ``ffffceaf00000000``.
 
 The quadrant watchdog was raised from 200,000 to 400,000 cycles for the
-long run. In the sign-off's Verilator build ``high_ratio`` takes 0.6 s
-and ``frame_data`` 0.4 s.
+long run. In the sign-off's Verilator build ``high_ratio`` takes 0.6 s,
+``frame_data`` 0.4 s, ``code_reads`` 0.9 s and ``reset_response`` 0.04 s.
+The eleven runs of the top take 4.3 s together.
 
 Survivors
 ---------
@@ -88,16 +103,19 @@ hand-applied mutant in the simulator. The real RTL passes every run.
      - passes
      - fails, quadrant 2 lock bits ``11`` on a negative level
    * - phasemeter 31
-     - ``control.sv:134``, ``stream_restart`` stuck at 0
-     - open, see below
+     - ``control.sv:134``, ``stream_restart`` stuck at 0, which in the
+       sign-off's netlist reaches only the release of the response register
+       (``control.sv:247``)
+     - ``reset_response``
      - passes
-     - hand-applied form fails ``reset_link``, bytes outside a packet
+     - fails, 1 response sent after the link reset cut it
    * - phasemeter 93
      - ``quadrant.sv:276``, quadrant 3 fetch granted during a configuration
        access
-     - none yet
+     - ``code_reads``
      - passes
-     - passes
+     - fails, 11 of 40 frames in Verilator and 6 in the simulator
+       (``ffff9d5e00000000``, expected ``ffffceaf00000000``)
    * - phasemeter 94
      - ``quadrant.sv:94``, quadrant 0 ``request_write`` never reset
      - Argument B
@@ -126,12 +144,36 @@ subtracts 2^40 at each of the 128 steps of an output, and for that readout
 word the terms happened to cancel. A short model of the unit's schedule
 found centres for which they do not, and ``0x15_2B3C_4D5E_6F71`` is used.
 
-Mutant 31 is caught by ``reset_link`` in both the simulator and Verilator
-when it is applied by hand as the sign-off describes it (every use of
-``stream_restart`` held at 0). The sign-off's own build of that mutant passes
-``reset_link`` with the same options, so its change must reach fewer of the
-signal's loads than the description says. Which loads it reaches was not
-found, and the mutant stays listed as a survivor.
+Mutant 31 was at first applied by hand to every use of ``stream_restart``,
+and that copy fails ``reset_link`` with bytes outside a packet, while the
+sign-off's own build passes it. The sign-off draws its mutants from the
+flattened netlist that it reads and optimizes (``mutants/rtl.json``). There
+the parser, the frame reader and the packer already take ``stream_up``
+directly, with the arms of their multiplexers swapped, and the inverter of
+``control.sv:134`` has one load left: the term
+``stream_restart && response_pending`` of ``control.sv:247``, which releases
+the response register. In ``mutants/mutated.v`` the mutant is a gate on that
+load alone::
+
+    assign _3119_ = ! _0730_;
+    assign _2414_ = _3119_ & ~(_2546_[31]);
+    assign _3298_ = _2414_ && _0719_;
+
+The mutant therefore keeps a response that a link reset cut, and the packer
+sends it whole once the stream is up again. The section "Resets" of "Ports,
+registers and packets" says that packets not yet fully sent are lost. The
+hand-applied copy used for the table replaces only that term with 0.
+``reset_link`` cannot see it, because its reset cuts a command and not a
+response.
+
+Mutant 93 acts only when a configuration access to quadrant 3's code memory
+meets a fetch of its running despreader, and only the readout at each
+telemetry boundary (one interval in 8) reaches a frame. The reads in
+``code_reads`` are not timed to the fetches. A copy of the testbench with a
+probe on quadrant 3 counted 59 such meetings in the run on the real RTL, and
+the mutant changes 6 of the 40 frames in the simulator and 11 in Verilator,
+whose random start moves the reads against the fetches. A version with 24
+frames caught it in 3 and 5 frames, and 40 are kept for margin.
 
 Arguments
 ---------
@@ -168,20 +210,18 @@ this change.
 Open
 ----
 
-Mutant 93 needs a configuration access to quadrant 3's code memory in the
-one cycle in which its running despreader fetches a word, and a check of the
-correlation readout of that interval. With ``CODE_FREQ = 2^20`` a fetch comes
-every 32 cycles, and a frame carries only the readout at the telemetry
-boundary, so a test needs many queued code reads and a code pattern whose
-sum is known for any alignment. It was not written in this run.
+Mutants 94 and 95 at the top and 2, 11 and 22 in the quadrant still survive
+the sign-off. Arguments A to D above explain why no short run at the ports
+can catch them.
 
 Sign-off
 --------
 
 ``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants -j 2``
-was run on a copy of the tree with these changes. It drew the same mutants
-as before, and both levels passed (4 of 4 groups, verdict PARTIAL because
-of ``--only``). The quadrant took 5 minutes and the top 18::
+was run on a copy of the tree with the first four runs of the table above.
+It drew the same mutants as before, and both levels passed (4 of 4 groups,
+verdict PARTIAL because of ``--only``). The quadrant took 5 minutes and the
+top 18::
 
     quadrant    PASS  bench        8 of 8 items passed, 95 s
                 PASS  mutants      2 of 2 items passed, 289 s
@@ -190,6 +230,18 @@ of ``--only``). The quadrant took 5 minutes and the top 18::
                 PASS  mutants      2 of 2 items passed, 1061 s
                 note: survivor 31, survivor 93 (control), survivor 94 (control),
                       survivor 95 (control)
+
+The top was run again with ``reset_response`` and ``code_reads`` added. The
+draw was the same, and the top passed in 17 minutes::
+
+    phasemeter  PASS  bench        15 of 15 items passed, 120 s
+                PASS  coverage     3 of 3 items passed, 127 s
+                PASS  mutants      2 of 2 items passed, 994 s
+                note: survivor 94 (control), survivor 95 (control)
+
+Its ``mutants.csv`` lists ``31,all,caught,test=reset_response`` and
+``93,control,caught,test=code_reads``, and its run of mutant 93 fails the
+same 11 frames as the hand-applied copy in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +260,16 @@ of ``--only``). The quadrant took 5 minutes and the top 18::
      -
    * - phasemeter, all
      - 27 of 30
-     - 29 of 30
-     - 21 by ``frame_data``, 28 by ``open_loop``
+     - 30 of 30
+     - 21 by ``frame_data``, 28 by ``open_loop``, 31 by ``reset_response``
    * - phasemeter, control
      - 15 of 20
-     - 17 of 20
-     - 102 by ``frame_data``, 104 by ``config``
+     - 18 of 20
+     - 93 by ``code_reads``, 102 by ``frame_data``, 104 by ``config``
 
-Gate-level simulation of the new runs was not part of this check, and the
-simulator runs used ``--x-initial 0``. From an unknown start the existing
+Gate-level simulation of the new runs was not part of these checks, and the
+simulator runs used ``--x-initial 0``. The quadrant level was not run again,
+because its bench did not change. From an unknown start the existing
 quadrant ``lock`` run already fails in the simulator's four-state mode on
 the real RTL (unknown lock and saturation flags), which was not looked into
 here.

@@ -606,6 +606,39 @@ module phasemeter_tb;
     if (responses.size() != 0) fail("responses left over after the link reset");
   endtask
 
+  // The escaped response (14 bytes) is longer than the transmit FIFO and the
+  // output byte together, so with link_tx_ready low it is still waiting in
+  // the core when the link reset comes
+  task automatic reset_response_run();
+    write_reg(16'h0003, 32'h7E7E_7E7E);
+
+    $display("link reset with a read response held back");
+    ready_mode = READY_LOW;
+    @(posedge clk_link);
+    push_read(16'h0003);
+    for (int waited = 0; rx_index < rx_stream.size() && waited < 1000; waited++) @(negedge clk_link);
+    if (rx_index < rx_stream.size()) fail("read command not taken with link_tx_ready low");
+    repeat (100) @(negedge clk_link);
+    if (!link_tx_valid) fail("read response not presented while link_tx_ready is low");
+    rst_link_n = 1'b0;
+    repeat (3) @(negedge clk_link);
+    if (link_rx_ready || link_tx_valid) fail("link ready or valid during link reset");
+    rst_link_n = 1'b1;
+    ready_mode = READY_HIGH;
+
+    // Nothing may follow the reset, not even the rest of the cut response
+    repeat (400) @(negedge clk_link);
+    if (responses.size() != 0)
+      fail($sformatf("%0d response(s) sent after the link reset cut them", responses.size()));
+    responses.delete();
+
+    $display("commands after the reset");
+    read_reg(16'h0003, 32'h7E7E_7E7E);
+    read_reg(16'h0000, 32'h4B50_0001);
+    repeat (100) @(negedge clk_link);
+    if (responses.size() != 0) fail("responses left over after the link reset");
+  endtask
+
   task automatic config_run();
     logic [31:0] status;
     load_memories();
@@ -898,6 +931,68 @@ module phasemeter_tb;
     $display("%0d frames checked: FIR channel 0 %016h, correlation words %016h", 2, want[1], want[14]);
   endtask
 
+  // Quadrant 3 runs its code at one chip per beat sample, a fetch every 32
+  // cycles, on a code that repeats every 8 words (128 chips, one readout
+  // interval at R = 128). Every interval then sums the same chips at any
+  // alignment, and a word taken from a read's address instead of the fetched
+  // one changes the sum. The reads are not timed to the fetches, and only the
+  // readout at each telemetry boundary reaches a frame, so 40 frames are checked.
+  task automatic code_reads_run();
+    logic [15:0] pattern [8];
+    logic signed [47:0] chip_sum;
+    logic signed [47:0] product;
+    logic [63:0] want;
+    bit reading;
+    int reads;
+    int first;
+    int checked = 40;
+
+    $display("code memory of quadrant 3: period of 8 words");
+    for (int k = 0; k < 8; k++) pattern[k] = 16'((32'h1 << (2 * k)) - 1);
+    write_reg(16'hF100, sine_words[0]);
+    for (int a = 0; a < 256; a++) push_write(16'h4200 + 16'(a), {16'h0, pattern[a % 8]});
+    for (int a = 0; a < 256; a++) check_response(16'h4200 + 16'(a), 8'h81, 32'h0, 1'b0);
+    for (int address = 1; address <= 7; address++) write_reg(16'hF000 + 16'(address), 32'h0);
+    write_reg(16'hF005, 32'h3F3F_0000);
+    write_reg(16'hF006, 32'h3F3F_0000);
+    write_reg(16'h4007, 32'h0010_0000);
+    write_reg(16'h0001, 32'h0000_010F);
+    write_reg(16'hF000, 32'h3);
+
+    // Expected word 16 from the chip sum of one period
+    chip_sum = 0;
+    for (int k = 0; k < 8; k++) chip_sum += 2 * $countones(pattern[k]) - 16;
+    product = 48'(signed'(FRAME_SAMPLE) * signed'(sine_words[0][31:16]));
+    want = {32'(signed'(product * chip_sum) >>> 7), 32'h0};
+
+    held_sample = FRAME_SAMPLE;
+    expect_quiet = 1'b0;
+    frames_only = 1'b1;
+    wait_frames(2);
+
+    $display("reads of the running code memory, 16 at a time");
+    first = frames;
+    reading = 1'b1;
+    reads = 0;
+    fork
+      while (reading) begin
+        for (int j = 0; j < 16; j++) push_read(16'h4200 + 16'((3 * (reads + j)) % 256));
+        for (int j = 0; j < 16; j++)
+          check_response(16'h4200 + 16'((3 * (reads + j)) % 256), 8'h82,
+                         {16'h0, pattern[(3 * (reads + j)) % 8]}, 1'b1);
+        reads += 16;
+      end
+      begin
+        wait_frames(checked);
+        reading = 1'b0;
+      end
+    join
+    for (int f = first; f < first + checked; f++)
+      if (frame_words[f][16] !== want)
+        fail($sformatf("frame %0d quadrant 3 correlations %016h, expected %016h", f, frame_words[f][16], want));
+    $display("%0d code reads during %0d frames, quadrant 3 correlations %016h", reads, checked, want);
+  endtask
+
   task automatic frame_align_run();
     logic [31:0] status;
     load_memories();
@@ -946,12 +1041,14 @@ module phasemeter_tb;
       "workload": workload();
       "reset_core": reset_core_run();
       "reset_link": reset_link_run();
+      "reset_response": reset_response_run();
       "config": config_run();
       "backpressure": backpressure_run();
       "ratio": ratio_run();
       "frame_align": frame_align_run();
       "open_loop": open_loop_run();
       "frame_data": frame_data_run();
+      "code_reads": code_reads_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
