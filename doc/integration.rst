@@ -40,12 +40,10 @@ Pins
 ====
 
 Every signal pin of the top is on Metal3 except the two clock pins, which
-are on Metal5. The tables below are generated from the layout of run P5, and
+are on Metal5. The tables below are generated from the layout of run P9, and
 positions are pin centres in um along the edge, measured from the block's
-south-west corner. The layout will be rebuilt (the clock pins may get wider
-and the clock trunks are being rerouted), so take positions from the tables
-of the build you integrate, which are regenerated with the command in each
-table's source.
+south-west corner. Take positions from the tables of the build you
+integrate, which are regenerated with the command in each table's source.
 
 .. include:: pins_phasemeter.rst
 
@@ -572,7 +570,8 @@ The quadrant is hardened once and placed four times (``u_quadrant0`` to
        own run passed on the same GDS and RTL.
 
 The partition's insertion delay from ``clk_core`` to its registers, as its
-Liberty views give it for a 0.1 ns clock transition at the pin (run Q6):
+Liberty views give it for a 0.1 ns clock transition at the pin, and the mean
+arrival at its port registers from its sign-off (run Q8):
 
 .. list-table::
    :header-rows: 1
@@ -583,17 +582,17 @@ Liberty views give it for a 0.1 ns clock transition at the pin (run Q6):
      - Max (ns)
      - Mean at port registers (ns)
    * - slow
-     - 0.970
-     - 1.102
-     - 1.092
+     - 0.912
+     - 1.079
+     - 1.066
    * - typical
-     - 0.632
-     - 0.720
-     - 0.672
+     - 0.597
+     - 0.704
+     - 0.657
    * - fast
-     - 0.433
-     - 0.496
-     - 0.450
+     - 0.409
+     - 0.484
+     - 0.444
 
 Every partition port is registered on both sides of the boundary, and each
 side has about half of the 7.35 ns period. The partition takes 3.5 ns outside
