@@ -54,6 +54,11 @@ cts_SETTINGS = $(CTS_MAX_SKEW) $(HOLD_MARGIN)
 route_SETTINGS = $(ROUTED_HOLD_MARGIN)
 export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
 
+# The top keeps more hold in hand at its SRAMs' data pins, which need about
+# 0.37 ns at fast: sign-off's extraction and timer gave one of them 28 ps
+# less than the route stage's repair had aimed for
+$(BUILD)/phasemeter/route.sha $(BUILD)/phasemeter/route.odb: private ROUTED_HOLD_MARGIN := 0.1
+
 QUADRANT_UTILIZATION := 0.54
 # Partition height over width. The plan gives 1.475 (718 x 1059 um). The
 # 2:1 die, four partitions and 40 um channels fix the band's height, and
