@@ -1,19 +1,19 @@
 name,figure,value
 phasemeter,bench_lock_latency_cycles,10
 phasemeter,bench_lock_rate_msps,68.03
-phasemeter,cell_area_um2,580773
+phasemeter,cell_area_um2,583174
 phasemeter,core_area_um2,4.22009e+06
 phasemeter,die_area_um2,4.25188e+06
 phasemeter,excepted_endpoints,9544
 phasemeter,exceptions,20
-phasemeter,hold_slack_ns,0.024307
+phasemeter,hold_slack_ns,0.066842
 phasemeter,max_delays_ns,72.35
 phasemeter,period_ns,7.35
-phasemeter,power_mw,111.774
-phasemeter,setup_slack_ns,0.427202
+phasemeter,power_mw,111.776
+phasemeter,setup_slack_ns,0.427044
 phasemeter,synth_cells,26491
 phasemeter,timed_endpoints,30330
-phasemeter,wire_length_um,2.3692e+06
+phasemeter,wire_length_um,2.37154e+06
 quadrant,bench_loop_latency_cycles,10
 quadrant,bench_loop_rate_msps,68.03
 quadrant,cell_area_um2,338643
