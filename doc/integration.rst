@@ -58,8 +58,7 @@ below against your launch and capture registers.
 
 The insertion delay is the mean clock arrival at the registers that launch or
 capture at the ports, and the skew is the spread of those registers around
-that mean. Both come from the sign-off of run P5, and will change when the
-trunks are rerouted.
+that mean. Both come from the sign-off of run P10.
 
 .. list-table::
    :header-rows: 1
@@ -72,21 +71,21 @@ trunks are rerouted.
      - Port skew, slow (ns)
      - Port registers
    * - ``clk_core``
-     - 2.112
-     - 1.346
-     - 0.928
-     - 0.067
+     - 2.483
+     - 1.532
+     - 1.027
+     - 0.063
      - 80
    * - ``clk_link``
-     - 0.506
-     - 0.314
-     - 0.212
-     - 0.004
+     - 0.517
+     - 0.322
+     - 0.217
+     - 0.005
      - 37
 
 Across the whole ``clk_core`` tree, the partitions included, the skew is
-0.159 ns at the slow corner. The clock slew at the registers is at most
-136 ps at the typical corner (both P5), and the transition at the clock pins must
+0.230 ns at the slow corner. The clock slew at the registers is at most
+133 ps at the typical corner (both P10), and the transition at the clock pins must
 stay within the grade's 0.35 ns limit on clock nets.
 
 Port budgets
@@ -437,7 +436,7 @@ Every register is a scan register on one of 20 chains, which never mix the
 two clocks. The top has three core chains (bits 2 to 0) and one link chain
 (bit 3), and each quadrant four chains (bits 7 to 4 for quadrant 0, up to
 bits 19 to 16 for quadrant 3). The longest chain has 1,617 flops and the
-link chain 128 (the project's scan-shift check on the P5 netlist), so one load takes 1,617
+link chain 128 (the project's scan-shift check on the P10 netlist), so one load takes 1,617
 shift cycles.
 
 The tester must keep to these rules in shift:
@@ -494,23 +493,23 @@ comes on top of it.
      - Run
    * - top, pins to partition pins and band cells
      - 1.5
-     - 0.070
-     - 0.067
-     - P5
+     - 0.104
+     - 0.096
+     - P10
    * - partition, pins to cells
      - 1.0
-     - 0.080
+     - 0.077
      - 0.042
-     - Q6
+     - Q8
    * - whole path
      - 2.5
-     - 0.15
-     - 0.11
+     - 0.18
+     - 0.14
      -
 
 Both figures are static and fed from ideal supplies at the pins. The top's
-figure counts each partition with the 23.84 mW of its own run (112.1 mW in
-all at the typical corner, P5).
+figure counts each partition with the 23.76 mW of its own run (111.8 mW in
+all at the typical corner, P10).
 
 Keep-outs and layers
 --------------------

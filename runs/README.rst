@@ -204,6 +204,36 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - not run
      - not measured
+   * - Q8
+     - quadrant from an empty build folder, whole sign-off: SIGNOFF PASS, and with ``--release``
+     - 0.259 (sign-off 0.282)
+     - 0.0
+     - 0.051 (sign-off 0.047)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 338,643
+   * - P9
+     - phasemeter from an empty build folder, whole sign-off: SIGNOFF PASS
+     - 0.461 (sign-off 0.427)
+     - 0.0
+     - 0.052 (sign-off 0.024)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 580,773
+   * - P10
+     - P9 with 0.1 ns of routed hold margin, sign-off with ``--release``: SIGNOFF PASS
+     - 0.461 (sign-off 0.427)
+     - 0.0
+     - 0.101 (sign-off 0.067)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 583,174
 
 Records
 -------
@@ -259,3 +289,6 @@ Records
    * - ``mutant_tests.rst``
      - Q6, P5
      - Directed runs for the surviving mutants
+   * - ``release_1_0.rst``
+     - Q8, P9, P10
+     - Release 1.0 signed off at both levels
