@@ -121,6 +121,19 @@ and in P8, where the final report's congestion columns are all zero::
     Metal5          416251        119444           28.70%             0 /  0 /  0
     Total          1329216        318917           23.99%             0 /  0 /  0
 
+The map after the change (run P10, the release layout) marks in magenta the
+four gcell edges that the congestion report lists at their capacity, none
+over it, all just below the partitions' pin rows. The reports of P6 and P7
+were overwritten by later runs, so only their figures above remain. The
+picture was drawn with::
+
+    scripts/layout_picture.py build/phasemeter/final/phasemeter.def runs/images/phasemeter_congestion_p10.png \
+        --lef build/quadrant/views/quadrant.lef --congestion build/phasemeter/route_congestion.rpt --width 800
+
+.. image:: images/phasemeter_congestion_p10.png
+   :alt: Top after the change, with the four gcell edges at capacity marked below the partitions
+   :width: 640
+
 The layer adjustments now count only in the route stage's hash, so that a
 change to them reroutes without placing again. The quadrant routes with no
 overflow at its own adjustments.
