@@ -122,10 +122,13 @@ stub inside a cell, which the report leaves out).
 Notes
 -----
 
-* The P10 layout was not rebuilt from an empty folder. Its inputs are those
-  of P9 but for the top's hold margin, and the flow repeats exactly at a
-  fixed thread count (a second build of daf40c1 gave byte-identical
-  databases), so an empty-folder build of faea95e gives the same layout.
+* The release runs of P10 ran on the build folder of Q8 and P9 with the
+  top's route stage rerun. To show that the released layout rebuilds from
+  the committed files, ``make routed THREADS=8`` ran from a clean checkout
+  of commit 9686433 into an empty folder (10 minutes). Its databases and
+  DEFs are byte-identical to those of Q8 and P10, and its GDS files hold the
+  same geometry (KLayout's layout comparison), differing only in their
+  headers' dates.
 * The gate-level simulation of P10 runs all eleven runs of the top's bench
   on the synthesized and the routed netlist, the two added for mutants 31
   and 93 included, and all pass from three random states and all ones.
