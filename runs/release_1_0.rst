@@ -61,13 +61,12 @@ Verdicts
    * - P10
      - ``signoff run signoff/phasemeter.toml``, whole, with the kit's extra DRC rules
      - 1ec66de
-     - see below
-     - see below
+     - SIGNOFF PASS, 30 passed, record compared
+     - 75 min
 
 The release mode leaves the kit's extra DRC rules out for a level of over
-10,000 cells. They passed on P9, whose layout differs from P10 only by the
-top's added hold buffers and their wires, and the whole run of P10 with
-them is recorded below.
+10,000 cells. They passed on P9, and again on P10 in a whole run of its own,
+with no marker in any of the deck's parts.
 
 From the reports::
 
