@@ -62,7 +62,7 @@ Verdicts
      - ``signoff run signoff/phasemeter.toml``, whole, with the kit's extra DRC rules
      - 1ec66de
      - SIGNOFF PASS, 30 passed, record compared
-     - 75 min
+     - 71 min
 
 The release mode leaves the kit's extra DRC rules out for a level of over
 10,000 cells. They passed on P9, and again on P10 in a whole run of its own,
