@@ -353,17 +353,18 @@ Top registers
      - ``PILOT_SCALE``
      - RW
      - 0
-     - signed Q0.31 pilot scale
+     - signed Q0.31 pilot scale, applied between pilot corrections
    * - 0x004
      - ``PILOT_REF_LO``
      - RW
      - 0
-     - ``PILOT_REF[31:0]``
+     - ``PILOT_REF[31:0]``, held until the next ``PILOT_REF_HI`` write
    * - 0x005
      - ``PILOT_REF_HI``
      - RW
      - 0
-     - ``PILOT_REF[63:32]``
+     - ``PILOT_REF[63:32]``. The write applies both halves together,
+       between pilot corrections
    * - 0x006
      - ``FIR_BANK``
      - RW
@@ -388,10 +389,9 @@ Top registers
 
 Bit ``24 + q`` of ``STATUS`` is the OR of quadrant ``q``'s beat and pilot
 saturation flags. It is cleared by a write to that quadrant's ``STATUS``.
-``PILOT_SCALE`` and ``PILOT_REF`` are taken at each readout strobe, so a
-readout between the writes of ``PILOT_REF_LO`` and ``PILOT_REF_HI`` is
-corrected with the new low and the old high half. A write of ``CIC_RATIO`` with
-the code already in use changes nothing and starts no refill.
+A write of ``CIC_RATIO`` with the code already in use changes nothing and
+starts no refill. ``PILOT_SCALE`` and ``PILOT_REF`` follow the rules of the
+next section.
 
 Quadrant registers
 ------------------
@@ -414,22 +414,22 @@ Quadrant registers
      - ``BEAT_CENTRE_LO``
      - RW
      - 0
-     - ``C_beat[31:0]``
+     - ``C_beat[31:0]``, held until the next ``BEAT_CENTRE_HI`` write
    * - 0x002
      - ``BEAT_CENTRE_HI``
      - RW
      - 0
-     - [21:0] ``C_beat[53:32]``
+     - [21:0] ``C_beat[53:32]``. The write applies both halves together.
    * - 0x003
      - ``PILOT_CENTRE_LO``
      - RW
      - 0
-     - ``C_pilot[31:0]``
+     - ``C_pilot[31:0]``, held until the next ``PILOT_CENTRE_HI`` write
    * - 0x004
      - ``PILOT_CENTRE_HI``
      - RW
      - 0
-     - [21:0] ``C_pilot[53:32]``
+     - [21:0] ``C_pilot[53:32]``. The write applies both halves together.
    * - 0x005
      - ``BEAT_GAINS``
      - RW
@@ -465,10 +465,70 @@ Quadrant registers
      - kept
      - word ``A[7:0]`` of the ranging code in bits [15:0], always accepted
 
-Addresses that neither table lists are refused with error code 1. The centre
-halves are separate registers, so a running loop sees the new low half before
-the new high half arrives. Change a running loop's centre only in steps for
-which that mixed value is harmless, or stop the loop first.
+Addresses that neither table lists are refused with error code 1.
+
+Wide registers
+--------------
+
+The loop centres ``C_beat`` and ``C_pilot`` of each quadrant and the top's
+``PILOT_REF`` are wider than a register word, and each is written as a low
+and a high half. A write of the low half is held in a register of its own and
+changes nothing that the logic uses. A write of the high half applies the
+held low half and the written high half together, so the logic never works
+with one new and one old half. You can therefore change a running loop's
+centre, or ``PILOT_REF`` while readouts are corrected, with the low write
+followed by the high write, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Low write, later high write
+     - Both halves take effect together, as a high write alone does below.
+       Until then the value in effect is unchanged.
+   * - High write with no low write since the previous high write or the
+       reset
+     - Only the high half changes, because the held low half is then the one
+       that the previous high write applied (0 after a reset).
+   * - Two low writes before a high write
+     - The later one is applied.
+   * - Read of a low half while a write is held
+     - Returns the low half in effect, not the held value. Reads of either
+       half always return the value that the logic uses.
+   * - Core reset (``rst_n`` of the partition, ``rst_core_n`` of the top)
+     - The held halves are cleared with the registers, so a high write
+       after the reset applies a low half of 0.
+   * - Link reset (``rst_link_n``) while a half is held
+     - The held half is kept, because it lies in the core domain. A command
+       that the link reset cuts short is not executed.
+
+In a quadrant, a high write with ``cfg_write`` in cycle r puts both halves
+into effect in cycle r+2, the cycle from which a ``CONTROL`` write also takes
+effect. The loop stage that adds the centre to the filter output uses the old
+centre in every cycle up to r+1 and the new centre from cycle r+2, in both
+contexts, so no sample is computed with a mixed centre.
+
+At the top, ``PILOT_SCALE`` and ``PILOT_REF`` change only between pilot
+corrections. With T the cycle in which the top's readout strobe is high at the
+partitions, the correction of that readout starts in T+15 and runs from T+16
+to T+32 (16 steps and one cycle in which the last product is formed). It reads
+``PILOT_REF`` in T+16 to T+31 and ``PILOT_SCALE`` in T+17 to T+32, and it uses
+one value of each register, the one in effect in T+16. A write of
+``PILOT_SCALE`` or ``PILOT_REF_HI`` executed while no correction runs takes
+effect in the next cycle, as other registers do, so a write executed up to
+T+15 is used by that readout. One executed from T+16 to T+32 is kept, applied
+in T+33 and in effect from T+34, so that readout is corrected with the old
+value and the next readout with the new one. A readout whose strobe comes in
+the cycle of the write, or later, is corrected with the new value, because its
+correction starts after that cycle.
+
+While a write is kept, the command path starts no other command, so no command
+can read the old value or write a half in the meantime. A command waits at
+most 17 cycles for this. Note that the response to a kept write is queued
+before the write takes effect. A core reset discards a kept write with the
+registers.
 
 Link packets
 ============
@@ -693,6 +753,15 @@ Collisions
      - write, telemetry boundary
      - A write executed before the boundary cycle takes effect there. For a
        write in the boundary cycle itself the order is free.
+   * - loop centre (quadrant)
+     - high-half write, the loop's use of the centre
+     - The loop uses the old centre up to cycle r+1 and the new one from
+       cycle r+2 (section "Wide registers"). Never a mixed value.
+   * - ``PILOT_REF``, ``PILOT_SCALE``
+     - high-half or scale write, pilot correction after a readout strobe
+     - A write during a correction is kept and applied after it ends, and
+       the next command waits for it. A correction always uses one value of
+       each register (section "Wide registers").
    * - ``SUM_MASK``
      - write, lock-error words
      - Applies to the words collected after the write. For the word
@@ -728,8 +797,10 @@ byte while either domain is in reset.
      - Link reset alone
    * - registers
      - all top and quadrant registers take their reset values, so every loop
-       is stopped, telemetry is off, ``n = 7`` and bank 0 is in use
-     - unchanged
+       is stopped, telemetry is off, ``n = 7`` and bank 0 is in use. Held
+       low halves are cleared, and a kept ``PILOT_REF_HI`` or
+       ``PILOT_SCALE`` write is discarded.
+     - unchanged, held halves and kept writes too
    * - SRAM contents
      - kept, except a word whose write the reset interrupted
      - kept

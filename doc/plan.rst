@@ -159,7 +159,10 @@ Each context has its own phase accumulator ``P`` (54 bits, unsigned modulo
 2^54), integral ``I`` (54 bits, two's complement modulo 2^54) and filter state
 ``yI`` and ``yQ`` (32-bit signed). Its registers are the centre ``C``
 (54 bits), ``lpf_shift`` and ``err_shift`` (4 bits each), ``kp_shift`` and
-``ki_shift`` (6 bits each) and its run bit.
+``ki_shift`` (6 bits each) and its run bit. ``C`` is written in two halves,
+and the low half is held until the high half arrives, so that the loop never
+runs on a mixed centre (see "Ports, registers and packets", section "Wide
+registers").
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +398,11 @@ For each quadrant and readout::
 ``dev`` is signed 64-bit, ``PILOT_SCALE`` signed 32-bit (Q0.31) and the
 product 96 bits. One 64x32 multiplier is shared by the four quadrants and takes
 four 16x32 steps a product, 16 cycles a readout. A readout's correction uses
-``PILOT_SCALE`` and ``PILOT_REF`` as they stand at its strobe.
+one value of ``PILOT_SCALE`` and of ``PILOT_REF``, the one in effect when the
+correction starts. A write of either register while a correction runs is
+kept and applied in the cycle after it ends, and ``PILOT_REF`` changes both
+halves at once (see "Ports, registers and packets", section "Wide
+registers").
 
 FIR
 ---
