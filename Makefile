@@ -177,6 +177,99 @@ $(VIEW_DIR)/quadrant_%.lib: $(VIEW_DIR)/views.sha
 
 $(QUADRANT_VIEW_LEF): $(QUADRANT_VIEW_LIB)
 
+# Release 1.1: a functional ECO on the routed layouts of release 1.0
+#
+# The RTL and testbench change stands as patches in eco/, applied to a copy
+# of the sources. The patched RTL is synthesized alone, and the ECO stage of
+# each level takes only the difference into that level's routed database.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests designs
+ECO_QUADRANT_RTL := $(addprefix $(ECO_SRC)/,$(QUADRANT_RTL))
+ECO_PHASEMETER_RTL := $(addprefix $(ECO_SRC)/,$(PHASEMETER_RTL))
+ECO_QUADRANT_DIR := $(ECO_DIR)/quadrant
+ECO_PHASEMETER_DIR := $(ECO_DIR)/phasemeter
+ECO_VIEW_DIR := $(ECO_QUADRANT_DIR)/views
+ECO_TOP_VIEWS := $(ECO_VIEW_DIR)/quadrant_slow.lib $(ECO_VIEW_DIR)/quadrant_typ.lib $(ECO_VIEW_DIR)/quadrant_fast.lib $(ECO_VIEW_DIR)/quadrant.lef
+ECO_SOURCES = $(shell find $(ECO_COPIED) -type f | sort)
+
+$(ECO_SRC)/patch.sha: FORCE
+	$(call input_hash,$(ECO_PATCHES) $(ECO_SOURCES))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
+	@echo "eco: applying $(ECO_PATCHES)"
+	@rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(ECO_QUADRANT_RTL) $(ECO_PHASEMETER_RTL): $(ECO_SRC)/applied
+
+# Design descriptions of the patched sources for sign-off
+$(ECO_SRC)/%.eco.json: $(ECO_SRC)/applied eco/design_json.py
+	$(PYTHON_EXE) eco/design_json.py $(ECO_SRC) $* $@
+
+# Liberty that the plan reads for cell functions and macro pins
+eco_liberty = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$($(1)_SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	$(if $(filter phasemeter,$(1)),$(ECO_VIEW_DIR)/quadrant_slow.lib)
+
+# Environment of one level's ECO steps, the released build as their start
+eco_env = $(call level_env,$(1)) LEVEL_DIR=$(ECO_DIR)/$(1) RELEASE_DIR=$(BUILD)/$(1) \
+	QUADRANT_VIEW_DIR=$(ECO_VIEW_DIR) QUADRANT_VIEW_LIB=$(ECO_VIEW_DIR)/quadrant_slow.lib \
+	QUADRANT_VIEW_LEF=$(ECO_VIEW_DIR)/quadrant.lef
+
+# Synthesis of the patched RTL, plan and ECO stage of one level
+define eco_rules
+$(ECO_DIR)/$(1)/synth.sha: $(ECO_SRC)/applied $(3) FORCE
+	$$(call input_hash,tools/synth.tcl $(2) constraints/$(1).func.sdc constraints/grade.tcl $(3),$$($(1)_SRAM_MACROS))
+
+$(ECO_DIR)/$(1)/synth.v: $(ECO_DIR)/$(1)/synth.sha
+	@echo "eco synth: $(1)"
+	$(call eco_env,$(1)) RTL_FILES="$(2)" $$(SYNTH_RUN) > $(ECO_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/synth.log; exit 1; }
+
+$(ECO_DIR)/$(1)/eco.plan: $(ECO_DIR)/$(1)/synth.v $(BUILD)/$(1)/route.odb flow/eco_plan.py scripts/netlist.py $(3)
+	@echo "eco plan: $(1)"
+	$(call eco_env,$(1)) $(PYTHON_EXE) flow/eco_plan.py $(BUILD)/$(1)/final/$(1).v $$< $$@ $$(call eco_liberty,$(1)) > $(ECO_DIR)/$(1)/plan.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/plan.log; exit 1; }
+	@grep "^eco_plan:" $(ECO_DIR)/$(1)/plan.log
+
+$(ECO_DIR)/$(1)/eco.sha: $(ECO_DIR)/$(1)/eco.plan $(BUILD)/$(1)/route.odb FORCE
+	$$(call input_hash,flow/eco.tcl flow/load.tcl flow/trunk_wiring.tcl flow/clock_root.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan constraints/$(1).func.sdc constraints/grade.tcl $$(filter-out FORCE,$$^) $(3),$$($(1)_SIGNAL_LAYERS) $$(route_SETTINGS))
+
+$(ECO_DIR)/$(1)/eco.odb: $(ECO_DIR)/$(1)/eco.sha
+	@echo "eco: $(1)"
+	$(call eco_env,$(1)) STAGE_INPUT=$(BUILD)/$(1)/route.odb ECO_PLAN=$(ECO_DIR)/$(1)/eco.plan \
+		TRUNK_PLAN=$(BUILD)/$(1)/trunks.plan $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/$(1)/eco.log 2>&1 || { grep -E "^eco:|ERROR|Error" $(ECO_DIR)/$(1)/eco.log | tail -30; exit 1; }
+	@grep -E "^eco:" $(ECO_DIR)/$(1)/eco.log || true
+
+$(ECO_DIR)/$(1)/final/$(1).gds: $(ECO_DIR)/$(1)/eco.odb scripts/stream_gds.py $(4)
+	@echo "eco gds: $(1)"
+	$(call eco_env,$(1)) $(PYTHON_EXE) scripts/stream_gds.py $(ECO_DIR)/$(1)/final/$(1).def $$@ $(4) > $(ECO_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_DIR)/$(1)/gds.log
+endef
+
+$(eval $(call eco_rules,quadrant,$(ECO_QUADRANT_RTL),,))
+$(eval $(call eco_rules,phasemeter,$(ECO_PHASEMETER_RTL),$(ECO_TOP_VIEWS),$(ECO_VIEW_DIR)/quadrant.lef $(ECO_QUADRANT_DIR)/final/quadrant.gds))
+
+# Views of the partition after its ECO, one corner a session
+$(ECO_VIEW_DIR)/views.sha: $(ECO_QUADRANT_DIR)/eco.odb FORCE
+	$(call input_hash,flow/views.tcl flow/load.tcl constraints/quadrant.func.sdc constraints/grade.tcl $<)
+
+$(ECO_VIEW_DIR)/quadrant_%.lib: $(ECO_VIEW_DIR)/views.sha
+	@echo "eco views: quadrant $*"
+	$(call eco_env,quadrant) STAGE_INPUT=$(ECO_QUADRANT_DIR)/eco.odb VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(ECO_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$*.log; exit 1; }
+
+$(ECO_VIEW_DIR)/quadrant.lef: $(ECO_VIEW_DIR)/quadrant_slow.lib
+
+.PHONY: eco-source eco-quadrant eco-phasemeter eco
+eco-source: $(ECO_SRC)/applied $(ECO_SRC)/quadrant.eco.json $(ECO_SRC)/phasemeter.eco.json
+eco-quadrant: $(ECO_QUADRANT_DIR)/final/quadrant.gds $(ECO_TOP_VIEWS)
+eco-phasemeter: $(ECO_PHASEMETER_DIR)/final/phasemeter.gds
+eco: eco-quadrant eco-phasemeter
+
 # Layers of the clock trunks in a routed layout
 .PHONY: clock-trunks-quadrant clock-trunks-phasemeter clock-trunks-fails
 clock-trunks-quadrant:
@@ -264,20 +357,20 @@ routed: gds-quadrant views-quadrant gds-phasemeter
 # Equivalence of the placed netlists with the RTL
 .PHONY: equivalence-quadrant equivalence-phasemeter
 equivalence-quadrant: $(QUADRANT_DIR)/place.odb
-	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/place.v $(QUADRANT_DIR)/eqcheck $(QUADRANT_RTL)
+	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/place.v $(QUADRANT_DIR)/equivalence $(QUADRANT_RTL)
 
 equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
-	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/place.v $(PHASEMETER_DIR)/eqcheck $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/place.v $(PHASEMETER_DIR)/equivalence $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
 
 # Equivalence of the routed netlists with the RTL, as a project check that
 # starts no flow step. Sign-off's RTL comparison leaves the wide products to
 # random cycles, and this proof covers them.
 .PHONY: equivalence-routed-quadrant equivalence-routed-phasemeter equivalence-fails
 equivalence-routed-quadrant:
-	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/final/quadrant.v $(QUADRANT_DIR)/eqcheck_routed $(QUADRANT_RTL)
+	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/final/quadrant.v $(QUADRANT_DIR)/equivalence_routed $(QUADRANT_RTL)
 
 equivalence-routed-phasemeter:
-	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/final/phasemeter.v $(PHASEMETER_DIR)/eqcheck_routed $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/final/phasemeter.v $(PHASEMETER_DIR)/equivalence_routed $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
 
 # One gate swapped deep in the cone of a mixer product bit must fail the
 # proof, and the checker must name that gate
@@ -286,7 +379,7 @@ EQUIVALENCE_BAD = $(CHECK_DIR)/equivalence_bad
 equivalence-fails:
 	@mkdir -p $(EQUIVALENCE_BAD)
 	$(PYTHON_EXE) tests/cases/product_gate_swap.py $(QUADRANT_DIR)/final/quadrant.v $(EQUIVALENCE_BAD)/quadrant.v 'u_mixer.in_phase_high[15]' | tee $(EQUIVALENCE_BAD)/case.log
-	@if $(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(EQUIVALENCE_BAD)/quadrant.v $(EQUIVALENCE_BAD)/eqcheck $(QUADRANT_RTL) > $(EQUIVALENCE_BAD)/check.log 2>&1; then \
+	@if $(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(EQUIVALENCE_BAD)/quadrant.v $(EQUIVALENCE_BAD)/equivalence $(QUADRANT_RTL) > $(EQUIVALENCE_BAD)/check.log 2>&1; then \
 		echo "equivalence-fails: the swapped gate passed"; exit 1; \
 	fi
 	@grep "^equivalence: quadrant FAIL" $(EQUIVALENCE_BAD)/check.log

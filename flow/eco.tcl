@@ -1,0 +1,776 @@
+# Functional ECO
+
+set ::clock_tree_built 1
+set stage_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+set final_dir $level_dir/final
+file mkdir $final_dir
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock Metal4-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+source [file join [file dirname [info script]] trunk_wiring.tcl]
+set trunk_plan $::env(TRUNK_PLAN)
+set extract_options [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
+set route_options [list -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1]
+set db [ord::get_db]
+set fanout_limit 8
+
+# Extract and time through a SPEF, as the route stage does
+proc time_extracted {name} {
+    global extract_options level_dir
+    extract_parasitics {*}$extract_options
+    write_spef $level_dir/$name.spef
+    read_spef $level_dir/$name.spef
+    puts [format "eco: %s, setup %.3f ns at slow, hold %.3f ns at fast" \
+        $name [scene_slack slow max] [scene_slack fast min]]
+}
+time_extracted released
+
+# Note every released cell, its place and its status
+set released {}
+foreach inst [$block getInsts] {
+    dict set released [$inst getName] [list {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set trunk_nets {}
+set channel [open $trunk_plan]
+while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "net"} {
+        dict set trunk_nets [lindex $line 1] 1
+    }
+}
+close $channel
+
+# Kinds of cell by master
+proc is_flop {inst} {
+    string match sg13g2_*df* [[$inst getMaster] getName]
+}
+proc is_clock_gate {inst} {
+    string match sg13g2_*lgcp* [[$inst getMaster] getName]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# Where a net is driven, or its port
+proc source_point {net} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        return [center [$driver getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+    }
+    return ""
+}
+
+# Note each net's pins, to find the nets that the ECO touches
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set released_pins {}
+foreach net [$block getNets] {
+    dict set released_pins [$net getName] [net_pins $net]
+}
+
+# Open a session of edits for the global router
+global_route -start_incremental
+
+# Free a pin for new wiring, also on a clock gate kept from synthesis
+proc free_pin {iterm} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $inst setDoNotTouch $kept
+}
+proc join_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+# Read the plan
+set new_cells {}
+set new_nets {}
+set chooses {}
+set clocks {}
+set rewired 0
+set channel [open $::env(ECO_PLAN)]
+while {[gets $channel line] >= 0} {
+    set words [split $line]
+    switch [lindex $words 0] {
+        cell {
+            lassign $words - name master_name
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "eco: no master $master_name"
+            }
+            set inst [odb::dbInst_create $block $master $name]
+            if {$inst eq "NULL"} {
+                error "eco: cannot create $name"
+            }
+            dict set new_cells $name $inst
+        }
+        net {
+            dict set new_nets [lindex $words 1] [odb::dbNet_create $block [lindex $words 1]]
+        }
+        connect {
+            lassign $words - name pin net_name
+            set inst [$block findInst $name]
+            set net [expr {[dict exists $new_nets $net_name] ? [dict get $new_nets $net_name] : [$block findNet $net_name]}]
+            if {$inst eq "NULL" || $net eq "NULL"} {
+                error "eco: unparsed connection $line"
+            }
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                free_pin $iterm
+                incr rewired
+            }
+            join_pin $iterm $net
+        }
+        choose {
+            set inst [$block findInst [lindex $words 1]]
+            if {$inst eq "NULL"} {
+                error "eco: unparsed choice $line"
+            }
+            set candidates {}
+            foreach net_name [lrange $words 3 end] {
+                set net [$block findNet $net_name]
+                if {$net eq "NULL"} {
+                    error "eco: no net $net_name"
+                }
+                lappend candidates $net
+            }
+            set iterm [$inst findITerm [lindex $words 2]]
+            if {[$iterm getNet] ne "NULL"} {
+                free_pin $iterm
+                incr rewired
+            }
+            lappend chooses [list $iterm $candidates]
+        }
+        clock {
+            lappend clocks [lrange $words 1 end]
+        }
+        near - dead {
+            lappend notes $words
+        }
+        default {
+            error "eco: unparsed plan line: $line"
+        }
+    }
+}
+close $channel
+puts "eco: [dict size $new_cells] new cells, $rewired pins of released cells rewired"
+
+# Place each new cell first where its released neighbours are
+proc neighbours {inst candidates_of} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+                lappend points [center $other_inst]
+            }
+        }
+    }
+    if {[dict exists $candidates_of $inst]} {
+        foreach net [dict get $candidates_of $inst] {
+            set point [source_point $net]
+            if {$point ne ""} {
+                lappend points $point
+            }
+        }
+    }
+    return $points
+}
+# A pin with many equivalent nets, such as a reset, says little of where
+# its cell belongs
+set candidates_of {}
+foreach choice $chooses {
+    lassign $choice iterm candidates
+    if {[llength $candidates] <= 16} {
+        dict lappend candidates_of [$iterm getInst] [lindex $candidates 0]
+    }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    dict for {name inst} $new_cells {
+        set points [neighbours $inst $candidates_of]
+        if {![llength $points]} continue
+        set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+        set middle [expr {[llength $points] / 2}]
+        $inst setLocation [lindex $xs $middle] [lindex $ys $middle]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Give the new pins on a tree, such as the reset's, buffers of their own,
+# one for each group of up to a leaf's load, so that hold repair on them
+# leaves the released tree as it is. Each buffer takes its input from the
+# tree in turn.
+set tree_buffers 0
+set trees {}
+foreach choice $chooses {
+    lassign $choice iterm candidates
+    if {[llength $candidates] > 16} {
+        dict lappend trees $candidates $iterm
+    }
+}
+set kept_chooses {}
+foreach choice $chooses {
+    lassign $choice iterm candidates
+    if {[llength $candidates] <= 16 || [llength [dict get $trees $candidates]] < 4} {
+        lappend kept_chooses $choice
+    }
+}
+set chooses $kept_chooses
+dict for {candidates iterms} $trees {
+    if {[llength $iterms] < 4} continue
+    set order {}
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] x y
+        lappend order [list $x $y $iterm]
+    }
+    set order [lmap entry [lsort -integer -index 0 $order] {lindex $entry 2}]
+    set groups [expr {([llength $order] + $fanout_limit - 1) / $fanout_limit}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]
+        incr tree_buffers
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_tree_buffer_$tree_buffers"]
+        dict set new_cells [$buffer getName] $buffer
+        set net [odb::dbNet_create $block "eco_tree_$tree_buffers"]
+        [$buffer findITerm X] connect $net
+        set xs 0
+        set ys 0
+        foreach iterm $members {
+            $iterm connect $net
+            lassign [center [$iterm getInst]] x y
+            incr xs $x
+            incr ys $y
+        }
+        $buffer setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        lappend chooses [list [$buffer findITerm A] $candidates]
+    }
+}
+puts "eco: $tree_buffers buffers for new pins on trees"
+
+# Setup slack through a net's driver, 1 ns where it has none
+proc driver_slack {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return 1.0
+    }
+    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    if {[catch {get_property [get_pins $name] slack_max} slack] || ![string is double -strict $slack]} {
+        return 1.0
+    }
+    return [expr {min($slack, 1.0)}]
+}
+
+# Connect each chosen pin to the nearest equivalent net with room, a net
+# left without loads by the rewiring first, a port's own net last. Among
+# the many nets of a tree, such as the reset's, each load already on a net
+# counts as 20 um more, and each 0.1 ns of slack under 0.5 ns as 200 um, so
+# that the new loads go to strong drivers early in the tree.
+set choices_made 0
+set load_cost [expr {20 * $dbu}]
+set slack_cost [expr {2000 * $dbu}]
+foreach choice $chooses {
+    lassign $choice iterm candidates
+    set point [center [$iterm getInst]]
+    set best NULL
+    set best_cost {}
+    set tree [expr {[llength $candidates] > 16}]
+    foreach net $candidates {
+        set loads [load_count $net]
+        set source [source_point $net]
+        if {$source eq ""} continue
+        set cost [distance $point $source]
+        if {$tree} {
+            set cost [expr {$cost + $loads * $load_cost + max(0.0, 0.5 - [driver_slack $net]) * $slack_cost}]
+        }
+        if {[llength [$net getBTerms]]} {
+            set cost [expr {$cost + 1e9}]
+        }
+        if {$loads >= $fanout_limit} {
+            set cost [expr {$cost + 1e8}]
+        }
+        if {$loads == 0} {
+            set cost -1
+        }
+        if {$best eq "NULL" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    join_pin $iterm $best
+    incr choices_made
+}
+puts "eco: $choices_made pins joined to released nets"
+
+# Clock sources of the released leaf nets, through buffers and inverters
+proc leaf_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName] $inverted]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[is_clock_gate $inst]} {
+            return [list gate [$inst getName] $inverted]
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf* $master]} {
+            return {}
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[dict exists $trunk_nets [$net getName]]} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
+            incr sinks
+        }
+    }
+    if {!$sinks} continue
+    set source [leaf_source $net]
+    if {[llength $source] && ![lindex $source 2]} {
+        dict lappend leaves [lrange $source 0 1] $net
+    }
+}
+
+dict for {source nets} $leaves {
+    set room 0
+    foreach net $nets {
+        incr room [expr {max(0, $fanout_limit - [load_count $net])}]
+    }
+    puts "eco: [llength $nets] leaf nets of [join $source], $room free loads"
+}
+
+# Join clock pins to the nearest leaf nets with room among their sources.
+# Where the sources have too little room, a new leaf buffer takes one load
+# of the nearest leaf net with room and drives a group of the pins.
+set clock_buffers 0
+proc join_leaves {iterms sources} {
+    global leaves fanout_limit block db clock_buffers new_cells
+    set nets {}
+    foreach source $sources {
+        if {[dict exists $leaves $source]} {
+            lappend nets {*}[dict get $leaves $source]
+        }
+    }
+    if {![llength $nets]} {
+        error "eco: no leaf net of [join $sources {, }]"
+    }
+    set room 0
+    foreach net $nets {
+        incr room [expr {max(0, $fanout_limit - [load_count $net])}]
+    }
+    if {$room < [llength $iterms]} {
+        set order {}
+        foreach iterm $iterms {
+            lassign [center [$iterm getInst]] x y
+            lappend order [list $x $y $iterm]
+        }
+        set order [lmap entry [lsort -integer -index 0 $order] {lindex $entry 2}]
+        set groups [expr {([llength $order] + $fanout_limit - 1) / $fanout_limit}]
+        set buffered {}
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]
+            incr clock_buffers
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "eco_clock_buffer_$clock_buffers"]
+            dict set new_cells [$buffer getName] $buffer
+            set clock_net [odb::dbNet_create $block "eco_clock_$clock_buffers"]
+            $clock_net setSigType CLOCK
+            [$buffer findITerm X] connect $clock_net
+            set xs 0
+            set ys 0
+            foreach iterm $members {
+                $iterm connect $clock_net
+                lassign [center [$iterm getInst]] x y
+                incr xs $x
+                incr ys $y
+            }
+            $buffer setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            lappend buffered [$buffer findITerm A]
+        }
+        puts "eco: $clock_buffers leaf buffers for [llength $iterms] clock pins of [join $sources {, }], which have $room free loads"
+        set iterms $buffered
+    }
+    foreach iterm $iterms {
+        set point [center [$iterm getInst]]
+        set best NULL
+        foreach net $nets {
+            if {[load_count $net] >= $fanout_limit} continue
+            set cost [distance $point [source_point $net]]
+            if {$best eq "NULL" || $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        if {$best eq "NULL"} {
+            error "eco: no leaf net of [join $sources {, }] has room"
+        }
+        $iterm connect $best
+    }
+}
+
+# Split each new clock gate that drives more than a leaf's load. Each copy
+# takes a group of its nearest flops and joins a leaf net of the clock.
+set gate_loads {}
+foreach entry $clocks {
+    lassign $entry name pin kind source
+    if {$kind eq "gate"} {
+        dict lappend gate_loads $source [[$block findInst $name] findITerm $pin]
+    }
+}
+set gate_copies 0
+dict for {gate_name pins} $gate_loads {
+    set gate [$block findInst $gate_name]
+    set order {}
+    foreach iterm $pins {
+        lassign [center [$iterm getInst]] x y
+        lappend order [list $y $x $iterm]
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}]
+    set groups [expr {([llength $order] + $fanout_limit - 1) / $fanout_limit}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]
+        if {$group == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$group"]
+            dict set new_cells [$copy getName] $copy
+            foreach pin {GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            incr gate_copies
+        }
+        set clock_net [[$copy findITerm GCLK] getNet]
+        if {$clock_net eq "NULL"} {
+            set clock_net [odb::dbNet_create $block "[$copy getName]_clock"]
+            [$copy findITerm GCLK] connect $clock_net
+        }
+        set xs 0
+        set ys 0
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $clock_net
+            lassign [center [$iterm getInst]] x y
+            incr xs $x
+            incr ys $y
+        }
+        $copy setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "eco: $gate_copies copies of new clock gates"
+
+# Join the remaining clock pins to leaf nets, each copy of a gate as its
+# original, a new gate also behind a released gate that it implies
+set requests {}
+set joined {}
+foreach entry $clocks {
+    lassign $entry name pin kind source
+    if {$kind eq "gate"} continue
+    set sources [list [list [expr {$kind eq "root" ? "port" : "gate"}] $source]]
+    foreach gate [lrange $entry 4 end] {
+        lappend sources [list gate $gate]
+    }
+    dict set joined $name $sources
+    dict lappend requests $sources [[$block findInst $name] findITerm $pin]
+}
+dict for {name inst} $new_cells {
+    if {[is_clock_gate $inst] && [regexp {^(.*)_copy[0-9]+$} $name -> original]} {
+        dict lappend requests [dict get $joined $original] [$inst findITerm CLK]
+    }
+}
+dict for {sources iterms} $requests {
+    join_leaves $iterms $sources
+}
+
+# Swap the new flops for their scan twins, as the flow's scan stage does
+set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_nets {}
+foreach inst [$block getInsts] {
+    set scan_enable [$inst findITerm SCE]
+    if {$scan_enable ne "NULL" && [is_flop $inst] && [$scan_enable getNet] ne "NULL"} {
+        dict set scan_nets [$scan_enable getNet] 1
+    }
+}
+set new_flops {}
+dict for {name inst} $new_cells {
+    if {![is_flop $inst]} continue
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twin $master_name]} {
+        error "eco: no scan twin for $name ($master_name)"
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    set location [$inst getLocation]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
+    dict for {pin net} $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict set new_cells $name $inst
+    lappend new_flops $inst
+
+    # Take the scan enable from the nearest net of its tree with room
+    set best NULL
+    foreach net [dict keys $scan_nets] {
+        if {[load_count $net] >= $fanout_limit} continue
+        set cost [distance [center $inst] [source_point $net]]
+        if {$best eq "NULL" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no scan enable net with room for $name"
+    }
+    [$inst findITerm SCE] connect $best
+}
+
+# Stitch the new flops of each clock net into the chain of the nearest
+# released scan flop on the same clock, ahead of that flop
+set stitched {}
+foreach inst $new_flops {
+    dict lappend stitched [[$inst findITerm CLK] getNet] $inst
+}
+set released_flops {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst] && [dict exists $released [$inst getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
+        lappend released_flops $inst
+    }
+}
+set chain_links 0
+dict for {clock_net members} $stitched {
+    set order {}
+    foreach inst $members {
+        lassign [center $inst] x y
+        lappend order [list $x $y $inst]
+    }
+    set members [lmap entry [lsort -integer -index 0 $order] {lindex $entry 2}]
+    set last [lindex $members end]
+    set root [leaf_source $clock_net]
+    set best NULL
+    foreach inst $released_flops {
+        if {[string match *stage1* [$inst getName]]} continue
+        set cost [distance [center $last] [center $inst]]
+        if {$best eq "NULL" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    set previous [[$best findITerm SCD] getNet]
+    foreach inst $members {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    free_pin [$best findITerm SCD]
+    join_pin [$best findITerm SCD] $previous
+    incr chain_links
+    puts "eco: [llength $members] new flops ahead of [$best getName] in its chain"
+}
+
+# Legalize the new cells alone. Released cells are locked, and the fill
+# cells come out of the rows until the new cells have their sites.
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name]} {
+        $inst setPlacementStatus [lindex [dict get $released $name] 2]
+    }
+}
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name]} {
+        lassign [dict get $released $name] x y
+        if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+            incr moved
+        }
+    } else {
+        incr added
+    }
+}
+puts "eco: $added cells added, $moved released cells moved"
+if {$moved} {
+    error "eco: legalization moved $moved released cells"
+}
+
+# Route again every net whose pins changed
+set touched 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $released_pins $name] && [dict get $released_pins $name] eq [net_pins $net]} continue
+    if {[dict exists $trunk_nets $name]} {
+        error "eco: trunk net $name was touched"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+puts "eco: $touched nets touched"
+global_route -end_incremental
+
+# Route with the trunks held as special wiring, as the route stage does
+proc route_around_trunks {} {
+    global trunk_plan level_dir route_options
+    draw_trunks $trunk_plan special
+    hold_trunk_spacing $trunk_plan
+    detailed_route -output_drc $level_dir/eco_drc.rpt {*}$route_options
+    hold_trunk_spacing
+    draw_trunks $trunk_plan signal
+}
+set trunk_nets [draw_trunks $trunk_plan signal]
+set trunk_length [wire_length $trunk_nets]
+route_around_trunks
+if {[wire_length $trunk_nets] != $trunk_length} {
+    error "eco: the trunks differ from the plan"
+}
+time_extracted routed
+report_checks -path_delay min -scene fast -group_path_count 10 -endpoint_path_count 1 -digits 3 > $level_dir/eco_routed_hold.rpt
+report_checks -path_delay max -scene slow -group_path_count 10 -endpoint_path_count 1 -digits 3 > $level_dir/eco_routed_setup.rpt
+
+# Repair timing and limits on the extracted layout. Released cells keep
+# their places and sizes, so only buffers are added.
+foreach inst [$block getInsts] {
+    if {[dict exists $released [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        set_dont_touch [$inst getName]
+    }
+}
+source $::env(ROUTED_REPAIR)
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $released $name]} {
+        unset_dont_touch $name
+        $inst setPlacementStatus [lindex [dict get $released $name] 2]
+    }
+}
+
+# Route once more, since extraction drops the router's patches
+route_around_trunks
+if {[wire_length $trunk_nets] != $trunk_length} {
+    error "eco: the trunks differ from the plan"
+}
+set antennas [check_antennas -report_file $level_dir/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# Fill the rows again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Count what changed against the released layout
+set moved 0
+set added 0
+set removed 0
+set resized 0
+set present {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {[string match FILLER* $name]} continue
+    if {[dict exists $released $name]} {
+        lassign [dict get $released $name] x y
+        if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+            incr moved
+        }
+    } else {
+        incr added
+    }
+}
+dict for {name entry} $released {
+    if {![dict exists $present $name] && ![string match FILLER* $name]} {
+        incr removed
+    }
+}
+puts "eco: $added cells added, $moved moved, $removed removed, fill cells aside"
+
+write_db $level_dir/eco.odb
+write_def $final_dir/$level.def
+write_verilog $final_dir/$level.v
+
+# Time the extracted layout at both corners
+extract_parasitics {*}$extract_options
+write_spef $level_dir/eco.spef
+read_spef $level_dir/eco.spef
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -scene slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $level_dir/eco_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 10 -sort_by_slack -digits 3 > $level_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/eco_drv.rpt
+puts [format "eco: setup %.3f ns at slow, hold %.3f ns at fast, hold %.3f ns at slow" \
+    [scene_slack slow max] [scene_slack fast min] [scene_slack slow min]]
