@@ -22,9 +22,12 @@ endif
 export SIGNOFF_CORNER := slow
 export SIGNOFF_ROLE := slow
 
-COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
-QUADRANT_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
-PHASEMETER_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/phasemeter/*.sv))
+# The project's checks of release 1.1 read the patched copy of the RTL
+RTL_DIR ?= rtl
+COMMON_RTL := $(sort $(wildcard $(RTL_DIR)/common/*.sv))
+PARTITION_RTL := $(sort $(wildcard $(RTL_DIR)/quadrant/*.sv))
+QUADRANT_RTL ?= $(COMMON_RTL) $(PARTITION_RTL)
+PHASEMETER_RTL ?= $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/phasemeter/*.sv))
 
 QUADRANT_DIR := $(BUILD)/quadrant
 PHASEMETER_DIR := $(BUILD)/phasemeter
@@ -239,13 +242,13 @@ $(ECO_DIR)/$(1)/eco.plan: $(ECO_DIR)/$(1)/synth.v $(BUILD)/$(1)/route.odb flow/e
 $(ECO_DIR)/$(1)/eco.sha: $(ECO_DIR)/$(1)/eco.plan $(BUILD)/$(1)/route.odb FORCE
 	$$(call input_hash,flow/eco.tcl flow/load.tcl flow/trunk_wiring.tcl flow/clock_root.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan constraints/$(1).func.sdc constraints/grade.tcl $$(filter-out FORCE,$$^) $(3),$$($(1)_SIGNAL_LAYERS) $$(route_SETTINGS))
 
-$(ECO_DIR)/$(1)/eco.odb: $(ECO_DIR)/$(1)/eco.sha
+$(ECO_DIR)/$(1)/route.odb: $(ECO_DIR)/$(1)/eco.sha
 	@echo "eco: $(1)"
 	$(call eco_env,$(1)) STAGE_INPUT=$(BUILD)/$(1)/route.odb ECO_PLAN=$(ECO_DIR)/$(1)/eco.plan \
 		TRUNK_PLAN=$(BUILD)/$(1)/trunks.plan $(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/$(1)/eco.log 2>&1 || { grep -E "^eco:|ERROR|Error" $(ECO_DIR)/$(1)/eco.log | tail -30; exit 1; }
 	@grep -E "^eco:" $(ECO_DIR)/$(1)/eco.log || true
 
-$(ECO_DIR)/$(1)/final/$(1).gds: $(ECO_DIR)/$(1)/eco.odb scripts/stream_gds.py $(4)
+$(ECO_DIR)/$(1)/final/$(1).gds: $(ECO_DIR)/$(1)/route.odb scripts/stream_gds.py $(4)
 	@echo "eco gds: $(1)"
 	$(call eco_env,$(1)) $(PYTHON_EXE) scripts/stream_gds.py $(ECO_DIR)/$(1)/final/$(1).def $$@ $(4) > $(ECO_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/gds.log; exit 1; }
 	@grep "^gds:" $(ECO_DIR)/$(1)/gds.log
@@ -255,12 +258,12 @@ $(eval $(call eco_rules,quadrant,$(ECO_QUADRANT_RTL),,))
 $(eval $(call eco_rules,phasemeter,$(ECO_PHASEMETER_RTL),$(ECO_TOP_VIEWS),$(ECO_VIEW_DIR)/quadrant.lef $(ECO_QUADRANT_DIR)/final/quadrant.gds))
 
 # Views of the partition after its ECO, one corner a session
-$(ECO_VIEW_DIR)/views.sha: $(ECO_QUADRANT_DIR)/eco.odb FORCE
+$(ECO_VIEW_DIR)/views.sha: $(ECO_QUADRANT_DIR)/route.odb FORCE
 	$(call input_hash,flow/views.tcl flow/load.tcl constraints/quadrant.func.sdc constraints/grade.tcl $<)
 
 $(ECO_VIEW_DIR)/quadrant_%.lib: $(ECO_VIEW_DIR)/views.sha
 	@echo "eco views: quadrant $*"
-	$(call eco_env,quadrant) STAGE_INPUT=$(ECO_QUADRANT_DIR)/eco.odb VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(ECO_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$*.log; exit 1; }
+	$(call eco_env,quadrant) STAGE_INPUT=$(ECO_QUADRANT_DIR)/route.odb VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(ECO_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(ECO_VIEW_DIR)/views_$*.log; exit 1; }
 
 $(ECO_VIEW_DIR)/quadrant.lef: $(ECO_VIEW_DIR)/quadrant_slow.lib
 
@@ -360,7 +363,7 @@ equivalence-quadrant: $(QUADRANT_DIR)/place.odb
 	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/place.v $(QUADRANT_DIR)/equivalence $(QUADRANT_RTL)
 
 equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
-	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/place.v $(PHASEMETER_DIR)/equivalence $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/place.v $(PHASEMETER_DIR)/equivalence $(PHASEMETER_RTL) $(PARTITION_RTL)
 
 # Equivalence of the routed netlists with the RTL, as a project check that
 # starts no flow step. Sign-off's RTL comparison leaves the wide products to
@@ -370,7 +373,7 @@ equivalence-routed-quadrant:
 	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/final/quadrant.v $(QUADRANT_DIR)/equivalence_routed $(QUADRANT_RTL)
 
 equivalence-routed-phasemeter:
-	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/final/phasemeter.v $(PHASEMETER_DIR)/equivalence_routed $(PHASEMETER_RTL) $(sort $(wildcard rtl/quadrant/*.sv))
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/final/phasemeter.v $(PHASEMETER_DIR)/equivalence_routed $(PHASEMETER_RTL) $(PARTITION_RTL)
 
 # One gate swapped deep in the cone of a mixer product bit must fail the
 # proof, and the checker must name that gate
@@ -391,12 +394,19 @@ equivalence-fails:
 SIGNOFF_OUT := $(BUILD)/ci
 SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: ci ci-function ci-function-quadrant ci-function-phasemeter ci-layout ci-early
+.PHONY: ci ci-function ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-layout ci-early
 ci: ci-function ci-layout ci-early fir-bench
 	@echo "ci: passed"
 
-# The two levels' function checks are independent, so make -j runs them side by side
-ci-function: ci-function-quadrant ci-function-phasemeter
+# The levels' function checks are independent, so make -j runs them side by
+# side, those of the patched RTL of release 1.1 too
+ci-function: ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco
+
+ci-function-quadrant-eco: eco-source
+	signoff run signoff/quadrant_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_eco_function
+
+ci-function-phasemeter-eco: eco-source
+	signoff run signoff/phasemeter_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_eco_function
 
 ci-function-quadrant:
 	signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_function
@@ -446,7 +456,7 @@ fir-bench:
 CHECK_DIR := $(BUILD)/checks
 newest_netlist = $(or $(shell ls -t $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/place.v 2>/dev/null | head -1),$(BUILD)/$(1)/place.v)
 newest_database = $(or $(shell ls -t $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/place.odb 2>/dev/null | head -1),$(BUILD)/$(1)/place.odb)
-ALL_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/quadrant/*.sv)) $(sort $(wildcard rtl/phasemeter/*.sv))
+ALL_RTL := $(COMMON_RTL) $(PARTITION_RTL) $(sort $(wildcard $(RTL_DIR)/phasemeter/*.sv))
 export SIM_RUN PNR_RUN
 
 # Expect a check to fail, and show its FAIL lines
@@ -478,8 +488,8 @@ xcheck:
 # lock_valid without its reset value must show as unknown
 xcheck-fails:
 	@mkdir -p $(CHECK_DIR)/xcheck_bad
-	sed -f tests/cases/xcheck_lock_valid_unreset.sed rtl/phasemeter/lock_sum.sv > $(CHECK_DIR)/xcheck_bad/lock_sum.sv
-	$(call expect_failure,scripts/xcheck.sh $(CHECK_DIR)/xcheck_bad $(filter-out rtl/phasemeter/lock_sum.sv,$(ALL_RTL)) $(CHECK_DIR)/xcheck_bad/lock_sum.sv,$(CHECK_DIR)/xcheck_bad/check.log)
+	sed -f tests/cases/xcheck_lock_valid_unreset.sed $(RTL_DIR)/phasemeter/lock_sum.sv > $(CHECK_DIR)/xcheck_bad/lock_sum.sv
+	$(call expect_failure,scripts/xcheck.sh $(CHECK_DIR)/xcheck_bad $(filter-out $(RTL_DIR)/phasemeter/lock_sum.sv,$(ALL_RTL)) $(CHECK_DIR)/xcheck_bad/lock_sum.sv,$(CHECK_DIR)/xcheck_bad/check.log)
 	@grep -q "xcheck: lock_valid unknown" $(CHECK_DIR)/xcheck_bad/check.log || { echo "xcheck-fails: lock_valid was not reported"; exit 1; }
 
 .PHONY: timing-summary-quadrant timing-summary-phasemeter timing-summary-fails
@@ -518,13 +528,25 @@ floorplan-figures-fails:
 project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter trunk-spacing-quadrant trunk-spacing-phasemeter equivalence-routed-quadrant equivalence-routed-phasemeter
 project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails trunk-spacing-fails equivalence-fails handoff-summary-fails handoff-check-fails
 
-# Whole sign-off of every level from a clean checkout, then the project's own checks
+# The project's checks on the ECO layouts and the patched RTL
+.PHONY: eco-checks eco-checks-fails
+eco-checks: eco-source
+	$(ECO_MAKE) project-checks
+
+eco-checks-fails: eco-source
+	$(ECO_MAKE) project-checks-fails
+
+# Whole sign-off of every level from a clean checkout: release 1.0, the ECO
+# of release 1.1 at both levels, then the project's checks on the ECO layouts
 .PHONY: signoff
 signoff: routed
-	signoff run signoff/quadrant.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/quadrant
-	signoff run signoff/phasemeter.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/phasemeter
+	signoff run signoff/quadrant.toml -j $(THREADS) --out $(BUILD)/signoff_full/quadrant
+	signoff run signoff/phasemeter.toml -j $(THREADS) --out $(BUILD)/signoff_full/phasemeter
+	$(MAKE) eco
+	signoff run signoff/quadrant_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/quadrant_eco
+	signoff run signoff/phasemeter_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/phasemeter_eco
 	$(MAKE) handoff
-	$(MAKE) project-checks project-checks-fails
+	$(MAKE) eco-checks eco-checks-fails
 
 # Hand-off of each level
 #
@@ -538,10 +560,19 @@ HANDOFF := $(BUILD)/handoff
 STA_RUN ?= sta -no_init -exit
 export STA_RUN
 
-.PHONY: handoff handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
+.PHONY: handoff handoff-levels handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
 
-# The top's hand-off goes on after a check of the partition's fails
-handoff:
+# The hand-off is that of release 1.1, the layouts after the ECO, with the
+# checks on the patched RTL. The top's hand-off goes on after a check of the
+# partition's fails.
+ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/eco \
+	RELEASE=1.1 RELEASE_LAYOUT="The layouts are release 1.0's after the ECO of eco/."
+export RELEASE RELEASE_LAYOUT
+
+handoff: eco-source
+	$(ECO_MAKE) handoff-levels
+
+handoff-levels:
 	@status=0; $(MAKE) handoff-quadrant || status=1; $(MAKE) handoff-phasemeter || status=1; exit $$status
 
 # Record the command that wrote hand-off files, and the exit status of a check

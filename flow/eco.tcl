@@ -141,7 +141,11 @@ while {[gets $channel line] >= 0} {
             dict set new_cells $name $inst
         }
         net {
-            dict set new_nets [lindex $words 1] [odb::dbNet_create $block [lindex $words 1]]
+            set net [odb::dbNet_create $block [lindex $words 1]]
+            if {$net eq "NULL"} {
+                error "eco: net [lindex $words 1] exists already"
+            }
+            dict set new_nets [lindex $words 1] $net
         }
         connect {
             lassign $words - name pin net_name
@@ -267,7 +271,7 @@ dict for {candidates iterms} $trees {
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]
         incr tree_buffers
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco_tree_buffer_$tree_buffers"]
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "eco_tree_buffer_$tree_buffers"]
         dict set new_cells [$buffer getName] $buffer
         set net [odb::dbNet_create $block "eco_tree_$tree_buffers"]
         [$buffer findITerm X] connect $net
@@ -286,27 +290,27 @@ dict for {candidates iterms} $trees {
 }
 puts "eco: $tree_buffers buffers for new pins on trees"
 
-# Setup slack through a net's driver, 1 ns where it has none
-proc driver_slack {net} {
+# Latest arrival at a net's driver in ns, 0 where it has none
+proc driver_arrival {net} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-        return 1.0
+        return 0.0
     }
     set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    if {[catch {get_property [get_pins $name] slack_max} slack] || ![string is double -strict $slack]} {
-        return 1.0
+    if {[catch {get_property [get_pins $name] arrival_max_rise} arrival] || ![string is double -strict $arrival]} {
+        return 0.0
     }
-    return [expr {min($slack, 1.0)}]
+    return $arrival
 }
 
 # Connect each chosen pin to the nearest equivalent net with room, a net
 # left without loads by the rewiring first, a port's own net last. Among
 # the many nets of a tree, such as the reset's, each load already on a net
-# counts as 20 um more, and each 0.1 ns of slack under 0.5 ns as 200 um, so
-# that the new loads go to strong drivers early in the tree.
+# counts as 20 um more, and each ns of arrival as 1 mm, so that the new
+# loads go to early nets of the tree.
 set choices_made 0
 set load_cost [expr {20 * $dbu}]
-set slack_cost [expr {2000 * $dbu}]
+set arrival_cost [expr {1000 * $dbu}]
 foreach choice $chooses {
     lassign $choice iterm candidates
     set point [center [$iterm getInst]]
@@ -319,7 +323,7 @@ foreach choice $chooses {
         if {$source eq ""} continue
         set cost [distance $point $source]
         if {$tree} {
-            set cost [expr {$cost + $loads * $load_cost + max(0.0, 0.5 - [driver_slack $net]) * $slack_cost}]
+            set cost [expr {$cost + $loads * $load_cost + [driver_arrival $net] * $arrival_cost}]
         }
         if {[llength [$net getBTerms]]} {
             set cost [expr {$cost + 1e9}]
@@ -343,7 +347,8 @@ foreach choice $chooses {
 }
 puts "eco: $choices_made pins joined to released nets"
 
-# Clock sources of the released leaf nets, through buffers and inverters
+# Clock sources of the released leaf nets, those that clock flops or clock
+# gates, through buffers and inverters
 proc leaf_source {net} {
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -371,11 +376,13 @@ proc leaf_source {net} {
     return {}
 }
 set leaves {}
+set gate_leaves {}
 foreach net [$block getNets] {
     if {[dict exists $trunk_nets [$net getName]]} continue
     set sinks 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ([is_flop $inst] || [is_clock_gate $inst])} {
             incr sinks
         }
     }
@@ -383,6 +390,11 @@ foreach net [$block getNets] {
     set source [leaf_source $net]
     if {[llength $source] && ![lindex $source 2]} {
         dict lappend leaves [lrange $source 0 1] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+                dict set gate_leaves $net 1
+            }
+        }
     }
 }
 
@@ -395,11 +407,14 @@ dict for {source nets} $leaves {
 }
 
 # Join clock pins to the nearest leaf nets with room among their sources.
-# Where the sources have too little room, a new leaf buffer takes one load
-# of the nearest leaf net with room and drives a group of the pins.
+# A clock gate goes on a leaf that clocks other gates where it can, 1 mm
+# counting for such a leaf, because the tree reaches those leaves about a
+# gate's delay earlier than the flops' own. Where the sources have too
+# little room, a new leaf buffer takes one load of the nearest leaf net with
+# room and drives a group of the pins.
 set clock_buffers 0
 proc join_leaves {iterms sources} {
-    global leaves fanout_limit block db clock_buffers new_cells
+    global leaves gate_leaves fanout_limit block db clock_buffers new_cells dbu
     set nets {}
     foreach source $sources {
         if {[dict exists $leaves $source]} {
@@ -447,10 +462,14 @@ proc join_leaves {iterms sources} {
     }
     foreach iterm $iterms {
         set point [center [$iterm getInst]]
+        set gate [is_clock_gate [$iterm getInst]]
         set best NULL
         foreach net $nets {
             if {[load_count $net] >= $fanout_limit} continue
             set cost [distance $point [source_point $net]]
+            if {$gate && ![dict exists $gate_leaves $net]} {
+                set cost [expr {$cost + 1000 * $dbu}]
+            }
             if {$best eq "NULL" || $cost < $best_cost} {
                 set best $net
                 set best_cost $cost
@@ -461,80 +480,6 @@ proc join_leaves {iterms sources} {
         }
         $iterm connect $best
     }
-}
-
-# Split each new clock gate that drives more than a leaf's load. Each copy
-# takes a group of its nearest flops and joins a leaf net of the clock.
-set gate_loads {}
-foreach entry $clocks {
-    lassign $entry name pin kind source
-    if {$kind eq "gate"} {
-        dict lappend gate_loads $source [[$block findInst $name] findITerm $pin]
-    }
-}
-set gate_copies 0
-dict for {gate_name pins} $gate_loads {
-    set gate [$block findInst $gate_name]
-    set order {}
-    foreach iterm $pins {
-        lassign [center [$iterm getInst]] x y
-        lappend order [list $y $x $iterm]
-    }
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}]
-    set groups [expr {([llength $order] + $fanout_limit - 1) / $fanout_limit}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $order [expr {$group * [llength $order] / $groups}] [expr {($group + 1) * [llength $order] / $groups - 1}]]
-        if {$group == 0} {
-            set copy $gate
-        } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$group"]
-            dict set new_cells [$copy getName] $copy
-            foreach pin {GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            incr gate_copies
-        }
-        set clock_net [[$copy findITerm GCLK] getNet]
-        if {$clock_net eq "NULL"} {
-            set clock_net [odb::dbNet_create $block "[$copy getName]_clock"]
-            [$copy findITerm GCLK] connect $clock_net
-        }
-        set xs 0
-        set ys 0
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $clock_net
-            lassign [center [$iterm getInst]] x y
-            incr xs $x
-            incr ys $y
-        }
-        $copy setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
-        $copy setPlacementStatus PLACED
-    }
-}
-puts "eco: $gate_copies copies of new clock gates"
-
-# Join the remaining clock pins to leaf nets, each copy of a gate as its
-# original, a new gate also behind a released gate that it implies
-set requests {}
-set joined {}
-foreach entry $clocks {
-    lassign $entry name pin kind source
-    if {$kind eq "gate"} continue
-    set sources [list [list [expr {$kind eq "root" ? "port" : "gate"}] $source]]
-    foreach gate [lrange $entry 4 end] {
-        lappend sources [list gate $gate]
-    }
-    dict set joined $name $sources
-    dict lappend requests $sources [[$block findInst $name] findITerm $pin]
-}
-dict for {name inst} $new_cells {
-    if {[is_clock_gate $inst] && [regexp {^(.*)_copy[0-9]+$} $name -> original]} {
-        dict lappend requests [dict get $joined $original] [$inst findITerm CLK]
-    }
-}
-dict for {sources iterms} $requests {
-    join_leaves $iterms $sources
 }
 
 # Swap the new flops for their scan twins, as the flow's scan stage does
@@ -591,6 +536,126 @@ dict for {name inst} $new_cells {
     [$inst findITerm SCE] connect $best
 }
 
+# Legalize the new cells alone. Released cells are locked, and the fill
+# cells come out of the rows until the new cells have their sites.
+remove_fillers
+proc legalize_new_cells {} {
+    global block released
+    foreach inst [$block getInsts] {
+        if {[dict exists $released [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $released $name]} {
+            $inst setPlacementStatus [lindex [dict get $released $name] 2]
+        }
+    }
+}
+legalize_new_cells
+
+# Split each new clock gate into copies, each with a buffer that drives a
+# group of up to a leaf's load, since the gate alone is too weak for the
+# clock's slew. The flops, now at their sites, are halved along the longer
+# side of their box until each group fits, and each copy and its buffer go
+# to the group's centre.
+set gate_load $fanout_limit
+proc bisect {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -integer -index [expr {$wide ? 0 : 1}] $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]
+}
+set gate_loads {}
+foreach entry $clocks {
+    lassign $entry name pin kind source
+    if {$kind eq "gate"} {
+        dict lappend gate_loads $source [[$block findInst $name] findITerm $pin]
+    }
+}
+set gate_copies 0
+dict for {gate_name pins} $gate_loads {
+    set gate [$block findInst $gate_name]
+    set group 0
+    foreach members [bisect $pins $gate_load] {
+        if {$group == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$group"]
+            dict set new_cells [$copy getName] $copy
+            foreach pin {GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            incr gate_copies
+        }
+        set gated_net [[$copy findITerm GCLK] getNet]
+        if {$gated_net eq "NULL"} {
+            set gated_net [odb::dbNet_create $block "[$copy getName]_gated"]
+            [$copy findITerm GCLK] connect $gated_net
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "[$copy getName]_buffer"]
+        dict set new_cells [$buffer getName] $buffer
+        [$buffer findITerm A] connect $gated_net
+        set clock_net [odb::dbNet_create $block "[$copy getName]_clock"]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm X] connect $clock_net
+        set xs 0
+        set ys 0
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $clock_net
+            lassign [center [$iterm getInst]] x y
+            incr xs $x
+            incr ys $y
+        }
+        foreach cell [list $copy $buffer] {
+            $cell setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+            $cell setPlacementStatus PLACED
+        }
+        incr group
+    }
+}
+puts "eco: $gate_copies copies of new clock gates"
+
+# Join the remaining clock pins to leaf nets, each copy of a gate as its
+# original, a new gate also behind a released gate that it implies
+set requests {}
+set joined {}
+foreach entry $clocks {
+    lassign $entry name pin kind source
+    if {$kind eq "gate"} continue
+    set sources [list [list [expr {$kind eq "root" ? "port" : "gate"}] $source]]
+    foreach gate [lrange $entry 4 end] {
+        lappend sources [list gate $gate]
+    }
+    dict set joined $name $sources
+    dict lappend requests $sources [[$block findInst $name] findITerm $pin]
+}
+dict for {name inst} $new_cells {
+    if {[is_clock_gate $inst] && [regexp {^(.*)_copy[0-9]+$} $name -> original]} {
+        dict lappend requests [dict get $joined $original] [$inst findITerm CLK]
+    }
+}
+dict for {sources iterms} $requests {
+    join_leaves $iterms $sources
+}
+
+# Legalize the clock gate copies and any leaf buffers, the flops staying
+# where they are
+legalize_new_cells
+
 # Stitch the new flops of each clock net into the chain of the nearest
 # released scan flop on the same clock, ahead of that flop
 set stitched {}
@@ -633,21 +698,6 @@ dict for {clock_net members} $stitched {
     puts "eco: [llength $members] new flops ahead of [$best getName] in its chain"
 }
 
-# Legalize the new cells alone. Released cells are locked, and the fill
-# cells come out of the rows until the new cells have their sites.
-remove_fillers
-foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $released $name]} {
-        $inst setPlacementStatus [lindex [dict get $released $name] 2]
-    }
-}
 set moved 0
 set added 0
 foreach inst [$block getInsts] {
@@ -757,14 +807,14 @@ dict for {name entry} $released {
 }
 puts "eco: $added cells added, $moved moved, $removed removed, fill cells aside"
 
-write_db $level_dir/eco.odb
+write_db $level_dir/route.odb
 write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 
 # Time the extracted layout at both corners
 extract_parasitics {*}$extract_options
-write_spef $level_dir/eco.spef
-read_spef $level_dir/eco.spef
+write_spef $level_dir/route.spef
+read_spef $level_dir/route.spef
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

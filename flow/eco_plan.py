@@ -183,8 +183,11 @@ def anchor_key(design, net):
 
 
 def clean(name):
-    """Give a Verilog name as the layout database holds it."""
-    return name[1:] if name.startswith("\\") else name
+    """Give a Verilog name as the layout database holds it, an escaped
+    name without its escape and with its brackets marked as part of it."""
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
 
 
 def split_key(key):
@@ -556,7 +559,10 @@ def main():
         plan.append(f"cell {clean(name)} {master}")
         for pin, data in library[master]["pins"].items():
             if data["direction"] == "output" and synth.pin_net(name, pin) is not None:
-                target = f"eco_net_r{len(new_outputs) + 1}"
+                # Keep a register's output name where the layout has no net of that name
+                target = synth.pin_net(name, pin)
+                if target in routed.driver or target in routed.loads or target in routed.inputs or target.startswith("_"):
+                    target = f"eco_net_r{len(new_outputs) + 1}"
                 new_outputs[(name, pin)] = target
                 plan.append(f"net {target}")
                 plan.append(f"connect {clean(name)} {pin} {target}")

@@ -56,9 +56,12 @@ def main():
             problems.append(f"unread line in checks.tsv: {row}")
 
     # Write the manifest
-    title = f"Hand-off: {level}"
+    release = os.environ.get("RELEASE", "")
+    title = f"Hand-off: {level}" + (f", release {release}" if release else "")
+    layout = os.environ.get("RELEASE_LAYOUT", "")
     lines = [title, "=" * len(title), "",
-             f"Written from commit ``{state}``, by ``make handoff-{level}`` in the project's root.", "",
+             f"Written from commit ``{state}``, by ``make handoff`` in the project's root."
+             + (f" {layout}" if layout else ""), "",
              ".. list-table::", "   :header-rows: 1", "",
              "   * - File", "     - Command", "     - SHA-256"]
     for name in present:
