@@ -118,6 +118,15 @@ proc join_pin {iterm net} {
     $inst setDoNotTouch $kept
 }
 
+# New flops are made as their scan twins, as the flow's scan stage does
+set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set new_flops {}
+
 # Read the plan
 set new_cells {}
 set new_nets {}
@@ -130,6 +139,11 @@ while {[gets $channel line] >= 0} {
     switch [lindex $words 0] {
         cell {
             lassign $words - name master_name
+            if {[dict exists $scan_twin $master_name]} {
+                set master_name [dict get $scan_twin $master_name]
+            } elseif {[string match sg13g2_*df* $master_name] || [string match sg13g2_dl* $master_name]} {
+                error "eco: no scan twin for $name ($master_name)"
+            }
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} {
                 error "eco: no master $master_name"
@@ -139,6 +153,9 @@ while {[gets $channel line] >= 0} {
                 error "eco: cannot create $name"
             }
             dict set new_cells $name $inst
+            if {[is_flop $inst]} {
+                lappend new_flops $inst
+            }
         }
         net {
             set net [odb::dbNet_create $block [lindex $words 1]]
@@ -194,6 +211,20 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 puts "eco: [dict size $new_cells] new cells, $rewired pins of released cells rewired"
+
+# Take each new flop's scan enable from the tree that drives the released
+# flops' scan enables
+set scan_nets {}
+foreach inst [$block getInsts] {
+    set scan_enable [$inst findITerm SCE]
+    if {$scan_enable ne "NULL" && [is_flop $inst] && [$scan_enable getNet] ne "NULL"} {
+        dict set scan_nets [$scan_enable getNet] 1
+    }
+}
+set scan_nets [dict keys $scan_nets]
+foreach inst $new_flops {
+    lappend chooses [list [$inst findITerm SCE] $scan_nets]
+}
 
 # Place each new cell first where its released neighbours are
 proc neighbours {inst candidates_of} {
@@ -290,29 +321,13 @@ dict for {candidates iterms} $trees {
 }
 puts "eco: $tree_buffers buffers for new pins on trees"
 
-# Latest arrival at a net's driver in ns, 0 where it has none
-proc driver_arrival {net} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-        return 0.0
-    }
-    set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    if {[catch {get_property [get_pins $name] arrival_max_rise} arrival] || ![string is double -strict $arrival]} {
-        return 0.0
-    }
-    return $arrival
-}
-
 # Connect each chosen pin to the nearest equivalent net with room, a net
 # left without loads by the rewiring first, a port's own net last. Among
 # the many nets of a tree, such as the reset's, each load already on a net
-# counts as 20 um more, and each ns of arrival as 1 mm, so that the new
-# loads go to early nets of the tree.
-set choices_made 0
+# counts as 20 um more, to spread the new loads over the tree's drivers.
 set load_cost [expr {20 * $dbu}]
-set arrival_cost [expr {1000 * $dbu}]
-foreach choice $chooses {
-    lassign $choice iterm candidates
+proc choose_net {iterm candidates} {
+    global fanout_limit load_cost
     set point [center [$iterm getInst]]
     set best NULL
     set best_cost {}
@@ -323,7 +338,7 @@ foreach choice $chooses {
         if {$source eq ""} continue
         set cost [distance $point $source]
         if {$tree} {
-            set cost [expr {$cost + $loads * $load_cost + [driver_arrival $net] * $arrival_cost}]
+            set cost [expr {$cost + $loads * $load_cost}]
         }
         if {[llength [$net getBTerms]]} {
             set cost [expr {$cost + 1e9}]
@@ -343,12 +358,24 @@ foreach choice $chooses {
         error "eco: no net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     join_pin $iterm $best
+}
+
+# A new clock gate's pins are joined once the gate has its place
+set choices_made 0
+set gate_choices {}
+foreach choice $chooses {
+    lassign $choice iterm candidates
+    if {[is_clock_gate [$iterm getInst]]} {
+        lappend gate_choices $choice
+        continue
+    }
+    choose_net $iterm $candidates
     incr choices_made
 }
 puts "eco: $choices_made pins joined to released nets"
 
-# Clock sources of the released leaf nets, those that clock flops or clock
-# gates, through buffers and inverters
+# Clock sources of the released leaf nets, those that clock only flops or
+# clock gates, through buffers and inverters
 proc leaf_source {net} {
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -380,13 +407,20 @@ set gate_leaves {}
 foreach net [$block getNets] {
     if {[dict exists $trunk_nets [$net getName]]} continue
     set sinks 0
+    set inner 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ([is_flop $inst] || [is_clock_gate $inst])} {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK" && ([is_flop $inst] || [is_clock_gate $inst])} {
             incr sinks
+        } else {
+            incr inner
         }
     }
-    if {!$sinks} continue
+
+    # A net that also feeds buffers or macros lies inside the tree, where a
+    # load would move the clock of everything below it
+    if {!$sinks || $inner} continue
     set source [leaf_source $net]
     if {[llength $source] && ![lindex $source 2]} {
         dict lappend leaves [lrange $source 0 1] $net
@@ -482,60 +516,6 @@ proc join_leaves {iterms sources} {
     }
 }
 
-# Swap the new flops for their scan twins, as the flow's scan stage does
-set scan_twin {
-    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
-}
-set scan_nets {}
-foreach inst [$block getInsts] {
-    set scan_enable [$inst findITerm SCE]
-    if {$scan_enable ne "NULL" && [is_flop $inst] && [$scan_enable getNet] ne "NULL"} {
-        dict set scan_nets [$scan_enable getNet] 1
-    }
-}
-set new_flops {}
-dict for {name inst} $new_cells {
-    if {![is_flop $inst]} continue
-    set master_name [[$inst getMaster] getName]
-    if {![dict exists $scan_twin $master_name]} {
-        error "eco: no scan twin for $name ($master_name)"
-    }
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
-        }
-    }
-    set location [$inst getLocation]
-    odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
-    dict for {pin net} $pins {
-        [$inst findITerm $pin] connect $net
-    }
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    dict set new_cells $name $inst
-    lappend new_flops $inst
-
-    # Take the scan enable from the nearest net of its tree with room
-    set best NULL
-    foreach net [dict keys $scan_nets] {
-        if {[load_count $net] >= $fanout_limit} continue
-        set cost [distance [center $inst] [source_point $net]]
-        if {$best eq "NULL" || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    if {$best eq "NULL"} {
-        error "eco: no scan enable net with room for $name"
-    }
-    [$inst findITerm SCE] connect $best
-}
-
 # Legalize the new cells alone. Released cells are locked, and the fill
 # cells come out of the rows until the new cells have their sites.
 remove_fillers
@@ -556,11 +536,12 @@ proc legalize_new_cells {} {
 }
 legalize_new_cells
 
-# Split each new clock gate into copies, each with a buffer that drives a
-# group of up to a leaf's load, since the gate alone is too weak for the
-# clock's slew. The flops, now at their sites, are halved along the longer
-# side of their box until each group fits, and each copy and its buffer go
-# to the group's centre.
+# Drive the flops of each new clock gate through buffers, one for each group
+# of up to a leaf's load, since the gate alone is too weak for the clock's
+# slew. The gate stays one cell, as the RTL has it. The flops, now at their
+# sites, are halved along the longer side of their box until each group
+# fits. Each buffer goes to its group's centre, and the gate to the centre
+# of its buffers.
 set gate_load $fanout_limit
 proc bisect {iterms limit} {
     if {[llength $iterms] <= $limit} {
@@ -585,52 +566,48 @@ foreach entry $clocks {
         dict lappend gate_loads $source [[$block findInst $name] findITerm $pin]
     }
 }
-set gate_copies 0
+set gate_buffers 0
 dict for {gate_name pins} $gate_loads {
     set gate [$block findInst $gate_name]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set groups [bisect $pins $gate_load]
+    if {[llength $groups] > $fanout_limit} {
+        error "eco: $gate_name drives more flops than one level of buffers can"
+    }
     set group 0
-    foreach members [bisect $pins $gate_load] {
-        if {$group == 0} {
-            set copy $gate
-        } else {
-            set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$group"]
-            dict set new_cells [$copy getName] $copy
-            foreach pin {GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            incr gate_copies
-        }
-        set gated_net [[$copy findITerm GCLK] getNet]
-        if {$gated_net eq "NULL"} {
-            set gated_net [odb::dbNet_create $block "[$copy getName]_gated"]
-            [$copy findITerm GCLK] connect $gated_net
-        }
-        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "[$copy getName]_buffer"]
+    set gate_xs 0
+    set gate_ys 0
+    foreach members $groups {
+        incr group
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "${gate_name}_buffer$group"]
         dict set new_cells [$buffer getName] $buffer
         [$buffer findITerm A] connect $gated_net
-        set clock_net [odb::dbNet_create $block "[$copy getName]_clock"]
+        set clock_net [odb::dbNet_create $block "${gate_name}_clock$group"]
         $clock_net setSigType CLOCK
         [$buffer findITerm X] connect $clock_net
         set xs 0
         set ys 0
         foreach iterm $members {
-            $iterm disconnect
             $iterm connect $clock_net
             lassign [center [$iterm getInst]] x y
             incr xs $x
             incr ys $y
         }
-        foreach cell [list $copy $buffer] {
-            $cell setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
-            $cell setPlacementStatus PLACED
-        }
-        incr group
+        set x [expr {$xs / [llength $members]}]
+        set y [expr {$ys / [llength $members]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr gate_xs $x
+        incr gate_ys $y
+        incr gate_buffers
     }
+    $gate setLocation [expr {$gate_xs / $group}] [expr {$gate_ys / $group}]
+    $gate setPlacementStatus PLACED
 }
-puts "eco: $gate_copies copies of new clock gates"
+puts "eco: $gate_buffers buffers behind new clock gates"
 
-# Join the remaining clock pins to leaf nets, each copy of a gate as its
-# original, a new gate also behind a released gate that it implies
+# Join the remaining clock pins to leaf nets, a new gate also behind a
+# released gate that it implies
 set requests {}
 set joined {}
 foreach entry $clocks {
@@ -643,18 +620,16 @@ foreach entry $clocks {
     dict set joined $name $sources
     dict lappend requests $sources [[$block findInst $name] findITerm $pin]
 }
-dict for {name inst} $new_cells {
-    if {[is_clock_gate $inst] && [regexp {^(.*)_copy[0-9]+$} $name -> original]} {
-        dict lappend requests [dict get $joined $original] [$inst findITerm CLK]
-    }
-}
 dict for {sources iterms} $requests {
     join_leaves $iterms $sources
 }
 
-# Legalize the clock gate copies and any leaf buffers, the flops staying
-# where they are
+# Legalize the new clock gates and buffers, the flops staying where they are
 legalize_new_cells
+foreach choice $gate_choices {
+    choose_net {*}$choice
+}
+puts "eco: [llength $gate_choices] pins of new clock gates joined to released nets"
 
 # Stitch the new flops of each clock net into the chain of the nearest
 # released scan flop on the same clock, ahead of that flop
