@@ -158,3 +158,93 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
      - ``phasemeter_tb +test=backpressure`` (ready low until frames drop,
        then every frame whole, with counter gaps equal to the dropped
        counts)
+
+Atomic wide registers
+---------------------
+
+The change of release 1.1, which makes the loop centres and ``PILOT_REF``
+change both halves at once and keeps ``PILOT_REF`` and ``PILOT_SCALE``
+constant through each pilot correction, was reviewed in the same way from
+the requirements and the change alone. W1 to W4 come from that review, and
+W5 to W7 from writing the testbench runs against the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The reference model still applies a low-half write at once. With the
+       loops running, a write of ``BEAT_CENTRE_LO`` and no high write, the
+       RTL reads back and runs on the old centre while the model uses the
+       new one.
+     - medium
+     - The model holds the low halves, commits them on the high write,
+       returns the value in effect on a read and clears held halves on a core
+       reset. At the top it keeps writes that meet a correction.
+     - ``quadrant_tb +test=centre_change``, ``+test=centre_reset``,
+       ``phasemeter_tb +test=wide_registers``, and every earlier run against
+       the updated model
+   * - W2
+     - The processor's documents describe the old registers. Software that
+       retunes a loop by a low write alone, or repeats only a cut high
+       write, leaves the centre on its old low half with no time limit.
+     - medium
+     - The integration notes ask for the low write first and the high write
+       second, also when the high half is unchanged, and for a repeat of a
+       low write whose response a reset cut. The weakness is removed from the
+       README.
+     - ``phasemeter_tb +test=wide_registers`` (link reset during a held
+       half, access in the first cycle after it)
+   * - W3
+     - At the top a ``PILOT_REF_HI`` write kept in T+16 and a low write in
+       T+30 leave a held low half that differs from the one in effect, so
+       the stated rule for a high write alone fails. The 96 commit flops of
+       the first design only cover such writes, which need commands less
+       than 17 cycles apart.
+     - low
+     - The command path starts no command while a write is kept, and a kept
+       write takes effect from the bus's data and address registers, which
+       hold it. The commit registers are gone, so the top adds 33 flops and
+       one clock gate, and the rule holds in every case.
+     - ``phasemeter_tb +test=wide_registers`` (writes 1 to 17 cycles into
+       the correction reach the next boundary)
+   * - W4
+     - The specification gives no cycle for the correction, so a testbench
+       cannot tell which readout a write reaches, and a kept write's
+       response is queued before the write takes effect, against the
+       general rule.
+     - low
+     - The correction starts in T+15 and runs from T+16 to T+32. A write up
+       to T+15 reaches that readout, one from T+16 to T+32 takes effect in
+       T+34. The early response is stated.
+     - ``phasemeter_tb +test=wide_registers`` (each write swept over every
+       cycle around the correction)
+   * - W5
+     - "Both halves in effect in cycle r+2" does not say which sample first
+       uses the new centre.
+     - low
+     - The first frequency word with the new centre is that of the sample
+       at the input in cycle r-4.
+     - ``quadrant_tb +test=centre_change`` (readouts computed from the
+       centre in effect for each sample)
+   * - W6
+     - The first specification listed outcomes for a second write and for
+       reads while a write is kept, which the link cannot produce once the
+       command path waits.
+     - low
+     - The rows are removed, and the wait of at most 17 cycles is stated.
+     - ``phasemeter_tb +test=wide_registers``
+   * - W7
+     - "At any time" reads as if no readout changes gradually. The three
+       readouts after a centre change are the CIC of a mix of both centres
+       and equal neither.
+     - low
+     - The specification states the blend as the CIC of the per-sample
+       centres.
+     - ``quadrant_tb +test=centre_change`` (compares those readouts with the
+       CIC of the mix)

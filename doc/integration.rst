@@ -392,7 +392,9 @@ After both resets, with both clocks running and ADC frames arriving:
    read it until bit 1 is set, which happens at the next telemetry boundary.
 #. Set each loop's centre and gains, per quadrant or with target 0xF. Set
    ``PILOT_SCALE`` and ``PILOT_REF``, and ``SUM_MASK`` if not all four
-   quadrants are to be summed.
+   quadrants are to be summed. Write each wide register low half first and
+   high half second, also where the high half does not change, because the
+   low half is only held until its high half is written.
 #. Clear the quadrants' saturation flags with a write to 0xF008 and the
    top's flags with a write to 0x0007.
 #. Start the loops with a write of 3 to 0xF000 (or 1 for the beat loops
@@ -402,6 +404,15 @@ After both resets, with both clocks running and ADC frames arriving:
    the fifth one.
 #. Enable telemetry with a write of ``0x100 | SUM_MASK`` to ``CONTROL``
    (0x0001).
+
+You can change a running loop's centre or ``PILOT_REF`` at any time in the
+same order. The high write puts both halves into effect in one cycle, so a
+loop never runs on a mixed centre and every readout is corrected with one
+``PILOT_REF`` and one ``PILOT_SCALE``. A write of either register that meets
+a pilot correction is kept until the correction ends, and the next command
+waits for it by at most 17 cycles. When a reset cuts the response to a low
+write, write the low half again before the high half, since a held half
+cannot be read back.
 
 If you keep the reset value ``n = 7``, step 8 changes nothing and starts no
 refill, so wait 40 readouts (``80R`` core cycles, 75 us at ``R = 128``)

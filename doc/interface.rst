@@ -506,9 +506,13 @@ followed by the high write, at any time.
 
 In a quadrant, a high write with ``cfg_write`` in cycle r puts both halves
 into effect in cycle r+2, the cycle from which a ``CONTROL`` write also takes
-effect. The loop stage that adds the centre to the filter output uses the old
-centre in every cycle up to r+1 and the new centre from cycle r+2, in both
-contexts, so no sample is computed with a mixed centre.
+effect. The loop stage that adds the centre to the filter output (stage 9)
+uses the old centre in every cycle up to r+1 and the new centre from cycle
+r+2, in both contexts, so no sample is computed with a mixed centre. The first
+frequency word with the new centre is that of the sample at the input in cycle
+r-4. A readout whose interval holds words of both centres is the CIC of that
+mix, as for any change of frequency, so the three readouts after the change
+lie between those of the two centres.
 
 At the top, ``PILOT_SCALE`` and ``PILOT_REF`` change only between pilot
 corrections. With T the cycle in which the top's readout strobe is high at the
@@ -516,17 +520,14 @@ partitions, the correction of that readout starts in T+15 and runs from T+16
 to T+32 (16 steps and one cycle in which the last product is formed). It reads
 ``PILOT_REF`` in T+16 to T+31 and ``PILOT_SCALE`` in T+17 to T+32, and it uses
 one value of each register, the one in effect in T+16. A write of
-``PILOT_SCALE`` or ``PILOT_REF_HI`` executed while no correction runs takes
-effect in the next cycle, as other registers do, so a write executed up to
-T+15 is used by that readout. One executed from T+16 to T+32 is kept, applied
-in T+33 and in effect from T+34, so that readout is corrected with the old
-value and the next readout with the new one. A readout whose strobe comes in
-the cycle of the write, or later, is corrected with the new value, because its
-correction starts after that cycle.
+``PILOT_SCALE`` or ``PILOT_REF_HI`` executed up to T+15 takes effect in the
+next cycle, as other registers do, and that readout is corrected with it. One
+executed from T+16 to T+32 is kept. It takes effect in T+34, so that readout
+is corrected with the old value and the next readout with the new one.
 
 While a write is kept, the command path starts no other command, so no command
-can read the old value or write a half in the meantime. A command waits at
-most 17 cycles for this. Note that the response to a kept write is queued
+can read the old value or write a half in the meantime. The next command waits
+at most 17 cycles for this. Note that the response to a kept write is queued
 before the write takes effect. A core reset discards a kept write with the
 registers.
 
@@ -759,9 +760,9 @@ Collisions
        cycle r+2 (section "Wide registers"). Never a mixed value.
    * - ``PILOT_REF``, ``PILOT_SCALE``
      - high-half or scale write, pilot correction after a readout strobe
-     - A write during a correction is kept and applied after it ends, and
-       the next command waits for it. A correction always uses one value of
-       each register (section "Wide registers").
+     - A write during a correction is kept and takes effect after it ends,
+       and the next command waits for it. A correction always uses one value
+       of each register (section "Wide registers").
    * - ``SUM_MASK``
      - write, lock-error words
      - Applies to the words collected after the write. For the word

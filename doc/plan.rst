@@ -400,8 +400,8 @@ product 96 bits. One 64x32 multiplier is shared by the four quadrants and takes
 four 16x32 steps a product, 16 cycles a readout. A readout's correction uses
 one value of ``PILOT_SCALE`` and of ``PILOT_REF``, the one in effect when the
 correction starts. A write of either register while a correction runs is
-kept and applied in the cycle after it ends, and ``PILOT_REF`` changes both
-halves at once (see "Ports, registers and packets", section "Wide
+kept and takes effect once the correction has ended, the command path waiting
+for it, and ``PILOT_REF`` changes both halves at once (see "Ports, registers and packets", section "Wide
 registers").
 
 FIR
