@@ -340,14 +340,14 @@ proc choose_net {iterm candidates} {
         if {$tree} {
             set cost [expr {$cost + $loads * $load_cost}]
         }
-        if {[llength [$net getBTerms]]} {
-            set cost [expr {$cost + 1e9}]
-        }
         if {$loads >= $fanout_limit} {
             set cost [expr {$cost + 1e8}]
         }
         if {$loads == 0} {
             set cost -1
+        }
+        if {[llength [$net getBTerms]]} {
+            set cost [expr {$cost + 1e9}]
         }
         if {$best eq "NULL" || $cost < $best_cost} {
             set best $net
@@ -374,8 +374,8 @@ foreach choice $chooses {
 }
 puts "eco: $choices_made pins joined to released nets"
 
-# Clock sources of the released leaf nets, those that clock only flops or
-# clock gates, through buffers and inverters
+# Clock sources of the released leaf nets, those that clock flops or clock
+# gates, through buffers and inverters
 proc leaf_source {net} {
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -402,25 +402,42 @@ proc leaf_source {net} {
     }
     return {}
 }
+proc clocks_macro {net depth} {
+    if {$depth > 16} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return 1
+        }
+        set master [[$inst getMaster] getName]
+        if {[is_clock_gate $inst] || [string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [clocks_macro [$output getNet] [expr {$depth + 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
 set leaves {}
 set gate_leaves {}
 foreach net [$block getNets] {
     if {[dict exists $trunk_nets [$net getName]]} continue
     set sinks 0
-    set inner 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "CLK" && ([is_flop $inst] || [is_clock_gate $inst])} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ([is_flop $inst] || [is_clock_gate $inst])} {
             incr sinks
-        } else {
-            incr inner
         }
     }
 
-    # A net that also feeds buffers or macros lies inside the tree, where a
-    # load would move the clock of everything below it
-    if {!$sinks || $inner} continue
+    # A load on a net that clocks a macro further down would move the
+    # macro's clock against its data
+    if {!$sinks || [clocks_macro $net 0]} continue
     set source [leaf_source $net]
     if {[llength $source] && ![lindex $source 2]} {
         dict lappend leaves [lrange $source 0 1] $net
@@ -441,11 +458,11 @@ dict for {source nets} $leaves {
 }
 
 # Join clock pins to the nearest leaf nets with room among their sources.
-# A clock gate goes on a leaf that clocks other gates where it can, 1 mm
-# counting for such a leaf, because the tree reaches those leaves about a
-# gate's delay earlier than the flops' own. Where the sources have too
-# little room, a new leaf buffer takes one load of the nearest leaf net with
-# room and drives a group of the pins.
+# New flops, and any pins for which the sources have too little room, take
+# their clock from new leaf buffers, one for each group of up to a leaf's
+# load. A clock gate or a new leaf buffer goes on a leaf that clocks other
+# gates where it can, 1 mm counting for such a leaf, because the tree
+# reaches those leaves about a gate's delay earlier than the flops' own.
 set clock_buffers 0
 proc join_leaves {iterms sources} {
     global leaves gate_leaves fanout_limit block db clock_buffers new_cells dbu
@@ -462,9 +479,18 @@ proc join_leaves {iterms sources} {
     foreach net $nets {
         incr room [expr {max(0, $fanout_limit - [load_count $net])}]
     }
-    if {$room < [llength $iterms]} {
+    set through {}
+    set direct {}
+    foreach iterm $iterms {
+        if {[is_flop [$iterm getInst]] || $room < [llength $iterms]} {
+            lappend through $iterm
+        } else {
+            lappend direct $iterm
+        }
+    }
+    if {[llength $through]} {
         set order {}
-        foreach iterm $iterms {
+        foreach iterm $through {
             lassign [center [$iterm getInst]] x y
             lappend order [list $x $y $iterm]
         }
@@ -491,12 +517,12 @@ proc join_leaves {iterms sources} {
             $buffer setPlacementStatus PLACED
             lappend buffered [$buffer findITerm A]
         }
-        puts "eco: $clock_buffers leaf buffers for [llength $iterms] clock pins of [join $sources {, }], which have $room free loads"
-        set iterms $buffered
+        puts "eco: $groups leaf buffers for [llength $through] clock pins of [join $sources {, }], which have $room free loads"
+        set iterms [concat $direct $buffered]
     }
     foreach iterm $iterms {
         set point [center [$iterm getInst]]
-        set gate [is_clock_gate [$iterm getInst]]
+        set gate [expr {[is_clock_gate [$iterm getInst]] || [string match eco_clock_buffer_* [[$iterm getInst] getName]]}]
         set best NULL
         foreach net $nets {
             if {[load_count $net] >= $fanout_limit} continue
@@ -536,12 +562,12 @@ proc legalize_new_cells {} {
 }
 legalize_new_cells
 
-# Drive the flops of each new clock gate through buffers, one for each group
-# of up to a leaf's load, since the gate alone is too weak for the clock's
-# slew. The gate stays one cell, as the RTL has it. The flops, now at their
-# sites, are halved along the longer side of their box until each group
-# fits. Each buffer goes to its group's centre, and the gate to the centre
-# of its buffers.
+# Drive the flops of each new clock gate through a strong buffer and a
+# buffer for each group of up to a leaf's load, since the gate alone is too
+# weak for the clock's slew. The gate stays one cell, as the RTL has it. The
+# flops, now at their sites, are halved along the longer side of their box
+# until each group fits. Each group's buffer goes to its group's centre, and
+# the gate and its strong buffer to the centre of those.
 set gate_load $fanout_limit
 proc bisect {iterms limit} {
     if {[llength $iterms] <= $limit} {
@@ -567,9 +593,17 @@ foreach entry $clocks {
     }
 }
 set gate_buffers 0
+set new_clock_nets {}
 dict for {gate_name pins} $gate_loads {
     set gate [$block findInst $gate_name]
-    set gated_net [[$gate findITerm GCLK] getNet]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set driver [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] "${gate_name}_driver"]
+    dict set new_cells [$driver getName] $driver
+    [$driver findITerm A] connect $gate_net
+    set gated_net [odb::dbNet_create $block "${gate_name}_gated"]
+    $gated_net setSigType CLOCK
+    [$driver findITerm X] connect $gated_net
+    lappend new_clock_nets $gate_net $gated_net
     set groups [bisect $pins $gate_load]
     if {[llength $groups] > $fanout_limit} {
         error "eco: $gate_name drives more flops than one level of buffers can"
@@ -584,6 +618,7 @@ dict for {gate_name pins} $gate_loads {
         [$buffer findITerm A] connect $gated_net
         set clock_net [odb::dbNet_create $block "${gate_name}_clock$group"]
         $clock_net setSigType CLOCK
+        lappend new_clock_nets $clock_net
         [$buffer findITerm X] connect $clock_net
         set xs 0
         set ys 0
@@ -601,8 +636,10 @@ dict for {gate_name pins} $gate_loads {
         incr gate_ys $y
         incr gate_buffers
     }
-    $gate setLocation [expr {$gate_xs / $group}] [expr {$gate_ys / $group}]
-    $gate setPlacementStatus PLACED
+    foreach cell [list $gate $driver] {
+        $cell setLocation [expr {$gate_xs / $group}] [expr {$gate_ys / $group}]
+        $cell setPlacementStatus PLACED
+    }
 }
 puts "eco: $gate_buffers buffers behind new clock gates"
 
@@ -727,12 +764,16 @@ report_checks -path_delay min -scene fast -group_path_count 10 -endpoint_path_co
 report_checks -path_delay max -scene slow -group_path_count 10 -endpoint_path_count 1 -digits 3 > $level_dir/eco_routed_setup.rpt
 
 # Repair timing and limits on the extracted layout. Released cells keep
-# their places and sizes, so only buffers are added.
+# their places and sizes, so only buffers are added, and the new clock nets
+# are left as built.
 foreach inst [$block getInsts] {
     if {[dict exists $released [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         set_dont_touch [$inst getName]
     }
+}
+foreach net $new_clock_nets {
+    $net setDoNotTouch 1
 }
 source $::env(ROUTED_REPAIR)
 foreach inst [$block getInsts] {
@@ -741,6 +782,9 @@ foreach inst [$block getInsts] {
         unset_dont_touch $name
         $inst setPlacementStatus [lindex [dict get $released $name] 2]
     }
+}
+foreach net $new_clock_nets {
+    $net setDoNotTouch 0
 }
 
 # Route once more, since extraction drops the router's patches

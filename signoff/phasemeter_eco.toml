@@ -114,8 +114,8 @@ reason = "a FIFO word is read only after the synchronized write pointer shows it
 [frozen]
 start = "build/phasemeter/final/phasemeter.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_control.u_config_regs.ref_hold*", "u_control.u_config_regs.u_ref_hold_gate*", "u_control.u_config_regs.write_kept*"]
-reason = "the ECO adds the held low half of PILOT_REF, 32 scan flops on copies of a new clock gate, and the flag of a write kept for the end of a pilot correction"
+except = ["u_control.u_config_regs.ref_hold*", "u_control.u_config_regs.u_ref_hold_gate*", "u_control.u_config_regs.write_kept*", "eco_clock_buffer_*"]
+reason = "the ECO adds the held low half of PILOT_REF, 32 scan flops behind a new clock gate and its buffers, and the flag of a write kept for the end of a pilot correction on a new leaf buffer"
 
 # ECO targets: no released cell moved or removed, and no more cells than
 # the patch's synthesized difference and its repair (derived in the ECO's

@@ -50,7 +50,7 @@ reason = "the reset bypass for scan is in the top's synchronizer, so the partiti
 start = "build/quadrant/final/quadrant.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_config_registers.beat_centre_hold*", "u_config_registers.pilot_centre_hold*", "u_config_registers.u_beat_centre_hold_gate*", "u_config_registers.u_pilot_centre_hold_gate*"]
-reason = "the ECO adds the held low halves of the two loop centres, 64 scan flops on copies of two new clock gates, which take their clock behind the response register's gate"
+reason = "the ECO adds the held low halves of the two loop centres, 64 scan flops behind two new clock gates and their buffers"
 
 # ECO targets: no released cell moved or removed, and no more cells than
 # the patch's synthesized difference and its repair (derived in the ECO's
