@@ -669,15 +669,19 @@ foreach choice $gate_choices {
 puts "eco: [llength $gate_choices] pins of new clock gates joined to released nets"
 
 # Stitch the new flops of each clock net into the chain of the nearest
-# released scan flop on the same clock, ahead of that flop
+# released scan flop on the same clock, ahead of that flop, so that no chain
+# mixes the two clocks
+source [file join [file dirname [info script]] clock_root.tcl]
 set stitched {}
 foreach inst $new_flops {
     dict lappend stitched [[$inst findITerm CLK] getNet] $inst
 }
 set released_flops {}
+set flop_roots {}
 foreach inst [$block getInsts] {
     if {[is_flop $inst] && [dict exists $released [$inst getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
         lappend released_flops $inst
+        dict set flop_roots $inst [clock_root [$inst findITerm CLK]]
     }
 }
 set chain_links 0
@@ -689,15 +693,19 @@ dict for {clock_net members} $stitched {
     }
     set members [lmap entry [lsort -integer -index 0 $order] {lindex $entry 2}]
     set last [lindex $members end]
-    set root [leaf_source $clock_net]
+    set root [clock_root [$last findITerm CLK]]
     set best NULL
     foreach inst $released_flops {
         if {[string match *stage1* [$inst getName]]} continue
+        if {[dict get $flop_roots $inst] ne $root} continue
         set cost [distance [center $last] [center $inst]]
         if {$best eq "NULL" || $cost < $best_cost} {
             set best $inst
             set best_cost $cost
         }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no released scan flop on $root for [$last getName]"
     }
     set previous [[$best findITerm SCD] getNet]
     foreach inst $members {
