@@ -197,8 +197,11 @@ ECO_VIEW_DIR := $(ECO_QUADRANT_DIR)/views
 ECO_TOP_VIEWS := $(ECO_VIEW_DIR)/quadrant_slow.lib $(ECO_VIEW_DIR)/quadrant_typ.lib $(ECO_VIEW_DIR)/quadrant_fast.lib $(ECO_VIEW_DIR)/quadrant.lef
 ECO_SOURCES = $(shell find $(ECO_COPIED) -type f | sort)
 
+# The copy follows the patches and sources alone, whatever the thread count
 $(ECO_SRC)/patch.sha: FORCE
-	$(call input_hash,$(ECO_PATCHES) $(ECO_SOURCES))
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $@ changed"; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 	@echo "eco: applying $(ECO_PATCHES)"
