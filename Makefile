@@ -243,7 +243,7 @@ $(ECO_DIR)/$(1)/eco.plan: $(ECO_DIR)/$(1)/synth.v $(BUILD)/$(1)/route.odb flow/e
 	@grep "^eco_plan:" $(ECO_DIR)/$(1)/plan.log
 
 $(ECO_DIR)/$(1)/eco.sha: $(ECO_DIR)/$(1)/eco.plan $(BUILD)/$(1)/route.odb FORCE
-	$$(call input_hash,flow/eco.tcl flow/load.tcl flow/trunk_wiring.tcl flow/clock_root.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan constraints/$(1).func.sdc constraints/grade.tcl $$(filter-out FORCE,$$^) $(3),$$($(1)_SIGNAL_LAYERS) $$(route_SETTINGS))
+	$$(call input_hash,flow/eco.tcl flow/load.tcl flow/trunk_wiring.tcl flow/trunk_plan.py flow/clock_root.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan constraints/$(1).func.sdc constraints/grade.tcl $$(filter-out FORCE,$$^) $(3),$$($(1)_SIGNAL_LAYERS) $$(route_SETTINGS))
 
 $(ECO_DIR)/$(1)/route.odb: $(ECO_DIR)/$(1)/eco.sha
 	@echo "eco: $(1)"

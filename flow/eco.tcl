@@ -643,6 +643,23 @@ dict for {gate_name pins} $gate_loads {
 }
 puts "eco: $gate_buffers buffers behind new clock gates"
 
+# The nets from a new gate to its buffers clock no register directly, so
+# they are trunk nets and take the trunks' rule, wider and farther from
+# other wires, which the router keeps on the clock's layers
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net $new_clock_nets {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set leaf 1
+        }
+    }
+    if {!$leaf} {
+        $net setNonDefaultRule $trunk_rule
+        $net setSigType CLOCK
+    }
+}
+
 # Join the remaining clock pins to leaf nets, a new gate also behind a
 # released gate that it implies
 set requests {}
@@ -734,6 +751,203 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $moved released cells moved"
 if {$moved} {
     error "eco: legalization moved $moved released cells"
+}
+
+# Draw the new trunk nets as the trunk stage draws the released ones: a
+# stack inside each cell and Metal4 and Metal5 between them, planned around
+# the supply grid, the macros and the released trunks. The router then
+# moves any released wire that the new trunks cross.
+proc pin_boxes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set origin [$inst getBBox]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL"} continue
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+            switch [$inst getOrient] {
+                R0 {}
+                MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+                MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+                R180 {
+                    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+                    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                }
+                default { error "eco: [$inst getName] has orientation [$inst getOrient]" }
+            }
+            lappend boxes [list [$layer getName] [expr {$x0 + [$origin xMin]}] [expr {$y0 + [$origin yMin]}] \
+                [expr {$x1 + [$origin xMin]}] [expr {$y1 + [$origin yMin]}]]
+        }
+    }
+    return $boxes
+}
+proc overlaps {box window} {
+    expr {[lindex $box 0] < [lindex $window 2] && [lindex $box 2] > [lindex $window 0] &&
+          [lindex $box 1] < [lindex $window 3] && [lindex $box 3] > [lindex $window 1]}
+}
+set eco_trunk_nets {}
+foreach net $new_clock_nets {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend eco_trunk_nets $net
+    }
+}
+if {[llength $eco_trunk_nets]} {
+    # Window of the new trunks, with 100 um round them
+    set margin [expr {100 * $dbu}]
+    set window {}
+    foreach net $eco_trunk_nets {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set corners [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            if {![llength $window]} {
+                set window $corners
+            } else {
+                set window [list [expr {min([lindex $window 0], [lindex $corners 0])}] [expr {min([lindex $window 1], [lindex $corners 1])}] \
+                    [expr {max([lindex $window 2], [lindex $corners 2])}] [expr {max([lindex $window 3], [lindex $corners 3])}]]
+            }
+        }
+    }
+    set routing_layers {Metal2 Metal3 Metal4 Metal5}
+    set plan_input $level_dir/eco_trunks.in
+    set channel [open $plan_input w]
+    set die [$block getDieArea]
+    puts $channel "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+    puts $channel "dbu $dbu"
+
+    # Write the supply grid and the released trunks in the window
+    set shape [odb::dbShape]
+    set itr [odb::dbWireShapeItr]
+    set trunk_names [lmap net $eco_trunk_nets {$net getName}]
+    foreach net [$block getNets] {
+        if {[$net getName] in $trunk_names} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                if {![overlaps $box $window]} continue
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getTechVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$sbox getTechLayer] getName]]
+                }
+                foreach layer $layers {
+                    if {$layer in $routing_layers} {
+                        puts $channel "obstacle $layer [join $box]"
+                    }
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {![overlaps $box $window]} continue
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                if {$layer in $routing_layers} {
+                    puts $channel "obstacle $layer [join $box]"
+                }
+            }
+        }
+    }
+
+    # Write the released trunks' fences, which the router sees as blockages
+    set fences [open $trunk_plan]
+    while {[gets $fences line] >= 0} {
+        if {[lindex $line 0] eq "fence"} {
+            puts $channel "obstacle [lrange $line 1 end]"
+        }
+    }
+    close $fences
+
+    # Write the macros, ports and blockages
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        foreach obstruction [[$inst getMaster] getObstructions] {
+            set layer [$obstruction getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in $routing_layers} {
+                set box [$inst getBBox]
+                puts $channel "block [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            foreach pin_shape [pin_boxes $iterm] {
+                if {[lindex $pin_shape 0] in $routing_layers} {
+                    puts $channel "obstacle $pin_shape"
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer in $routing_layers} {
+                    puts $channel "obstacle $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                }
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in $routing_layers} {
+            puts $channel "obstacle [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+
+    # Write the new trunk nets' pins with their cells' outlines
+    foreach net $eco_trunk_nets {
+        puts $channel "net [$net getName]"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            set direction [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+            puts $channel "pin cell [$inst getName] [[$iterm getMTerm] getName] $direction [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            foreach pin_shape [pin_boxes $iterm] {
+                puts $channel "shape $pin_shape"
+            }
+            $inst setPlacementStatus LOCKED
+            set_dont_touch [$inst getName]
+        }
+    }
+    close $channel
+
+    # Plan them, and hold them with the released trunks from here on
+    set eco_plan $level_dir/eco_trunks.plan
+    exec $::env(PYTHON_EXE) [file join [file dirname [info script]] trunk_plan.py] $plan_input $eco_plan >@ stdout 2>@ stderr
+    set merged $level_dir/trunks.plan
+    set released_plan [split [string trimright [read [set channel [open $trunk_plan]]]] "\n"]
+    close $channel
+    set new_plan [split [string trimright [read [set channel [open $eco_plan]]]] "\n"]
+    close $channel
+    set cut [lsearch -exact $released_plan fences]
+    set new_cut [lsearch -exact $new_plan fences]
+    if {$cut < 0 || $new_cut < 0} {
+        error "eco: a trunk plan has no fences line"
+    }
+    set channel [open $merged w]
+    puts $channel [join [concat [lrange $released_plan 0 [expr {$cut - 1}]] [lrange $new_plan 0 [expr {$new_cut - 1}]] \
+        [list fences] [lrange $released_plan [expr {$cut + 1}] end] [lrange $new_plan [expr {$new_cut + 1}] end]] "\n"]
+    close $channel
+    set trunk_plan $merged
+    puts "eco: [llength $eco_trunk_nets] new trunk nets planned"
 }
 
 # Route again every net whose pins changed
