@@ -130,4 +130,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 110
