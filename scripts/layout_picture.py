@@ -17,6 +17,7 @@ ROUTING_COLOURS = [
     ("TopMetal2", 0x404040),
 ]
 CONGESTION = db.LayerInfo(1000, 0, "CONGESTION")
+MARK = db.LayerInfo(1001, 0, "MARK")
 
 
 def read_layout(definition, extra_lefs):
@@ -46,6 +47,25 @@ def keep_macros(layout, top):
     return removed
 
 
+def add_marks(layout, top, definition, pattern):
+    # Mark the cells whose names match, from their placed origin and size
+    layer = layout.layer(MARK)
+    with open(definition) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    count = 0
+    for name, master, x, y in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section):
+        if not re.search(pattern, name.replace("\\", "")):
+            continue
+        cell = layout.cell(master)
+        width, height = (cell.dbbox().width(), cell.dbbox().height()) if cell else (1.0, 3.78)
+        left, bottom = int(x) / units, int(y) / units
+        top.shapes(layer).insert(db.DBox(left, bottom, left + width, bottom + height))
+        count += 1
+    return count
+
+
 def add_congestion(layout, top, report):
     # Mark every gcell edge over its capacity from the global router's report
     layer = layout.layer(CONGESTION)
@@ -65,11 +85,18 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--congestion")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--mark", help="regular expression of cell names to mark")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
+                        help="part of the layout to show, in um")
     arguments = parser.parse_args()
 
     print(f"picture: reading {arguments.definition}")
     layout = read_layout(arguments.definition, arguments.lef)
     top = layout.top_cell()
+    marked = 0
+    if arguments.mark:
+        marked = add_marks(layout, top, arguments.definition, arguments.mark)
+        print(f"picture: {marked} cells marked")
     removed = keep_macros(layout, top)
     print(f"picture: {removed} standard cells left out")
     if arguments.congestion:
@@ -87,6 +114,8 @@ def main():
     shown.append((db.LayerInfo("OUTLINE"), 0x000000))
     if arguments.congestion:
         shown.append((CONGESTION, 0xff00ff))
+    if marked:
+        shown.append((MARK, 0x000000))
     for info, colour in shown:
         index = layout.find_layer(info)
         if index is None:
@@ -96,13 +125,16 @@ def main():
         properties.source = f"{found.layer}/{found.datatype}@1"
         properties.fill_color = colour
         properties.frame_color = colour
-        properties.dither_pattern = 0 if info == CONGESTION else 1
+        properties.dither_pattern = 0 if info in (CONGESTION, MARK) else 1
         properties.width = 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier_levels = 1
     view.zoom_fit()
-
     box = top.dbbox()
+    if arguments.window:
+        box = db.DBox(*arguments.window)
+        view.zoom_box(box)
+
     height = max(200, round(arguments.width * box.height() / box.width()))
     view.save_image(arguments.picture, arguments.width, height)
     print(f"picture: wrote {arguments.picture}, {arguments.width} x {height}")
