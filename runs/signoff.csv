@@ -28,3 +28,17 @@ quadrant,setup_slack_ns,0.281762
 quadrant,synth_cells,16519
 quadrant,timed_endpoints,17666
 quadrant,wire_length_um,887466
+quadrant_eco,bench_loop_latency_cycles,10
+quadrant_eco,bench_loop_rate_msps,68.03
+quadrant_eco,cell_area_um2,343232
+quadrant_eco,core_area_um2,647059
+quadrant_eco,die_area_um2,658627
+quadrant_eco,excepted_endpoints,0
+quadrant_eco,exceptions,4
+quadrant_eco,hold_slack_ns,0.064245
+quadrant_eco,period_ns,7.35
+quadrant_eco,power_mw,23.7944
+quadrant_eco,setup_slack_ns,0.249684
+quadrant_eco,synth_cells,16656
+quadrant_eco,timed_endpoints,18054
+quadrant_eco,wire_length_um,910858
