@@ -446,9 +446,10 @@ Scan test
 Every register is a scan register on one of 20 chains, which never mix the
 two clocks. The top has three core chains (bits 2 to 0) and one link chain
 (bit 3), and each quadrant four chains (bits 7 to 4 for quadrant 0, up to
-bits 19 to 16 for quadrant 3). The longest chain has 1,617 flops and the
-link chain 128 (the project's scan-shift check on the P10 netlist), so one load takes 1,617
-shift cycles.
+bits 19 to 16 for quadrant 3). The longest chain, the top's core chain 2,
+has 1,650 flops and the link chain 128, and each quadrant's chains have
+721, 721, 721 and 786 flops (the project's scan-shift check on the ECO
+netlists of release 1.1), so one load takes 1,650 shift cycles.
 
 The tester must keep to these rules in shift:
 
@@ -581,7 +582,9 @@ The quadrant is hardened once and placed four times (``u_quadrant0`` to
 
 The partition's insertion delay from ``clk_core`` to its registers, as its
 Liberty views give it for a 0.1 ns clock transition at the pin, and the mean
-arrival at its port registers from its sign-off (run Q8):
+arrival at its port registers from its sign-off (run QE1, release 1.1). The
+maximum is that of the held low halves, whose clock gates sit on the tree's
+leaves:
 
 .. list-table::
    :header-rows: 1
@@ -592,17 +595,17 @@ arrival at its port registers from its sign-off (run Q8):
      - Max (ns)
      - Mean at port registers (ns)
    * - slow
-     - 0.912
-     - 1.079
-     - 1.066
+     - 0.907
+     - 1.187
+     - 1.090
    * - typical
-     - 0.597
-     - 0.704
-     - 0.657
+     - 0.593
+     - 0.776
+     - 0.671
    * - fast
-     - 0.409
-     - 0.484
-     - 0.444
+     - 0.406
+     - 0.530
+     - 0.451
 
 Every partition port is registered on both sides of the boundary, and each
 side has about half of the 7.35 ns period. The partition takes 3.5 ns outside

@@ -126,6 +126,12 @@ hand-applied mutant in the simulator. The real RTL passes every run.
      - Argument D
      - passes
      - passes (not distinguishable)
+   * - phasemeter 23 (release 1.1's draw)
+     - ``sram_256x16.sv:17``, quadrant 3 code memory read enable held high
+       in write cycles
+     - Argument E
+     - passes
+     - passes (not distinguishable)
    * - phasemeter 102
      - ``despreader.sv:60``, quadrant 2 ``inflight`` inverted
      - ``frame_data``
@@ -207,12 +213,22 @@ from the reset and the readout is the same. The quadrant's own testbench
 changes ``ratio_code`` between strobes, which is why the partition catches
 this change.
 
+E. The patched RTL of release 1.1 moves the top's draw, which then takes
+``A_REN`` of quadrant 3's code memory held high in its write cycles. Only a
+configuration write writes that memory. The despreader's ``code_data``
+register takes the macro's output in every cycle but uses it only in the
+cycle after a granted fetch, and the configuration response only after a
+read. A write cycle is neither: the write's response carries 0, and a fetch
+that meets the access is granted in a later cycle. The macro's output in a
+write cycle therefore reaches no port.
+
 Open
 ----
 
 Mutants 94 and 95 at the top and 2, 11 and 22 in the quadrant still survive
-the sign-off. Arguments A to D above explain why no short run at the ports
-can catch them.
+the sign-off. In release 1.1's draw the same quadrant mutants are numbered
+2, 10 and 22, and the top's draw adds 23. Arguments A to E above explain why
+no short run at the ports can catch them.
 
 Sign-off
 --------
