@@ -58,7 +58,7 @@ below against your launch and capture registers.
 
 The insertion delay is the mean clock arrival at the registers that launch or
 capture at the ports, and the skew is the spread of those registers around
-that mean. Both come from the sign-off of run P10.
+that mean. Both come from the sign-off of run PE1 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -71,10 +71,10 @@ that mean. Both come from the sign-off of run P10.
      - Port skew, slow (ns)
      - Port registers
    * - ``clk_core``
-     - 2.483
-     - 1.532
-     - 1.027
-     - 0.063
+     - 2.495
+     - 1.539
+     - 1.031
+     - 0.076
      - 80
    * - ``clk_link``
      - 0.517
@@ -84,8 +84,10 @@ that mean. Both come from the sign-off of run P10.
      - 37
 
 Across the whole ``clk_core`` tree, the partitions included, the skew is
-0.230 ns at the slow corner. The clock slew at the registers is at most
-133 ps at the typical corner (both P10), and the transition at the clock pins must
+0.663 ns at the slow corner, most of it from the held halves of the wide
+registers, whose clock passes a leaf gate and two buffers. The clock slew at
+the registers is at most 134 ps at the typical corner (both PE1), and the
+transition at the clock pins must
 stay within the grade's 0.35 ns limit on clock nets.
 
 Port budgets
@@ -507,12 +509,12 @@ comes on top of it.
      - 1.5
      - 0.104
      - 0.096
-     - P10
+     - PE1
    * - partition, pins to cells
      - 1.0
      - 0.077
-     - 0.042
-     - Q8
+     - 0.043
+     - QE1
    * - whole path
      - 2.5
      - 0.18
@@ -520,8 +522,8 @@ comes on top of it.
      -
 
 Both figures are static and fed from ideal supplies at the pins. The top's
-figure counts each partition with the 23.76 mW of its own run (111.8 mW in
-all at the typical corner, P10).
+figure counts each partition with the 23.79 mW of its own run (112.0 mW in
+all at the typical corner, PE1).
 
 Keep-outs and layers
 --------------------

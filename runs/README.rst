@@ -234,6 +234,26 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - 583,174
+   * - QE1
+     - quadrant, release 1.1: ECO on Q8's routed database (``make eco``), whole sign-off of ``quadrant_eco``: SIGNOFF PASS
+     - 0.224 (sign-off 0.250)
+     - 0.0
+     - 0.053 (sign-off 0.064)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 343,232
+   * - PE1
+     - phasemeter, release 1.1: ECO on P10's routed database with QE1's views, whole sign-off of ``phasemeter_eco``: SIGNOFF PASS
+     - 0.444 (sign-off 0.433)
+     - 0.0
+     - 0.053 (sign-off 0.061)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 586,020
 
 Records
 -------
@@ -292,3 +312,6 @@ Records
    * - ``release_1_0.rst``
      - Q8, P9, P10
      - Release 1.0 signed off at both levels
+   * - ``eco_release_1_1.rst``
+     - QE1, PE1
+     - The atomic-write ECO on release 1.0's layouts, signed off at both levels

@@ -14,6 +14,21 @@ phasemeter,setup_slack_ns,0.427044
 phasemeter,synth_cells,26491
 phasemeter,timed_endpoints,30330
 phasemeter,wire_length_um,2.37154e+06
+phasemeter_eco,bench_lock_latency_cycles,10
+phasemeter_eco,bench_lock_rate_msps,68.03
+phasemeter_eco,cell_area_um2,586020
+phasemeter_eco,core_area_um2,4.22009e+06
+phasemeter_eco,die_area_um2,4.25188e+06
+phasemeter_eco,excepted_endpoints,9610
+phasemeter_eco,exceptions,20
+phasemeter_eco,hold_slack_ns,0.061474
+phasemeter_eco,max_delays_ns,72.35
+phasemeter_eco,period_ns,7.35
+phasemeter_eco,power_mw,111.984
+phasemeter_eco,setup_slack_ns,0.432565
+phasemeter_eco,synth_cells,26569
+phasemeter_eco,timed_endpoints,30530
+phasemeter_eco,wire_length_um,2.39779e+06
 quadrant,bench_loop_latency_cycles,10
 quadrant,bench_loop_rate_msps,68.03
 quadrant,cell_area_um2,338643
