@@ -211,6 +211,12 @@ about five minutes for both levels after ``make routed``.
      - SIGNOFF PASS, 31 passed, the kit's extra DRC rules and ``levels``
        on QE1 included
      - 75 min
+   * - PE1 release
+     - ``signoff run signoff/phasemeter_eco.toml --release``
+     - 5a40cd8
+     - SIGNOFF PASS, 32 passed, lock and record compared (the release mode
+       leaves out the extra DRC rules above 10,000 cells)
+     - 25 min
 
 From PE1's report::
 
