@@ -527,27 +527,89 @@ floorplan-figures-fails:
 	$(call level_env,phasemeter) LEVEL_DIR=$(CHECK_DIR)/figures_bad STAGE_INPUT=$(call newest_database,phasemeter) $(PNR_RUN) tests/cases/wide_channel.tcl > $(CHECK_DIR)/figures_bad/make.log 2>&1
 	$(call expect_failure,$(call check_env,phasemeter,$(CHECK_DIR)/figures_bad/bad.odb) $(PNR_RUN) scripts/floorplan_figures.tcl,$(CHECK_DIR)/figures_bad/check.log)
 
+# The checks read release 1.0's layouts and release 1.1's hand-off, which
+# they build first. Under eco-checks the outer make builds the ECO layouts.
+CHECK_LAYOUTS ?= routed
+CHECK_HANDOFF ?= handoff
+
 .PHONY: project-checks project-checks-fails
-project-checks: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter trunk-spacing-quadrant trunk-spacing-phasemeter equivalence-routed-quadrant equivalence-routed-phasemeter
-project-checks-fails: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails trunk-spacing-fails equivalence-fails handoff-summary-fails handoff-check-fails
+project-checks: $(CHECK_LAYOUTS)
+	$(MAKE) project-checks-run
+
+project-checks-fails: $(CHECK_LAYOUTS) $(CHECK_HANDOFF)
+	$(MAKE) project-checks-fails-run
+
+.PHONY: project-checks-run project-checks-fails-run
+project-checks-run: scan-shift-quadrant scan-shift-phasemeter xcheck timing-summary-quadrant timing-summary-phasemeter flat-timing floorplan-figures clock-trunks-quadrant clock-trunks-phasemeter trunk-spacing-quadrant trunk-spacing-phasemeter equivalence-routed-quadrant equivalence-routed-phasemeter
+project-checks-fails-run: scan-shift-fails xcheck-fails timing-summary-fails flat-timing-fails floorplan-figures-fails clock-trunks-fails trunk-spacing-fails equivalence-fails handoff-summary-fails handoff-check-fails
 
 # The project's checks on the ECO layouts and the patched RTL
 .PHONY: eco-checks eco-checks-fails
-eco-checks: eco-source
+eco-checks: eco eco-source
 	$(ECO_MAKE) project-checks
 
-eco-checks-fails: eco-source
+eco-checks-fails: eco eco-source handoff
 	$(ECO_MAKE) project-checks-fails
 
+# Sign-off runs
+#
+# Each configuration's target has every file that the configuration names
+# as a prerequisite: the design description, the synthesized netlist, the
+# routed DEF and GDS, the partition's views and its sign-off report at the
+# top, and the start of a [frozen] table. Each run so works from an empty
+# build folder. The --early runs of ci-early read no GDS and no partition
+# report ('signoff help early').
+SIGNOFF_FLAGS ?=
+SIGNOFF_FULL := $(BUILD)/signoff_full
+SIGNOFF_RELEASE := $(BUILD)/signoff_release
+
+# The routed DEF and netlist are written with each routed database, after it
+$(QUADRANT_DIR)/final/quadrant.def $(QUADRANT_DIR)/final/quadrant.v: $(QUADRANT_DIR)/route.odb ;
+$(PHASEMETER_DIR)/final/phasemeter.def $(PHASEMETER_DIR)/final/phasemeter.v: $(PHASEMETER_DIR)/route.odb ;
+$(ECO_QUADRANT_DIR)/final/quadrant.def $(ECO_QUADRANT_DIR)/final/quadrant.v: $(ECO_QUADRANT_DIR)/route.odb ;
+$(ECO_PHASEMETER_DIR)/final/phasemeter.def $(ECO_PHASEMETER_DIR)/final/phasemeter.v: $(ECO_PHASEMETER_DIR)/route.odb ;
+$(QUADRANT_DIR)/place.def: $(QUADRANT_DIR)/place.odb ;
+
+quadrant_SIGNOFF_FILES = designs/quadrant.json $(QUADRANT_DIR)/synth.v \
+	$(QUADRANT_DIR)/final/quadrant.def $(QUADRANT_GDS)
+phasemeter_SIGNOFF_FILES = designs/phasemeter.json $(PHASEMETER_DIR)/synth.v \
+	$(PHASEMETER_DIR)/final/phasemeter.def $(PHASEMETER_DIR)/final/phasemeter.gds \
+	$(TOP_VIEWS) $(QUADRANT_GDS) $(SIGNOFF_FULL)/quadrant/report.json
+quadrant_eco_SIGNOFF_FILES = $(ECO_SRC)/quadrant.eco.json $(ECO_QUADRANT_DIR)/synth.v \
+	$(ECO_QUADRANT_DIR)/final/quadrant.def $(ECO_QUADRANT_DIR)/final/quadrant.gds \
+	$(QUADRANT_DIR)/final/quadrant.def
+phasemeter_eco_SIGNOFF_FILES = $(ECO_SRC)/phasemeter.eco.json $(ECO_PHASEMETER_DIR)/synth.v \
+	$(ECO_PHASEMETER_DIR)/final/phasemeter.def $(ECO_PHASEMETER_DIR)/final/phasemeter.gds \
+	$(ECO_TOP_VIEWS) $(ECO_QUADRANT_DIR)/final/quadrant.gds $(SIGNOFF_FULL)/quadrant_eco/report.json \
+	$(PHASEMETER_DIR)/final/phasemeter.def
+
+# signoff-NAME runs the whole sign-off of signoff/NAME.toml with
+# SIGNOFF_FLAGS (--record, say), release-NAME its release bars. A top's run
+# needs its partition's report, which the partition's run writes.
+define signoff_rules
+.PHONY: signoff-$(1) release-$(1)
+signoff-$(1): $$($(1)_SIGNOFF_FILES)
+	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $$(SIGNOFF_FULL)/$(1)
+
+release-$(1): $$($(1)_SIGNOFF_FILES)
+	signoff run signoff/$(1).toml -j $$(THREADS) --release --out $$(SIGNOFF_RELEASE)/$(1)
+
+$$(SIGNOFF_FULL)/$(1)/report.json: $$($(1)_SIGNOFF_FILES)
+	signoff run signoff/$(1).toml -j $$(THREADS) --out $$(SIGNOFF_FULL)/$(1)
+endef
+
+SIGNOFF_CONFIGURATIONS := quadrant phasemeter quadrant_eco phasemeter_eco
+$(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
+
 # Whole sign-off of every level from a clean checkout: release 1.0, the ECO
-# of release 1.1 at both levels, then the project's checks on the ECO layouts
+# of release 1.1 at both levels with its figures recorded, the hand-off of
+# release 1.1, then the project's checks on the ECO layouts
 .PHONY: signoff
-signoff: routed
-	signoff run signoff/quadrant.toml -j $(THREADS) --out $(BUILD)/signoff_full/quadrant
-	signoff run signoff/phasemeter.toml -j $(THREADS) --out $(BUILD)/signoff_full/phasemeter
-	$(MAKE) eco
-	signoff run signoff/quadrant_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/quadrant_eco
-	signoff run signoff/phasemeter_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff_full/phasemeter_eco
+signoff:
+	$(MAKE) signoff-quadrant
+	$(MAKE) signoff-phasemeter
+	$(MAKE) signoff-quadrant_eco SIGNOFF_FLAGS=--record
+	$(MAKE) signoff-phasemeter_eco SIGNOFF_FLAGS=--record
 	$(MAKE) handoff
 	$(MAKE) eco-checks eco-checks-fails
 
@@ -555,10 +617,11 @@ signoff: routed
 #
 # GDS, LEF, Liberty and SPEF by corner, the netlist with and without supply
 # pins, a standalone SDC by mode, the grade script, the timing summary, the
-# routed-clock report and a manifest. The hand-off packages the routed layout
-# as it stands and starts no flow step, because the stage hashes cover
-# THREADS and a rebuild would hand over a layout that sign-off never saw.
-# Every check runs even after another fails, and the manifest step fails last.
+# routed-clock report and a manifest. The hand-off first builds the layouts
+# that are missing or whose inputs changed. The stage hashes cover THREADS,
+# so hand off at the thread count of the sign-off runs (8), or the layouts
+# are rebuilt and differ from those that sign-off saw. Every check runs even
+# after another fails, and the manifest step fails last.
 HANDOFF := $(BUILD)/handoff
 STA_RUN ?= sta -no_init -exit
 export STA_RUN
@@ -569,10 +632,11 @@ export STA_RUN
 # checks on the patched RTL. The top's hand-off goes on after a check of the
 # partition's fails.
 ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/eco \
+	CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=1.1 RELEASE_LAYOUT="The layouts are release 1.0's after the ECO of eco/."
 export RELEASE RELEASE_LAYOUT
 
-handoff: eco-source
+handoff: eco eco-source
 	$(ECO_MAKE) handoff-levels
 
 handoff-levels:
