@@ -248,3 +248,119 @@ W5 to W7 from writing the testbench runs against the specification.
        centres.
      - ``quadrant_tb +test=centre_change`` (compares those readouts with the
        CIC of the mix)
+
+Spare cells
+-----------
+
+The spare-cell plan of release 1.2 ("Spare cells" in the specification, and
+the metal-only procedure in the flow notes) was reviewed from the
+requirements and the change alone. X1 to X13 come from that review. Where a
+row's fix is a rule for a later metal-only change, that change's own
+sign-off will cover it, and no run of release 1.2 does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A 40-cell fix with eight flops at a deep hole of the island lattice
+       finds its fourth island 175 um away, so the 100 um target fails under
+       the 3% cap, and a full cover at 88 um takes the whole cap.
+     - high
+     - The specification derives the conflict (about 90 islands, or 5% of
+       the cells whatever the mix), keeps 100 um for one spare of each kind
+       and states 175 um as the cap's best for the fix. The measured
+       figures stand as open items of the spare sign-off.
+     - ``make spare-coverage`` (fix radius in its report, open rows in
+       ``signoff/pending``)
+   * - X2
+     - A timeout counter clocked from the nearest configuration register's
+       leaf only clocks on register writes and never expires.
+     - high
+     - A used spare flop joins a leaf that is not gated, or the leaf behind
+       the clock gate whose enable the fix means to use.
+     - the metal-only change's sign-off
+   * - X3
+     - A new register group behind a used spare clock gate, whose ``SCE``
+       is still tied low, never shifts, and its chain fails.
+     - high
+     - A used clock gate's ``SCE`` joins ``scan_en``, as the wrapper's gates
+       do.
+     - the metal-only change's scan shift check
+   * - X4
+     - A core-clock spare flop next to the link interface takes the link
+       domain's reset, which is released asynchronously to its clock.
+     - medium
+     - ``RESET_B`` and ``SCE`` come from the flop whose leaf and chain the
+       spare joins.
+     - the metal-only change's sign-off (crossings and reset timing)
+   * - X5
+     - A spare clock gate driving flops in four islands gets a 300 um leaf
+       whose slew passes the 0.35 ns limit, with no buffer allowed.
+     - medium
+     - The island's ``buf_8`` serves as the new leaf buffer, new clock wires
+       are leaf wires with the default rule, and the change's timing checks
+       slew and skew.
+     - the metal-only change's sign-off
+   * - X6
+     - "Within 100 um" can mean the island centre or any spare, and the wire
+       estimate ignores the round trip from source to spare to sink.
+     - medium
+     - The radius is the straight distance between cell centres, to each
+       spare of each kind, and the wire estimate takes the round trip (48 fF,
+       about 200 ps behind a size-1 gate).
+     - ``make spare-coverage`` (distance to every spare of each kind)
+   * - X7
+     - The untestable figure counted one island (15 cells) where the
+       partition holds 435 spares and 145 ties, and the spare flops show as
+       unclocked non-scan flops.
+     - medium
+     - The specification gives the figures at both levels and names the
+       ``spare_*`` pattern for the fault list and the scan audit.
+     - ``make spare-checks`` (scan shift, chain lengths unchanged)
+   * - X8
+     - A long fix wire into a size-1 spare input breaks the antenna rule, and
+       no diode can be added in metal.
+     - medium
+     - Long wires climb to a higher metal near the spare's input, and the
+       change's sign-off checks antennas.
+     - the metal-only change's sign-off
+   * - X9
+     - The control region was not defined well enough to measure: which
+       units, which cells count, and where port logic goes.
+     - medium
+     - The units are named by instance path, the cone rule and the cells that
+       count are stated, and the ports leave from registers.
+     - ``make spare-coverage`` (cells by region in its report)
+   * - X10
+     - The reason given for not using the ten dead gates would forbid any
+       spare, since cutting their inputs lowers loads.
+     - low
+     - The gates are named, and the reason is their cut inputs, which would
+       need new ties, and their kinds and places.
+     - none, text only
+   * - X11
+     - The tie groups were listed as four for five ties, and the one-by-one
+       fallback had no distance bound.
+     - low
+     - The five groups are listed, and every cell stays within 45 um of its
+       island's centre. The stage fails after six rounds of faults.
+     - ``make spares`` (the plan's 45 um bound, the stage's rounds)
+   * - X12
+     - The scan stitch was undefined at a chain's last flop.
+     - low
+     - The spare's ``Q`` takes over the ``scan_out`` connection there, and
+       the chains have no lock-up latches.
+     - the metal-only change's scan shift check
+   * - X13
+     - The scan-balance note compared the top's chains with an even split
+       that counts the link chain.
+     - low
+     - The note compares them with the partition's chains and gives about
+       880 flops as the best split of 19 core chains.
+     - none, text only

@@ -791,3 +791,222 @@ The static IR-drop limit of 2.5% per rail covers the whole path from the
 top's pins to a cell inside a partition, and the drops of the two levels add.
 It is shared as 1.0% inside a partition and 1.5% at the top, and each level is
 signed off against its own share.
+
+Spare cells
+===========
+
+Release 1.2 keeps islands of spare cells in both levels' routed layouts, so
+that a fix found after release changes only metal and vias. The spares go
+into the fill space of release 1.1's layouts. No released cell moves,
+changes size or goes, and the rows are filled again around them.
+
+Island mix
+----------
+
+One island carries a typical small fix: a few flops with their next-state
+gates, a clock gate for a new register group, a mux for a hold or bypass
+and a strong buffer for a long new wire or a new clock leaf. Each kind is a
+cell that the design already uses, so the spare needs no new library view or
+rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 8 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+     - Use
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 5
+     - the scan flop with asynchronous reset that every chain is made of, so
+       that a used spare can join a chain in metal
+   * - ``icg``
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 3
+     - the clock gate that the clock-gate wrapper maps to
+   * - ``buf``
+     - ``sg13g2_buf_8``
+     - 1
+     - 1
+     - strong buffer for a long new wire, a fanout or a new clock leaf
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - 2:1 mux, a hold or a bypass
+   * - ``xor2``, ``xnor2``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 2
+     - comparators, parity and counters
+   * - ``ao21``
+     - ``sg13g2_a21o_1``
+     - 1
+     - 3
+     - AND-OR
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+     - OR-AND (inverting, since the kit has no non-inverting OR-AND)
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 2
+     - general logic
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 1
+     - polarity
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 5
+     - 0
+     - the island's own tie cells
+
+The 15 spares have 37 inputs. A tie cell drives at most eight inputs, the
+cells' fanout limit in the library, so an island has five ties and 20 cells
+in 327 um2. Each tie stands in one row with the cells that it ties, in five
+groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Tie
+     - Cells
+     - Inputs
+   * - 0
+     - flop 0, NAND 0, inverter 0
+     - 8
+   * - 1
+     - flop 1, NAND 1, inverter 1
+     - 8
+   * - 2
+     - clock gate, mux, NOR 0
+     - 8
+   * - 3
+     - AND-OR, OR-AND, NOR 1
+     - 8
+   * - 4
+     - XOR, XNOR, buffer
+     - 5
+
+A group whose row has no free stretch long enough goes into the nearest free
+sites one cell at a time. Every cell of an island stays within 45 um of the
+island's centre, so no tie net is longer than about 90 um. Every spare input
+is tied low and every output is left open.
+
+Spares are named ``spare_ISLAND_KIND_N`` (``spare_i07_flop_1``), and their
+tie nets ``spare_ISLAND_tie_N``, so that scripts and the sign-off's
+``[frozen]`` table find them by pattern. They carry dont_touch, so that no
+later optimization removes them as unloaded logic.
+
+Tied inputs in reset and scan test
+----------------------------------
+
+- Flop: ``CLK`` low, so it never clocks and stays out of the clock tree.
+  ``RESET_B`` low holds it in reset, so its ``Q`` is 0 from power-up and a
+  four-state simulation sees no unknown. ``D``, ``SCD`` and ``SCE`` are low.
+  It is on no chain, so shift, capture and the chain lengths do not change.
+- Clock gate: ``CLK``, ``GATE`` and ``SCE`` low, so ``GCLK`` stays low and
+  the gate loads no clock net. Scan mode does not reach it.
+- Gates: all inputs low and outputs open. They never switch and draw
+  leakage only.
+
+No fault in a spare can be seen at a port, so the spares' faults are
+untestable: 435 spares (58 flops) and 145 ties in the partition and 765
+spares (102 flops) and 255 ties at the top. Exclude them from the test
+program's fault list by the ``spare_*`` pattern, or its coverage drops by
+about 3% of the cells. A full-scan audit sees the spare flops as unclocked
+non-scan flops, which the same pattern names. Timing finds no path through
+them, because their clock and data are constant.
+
+Regions and radius
+------------------
+
+The control regions are the logic of the units that hold the configuration
+and the command flow: in the partition ``u_config_registers`` and
+``u_readout_port``, at the top ``u_control`` (the command path, the
+configuration registers, the framer and the link interface) and
+``u_datapath.u_pilot_correction``. A register or macro belongs to a unit by
+its instance path. A logic cell belongs to the region of the registers and
+macros whose data, scan or reset inputs its fan-in cone reaches, and to the
+control region where it reaches both. The partition's and the top's outputs
+leave from registers, so every port's logic has a register's region. Logic
+cells are all standard cells but fill, decap, well taps, antenna diodes and
+the spares themselves, so clock, hold and port buffers and tie cells count.
+A cell in no register's cone (a clock buffer, say) counts as datapath.
+
+The radius is the straight distance between the centre of a logic cell and
+the centre of the nearest spare of each kind, measured to every spare and
+not to an island's centre. It is 100 um in the control regions and 200 um
+in the datapath:
+
+- The planned metal-only change is in the control logic (a time limit on a
+  configuration request), and control fixes are the likely kind. A spare
+  100 um away can cost a round trip of twice the Manhattan distance, up to
+  about 280 um of wire and 48 fF (the layout's 0.17 fF/um). Behind a size-1
+  gate that costs some 200 ps, behind the spare ``buf_8`` about 25 ps,
+  which the control paths' slack takes when the buffer drives the long leg.
+- A datapath fix sits on paths with less slack, but the datapath is large,
+  regular and rarely wrong in a way that metal can mend, and 200 um keeps a
+  fix to one buffered stretch each way.
+
+Islands stand in free rows next to the logic, outside the macro halos and
+channels (placement blockages, with 10 um kept), the clock trunks' fences,
+the port registers' zones (10 um around each register of a data port), and
+under no released Metal1 wire or Via1. A group needs 40% of the Metal2
+tracks above it free, and every pin that its tie net uses needs a free
+Metal2 track over it, or the router cannot reach the pin.
+
+How many
+--------
+
+A fix of about 40 cells with up to eight flops needs four islands (eight
+flops at two an island, 40 cells at 15). The spares and their ties are at
+most 3% of each level's cells: 29 islands (580 cells, 2.98% of the
+partition's 19,487) and 51 at the top (1,020 cells, 2.98% of 34,210).
+
+The configuration registers sit next to the datapath that they set, so the
+partition's control logic spreads over its whole core (about 580,000 um2 of
+rows), and the top's over the whole band. The request and the cap then
+conflict:
+
+- One spare of each kind within 100 um of every cell needs one island per
+  hexagon of about 26,000 um2, some 23 islands in the partition before the
+  losses at edges and macros. The cap's 29 allow it where the rows have
+  room.
+- Four islands within 100 um of every control cell would need about 90
+  islands, 9% of the partition's cells. Forty spares in every 100 um circle,
+  whatever the mix, need about 740 spares and 250 ties, 5% of the cells.
+- With 29 islands, four are within about 175 um of any point at best.
+
+The plan keeps 100 um for one spare of each kind and states 175 um as the
+best that the cap allows for the 40-cell fix. It places islands first so
+that every logic cell has one within its region's radius less 12 um (an
+island's own spread). Where the cap allows fewer islands than that needs,
+as at the top, each island goes where it brings the farthest logic, by its
+distance over its region's radius, closest. What the cap leaves goes where
+the most control cells lack four islands within 100 um. The spare coverage
+check measures the result on each level's layout, and every radius or fix
+that the layout does not meet stands as an open item of that level's spare
+sign-off, with its figure.
+
+Gates left dead by release 1.1
+------------------------------
+
+Release 1.1 left ten gates at the top that drive nothing: ``_22724_``
+(AND3), ``_22729_`` (NOR2), ``_25452_`` and ``_43239_`` (OR-AND),
+``_43382_`` (AND-OR) and ``_25455_``, ``_43381_``, ``_43384_``, ``_43386_``
+and ``_43549_`` (inverters). Their inputs are on released nets. To use one,
+a metal-only change would have to cut those inputs and tie each of them
+again, from a tie cell that is not near, and their kinds and places follow
+the old logic and not the regions. A metal-only change does not use them,
+and the coverage figures do not count them.
