@@ -276,6 +276,97 @@ eco-quadrant: $(ECO_QUADRANT_DIR)/final/quadrant.gds $(ECO_TOP_VIEWS)
 eco-phasemeter: $(ECO_PHASEMETER_DIR)/final/phasemeter.gds
 eco: eco-quadrant eco-phasemeter
 
+# Release 1.2: spare-cell islands in release 1.1's routed layouts
+#
+# flow/spare_plan.py places islands of spare cells and their tie cells in
+# the fill space of each level's released layout, and flow/spares.tcl makes
+# them, routes only their tie nets and fills the rows again. The partition
+# comes first; the top reads the partition's views after its spares.
+SPARE_DIR := $(BUILD)/spares
+SPARE_QUADRANT_DIR := $(SPARE_DIR)/quadrant
+SPARE_PHASEMETER_DIR := $(SPARE_DIR)/phasemeter
+SPARE_VIEW_DIR := $(SPARE_QUADRANT_DIR)/views
+SPARE_TOP_VIEWS := $(SPARE_VIEW_DIR)/quadrant_slow.lib $(SPARE_VIEW_DIR)/quadrant_typ.lib $(SPARE_VIEW_DIR)/quadrant_fast.lib $(SPARE_VIEW_DIR)/quadrant.lef
+# Radii of the plan ("Spare cells" in the specification), in um
+SPARE_RADIUS_CONTROL := 100
+SPARE_RADIUS_DATAPATH := 200
+export SPARE_RADIUS_CONTROL SPARE_RADIUS_DATAPATH
+SPARE_SCRIPTS := flow/spares.tcl flow/spare_plan.py flow/spare_route.tcl flow/tie_routes.py scripts/def_layout.py
+
+# LEFs that the plan and the coverage check read
+spare_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$($(1)_SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	$(if $(filter phasemeter,$(1)),$(SPARE_VIEW_DIR)/quadrant.lef)
+
+spare_env = $(call level_env,$(1)) LEVEL_DIR=$(SPARE_DIR)/$(1) \
+	QUADRANT_VIEW_DIR=$(SPARE_VIEW_DIR) QUADRANT_VIEW_LIB=$(SPARE_VIEW_DIR)/quadrant_slow.lib \
+	QUADRANT_VIEW_LEF=$(SPARE_VIEW_DIR)/quadrant.lef
+
+# The spare stage of one level on release 1.1's routed database; the
+# comparison of every released net's wiring follows it
+define spare_rules
+$(SPARE_DIR)/$(1)/spares.sha: $(ECO_DIR)/$(1)/route.odb $(2) FORCE
+	$$(call input_hash,$(SPARE_SCRIPTS) flow/route_changes.py flow/load.tcl flow/trunk_wiring.tcl $(BUILD)/$(1)/trunks.plan constraints/$(1).func.sdc constraints/grade.tcl $(ECO_DIR)/$(1)/route.odb $(ECO_DIR)/$(1)/final/$(1).def $(2),$$($(1)_SIGNAL_LAYERS) $(SPARE_RADIUS_CONTROL) $(SPARE_RADIUS_DATAPATH))
+
+$(SPARE_DIR)/$(1)/route.odb: $(SPARE_DIR)/$(1)/spares.sha
+	@echo "spares: $(1)"
+	$(call spare_env,$(1)) STAGE_INPUT=$(ECO_DIR)/$(1)/route.odb RELEASE_DEF=$(ECO_DIR)/$(1)/final/$(1).def \
+		TRUNK_PLAN=$(BUILD)/$(1)/trunks.plan SPARE_PLAN=$(SPARE_DIR)/$(1)/spares.plan SPARE_LEFS="$$(call spare_lefs,$(1))" \
+		$(PNR_RUN) flow/spares.tcl > $(SPARE_DIR)/$(1)/spares.log 2>&1 || { grep -E "^spares:|ERROR|Error" $(SPARE_DIR)/$(1)/spares.log | tail -30; exit 1; }
+	@grep -E "^spares:" $(SPARE_DIR)/$(1)/spares.log || true
+	$(PYTHON_EXE) flow/route_changes.py $(ECO_DIR)/$(1)/final/$(1).def $(SPARE_DIR)/$(1)/final/$(1).def > $(SPARE_DIR)/$(1)/route_changes.log 2>&1 || { tail -20 $(SPARE_DIR)/$(1)/route_changes.log; exit 1; }
+	@tail -1 $(SPARE_DIR)/$(1)/route_changes.log
+
+$(SPARE_DIR)/$(1)/final/$(1).def $(SPARE_DIR)/$(1)/final/$(1).v: $(SPARE_DIR)/$(1)/route.odb ;
+
+$(SPARE_DIR)/$(1)/final/$(1).gds: $(SPARE_DIR)/$(1)/route.odb scripts/stream_gds.py $(3)
+	@echo "spares gds: $(1)"
+	$(call spare_env,$(1)) $(PYTHON_EXE) scripts/stream_gds.py $(SPARE_DIR)/$(1)/final/$(1).def $$@ $(3) > $(SPARE_DIR)/$(1)/gds.log 2>&1 || { tail -20 $(SPARE_DIR)/$(1)/gds.log; exit 1; }
+	@grep "^gds:" $(SPARE_DIR)/$(1)/gds.log
+endef
+
+$(eval $(call spare_rules,quadrant,,))
+$(eval $(call spare_rules,phasemeter,$(SPARE_TOP_VIEWS),$(SPARE_VIEW_DIR)/quadrant.lef $(SPARE_QUADRANT_DIR)/final/quadrant.gds))
+
+# Views of the partition after its spares, one corner a session
+$(SPARE_VIEW_DIR)/views.sha: $(SPARE_QUADRANT_DIR)/route.odb FORCE
+	$(call input_hash,flow/views.tcl flow/load.tcl constraints/quadrant.func.sdc constraints/grade.tcl $<)
+
+$(SPARE_VIEW_DIR)/quadrant_%.lib: $(SPARE_VIEW_DIR)/views.sha
+	@echo "spares views: quadrant $*"
+	$(call spare_env,quadrant) STAGE_INPUT=$(SPARE_QUADRANT_DIR)/route.odb VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(SPARE_VIEW_DIR)/views_$*.log 2>&1 || { tail -20 $(SPARE_VIEW_DIR)/views_$*.log; exit 1; }
+
+$(SPARE_VIEW_DIR)/quadrant.lef: $(SPARE_VIEW_DIR)/quadrant_slow.lib
+
+.PHONY: spares-quadrant spares-phasemeter spares
+spares-quadrant: $(SPARE_QUADRANT_DIR)/final/quadrant.gds $(SPARE_TOP_VIEWS)
+spares-phasemeter: $(SPARE_PHASEMETER_DIR)/final/phasemeter.gds
+spares: spares-quadrant spares-phasemeter
+
+# Spare coverage of each level's layout against the plan's radii, with the
+# specification's open items from signoff/pending
+.PHONY: spare-coverage spare-coverage-quadrant spare-coverage-phasemeter spare-coverage-fails
+spare_coverage = $(PYTHON_EXE) scripts/spare_coverage.py $(1) $(2) $(3) --pending signoff/pending --name $(1)_spares $(call spare_lefs,$(1))
+
+spare-coverage-quadrant: spares-quadrant
+	@mkdir -p $(CHECK_DIR)/spares
+	$(call spare_coverage,quadrant,$(SPARE_QUADRANT_DIR)/final/quadrant.def,$(CHECK_DIR)/spares/quadrant_coverage.rpt)
+
+spare-coverage-phasemeter: spares-phasemeter
+	@mkdir -p $(CHECK_DIR)/spares
+	$(call spare_coverage,phasemeter,$(SPARE_PHASEMETER_DIR)/final/phasemeter.def,$(CHECK_DIR)/spares/phasemeter_coverage.rpt)
+
+spare-coverage: spare-coverage-quadrant spare-coverage-phasemeter
+
+# The partition's layout with one island taken out must fail, and the
+# check must name that island
+spare-coverage-fails: spares-quadrant
+	@mkdir -p $(CHECK_DIR)/spares_bad
+	$(PYTHON_EXE) tests/cases/remove_island.py $(SPARE_QUADRANT_DIR)/final/quadrant.def $(CHECK_DIR)/spares_bad/quadrant.def | tee $(CHECK_DIR)/spares_bad/case.log
+	$(call expect_failure,$(call spare_coverage,quadrant,$(CHECK_DIR)/spares_bad/quadrant.def,$(CHECK_DIR)/spares_bad/coverage.rpt),$(CHECK_DIR)/spares_bad/check.log)
+	@island=$$(awk '{print $$2}' $(CHECK_DIR)/spares_bad/case.log); \
+	grep "FAIL island $$island has 0 " $(CHECK_DIR)/spares_bad/check.log > /dev/null || { echo "spare-coverage-fails: island $$island was not reported"; exit 1; }
+
 # Layers of the clock trunks in a routed layout
 .PHONY: clock-trunks-quadrant clock-trunks-phasemeter clock-trunks-fails
 clock-trunks-quadrant:
@@ -312,6 +403,13 @@ pictures:
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(QUADRANT_DIR)/final/quadrant.def doc/images/quadrant.png --width 400
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(PHASEMETER_DIR)/final/phasemeter.def doc/images/phasemeter.png --lef $(QUADRANT_VIEW_LEF) --width 800
+
+# Pictures of the spare layouts, the islands marked
+.PHONY: spare-pictures
+spare-pictures: spares
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(SPARE_QUADRANT_DIR)/final/quadrant.def runs/images/spares_quadrant.png --mark '^spare_' --width 400
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(SPARE_PHASEMETER_DIR)/final/phasemeter.def runs/images/spares_phasemeter.png --lef $(SPARE_VIEW_DIR)/quadrant.lef --mark '^spare_' --width 800
 
 # Checks of the placed floorplan
 check_env = $(call level_env,$(1)) STAGE_INPUT=$(2) CHECK_UTILIZATION=$(if $(filter quadrant,$(1)),$(QUADRANT_UTILIZATION),$(TOP_UTILIZATION))
@@ -471,7 +569,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: scan-shift-quadrant scan-shift-phasemeter scan-shift-fails
+.PHONY: scan-shift-quadrant scan-shift-phasemeter scan-shift-fails scan-shift-spare-fails
 scan-shift-quadrant:
 	$(PYTHON_EXE) scripts/scan_shift.py quadrant $(CHECK_DIR)/scan_quadrant $(call newest_netlist,quadrant)
 
@@ -483,6 +581,14 @@ scan-shift-fails:
 	@mkdir -p $(CHECK_DIR)/scan_bad
 	$(PYTHON_EXE) tests/cases/scan_enable_cut.py $(call newest_netlist,quadrant) $(CHECK_DIR)/scan_bad/quadrant.v
 	$(call expect_failure,$(PYTHON_EXE) scripts/scan_shift.py quadrant $(CHECK_DIR)/scan_bad $(CHECK_DIR)/scan_bad/quadrant.v,$(CHECK_DIR)/scan_bad/check.log)
+
+# A spare flop that takes a clock but joins no chain must fail
+scan-shift-spare-fails:
+	@mkdir -p $(CHECK_DIR)/scan_spare_bad
+	$(PYTHON_EXE) tests/cases/spare_flop_used.py $(call newest_netlist,quadrant) $(CHECK_DIR)/scan_spare_bad/quadrant.v | tee $(CHECK_DIR)/scan_spare_bad/case.log
+	$(call expect_failure,$(PYTHON_EXE) scripts/scan_shift.py quadrant $(CHECK_DIR)/scan_spare_bad $(CHECK_DIR)/scan_spare_bad/quadrant.v,$(CHECK_DIR)/scan_spare_bad/check.log)
+	@spare=$$(awk '{print $$2}' $(CHECK_DIR)/scan_spare_bad/case.log); \
+	grep "on no chain, first $$spare" $(CHECK_DIR)/scan_spare_bad/check.log > /dev/null || { echo "scan-shift-spare-fails: $$spare was not reported"; exit 1; }
 
 .PHONY: xcheck xcheck-fails
 xcheck:
@@ -548,8 +654,16 @@ project-checks-fails-run: scan-shift-fails xcheck-fails timing-summary-fails fla
 eco-checks: eco eco-source
 	$(ECO_MAKE) project-checks
 
-eco-checks-fails: eco eco-source handoff
-	$(ECO_MAKE) project-checks-fails
+eco-checks-fails: eco eco-source handoff-1.1
+	$(ECO_MAKE) project-checks-fails HANDOFF=$(HANDOFF_1_1)
+
+# The project's checks on the spare layouts and the patched RTL
+.PHONY: spare-checks spare-checks-fails
+spare-checks: spares eco-source
+	$(SPARE_MAKE) project-checks
+
+spare-checks-fails: spares eco-source handoff
+	$(SPARE_MAKE) project-checks-fails scan-shift-spare-fails
 
 # Sign-off runs
 #
@@ -582,6 +696,13 @@ phasemeter_eco_SIGNOFF_FILES = $(ECO_SRC)/phasemeter.eco.json $(ECO_PHASEMETER_D
 	$(ECO_PHASEMETER_DIR)/final/phasemeter.def $(ECO_PHASEMETER_DIR)/final/phasemeter.gds \
 	$(ECO_TOP_VIEWS) $(ECO_QUADRANT_DIR)/final/quadrant.gds $(SIGNOFF_FULL)/quadrant_eco/report.json \
 	$(PHASEMETER_DIR)/final/phasemeter.def
+quadrant_spares_SIGNOFF_FILES = $(ECO_SRC)/quadrant.eco.json $(ECO_QUADRANT_DIR)/synth.v \
+	$(SPARE_QUADRANT_DIR)/final/quadrant.def $(SPARE_QUADRANT_DIR)/final/quadrant.gds \
+	$(ECO_QUADRANT_DIR)/final/quadrant.def
+phasemeter_spares_SIGNOFF_FILES = $(ECO_SRC)/phasemeter.eco.json $(ECO_PHASEMETER_DIR)/synth.v \
+	$(SPARE_PHASEMETER_DIR)/final/phasemeter.def $(SPARE_PHASEMETER_DIR)/final/phasemeter.gds \
+	$(SPARE_TOP_VIEWS) $(SPARE_QUADRANT_DIR)/final/quadrant.gds $(SIGNOFF_FULL)/quadrant_spares/report.json \
+	$(ECO_PHASEMETER_DIR)/final/phasemeter.def
 
 # signoff-NAME runs the whole sign-off of signoff/NAME.toml with
 # SIGNOFF_FLAGS (--record, say), release-NAME its release bars. A top's run
@@ -598,19 +719,29 @@ $$(SIGNOFF_FULL)/$(1)/report.json: $$($(1)_SIGNOFF_FILES)
 	signoff run signoff/$(1).toml -j $$(THREADS) --out $$(SIGNOFF_FULL)/$(1)
 endef
 
-SIGNOFF_CONFIGURATIONS := quadrant phasemeter quadrant_eco phasemeter_eco
+SIGNOFF_CONFIGURATIONS := quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares
 $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 
-# Whole sign-off of every level from a clean checkout: release 1.0, the ECO
-# of release 1.1 at both levels with its figures recorded, the hand-off of
-# release 1.1, then the project's checks on the ECO layouts
-.PHONY: signoff
+# Sign-off of release 1.2 from a clean checkout: the layouts of release 1.0,
+# the ECO of release 1.1 and the spares are built in turn, release 1.2 is
+# signed off at both levels with its figures recorded, handed off, and the
+# project's checks and the spare coverage run on its layouts
+.PHONY: signoff signoff-earlier
 signoff:
+	$(MAKE) signoff-quadrant_spares SIGNOFF_FLAGS=--record
+	$(MAKE) signoff-phasemeter_spares SIGNOFF_FLAGS=--record
+	$(MAKE) handoff
+	$(MAKE) spare-checks spare-checks-fails spare-coverage spare-coverage-fails
+
+# Sign-off of the earlier releases: release 1.0 at both levels, then release
+# 1.1's ECO at both levels, the project's checks on the ECO layouts and
+# release 1.1's hand-off
+signoff-earlier:
 	$(MAKE) signoff-quadrant
 	$(MAKE) signoff-phasemeter
-	$(MAKE) signoff-quadrant_eco SIGNOFF_FLAGS=--record
-	$(MAKE) signoff-phasemeter_eco SIGNOFF_FLAGS=--record
-	$(MAKE) handoff
+	$(MAKE) signoff-quadrant_eco
+	$(MAKE) signoff-phasemeter_eco
+	$(MAKE) handoff-1.1
 	$(MAKE) eco-checks eco-checks-fails
 
 # Hand-off of each level
@@ -628,16 +759,25 @@ export STA_RUN
 
 .PHONY: handoff handoff-levels handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
 
-# The hand-off is that of release 1.1, the layouts after the ECO, with the
-# checks on the patched RTL. The top's hand-off goes on after a check of the
-# partition's fails.
+# The hand-off is that of release 1.2, the layouts with their spares, with
+# the checks on the patched RTL; handoff-1.1 gives release 1.1's in a folder
+# of its own. The top's hand-off goes on after a check of the partition's
+# fails.
+HANDOFF_1_1 := $(BUILD)/handoff_1_1
 ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/eco \
 	CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=1.1 RELEASE_LAYOUT="The layouts are release 1.0's after the ECO of eco/."
+SPARE_MAKE = $(MAKE) BUILD=$(SPARE_DIR) RTL_DIR=$(ECO_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/spares \
+	CHECK_LAYOUTS= CHECK_HANDOFF= \
+	RELEASE=1.2 RELEASE_LAYOUT="The layouts are release 1.1's with islands of spare cells in their fill space."
 export RELEASE RELEASE_LAYOUT
 
-handoff: eco eco-source
-	$(ECO_MAKE) handoff-levels
+.PHONY: handoff-1.1
+handoff: spares eco-source
+	$(SPARE_MAKE) handoff-levels
+
+handoff-1.1: eco eco-source
+	$(ECO_MAKE) HANDOFF=$(HANDOFF_1_1) handoff-levels
 
 handoff-levels:
 	@status=0; $(MAKE) handoff-quadrant || status=1; $(MAKE) handoff-phasemeter || status=1; exit $$status

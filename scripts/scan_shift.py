@@ -10,6 +10,8 @@ import netlist
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+SPARE = re.compile(r"spare_i\d+_flop_\d+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 SIM_SECONDS = 1800
 
 # Repair can string dozens of buffers and inverters behind one flop
@@ -82,6 +84,22 @@ def trace(module, start, blocks):
             return None, flops, f"no end found from {start}"
 
 
+def unused_spare(module, name):
+    """A spare flop whose every pin but its output is on a tie cell's net."""
+    if not SPARE.match(name):
+        return False
+    master, connections = module.instances[name]
+    ties = {module.aliases.get(bit, bit) for other, (cell, pins) in module.instances.items() if TIE.match(cell)
+            for bits in pins.values() for bit in bits} if not hasattr(module, "tie_nets") else module.tie_nets
+    module.tie_nets = ties
+    for pin, bits in connections.items():
+        if pin in ("Q", "Q_N"):
+            continue
+        if any(module.aliases.get(bit, bit) not in ties for bit in bits):
+            return False
+    return True
+
+
 def trace_level(module, blocks, label):
     """Trace every chain of a level; give {scan_in bit: (scan_out bit, length, inversion)}."""
     chains = {}
@@ -96,7 +114,10 @@ def trace_level(module, blocks, label):
         print(f"scan-shift: {label} {port} -> {end}, {len(flops)} flops ({len(own)} of its own), "
               f"{'inverted' if invert else 'not inverted'}")
     flops = [name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)]
-    missing = [name for name in flops if name not in chained]
+    spares = [name for name in flops if name not in chained and unused_spare(module, name)]
+    if spares:
+        print(f"scan-shift: {label} {len(spares)} unused spare flops on no chain, every input tied")
+    missing = [name for name in flops if name not in chained and name not in spares]
     if missing:
         fail(f"{label}: {len(missing)} of {len(flops)} scan flops are on no chain, first {missing[0]}")
     print(f"scan-shift: {label} has {len(flops)} scan flops, all on its {len(chains)} chains")
