@@ -451,7 +451,22 @@ two clocks. The top has three core chains (bits 2 to 0) and one link chain
 bits 19 to 16 for quadrant 3). The longest chain, the top's core chain 2,
 has 1,650 flops and the link chain 128, and each quadrant's chains have
 721, 721, 721 and 786 flops (the project's scan-shift check on the ECO
-netlists of release 1.1), so one load takes 1,650 shift cycles.
+netlists of release 1.1), so one load takes 1,650 shift cycles: 66.0 us at
+the 25 MHz shift clock (40 ns). Release 1.2 keeps these chains, and its spare
+flops are on none of them.
+
+The chains are not balanced against each other. The top's 4,883 core flops
+on three chains give 1,583 to 1,650 flops a chain, about twice a partition
+chain (about 740), so the top's core chains set the shift time of every
+pattern. The link chain has to stay apart on its own clock, so the best
+split of the other 16,679 flops over 19 chains is about 880 flops, 35.2 us
+a load. A rebalance keeps the ports and the partitions as they are and
+restitches the top only. The 16 partition chains leave the partitions at
+their ``scan_out`` pins, and the top appends 94 to 159 of its own core flops
+to each (about 2,280 in all) before its ``scan_out`` ports, which leaves
+about 870 on each of its three core chains. It changes the scan connections
+of the top's layout (a new top release with its own sign-off) and the test
+program's chain definitions.
 
 The tester must keep to these rules in shift:
 
@@ -482,6 +497,307 @@ pins are bounded to one shift period there, and their removal is not checked,
 because a reset edge that met a running shift clock could leave any register
 in either state and corrupt the chains. In functional operation
 ``scan_en`` and ``scan_mode`` must be held at 0.
+
+Spare cells
+===========
+
+From release 1.2 both levels carry islands of spare cells for your own
+metal-only changes: 29 islands in each partition and 51 in the top's band.
+Each island holds two scan flops with asynchronous reset
+(``sg13g2_sdfrbpq_1``), a clock gate (``sg13g2_slgcp_1``), a ``buf_8``, a
+``mux2``, an ``xor2``, an ``xnor2``, an ``a21o``, an ``o21ai``, two each of
+``nand2``, ``nor2`` and ``inv``, and five ``sg13g2_tielo`` that tie every
+spare input low. Spare outputs are open.
+
+A spare's name gives its island, kind and number (``spare_i07_flop_1``), and
+its tie net is ``spare_i07_tie_N``. In a partition the names sit under the
+instance (``u_quadrant2/spare_i07_flop_1``). The cells carry dont_touch in
+the layout database, but a Verilog netlist cannot carry it, so set it again
+on ``spare_*`` in your own netlist optimization, which would otherwise
+remove them as unloaded logic. Leave their faults out of your test
+program's fault list by the same pattern.
+
+The islands' centres are in the tables below, in um from the level's
+origin, from the spare coverage report of the layouts of run C2
+(``runs/spares_release_1_2.rst``). A spare flop in
+reset with its clock tied low takes no part in shift or capture, and the
+chains and their lengths are those of release 1.1.
+
+.. list-table:: Islands of the partition, centres in um
+   :header-rows: 1
+
+   * - Island
+     - x
+     - y
+     - Island
+     - x
+     - y
+     - Island
+     - x
+     - y
+   * - i00
+     - 567
+     - 37
+     - i10
+     - 255
+     - 348
+     - i20
+     - 290
+     - 656
+   * - i01
+     - 370
+     - 62
+     - i11
+     - 473
+     - 354
+     - i21
+     - 459
+     - 652
+   * - i02
+     - 243
+     - 76
+     - i12
+     - 390
+     - 387
+     - i22
+     - 428
+     - 626
+   * - i03
+     - 28
+     - 86
+     - i13
+     - 166
+     - 437
+     - i23
+     - 266
+     - 703
+   * - i04
+     - 375
+     - 108
+     - i14
+     - 312
+     - 437
+     - i24
+     - 299
+     - 601
+   * - i05
+     - 125
+     - 131
+     - i15
+     - 617
+     - 456
+     - i25
+     - 520
+     - 590
+   * - i06
+     - 259
+     - 189
+     - i16
+     - 511
+     - 486
+     - i26
+     - 477
+     - 521
+   * - i07
+     - 158
+     - 196
+     - i17
+     - 358
+     - 529
+     - i27
+     - 179
+     - 678
+   * - i08
+     - 342
+     - 268
+     - i18
+     - 35
+     - 606
+     - i28
+     - 641
+     - 765
+   * - i09
+     - 613
+     - 270
+     - i19
+     - 605
+     - 635
+     - 
+     - 
+     - 
+
+.. list-table:: Islands of the top, centres in um
+   :header-rows: 1
+
+   * - Island
+     - x
+     - y
+     - Island
+     - x
+     - y
+     - Island
+     - x
+     - y
+   * - i00
+     - 37
+     - 148
+     - i17
+     - 2249
+     - 264
+     - i34
+     - 2713
+     - 392
+   * - i01
+     - 2855
+     - 150
+     - i18
+     - 148
+     - 274
+     - i35
+     - 2903
+     - 395
+   * - i02
+     - 2555
+     - 153
+     - i19
+     - 1444
+     - 284
+     - i36
+     - 2700
+     - 432
+   * - i03
+     - 777
+     - 172
+     - i20
+     - 2394
+     - 273
+     - i37
+     - 1614
+     - 421
+   * - i04
+     - 1273
+     - 175
+     - i21
+     - 2382
+     - 313
+     - i38
+     - 1854
+     - 416
+   * - i05
+     - 2376
+     - 179
+     - i22
+     - 2716
+     - 297
+     - i39
+     - 2376
+     - 423
+   * - i06
+     - 2036
+     - 184
+     - i23
+     - 370
+     - 305
+     - i40
+     - 2162
+     - 386
+   * - i07
+     - 1660
+     - 210
+     - i24
+     - 2349
+     - 275
+     - i41
+     - 2353
+     - 411
+   * - i08
+     - 2475
+     - 188
+     - i25
+     - 2501
+     - 313
+     - i42
+     - 2224
+     - 295
+   * - i09
+     - 2480
+     - 183
+     - i26
+     - 1197
+     - 360
+     - i43
+     - 164
+     - 475
+   * - i10
+     - 1028
+     - 207
+     - i27
+     - 2221
+     - 380
+     - i44
+     - 2035
+     - 464
+   * - i11
+     - 2251
+     - 201
+     - i28
+     - 2536
+     - 379
+     - i45
+     - 1025
+     - 467
+   * - i12
+     - 2374
+     - 218
+     - i29
+     - 2596
+     - 360
+     - i46
+     - 1408
+     - 462
+   * - i13
+     - 2622
+     - 220
+     - i30
+     - 2171
+     - 392
+     - i47
+     - 1506
+     - 455
+   * - i14
+     - 2255
+     - 258
+     - i31
+     - 2613
+     - 329
+     - i48
+     - 2647
+     - 482
+   * - i15
+     - 2620
+     - 245
+     - i32
+     - 2184
+     - 344
+     - i49
+     - 663
+     - 469
+   * - i16
+     - 2643
+     - 245
+     - i33
+     - 2696
+     - 422
+     - i50
+     - 453
+     - 481
+
+
+To use a spare, follow the procedure for metal-only changes in the flow
+notes: cut its inputs from the tie net, take the clock from an ungated leaf
+of its own clock and the reset and scan enable from the flop whose leaf it
+shares, stitch it into that flop's chain after it, and route only the
+changed nets.
 
 Power
 =====
