@@ -29,6 +29,21 @@ phasemeter_eco,setup_slack_ns,0.432565
 phasemeter_eco,synth_cells,26569
 phasemeter_eco,timed_endpoints,30530
 phasemeter_eco,wire_length_um,2.39779e+06
+phasemeter_spares,bench_lock_latency_cycles,10
+phasemeter_spares,bench_lock_rate_msps,68.03
+phasemeter_spares,cell_area_um2,602677
+phasemeter_spares,core_area_um2,4.22009e+06
+phasemeter_spares,die_area_um2,4.25188e+06
+phasemeter_spares,excepted_endpoints,9610
+phasemeter_spares,exceptions,20
+phasemeter_spares,hold_slack_ns,0.061356
+phasemeter_spares,max_delays_ns,72.35
+phasemeter_spares,period_ns,7.35
+phasemeter_spares,power_mw,112
+phasemeter_spares,setup_slack_ns,0.426962
+phasemeter_spares,synth_cells,26569
+phasemeter_spares,timed_endpoints,30530
+phasemeter_spares,wire_length_um,2.40694e+06
 quadrant,bench_loop_latency_cycles,10
 quadrant,bench_loop_rate_msps,68.03
 quadrant,cell_area_um2,338643
@@ -57,3 +72,17 @@ quadrant_eco,setup_slack_ns,0.249684
 quadrant_eco,synth_cells,16656
 quadrant_eco,timed_endpoints,18054
 quadrant_eco,wire_length_um,910858
+quadrant_spares,bench_loop_latency_cycles,10
+quadrant_spares,bench_loop_rate_msps,68.03
+quadrant_spares,cell_area_um2,352703
+quadrant_spares,core_area_um2,647059
+quadrant_spares,die_area_um2,658627
+quadrant_spares,excepted_endpoints,0
+quadrant_spares,exceptions,4
+quadrant_spares,hold_slack_ns,0.064306
+quadrant_spares,period_ns,7.35
+quadrant_spares,power_mw,23.7978
+quadrant_spares,setup_slack_ns,0.247371
+quadrant_spares,synth_cells,16656
+quadrant_spares,timed_endpoints,18054
+quadrant_spares,wire_length_um,915399
