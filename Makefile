@@ -581,6 +581,7 @@ scan-shift-fails:
 	@mkdir -p $(CHECK_DIR)/scan_bad
 	$(PYTHON_EXE) tests/cases/scan_enable_cut.py $(call newest_netlist,quadrant) $(CHECK_DIR)/scan_bad/quadrant.v
 	$(call expect_failure,$(PYTHON_EXE) scripts/scan_shift.py quadrant $(CHECK_DIR)/scan_bad $(CHECK_DIR)/scan_bad/quadrant.v,$(CHECK_DIR)/scan_bad/check.log)
+	@grep -q "shifted wrong bits" $(CHECK_DIR)/scan_bad/check.log || { echo "scan-shift-fails: the cut chain was not reported"; exit 1; }
 
 # A spare flop that takes a clock but joins no chain must fail
 scan-shift-spare-fails:
