@@ -254,6 +254,46 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - 586,020
+   * - C1
+     - ``make signoff THREADS=8`` at 18d2fa5 from a clean checkout into an empty build folder: releases 1.0 and 1.1 rebuilt and signed off, exit status 0 in 2 h 03 min
+     - as Q8, P10, QE1 and PE1
+     - 0.0
+     - as Q8, P10, QE1 and PE1
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QE1, PE1
+   * - QS1
+     - quadrant, release 1.2: spare islands on QE1's routed database (``make spares``), whole sign-off of ``quadrant_spares`` in C2: SIGNOFF PASS, and PASS with ``--release``
+     - 0.238 (sign-off 0.247)
+     - 0.0
+     - 0.053 (sign-off 0.064)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 352,703
+   * - PS1
+     - phasemeter, release 1.2: spare islands on PE1's routed database with QS1's views, whole sign-off of ``phasemeter_spares`` in C2: SIGNOFF PASS, and PASS with ``--release``
+     - 0.440 (sign-off 0.427)
+     - 0.0
+     - 0.053 (sign-off 0.061)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 602,677
+   * - C2
+     - ``make signoff THREADS=8`` at 9b3b4a5 from a clean checkout into an empty build folder: releases 1.0, 1.1 and 1.2 rebuilt, QS1 and PS1, hand-off and checks, exit status 0 in 1 h 30 min
+     - as QS1, PS1
+     - 0.0
+     - as QS1, PS1
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QS1, PS1
 
 Records
 -------
@@ -315,3 +355,9 @@ Records
    * - ``eco_release_1_1.rst``
      - QE1, PE1
      - The atomic-write ECO on release 1.0's layouts, signed off at both levels
+   * - ``clean_signoff_1_1.rst``
+     - C1
+     - make signoff passes from a clean checkout again
+   * - ``spares_release_1_2.rst``
+     - QS1, PS1, C2
+     - Spare islands in both levels, signed off; radii open
