@@ -267,7 +267,9 @@ consecutive samples with a phase error ``|e| < 4096`` and an in-phase level
 the first sample that fails either test and while the context is stopped, so a
 context with no tone never reports lock.
 
-A new request is issued only after the ``cfg_done`` of the previous one.
+A new request is issued only after the ``cfg_done`` of the previous one, or,
+from release 1.3, after the top's answer time limit has ended the previous
+one (section "Answer time limit").
 ``readout_valid`` and ``cfg_done`` are never high together. The readout burst
 (7 words after each strobe, see the specification, section "Readout
 intervals") has priority, and a response waits until the burst has ended. A
@@ -607,11 +609,77 @@ Responses
      - ``CIC_RATIO`` value outside 7 to 16
    * - 4
      - coefficient write to the bank in use
+   * - 5
+     - no answer from the quadrant within the answer time limit (release 1.3,
+       section "Answer time limit")
 
 A write to target 0xF goes to all four quadrants and is answered once, after
 all four have answered. If every quadrant accepts it the response is 0x81.
 If any refuses, the response is 0x8F with that refusal's code, and the
 quadrants that accepted it have written.
+
+Answer time limit
+-----------------
+
+From release 1.3 the top puts a time limit on a quadrant's answer, so that a
+quadrant that never answers cannot stall the command path. Cycle r is the
+cycle in which ``cfg_write`` or ``cfg_read`` is high at the quadrants' pins,
+as in the partition's timing above, and every count is in ``clk_core``
+cycles.
+
+- The longest legal answer comes in cycle r+12: ``cfg_done`` is due in cycle
+  r+5, or in the first cycle after a readout burst that covers r+5, and a
+  burst lasts 7 cycles (T+8 to T+14). Bursts are at least 128 samples
+  apart, so no second burst can follow.
+- An answer whose ``cfg_done`` is at the pins in cycle r+14 or earlier is
+  taken as before, so the limit leaves two cycles over the longest legal
+  answer. If the answer of a quadrant that the request went to has not come
+  by cycle r+14, the top ends the request in cycle r+15 and queues the
+  response ``8F AH AL 05 CH CL`` (error code 5) in cycle r+16, or as soon as
+  the previous response has left the core. It then travels as any other.
+- A broadcast write (target 0xF) is ended so when any of the four quadrants
+  has not answered by cycle r+14. Code 5 then stands even if a quadrant that
+  did answer refused the write, and the quadrants that accepted it have
+  written. A read or a write to one quadrant is ended so when that quadrant
+  has not answered. A quadrant that does not answer may still have executed
+  the request.
+- The top keeps no record of a quadrant that missed the limit, and takes no
+  other action: the quadrant is not reset, and its readout bursts are used
+  as before. Its late answer, when it comes, is dropped while no request to
+  that quadrant waits.
+- A late answer can meet only a later request to the same quadrant, or a
+  broadcast: if it reaches the top while such a request waits, the top takes
+  it as that request's answer. This holds from cycle r-1 of the new request
+  on, since the top listens from the cycle in which it issues the request.
+  The response then carries the late answer's outcome: 0x81, 0x82 with the
+  quadrant's ``readout_data`` of that cycle, or 0x8F with the refusal code
+  that the new request's address gives (2 for a sine-table address, else
+  1). The quadrant has then received the new request
+  while it may still be busy, outside its own interface. So after a code 5
+  you must treat that quadrant as failed and address it again, by its own
+  target or by 0xF, only after a core reset. A code 5 to a broadcast does
+  not tell which quadrant missed the limit, so after it you address no
+  quadrant until a core reset. Requests to the top's registers and the
+  coefficients are not affected, nor, after a code 5 to one quadrant, are
+  requests to the other quadrants.
+- If a link reset loses the response to a request to a quadrant or to 0xF,
+  you cannot tell a code 5 from an answer. Treat the request as if it had
+  ended with code 5.
+- The time limit does not apply to the top's own registers and coefficients,
+  which always answer.
+
+A reset of one domain alone and a waiting request (see "Resets" below):
+
+- A core reset ends the request at once, without a response. The quadrants
+  are reset with the top, so no late answer of that request comes, and the
+  count restarts: the first request that reaches the quadrants after the
+  reset gets the whole limit.
+- A link reset alone does not touch the request, which ends by its answer
+  or in cycle r+15 exactly as without the reset. Its response is lost if the
+  transmit side is still in reset when the response is queued, like any
+  packet not yet fully sent, and is sent otherwise. A request whose bytes
+  are offered from the first cycle after the link reset ends is timed as any
+  other.
 
 Examples
 --------

@@ -1010,3 +1010,62 @@ a metal-only change would have to cut those inputs and tie each of them
 again, from a tie cell that is not near, and their kinds and places follow
 the old logic and not the regions. A metal-only change does not use them,
 and the coverage figures do not count them.
+
+Answer time limit
+=================
+
+Release 1.3 puts a time limit on a configuration request's wait for a
+quadrant's answer, so that a quadrant that never answers cannot stall the
+command path. The behaviour at the ports is given in "Ports, registers and
+packets", section "Answer time limit": a request that a quadrant has not
+answered by cycle r+14 ends in cycle r+15 with error code 5, two cycles over
+the longest legal answer (r+12). The change is made at the top alone, in
+metal and vias, from release 1.2's spare cells. The partition, its layout and
+its sign-off stay those of release 1.2.
+
+Logic
+-----
+
+The configuration bus counts the cycles of ``WAIT_QUADRANT`` while an answer
+is missing, and at a count of 15 goes to ``RESPOND`` with ``KIND_ERROR`` and
+code 5. The count is kept in bits 6 to 3 of the response word
+(``response_data``), which ``DECODE`` clears on every path into
+``WAIT_QUADRANT`` and which nothing else writes until the answer. An error
+response sends only bits 7 to 0, which hold 5 after the count wraps to 0, and
+a write response sends no data, so the count needs no register of its own.
+The code is 5 only because the count wraps to 0 at the limit of 15: another
+limit would need the bits cleared, and more gates.
+
+No spare flop is used, because none can be clocked in metal near the command
+path. Every ungated leaf of ``clk_core`` within 1.3 mm of the configuration
+bus already drives eight sinks, the library's fanout limit, and the nets one
+level up are clock trunks, which a metal-only change must not route again.
+A spare buffer can start a new leaf only on such a trunk.
+
+The difference against release 1.2's netlist is written as a module of its
+own (``eco/answer_limit_delta.sv``), whose inputs are released nets named by
+the register pins that they reach, and whose outputs replace the nets at the
+D pins of ``state[2:1]``, ``response_kind[1:0]`` and ``response_data[6:2,0]``
+(``eco/answer_limit.bind``). In ``WAIT_QUADRANT`` the released next-state bit
+1 is 1 exactly while an answer is missing, so it stands for the missing
+answer. Synthesis maps the module onto the spare kinds alone, and the
+equivalence proof of the routed netlist against the whole patched RTL shows
+that the difference and the released logic together are the new design.
+
+Layout
+------
+
+``flow/metal_plan.py`` places each cell of the difference on the nearest free
+spare of its kind, by its distance from the registers and cells that it
+joins, and writes the connections. ``flow/metal.tcl`` applies them to release
+1.2's routed top. Every net that gains or loses a pin, the tie nets of the
+used spares among them, is routed again on Metal1 to Metal5 in a session
+that holds every other net's wiring, as release 1.2's tie nets were, so
+trunks, supplies and released nets do not move. Where the router leaves a
+fault at a used spare, the next round leaves that spare out and starts again
+from release 1.2. No cell is added, removed, moved or resized, fill
+included.
+
+The scan chains keep their lengths, since no flop is added. Setup, hold,
+slew, capacitance and antennas must be met with spares alone, and the change
+is not moved onto base layers in this release.
