@@ -17,3 +17,7 @@ SIM_PARAMETER = -G
 
 # Hold repair on the routed layout, sourced by the route stage
 export ROUTED_REPAIR := tools/routed_repair.tcl
+
+# Synthesis of a metal-only change's difference onto the spare kinds
+DELTA_SCRIPT = tools/synth_delta.tcl
+DELTA_RUN = gatesyn $(DELTA_SCRIPT)
