@@ -187,7 +187,7 @@ $(QUADRANT_VIEW_LEF): $(QUADRANT_VIEW_LIB)
 # each level takes only the difference into that level's routed database.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/atomic_writes.patch
 ECO_COPIED := rtl tb model tests designs
 ECO_QUADRANT_RTL := $(addprefix $(ECO_SRC)/,$(QUADRANT_RTL))
 ECO_PHASEMETER_RTL := $(addprefix $(ECO_SRC)/,$(PHASEMETER_RTL))
@@ -358,6 +358,13 @@ spare-coverage-phasemeter: spares-phasemeter
 
 spare-coverage: spare-coverage-quadrant spare-coverage-phasemeter
 
+# The spares that release 1.3 leaves at the top, beside release 1.2's partition
+.PHONY: metal-coverage
+metal-coverage: metal spare-coverage-quadrant
+	@mkdir -p $(CHECK_DIR)/metal
+	$(PYTHON_EXE) scripts/spare_coverage.py phasemeter $(METAL_PHASEMETER_DIR)/final/phasemeter.def $(CHECK_DIR)/metal/phasemeter_coverage.rpt \
+		--pending signoff/pending --name phasemeter_metal --used $(METAL_PHASEMETER_DIR)/metal.plan $(call spare_lefs,phasemeter)
+
 # The partition's layout with one island taken out must fail, and the
 # check must name that island
 spare-coverage-fails: spares-quadrant
@@ -366,6 +373,113 @@ spare-coverage-fails: spares-quadrant
 	$(call expect_failure,$(call spare_coverage,quadrant,$(CHECK_DIR)/spares_bad/quadrant.def,$(CHECK_DIR)/spares_bad/coverage.rpt),$(CHECK_DIR)/spares_bad/check.log)
 	@island=$$(awk '{print $$2}' $(CHECK_DIR)/spares_bad/case.log); \
 	grep "FAIL island $$island has 0 " $(CHECK_DIR)/spares_bad/check.log > /dev/null || { echo "spare-coverage-fails: island $$island was not reported"; exit 1; }
+
+# Release 1.3: the answer time limit at the top, in metal alone
+#
+# The RTL, model and testbench change of eco/answer_limit.patch goes on top
+# of release 1.1's patched copy. The logic difference against release 1.2's
+# top netlist (eco/answer_limit_delta.sv) is synthesized onto the spare
+# kinds, and flow/metal.tcl connects it to release 1.2's spares in the
+# routed top. The partition stays that of release 1.2.
+METAL_DIR := $(BUILD)/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCH := eco/answer_limit.patch
+METAL_PHASEMETER_DIR := $(METAL_DIR)/phasemeter
+METAL_PHASEMETER_RTL := $(addprefix $(METAL_SRC)/,$(PHASEMETER_RTL))
+# Layers that the change may route on, below the top metals
+METAL_LAYERS := Metal2-Metal5
+# Spare kinds that the difference may use. An island holds two of each gate
+# but one mux, XNOR, AND-OR and OR-AND, so the latter two, which synthesis
+# would take nine of, are left out to keep the change within five islands.
+SPARE_KINDS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_8 sg13g2_tielo
+
+$(METAL_SRC)/patch.sha: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_PATCH) $(ECO_PATCHES) $(ECO_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hash: $@ changed"; fi
+
+$(METAL_SRC)/applied: $(METAL_SRC)/patch.sha
+	@echo "metal: applying $(METAL_PATCH) to release 1.1's copy"
+	@rm -rf $(addprefix $(METAL_SRC)/,$(ECO_COPIED)) && mkdir -p $(METAL_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(METAL_SRC)/
+	patch -d $(METAL_SRC) -p1 --forward --no-backup-if-mismatch < $(METAL_PATCH)
+	@touch $@
+
+$(METAL_PHASEMETER_RTL): $(METAL_SRC)/applied
+
+$(METAL_SRC)/phasemeter.metal.json: $(METAL_SRC)/applied eco/design_json.py
+	$(PYTHON_EXE) eco/design_json.py $(METAL_SRC) phasemeter $@
+
+metal_env = $(call level_env,phasemeter) LEVEL_DIR=$(METAL_PHASEMETER_DIR) \
+	QUADRANT_VIEW_DIR=$(SPARE_VIEW_DIR) QUADRANT_VIEW_LIB=$(SPARE_VIEW_DIR)/quadrant_slow.lib \
+	QUADRANT_VIEW_LEF=$(SPARE_VIEW_DIR)/quadrant.lef
+
+# Synthesis of the patched RTL, for the difference's check and sign-off
+$(METAL_PHASEMETER_DIR)/synth.sha: $(METAL_SRC)/applied $(SPARE_TOP_VIEWS) FORCE
+	$(call input_hash,tools/synth.tcl $(METAL_PHASEMETER_RTL) constraints/phasemeter.func.sdc constraints/grade.tcl $(SPARE_TOP_VIEWS),$(phasemeter_SRAM_MACROS))
+
+$(METAL_PHASEMETER_DIR)/synth.v: $(METAL_PHASEMETER_DIR)/synth.sha
+	@echo "metal synth: phasemeter"
+	$(metal_env) RTL_FILES="$(METAL_PHASEMETER_RTL)" $(SYNTH_RUN) > $(METAL_PHASEMETER_DIR)/synth.log 2>&1 || { tail -20 $(METAL_PHASEMETER_DIR)/synth.log; exit 1; }
+
+# The difference on the spare kinds alone
+$(METAL_PHASEMETER_DIR)/delta.v: eco/answer_limit_delta.sv constraints/answer_limit_delta.sdc $(DELTA_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "metal delta: phasemeter"
+	SPARE_KINDS="$(SPARE_KINDS)" DELTA_TOP=answer_limit_delta DELTA_RTL=eco/answer_limit_delta.sv DELTA_SDC=constraints/answer_limit_delta.sdc DELTA_NETLIST=$@ \
+		$(DELTA_RUN) > $(METAL_PHASEMETER_DIR)/delta.log 2>&1 || { tail -20 $(METAL_PHASEMETER_DIR)/delta.log; exit 1; }
+
+# Plan and stage in rounds: spares at the router's faults are left out of
+# the next round's plan, and the stage starts again from release 1.2
+METAL_ROUNDS := 4
+metal_plan_command = $(PYTHON_EXE) flow/metal_plan.py $(SPARE_PHASEMETER_DIR)/final/phasemeter.def $(METAL_PHASEMETER_DIR)/delta.v \
+	eco/answer_limit.bind $(METAL_PHASEMETER_DIR)/synth.v $(METAL_PHASEMETER_DIR)/metal.plan $(METAL_PHASEMETER_DIR)/spare_pairs.txt \
+	$(call spare_lefs,phasemeter)
+
+$(METAL_PHASEMETER_DIR)/metal.sha: $(METAL_PHASEMETER_DIR)/delta.v $(METAL_PHASEMETER_DIR)/synth.v eco/answer_limit.bind $(SPARE_PHASEMETER_DIR)/route.odb FORCE
+	$(call input_hash,flow/metal_plan.py scripts/def_layout.py scripts/netlist.py flow/metal.tcl flow/load.tcl flow/spare_route.tcl flow/tie_routes.py constraints/phasemeter.func.sdc constraints/grade.tcl $(filter-out FORCE,$^) $(SPARE_PHASEMETER_DIR)/final/phasemeter.def $(SPARE_TOP_VIEWS),$(METAL_LAYERS) $(METAL_ROUNDS))
+
+$(METAL_PHASEMETER_DIR)/route.odb: $(METAL_PHASEMETER_DIR)/metal.sha
+	@echo "metal: phasemeter"
+	@rm -f $(METAL_PHASEMETER_DIR)/metal_avoid.txt $(METAL_PHASEMETER_DIR)/metal_faulty.txt; touch $(METAL_PHASEMETER_DIR)/metal_avoid.txt
+	@for round in $$(seq 1 $(METAL_ROUNDS)); do \
+		echo "metal: round $$round"; \
+		METAL_AVOID=$(METAL_PHASEMETER_DIR)/metal_avoid.txt $(metal_plan_command) > $(METAL_PHASEMETER_DIR)/plan_$$round.log 2>&1 || { tail -20 $(METAL_PHASEMETER_DIR)/plan_$$round.log; exit 1; }; \
+		grep "^metal_plan:" $(METAL_PHASEMETER_DIR)/plan_$$round.log; \
+		rm -f $(METAL_PHASEMETER_DIR)/metal_faulty.txt; \
+		if $(metal_env) STAGE_INPUT=$(SPARE_PHASEMETER_DIR)/route.odb METAL_PLAN=$(METAL_PHASEMETER_DIR)/metal.plan METAL_LAYERS=$(METAL_LAYERS) \
+			$(PNR_RUN) flow/metal.tcl > $(METAL_PHASEMETER_DIR)/metal_$$round.log 2>&1; then \
+			grep -E "^metal:" $(METAL_PHASEMETER_DIR)/metal_$$round.log; cp $(METAL_PHASEMETER_DIR)/metal_$$round.log $(METAL_PHASEMETER_DIR)/metal.log; break; \
+		fi; \
+		grep -E "^metal:|ERROR|Error" $(METAL_PHASEMETER_DIR)/metal_$$round.log | tail -8; \
+		if [ ! -s $(METAL_PHASEMETER_DIR)/metal_faulty.txt ] || [ $$round -eq $(METAL_ROUNDS) ]; then exit 1; fi; \
+		cat $(METAL_PHASEMETER_DIR)/metal_faulty.txt >> $(METAL_PHASEMETER_DIR)/metal_avoid.txt; \
+	done
+	$(PYTHON_EXE) flow/route_changes.py $(SPARE_PHASEMETER_DIR)/final/phasemeter.def $(METAL_PHASEMETER_DIR)/final/phasemeter.def \
+		$(METAL_PHASEMETER_DIR)/changed_nets.txt > $(METAL_PHASEMETER_DIR)/route_changes.log 2>&1 || { tail -20 $(METAL_PHASEMETER_DIR)/route_changes.log; exit 1; }
+	@tail -3 $(METAL_PHASEMETER_DIR)/route_changes.log
+
+$(METAL_PHASEMETER_DIR)/final/phasemeter.def $(METAL_PHASEMETER_DIR)/final/phasemeter.v $(METAL_PHASEMETER_DIR)/spare_pairs.txt \
+	$(METAL_PHASEMETER_DIR)/metal.plan: $(METAL_PHASEMETER_DIR)/route.odb ;
+
+$(METAL_PHASEMETER_DIR)/final/phasemeter.gds: $(METAL_PHASEMETER_DIR)/route.odb scripts/stream_gds.py $(SPARE_VIEW_DIR)/quadrant.lef $(SPARE_QUADRANT_DIR)/final/quadrant.gds
+	@echo "metal gds: phasemeter"
+	$(metal_env) $(PYTHON_EXE) scripts/stream_gds.py $(METAL_PHASEMETER_DIR)/final/phasemeter.def $@ $(SPARE_VIEW_DIR)/quadrant.lef $(SPARE_QUADRANT_DIR)/final/quadrant.gds > $(METAL_PHASEMETER_DIR)/gds.log 2>&1 || { tail -20 $(METAL_PHASEMETER_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(METAL_PHASEMETER_DIR)/gds.log
+
+# The checks read the partition of release 1.2 beside the changed top
+$(METAL_DIR)/quadrant: | $(SPARE_QUADRANT_DIR)/route.odb
+	@mkdir -p $(METAL_DIR)
+	ln -sfn ../spares/quadrant $@
+
+# The netlist for the equivalence proof, the used spare flops named as the
+# patched netlist's registers
+$(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v: $(METAL_PHASEMETER_DIR)/final/phasemeter.v $(METAL_PHASEMETER_DIR)/spare_pairs.txt scripts/pair_spares.py
+	$(PYTHON_EXE) scripts/pair_spares.py $< $(METAL_PHASEMETER_DIR)/spare_pairs.txt $@
+
+.PHONY: metal-source metal
+metal-source: $(METAL_SRC)/applied $(METAL_SRC)/phasemeter.metal.json
+metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v $(METAL_DIR)/quadrant
 
 # Layers of the clock trunks in a routed layout
 .PHONY: clock-trunks-quadrant clock-trunks-phasemeter clock-trunks-fails
@@ -473,8 +587,12 @@ equivalence-phasemeter: $(PHASEMETER_DIR)/place.odb
 equivalence-routed-quadrant:
 	$(call level_env,quadrant) $(EQUIVALENCE_JOB) quadrant $(QUADRANT_DIR)/final/quadrant.v $(QUADRANT_DIR)/equivalence_routed $(QUADRANT_RTL)
 
+# A metal-only change names the netlist whose used spare flops carry the
+# registers' names
+EQUIVALENCE_NETLIST ?= $(PHASEMETER_DIR)/final/phasemeter.v
+
 equivalence-routed-phasemeter:
-	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(PHASEMETER_DIR)/final/phasemeter.v $(PHASEMETER_DIR)/equivalence_routed $(PHASEMETER_RTL) $(PARTITION_RTL)
+	$(call level_env,phasemeter) $(EQUIVALENCE_JOB) phasemeter $(EQUIVALENCE_NETLIST) $(PHASEMETER_DIR)/equivalence_routed $(PHASEMETER_RTL) $(PARTITION_RTL)
 
 # One gate swapped deep in the cone of a mixer product bit must fail the
 # proof, and the checker must name that gate
@@ -495,13 +613,16 @@ equivalence-fails:
 SIGNOFF_OUT := $(BUILD)/ci
 SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: ci ci-function ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-layout ci-early
+.PHONY: ci ci-function ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal ci-layout ci-early
 ci: ci-function ci-layout ci-early fir-bench
 	@echo "ci: passed"
 
 # The levels' function checks are independent, so make -j runs them side by
 # side, those of the patched RTL of release 1.1 too
-ci-function: ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco
+ci-function: ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal
+
+ci-function-phasemeter-metal: metal-source
+	signoff run signoff/phasemeter_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_metal_function
 
 ci-function-quadrant-eco: eco-source
 	signoff run signoff/quadrant_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_eco_function
@@ -663,8 +784,17 @@ eco-checks-fails: eco eco-source handoff-1.1
 spare-checks: spares eco-source
 	$(SPARE_MAKE) project-checks
 
-spare-checks-fails: spares eco-source handoff
-	$(SPARE_MAKE) project-checks-fails scan-shift-spare-fails
+spare-checks-fails: spares eco-source handoff-1.2
+	$(SPARE_MAKE) project-checks-fails scan-shift-spare-fails HANDOFF=$(HANDOFF_1_2)
+
+# The project's checks on release 1.3: the changed top beside release 1.2's
+# partition, and the patched RTL
+.PHONY: metal-checks metal-checks-fails
+metal-checks: metal metal-source
+	$(METAL_MAKE) project-checks
+
+metal-checks-fails: metal metal-source handoff
+	$(METAL_MAKE) project-checks-fails scan-shift-spare-fails
 
 # Sign-off runs
 #
@@ -705,6 +835,11 @@ phasemeter_spares_SIGNOFF_FILES = $(ECO_SRC)/phasemeter.eco.json $(ECO_PHASEMETE
 	$(SPARE_TOP_VIEWS) $(SPARE_QUADRANT_DIR)/final/quadrant.gds $(SIGNOFF_FULL)/quadrant_spares/report.json \
 	$(ECO_PHASEMETER_DIR)/final/phasemeter.def
 
+phasemeter_metal_SIGNOFF_FILES = $(METAL_SRC)/phasemeter.metal.json $(METAL_PHASEMETER_DIR)/synth.v \
+	$(METAL_PHASEMETER_DIR)/final/phasemeter.def $(METAL_PHASEMETER_DIR)/final/phasemeter.gds \
+	$(SPARE_TOP_VIEWS) $(SPARE_QUADRANT_DIR)/final/quadrant.gds $(SIGNOFF_FULL)/quadrant_spares/report.json \
+	$(SPARE_PHASEMETER_DIR)/final/phasemeter.def
+
 # signoff-NAME runs the whole sign-off of signoff/NAME.toml with
 # SIGNOFF_FLAGS (--record, say), release-NAME its release bars. A top's run
 # needs its partition's report, which the partition's run writes.
@@ -720,7 +855,7 @@ $$(SIGNOFF_FULL)/$(1)/report.json: $$($(1)_SIGNOFF_FILES)
 	signoff run signoff/$(1).toml -j $$(THREADS) --out $$(SIGNOFF_FULL)/$(1)
 endef
 
-SIGNOFF_CONFIGURATIONS := quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares
+SIGNOFF_CONFIGURATIONS := quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares phasemeter_metal
 $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 
 # Sign-off of release 1.2 from a clean checkout: the layouts of release 1.0,
@@ -730,8 +865,16 @@ $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 .PHONY: signoff signoff-earlier
 signoff:
 	$(MAKE) signoff-quadrant_spares SIGNOFF_FLAGS=--record
-	$(MAKE) signoff-phasemeter_spares SIGNOFF_FLAGS=--record
+	$(MAKE) signoff-phasemeter_metal SIGNOFF_FLAGS=--record
 	$(MAKE) handoff
+	$(MAKE) metal-checks metal-checks-fails metal-coverage spare-coverage-fails
+
+# Sign-off of release 1.2: both spare levels, the project's checks on them
+# and release 1.2's hand-off
+signoff-1.2:
+	$(MAKE) signoff-quadrant_spares
+	$(MAKE) signoff-phasemeter_spares
+	$(MAKE) handoff-1.2
 	$(MAKE) spare-checks spare-checks-fails spare-coverage spare-coverage-fails
 
 # Sign-off of the earlier releases: release 1.0 at both levels, then release
@@ -760,22 +903,29 @@ export STA_RUN
 
 .PHONY: handoff handoff-levels handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
 
-# The hand-off is that of release 1.2, the layouts with their spares, with
-# the checks on the patched RTL; handoff-1.1 gives release 1.1's in a folder
-# of its own. The top's hand-off goes on after a check of the partition's
-# fails.
+# The hand-off is that of release 1.3, the top after its metal-only change
+# with the partition of release 1.2, with the checks on the patched RTL;
+# handoff-1.2 and handoff-1.1 give the earlier releases in folders of their
+# own. The top's hand-off goes on after a check of the partition's fails.
 HANDOFF_1_1 := $(BUILD)/handoff_1_1
+HANDOFF_1_2 := $(BUILD)/handoff_1_2
 ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/eco \
 	CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=1.1 RELEASE_LAYOUT="The layouts are release 1.0's after the ECO of eco/."
 SPARE_MAKE = $(MAKE) BUILD=$(SPARE_DIR) RTL_DIR=$(ECO_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/spares \
 	CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=1.2 RELEASE_LAYOUT="The layouts are release 1.1's with islands of spare cells in their fill space."
+METAL_MAKE = $(MAKE) BUILD=$(METAL_DIR) RTL_DIR=$(METAL_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/metal \
+	CHECK_LAYOUTS= CHECK_HANDOFF= EQUIVALENCE_NETLIST=$(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v \
+	RELEASE=1.3 RELEASE_LAYOUT="The top is release 1.2's after the metal-only change of the answer time limit, and the partition is release 1.2's."
 export RELEASE RELEASE_LAYOUT
 
-.PHONY: handoff-1.1
-handoff: spares eco-source
-	$(SPARE_MAKE) handoff-levels
+.PHONY: handoff-1.1 handoff-1.2
+handoff: metal metal-source
+	$(METAL_MAKE) handoff-levels
+
+handoff-1.2: spares eco-source
+	$(SPARE_MAKE) HANDOFF=$(HANDOFF_1_2) handoff-levels
 
 handoff-1.1: eco eco-source
 	$(ECO_MAKE) HANDOFF=$(HANDOFF_1_1) handoff-levels

@@ -51,7 +51,7 @@ def main():
     for block in text[start:end].split(";")[1:]:
         match = re.search(r"-\s+(\S+)", block)
         if match:
-            blocks[match.group(1)] = block
+            blocks[match.group(1).replace("\\", "")] = block
     failures = []
     script = ["# Tie nets' wiring, written by flow/tie_routes.py from " + routed_path,
               "set block [ord::get_db_block]", "set tech [[ord::get_db] getTech]", "set encoder [odb::new_dbWireEncoder]"]

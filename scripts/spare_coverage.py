@@ -1,6 +1,6 @@
 # Spare coverage
 
-"""Usage: spare_coverage.py LEVEL DEF REPORT [--pending FILE --name NAME] LEF..."""
+"""Usage: spare_coverage.py LEVEL DEF REPORT [--pending FILE --name NAME] [--used PLAN] LEF..."""
 
 import os
 import re
@@ -26,34 +26,48 @@ FIX_FLOPS = 8
 CAP = 0.03
 
 
+ITEMS = ("control_radius", "datapath_radius", "fix_radius")
+
+
 def pending_items(path, name):
-    """Items of spare_coverage:NAME:ITEM rows in a pending file."""
+    """Items of the NAME_ITEM rows in a pending file."""
     items = {}
     with open(path) as handle:
         for line in handle:
             words = line.split(None, 1)
             if not words or words[0].startswith("#"):
                 continue
-            parts = words[0].split(":")
-            if len(parts) == 3 and parts[0] == "spare_coverage" and parts[1] == name:
-                items[parts[2]] = words[1].strip() if len(words) > 1 else ""
+            for item in ITEMS:
+                if words[0] == f"{name}_{item}":
+                    items[item] = words[1].strip() if len(words) > 1 else ""
     return items
+
+
+def used_spares(path):
+    """Spares that a metal-only change's plan uses."""
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "use":
+                used.add(words[1])
+    if not used:
+        raise SystemExit(f"spare_coverage: FAIL {path} uses no spares")
+    return used
 
 
 def main():
     arguments = sys.argv[1:]
     pending = {}
-    for option in ("--pending", "--name"):
+    for option in ("--pending", "--name", "--used"):
         if option in arguments:
             index = arguments.index(option)
             pending[option] = arguments[index + 1]
             del arguments[index:index + 2]
     if ("--pending" in pending) != ("--name" in pending):
         raise SystemExit("spare_coverage: FAIL --pending and --name go together")
+    used = used_spares(pending.pop("--used")) if "--used" in pending else set()
     open_items = pending_items(pending["--pending"], pending["--name"]) if pending else {}
-    unknown = set(open_items) - {"control_radius", "datapath_radius", "fix_radius"}
-    if unknown:
-        raise SystemExit(f"spare_coverage: FAIL unknown pending items {sorted(unknown)}")
     level, def_path, report_path = arguments[:3]
     sys.argv = [sys.argv[0]] + arguments
     radius = {"control": float(os.environ["SPARE_RADIUS_CONTROL"]),
@@ -63,9 +77,17 @@ def main():
     shortfalls = {}
     lines = []
 
+    # Spares that a change has used leave their island's mix
     islands = defaultdict(list)
+    taken = defaultdict(Counter)
+    missing = used - set(layout.cells)
+    if missing:
+        failures.append(f"used spares not in the layout: {', '.join(sorted(missing))}")
     for name, cell in layout.cells.items():
         match = def_layout.SPARE_NAME.match(name)
+        if match and name in used:
+            taken[match.group(1)][match.group(2)] += 1
+            continue
         if match:
             island, kind, serial = match.groups()
             if KIND_MASTER.get(kind) != cell["master"]:
@@ -82,7 +104,7 @@ def main():
         for number in range(last + 1):
             islands.setdefault(f"i{number:02d}", [])
 
-    lines.append(f"spare_coverage: {level}, {len(islands)} islands")
+    lines.append(f"spare_coverage: {level}, {len(islands)} islands" + (f", {len(used)} spares used" if used else ""))
     lines.append("island  centre_x  centre_y  width  height  " + " ".join(MIX))
     spares = defaultdict(list)
     for island in sorted(islands):
@@ -91,7 +113,8 @@ def main():
         if not members:
             lines.append(f"{island:6s}  {'-':>8s}  {'-':>8s}  {'-':>5s}  {'-':>6s}  " + " ".join(f"{0:>{len(kind)}d}" for kind in MIX))
             for kind, wanted in MIX.items():
-                failures.append(f"island {island} has 0 {kind}, the mix has {wanted}")
+                if wanted - taken[island][kind] > 0:
+                    failures.append(f"island {island} has 0 {kind}, the mix has {wanted - taken[island][kind]}")
             continue
         xs = [cell["x"] for kind, name, cell in members] + [cell["x"] + cell["w"] for kind, name, cell in members]
         ys = [cell["y"] for kind, name, cell in members] + [cell["y"] + cell["h"] for kind, name, cell in members]
@@ -99,6 +122,7 @@ def main():
         lines.append(f"{island:6s}  {centre[0]:8.1f}  {centre[1]:8.1f}  {max(xs) - min(xs):5.1f}  {max(ys) - min(ys):6.1f}  "
                      + " ".join(f"{counts.get(kind, 0):>{len(kind)}d}" for kind in MIX))
         for kind, wanted in MIX.items():
+            wanted -= taken[island][kind]
             if counts.get(kind, 0) < wanted:
                 failures.append(f"island {island} has {counts.get(kind, 0)} {kind}, the mix has {wanted}")
         for kind, name, cell in members:
@@ -176,7 +200,7 @@ def main():
         if item in open_items:
             match = re.match(r"([0-9.]+) um at most\b", open_items[item])
             if not match:
-                failures.append(f"the pending row spare_coverage:{pending['--name']}:{item} does not start with its bound, N um at most")
+                failures.append(f"the pending row {pending['--name']}_{item} does not start with its bound, N um at most")
             else:
                 bound = float(match.group(1))
         for distance, text in entries:
@@ -187,7 +211,7 @@ def main():
             else:
                 failures.append(text)
     for item in sorted(set(open_items) - set(shortfalls)):
-        failures.append(f"the pending row spare_coverage:{pending['--name']}:{item} has nothing under it")
+        failures.append(f"the pending row {pending['--name']}_{item} has nothing under it")
     for failure in failures:
         lines.append(f"spare_coverage: FAIL {failure}")
     verdict = "FAIL" if failures else ("OPEN" if shortfalls else "PASS")
