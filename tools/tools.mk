@@ -21,3 +21,9 @@ export ROUTED_REPAIR := tools/routed_repair.tcl
 # Synthesis of a metal-only change's difference onto the spare kinds
 DELTA_SCRIPT = tools/synth_delta.tcl
 DELTA_RUN = gatesyn $(DELTA_SCRIPT)
+
+# Simulator options: registers from 0 as in sign-off's runs, a define and an
+# include folder
+SIM_ZERO_START = --x-initial 0
+SIM_DEFINE = +define+
+SIM_INCDIR = +incdir+
