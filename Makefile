@@ -441,7 +441,8 @@ $(METAL_PHASEMETER_DIR)/metal.sha: $(METAL_PHASEMETER_DIR)/delta.v $(METAL_PHASE
 
 $(METAL_PHASEMETER_DIR)/route.odb: $(METAL_PHASEMETER_DIR)/metal.sha
 	@echo "metal: phasemeter"
-	@rm -f $(METAL_PHASEMETER_DIR)/metal_avoid.txt $(METAL_PHASEMETER_DIR)/metal_faulty.txt; touch $(METAL_PHASEMETER_DIR)/metal_avoid.txt
+	@rm -f $(METAL_PHASEMETER_DIR)/metal_avoid.txt $(METAL_PHASEMETER_DIR)/metal_faulty.txt $(METAL_PHASEMETER_DIR)/plan_*.log $(METAL_PHASEMETER_DIR)/metal_[0-9]*.log
+	@touch $(METAL_PHASEMETER_DIR)/metal_avoid.txt
 	@for round in $$(seq 1 $(METAL_ROUNDS)); do \
 		echo "metal: round $$round"; \
 		METAL_AVOID=$(METAL_PHASEMETER_DIR)/metal_avoid.txt $(metal_plan_command) > $(METAL_PHASEMETER_DIR)/plan_$$round.log 2>&1 || { tail -20 $(METAL_PHASEMETER_DIR)/plan_$$round.log; exit 1; }; \
@@ -476,6 +477,39 @@ $(METAL_DIR)/quadrant: | $(SPARE_QUADRANT_DIR)/route.odb
 # patched netlist's registers
 $(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v: $(METAL_PHASEMETER_DIR)/final/phasemeter.v $(METAL_PHASEMETER_DIR)/spare_pairs.txt scripts/pair_spares.py
 	$(PYTHON_EXE) scripts/pair_spares.py $< $(METAL_PHASEMETER_DIR)/spare_pairs.txt $@
+
+# The answer time limit's runs force the quadrants' answer pins, so they
+# are built into a bench of their own. They must pass on the patched RTL and
+# each fail on release 1.2's.
+ANSWER_RUNS := answer_silent answer_limit answer_broadcast answer_late answer_reset
+ANSWER_BENCH_DIR := $(BUILD)/answer_bench
+SRAM_BENCH_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(SRAM_MODELS)/$(macro).v)
+
+# Run every answer run on one RTL; $(1) names it, $(2) is its folder, $(3)
+# the outcome that each run must have
+define answer_bench
+	@mkdir -p $(ANSWER_BENCH_DIR)/$(1)
+	@printf '%s\n' $(SRAM_BENCH_MODELS) $(addprefix $(2)/,$(ALL_RTL:$(RTL_DIR)/%=rtl/%)) $(METAL_SRC)/tb/phasemeter_tb.sv > $(ANSWER_BENCH_DIR)/$(1)/files.f
+	@failed=0; \
+	for run in $(ANSWER_RUNS); do \
+		log=$(ANSWER_BENCH_DIR)/$(1)/$$run.log; \
+		timeout 600 $(SIM_RUN) phasemeter_tb $(ANSWER_BENCH_DIR)/$(1)/files.f $(SIM_ZERO_START) $(SIM_DEFINE)ANSWER_PINS \
+			$(SIM_INCDIR)$(METAL_SRC)/tb +test=$$run > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log; then outcome=PASS; else outcome=FAIL; fi; \
+		echo "answer-bench: $(1) $$run $$outcome (exit status $$status), log $$log"; \
+		[ $$outcome = $(3) ] || failed=1; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: answer-bench answer-bench-fails
+answer-bench: metal-source
+	$(call answer_bench,release_1_3,$(METAL_SRC),PASS)
+
+answer-bench-fails: metal-source
+	$(call answer_bench,release_1_2,$(ECO_SRC),FAIL)
 
 .PHONY: metal-source metal
 metal-source: $(METAL_SRC)/applied $(METAL_SRC)/phasemeter.metal.json
@@ -524,6 +558,15 @@ spare-pictures: spares
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(SPARE_QUADRANT_DIR)/final/quadrant.def runs/images/spares_quadrant.png --mark '^spare_' --width 400
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(SPARE_PHASEMETER_DIR)/final/phasemeter.def runs/images/spares_phasemeter.png --lef $(SPARE_VIEW_DIR)/quadrant.lef --mark '^spare_' --width 800
+
+# The used spares of release 1.3 and the wiring of the nets that it routed
+.PHONY: metal-pictures
+metal-pictures: metal
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(METAL_PHASEMETER_DIR)/final/phasemeter.def runs/images/metal_phasemeter.png \
+		--lef $(SPARE_VIEW_DIR)/quadrant.lef --only-nets $(METAL_PHASEMETER_DIR)/route_nets.txt \
+		--mark "^($$(awk '$$1 == "use" {print $$2}' $(METAL_PHASEMETER_DIR)/metal.plan | paste -sd'|'))$$" --around 60 --width 900
+	@rm -f runs/images/metal_phasemeter.nets.def
 
 # Checks of the placed floorplan
 check_env = $(call level_env,$(1)) STAGE_INPUT=$(2) CHECK_UTILIZATION=$(if $(filter quadrant,$(1)),$(QUADRANT_UTILIZATION),$(TOP_UTILIZATION))
@@ -614,7 +657,7 @@ SIGNOFF_OUT := $(BUILD)/ci
 SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: ci ci-function ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal ci-layout ci-early
-ci: ci-function ci-layout ci-early fir-bench
+ci: ci-function ci-layout ci-early fir-bench answer-bench answer-bench-fails
 	@echo "ci: passed"
 
 # The levels' function checks are independent, so make -j runs them side by
@@ -867,7 +910,7 @@ signoff:
 	$(MAKE) signoff-quadrant_spares SIGNOFF_FLAGS=--record
 	$(MAKE) signoff-phasemeter_metal SIGNOFF_FLAGS=--record
 	$(MAKE) handoff
-	$(MAKE) metal-checks metal-checks-fails metal-coverage spare-coverage-fails
+	$(MAKE) metal-checks metal-checks-fails metal-coverage spare-coverage-fails answer-bench answer-bench-fails
 
 # Sign-off of release 1.2: both spare levels, the project's checks on them
 # and release 1.2's hand-off

@@ -1,20 +1,3 @@
-diff -ruN a/designs/phasemeter.json final_src/b/designs/phasemeter.json
---- a/designs/phasemeter.json
-+++ b/designs/phasemeter.json
-@@ -90,7 +90,12 @@
-       "+test=open_loop",
-       "+test=frame_data",
-       "+test=code_reads",
--      "+test=wide_registers"
-+      "+test=wide_registers",
-+      "+test=answer_silent",
-+      "+test=answer_limit",
-+      "+test=answer_broadcast",
-+      "+test=answer_late",
-+      "+test=answer_reset"
-     ]
-   },
-   "spec": "doc/plan.rst",
 diff -ruN a/model/control.py final_src/b/model/control.py
 --- a/model/control.py
 +++ b/model/control.py
@@ -81,66 +64,12 @@ diff -ruN a/rtl/phasemeter/config_bus.sv final_src/b/rtl/phasemeter/config_bus.s
            end
          end
  
-diff -ruN a/tb/phasemeter_tb.sv final_src/b/tb/phasemeter_tb.sv
---- a/tb/phasemeter_tb.sv
-+++ b/tb/phasemeter_tb.sv
-@@ -210,6 +210,9 @@
-   bit allow_cut = 1'b0;
-   int expected_length = 0;
-   byte unsigned responses [$][$];
-+  longint response_starts [$];
-+  longint packet_start = 0;
-+  longint response_start = -1;
-   int frames = 0;
-   int cut_packets = 0;
-   int last_counter = -1;
-@@ -244,6 +247,7 @@
-     end
-     if (packet_body[0] != 8'hA0) begin
-       responses.push_back(payload);
-+      response_starts.push_back(packet_start);
-       return;
-     end
-     for (int w = 0; w < FRAME_WORDS; w++) begin
-@@ -299,6 +303,7 @@
-           in_packet = 1'b1;
-           escaped = 1'b0;
-           packet_body.delete();
-+          packet_start = cycle;
-         end else if (!in_packet) begin
-           fail($sformatf("byte %02h outside a packet", link_tx_data));
-         end else if (link_tx_data == 8'h7D) begin
-@@ -339,12 +344,18 @@
-       end
-     end
-     response = responses.pop_front();
-+    response_start = response_starts.pop_front();
-   endtask
- 
-   task automatic check_response(input logic [15:0] address, input byte unsigned kind,
-                                 input logic [31:0] value, input bit check_value);
-     byte unsigned response [$];
-     wait_response(response);
-+    check_packet(response, address, kind, value, check_value);
-+  endtask
+diff -ruN a/tb/phasemeter_answer.svh final_src/b/tb/phasemeter_answer.svh
+--- a/tb/phasemeter_answer.svh
++++ b/tb/phasemeter_answer.svh
+@@ -0,0 +1,413 @@
++// Answer time limit runs of the phasemeter testbench
 +
-+  task automatic check_packet(input byte unsigned response [$], input logic [15:0] address,
-+                              input byte unsigned kind, input logic [31:0] value, input bit check_value);
-     if (response.size() == 0) return;
-     if (response[0] != kind || response[1] != address[15:8] || response[2] != address[7:0]) begin
-       fail($sformatf("response %02h for %04h, expected %02h (error code %0d)", response[0],
-@@ -695,6 +706,7 @@
-     if (responses.size() != 0)
-       fail($sformatf("%0d response(s) sent after the link reset cut them", responses.size()));
-     responses.delete();
-+    response_starts.delete();
- 
-     $display("commands after the reset");
-     read_reg(16'h0003, 32'h7E7E_7E7E);
-@@ -1573,6 +1585,418 @@
-     read_reg(16'h2002, 32'h0000_0888);
-   endtask
- 
 +  // Quadrant answers
 +
 +  // Force cfg_done and cfg_error at the top to make a quadrant silent, since
@@ -552,27 +481,96 @@ diff -ruN a/tb/phasemeter_tb.sv final_src/b/tb/phasemeter_tb.sv
 +    end
 +    fail("no answer cycle outside a readout burst during the link reset");
 +  endtask
+diff -ruN a/tb/phasemeter_tb.sv final_src/b/tb/phasemeter_tb.sv
+--- a/tb/phasemeter_tb.sv
++++ b/tb/phasemeter_tb.sv
+@@ -210,6 +210,9 @@
+   bit allow_cut = 1'b0;
+   int expected_length = 0;
+   byte unsigned responses [$][$];
++  longint response_starts [$];
++  longint packet_start = 0;
++  longint response_start = -1;
+   int frames = 0;
+   int cut_packets = 0;
+   int last_counter = -1;
+@@ -244,6 +247,7 @@
+     end
+     if (packet_body[0] != 8'hA0) begin
+       responses.push_back(payload);
++      response_starts.push_back(packet_start);
+       return;
+     end
+     for (int w = 0; w < FRAME_WORDS; w++) begin
+@@ -299,6 +303,7 @@
+           in_packet = 1'b1;
+           escaped = 1'b0;
+           packet_body.delete();
++          packet_start = cycle;
+         end else if (!in_packet) begin
+           fail($sformatf("byte %02h outside a packet", link_tx_data));
+         end else if (link_tx_data == 8'h7D) begin
+@@ -339,12 +344,18 @@
+       end
+     end
+     response = responses.pop_front();
++    response_start = response_starts.pop_front();
+   endtask
+ 
+   task automatic check_response(input logic [15:0] address, input byte unsigned kind,
+                                 input logic [31:0] value, input bit check_value);
+     byte unsigned response [$];
+     wait_response(response);
++    check_packet(response, address, kind, value, check_value);
++  endtask
++
++  task automatic check_packet(input byte unsigned response [$], input logic [15:0] address,
++                              input byte unsigned kind, input logic [31:0] value, input bit check_value);
+     if (response.size() == 0) return;
+     if (response[0] != kind || response[1] != address[15:8] || response[2] != address[7:0]) begin
+       fail($sformatf("response %02h for %04h, expected %02h (error code %0d)", response[0],
+@@ -695,6 +706,7 @@
+     if (responses.size() != 0)
+       fail($sformatf("%0d response(s) sent after the link reset cut them", responses.size()));
+     responses.delete();
++    response_starts.delete();
+ 
+     $display("commands after the reset");
+     read_reg(16'h0003, 32'h7E7E_7E7E);
+@@ -1573,6 +1585,12 @@
+     read_reg(16'h2002, 32'h0000_0888);
+   endtask
+ 
++`ifdef ANSWER_PINS
++  // The answer time limit runs force the quadrants' answer pins, so they
++  // are built only into a bench of their own
++  `include "phasemeter_answer.svh"
++`endif
 +
    initial begin
      void'($value$plusargs("period_ns=%f", period_ns));
      void'($value$plusargs("test=%s", test_name));
-@@ -1586,6 +2010,7 @@
+@@ -1586,6 +1604,9 @@
      $readmemh("tests/cases/telemetry_expect.hex", telemetry_expect);
      for (int q = 0; q < 4; q++) adc_ch[q] = '0;
      $display("phasemeter_tb: test %s, clk_core period %0.3f ns", test_name, period_ns);
++`ifdef ANSWER_PINS
 +    link_spread = int'($ceil(LINK_PERIOD / period_ns));
++`endif
      start_up();
  
      case (test_name)
-@@ -1601,6 +2026,11 @@
+@@ -1601,6 +1622,13 @@
        "frame_data": frame_data_run();
        "code_reads": code_reads_run();
        "wide_registers": wide_registers_run();
++`ifdef ANSWER_PINS
 +      "answer_silent": answer_silent_run();
 +      "answer_limit": answer_limit_run();
 +      "answer_broadcast": answer_broadcast_run();
 +      "answer_late": answer_late_run();
 +      "answer_reset": answer_reset_run();
++`endif
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
