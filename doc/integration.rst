@@ -283,6 +283,20 @@ that find the 256-word buffer full are dropped and counted. A response can
 wait behind a full buffer of frames, about 4,200 bytes or 110 us, so your
 timeout must be longer than that.
 
+From release 1.3 the core puts its own time limit on a quadrant's answer
+("Ports, registers and packets", section "Answer time limit"). A request to a
+quadrant, or a broadcast, that the quadrant leaves unanswered for 15 core
+cycles ends with ``8F AH AL 05 CH CL``. Error code 5 means that the quadrant
+is out of order, and the core keeps no record of it. Address that quadrant
+again only after a core reset (``rst_core_n``), because its late answer can
+end a later request to it with the wrong outcome. After a code 5 to 0xF,
+which does not tell you which quadrant missed, address no quadrant until a
+core reset. Requests to the top's registers and coefficients, and after a
+code 5 to one quadrant to the other three, go on as before. If a link reset
+loses the response to a request to a quadrant or to 0xF, treat it as a code
+5. Release 1.2 and earlier have no such limit, and a silent quadrant stalls
+their command path until a core reset.
+
 Configuration registers
 =======================
 
@@ -797,7 +811,21 @@ To use a spare, follow the procedure for metal-only changes in the flow
 notes: cut its inputs from the tie net, take the clock from an ungated leaf
 of its own clock and the reset and scan enable from the flop whose leaf it
 shares, stitch it into that flop's chain after it, and route only the
-changed nets.
+changed nets. Note that at the top every ungated leaf of ``clk_core`` within
+1.3 mm of the command path already drives eight sinks, the fanout limit, and
+the nets above the leaf buffers are clock trunks. A spare flop there has no
+leaf to join in metal alone, so count in idle register bits where you can,
+as release 1.3 does.
+
+Release 1.3 uses 31 of the top's spares for the answer time limit, in
+islands i11, i12, i14, i17, i20, i21, i24 and i42 around the configuration
+bus: 10 inverters, 9 NAND, 5 NOR, 4 mux and 3 XNOR gates, and no flop, clock
+gate or buffer. Their names are in ``runs/answer_limit_release_1_3.rst``.
+Take them out of the ``spare_*`` pattern in your fault list and scan audit,
+since they are working logic. The top keeps 989 spares and ties, of which 102
+flops, and the chains keep their lengths: 1,616, 1,617 and 1,650 flops in the
+top's core chains, 128 in its link chain, and 721 or 786 in each of the
+partitions' chains.
 
 Power
 =====

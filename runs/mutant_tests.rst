@@ -289,3 +289,77 @@ because its bench did not change. From an unknown start the existing
 quadrant ``lock`` run already fails in the simulator's four-state mode on
 the real RTL (unknown lock and saturation flags), which was not looked into
 here.
+
+Answer time limit (release 1.3)
+-------------------------------
+
+The runs ``answer_silent``, ``answer_limit``, ``answer_broadcast``,
+``answer_late`` and ``answer_reset`` were written from the specification's
+section "Answer time limit" and tested against hand-made mutants of the new
+lines of the configuration bus, each in its own copy of the patched RTL,
+with all runs of the top in the simulator (``--x-initial 0``). The change's
+first form counted in a register of its own (``wait_count``), and the
+released form counts in bits 6 to 3 of the response word. Mutants 1 to 23
+are of the first form, 24 to 34 of the released one. Every run passes on
+both forms without a mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 1, 2
+     - limit 14, limit 0
+     - four or all five new runs, 2 also by eleven old ones
+   * - 3
+     - ``==`` to ``>=`` on the limit
+     - none (equivalent, below)
+   * - 4 to 11
+     - ``>`` on the limit, codes 4 and 7, kind READ or WRITE or unchanged,
+       state IDLE or DECODE on the limit
+     - all five new runs
+   * - 12 to 16
+     - count held instead of cleared, cleared to 1, steps of 2, counting in
+       DECODE too, counting in RESPOND
+     - four or five new runs, 12 also by the old ones
+   * - 17, 18
+     - counting in every state but DECODE, count without a reset
+     - none (equivalent, below)
+   * - 19 to 23
+     - limit tested before the answer, code from the read data, a refusal's
+       code over code 5, no limit for a broadcast, a limit only for a
+       broadcast
+     - 19, 20 and 23 by three or four new runs, 21 and 22 by
+       ``answer_broadcast`` alone
+   * - 24 to 31
+     - limit 14 (code 0x7D), limit compared one count early, bit 2 or bit 0
+       of the code not set, limit tested before the answer, kind READ, count
+       not cleared in DECODE, IDLE on the limit
+     - four or five new runs each, 30 also by every old run but
+       ``reset_response``
+   * - 32 to 34
+     - count in steps of 2, limit on three count bits (7),
+       ``WAIT_COEFFICIENT`` on the limit
+     - all five new runs
+
+Mutant 3 cannot differ, since a 4-bit count is never above 15. Mutants 17
+and 18 change the count only outside ``WAIT_QUADRANT``, which is entered
+only from ``DECODE``, where the count is 0 in both forms, so no port can
+tell them apart. A bounded check of the configuration bus found no output
+difference within 40 cycles of reset, and an induction did not close, so
+the arguments rest on reasoning, not on a proof. All three are mutants of
+the first form; no mutant of the released form survives.
+
+The runs force the quadrants' answer pins at the top, which sign-off's rule
+for the function bench does not allow, so they are built only with
+``ANSWER_PINS`` defined. ``make answer-bench`` runs them in the simulator on
+the patched RTL and ``make answer-bench-fails`` on release 1.2's RTL, where
+each must fail. They are not part of sign-off's bench, coverage or mutant
+checks: given as a second bench, they stopped the mutant check, whose
+flattened copy of the design has no net of the forced names. A mutant that
+sign-off draws in the new lines is therefore tested by the function bench
+alone, which never lets a request wait 15 cycles. Two of the hand-made
+mutants are caught by one run only, and the path that sends a request again
+after a forced answer fell inside a readout burst was never taken.

@@ -78,6 +78,25 @@ def add_congestion(layout, top, report):
     return count
 
 
+def only_nets(definition, names_path, output):
+    # Keep the wiring of the listed nets alone, in a copy of the DEF
+    names = {line.strip().replace("\\", "") for line in open(names_path) if line.strip()}
+    text = open(definition).read()
+    start = text.index("\nNETS ")
+    end = text.index("END NETS", start)
+    blocks = text[start:end].split(";")
+    kept = 0
+    for index, block in enumerate(blocks[1:], 1):
+        match = re.search(r"-\s+(\S+)", block)
+        if match and match.group(1).replace("\\", "") in names:
+            kept += 1
+        elif match:
+            blocks[index] = re.split(r"\+\s+ROUTED", block, maxsplit=1)[0]
+    with open(output, "w") as handle:
+        handle.write(text[:start] + ";".join(blocks) + text[end:])
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("definition")
@@ -88,10 +107,17 @@ def main():
     parser.add_argument("--mark", help="regular expression of cell names to mark")
     parser.add_argument("--window", type=float, nargs=4, metavar=("LEFT", "BOTTOM", "RIGHT", "TOP"),
                         help="part of the layout to show, in um")
+    parser.add_argument("--only-nets", help="file of net names, the only wiring to show")
+    parser.add_argument("--around", type=float, metavar="MARGIN",
+                        help="show the marked cells with this margin, in um")
     arguments = parser.parse_args()
 
-    print(f"picture: reading {arguments.definition}")
-    layout = read_layout(arguments.definition, arguments.lef)
+    definition = arguments.definition
+    if arguments.only_nets:
+        definition = os.path.splitext(arguments.picture)[0] + ".nets.def"
+        print(f"picture: wiring of {only_nets(arguments.definition, arguments.only_nets, definition)} nets kept in {definition}")
+    print(f"picture: reading {definition}")
+    layout = read_layout(definition, arguments.lef)
     top = layout.top_cell()
     marked = 0
     if arguments.mark:
@@ -133,6 +159,12 @@ def main():
     box = top.dbbox()
     if arguments.window:
         box = db.DBox(*arguments.window)
+        view.zoom_box(box)
+    elif arguments.around is not None and marked:
+        box = db.DBox()
+        for shape in top.shapes(layout.layer(MARK)).each():
+            box += shape.dbbox()
+        box = box.enlarged(arguments.around, arguments.around)
         view.zoom_box(box)
 
     height = max(200, round(arguments.width * box.height() / box.width()))
