@@ -29,6 +29,21 @@ phasemeter_eco,setup_slack_ns,0.432565
 phasemeter_eco,synth_cells,26569
 phasemeter_eco,timed_endpoints,30530
 phasemeter_eco,wire_length_um,2.39779e+06
+phasemeter_metal,bench_lock_latency_cycles,10
+phasemeter_metal,bench_lock_rate_msps,68.03
+phasemeter_metal,cell_area_um2,602677
+phasemeter_metal,core_area_um2,4.22009e+06
+phasemeter_metal,die_area_um2,4.25188e+06
+phasemeter_metal,excepted_endpoints,9610
+phasemeter_metal,exceptions,20
+phasemeter_metal,hold_slack_ns,0.061504
+phasemeter_metal,max_delays_ns,72.35
+phasemeter_metal,period_ns,7.35
+phasemeter_metal,power_mw,112.002
+phasemeter_metal,setup_slack_ns,0.427079
+phasemeter_metal,synth_cells,26410
+phasemeter_metal,timed_endpoints,30530
+phasemeter_metal,wire_length_um,2.41003e+06
 phasemeter_spares,bench_lock_latency_cycles,10
 phasemeter_spares,bench_lock_rate_msps,68.03
 phasemeter_spares,cell_area_um2,602677
