@@ -901,10 +901,12 @@ endef
 SIGNOFF_CONFIGURATIONS := quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares phasemeter_metal
 $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 
-# Sign-off of release 1.2 from a clean checkout: the layouts of release 1.0,
-# the ECO of release 1.1 and the spares are built in turn, release 1.2 is
-# signed off at both levels with its figures recorded, handed off, and the
-# project's checks and the spare coverage run on its layouts
+# Sign-off of release 1.3 from a clean checkout: the layouts of release 1.0,
+# the ECO of release 1.1, the spares of release 1.2 and the top's metal-only
+# change are built in turn; the partition's release 1.2 (quadrant_spares) and
+# the top's metal change (phasemeter_metal) are signed off with their figures
+# recorded and handed off, and the project's checks, the spare coverage and
+# the answer time limit's runs are run on release 1.3
 .PHONY: signoff signoff-earlier
 signoff:
 	$(MAKE) signoff-quadrant_spares SIGNOFF_FLAGS=--record
