@@ -284,21 +284,27 @@ sign-off will cover it, and no run of release 1.2 does.
      - high
      - A used spare flop joins a leaf that is not gated, or the leaf behind
        the clock gate whose enable the fix means to use.
-     - the metal-only change's sign-off
+     - release 1.3 uses no spare flop: its count is held in idle bits of
+       the response word, whose registers sit on an ungated leaf. The
+       ``phasemeter_tb`` runs ``answer_*`` on the patched RTL
+       (``make answer-bench``), sign-off's gate-level runs of its function
+       bench in run PM1, and the equivalence proof of the routed netlist
    * - X3
      - A new register group behind a used spare clock gate, whose ``SCE``
        is still tied low, never shifts, and its chain fails.
      - high
      - A used clock gate's ``SCE`` joins ``scan_en``, as the wrapper's gates
        do.
-     - the metal-only change's scan shift check
+     - release 1.3 uses no spare clock gate. The scan shift check on its
+       netlist shifts all 20 chains with their lengths unchanged
    * - X4
      - A core-clock spare flop next to the link interface takes the link
        domain's reset, which is released asynchronously to its clock.
      - medium
      - ``RESET_B`` and ``SCE`` come from the flop whose leaf and chain the
        spare joins.
-     - the metal-only change's sign-off (crossings and reset timing)
+     - release 1.3 uses no spare flop. Sign-off's crossings and timing
+       checks of run PM1
    * - X5
      - A spare clock gate driving flops in four islands gets a 300 um leaf
        whose slew passes the 0.35 ns limit, with no buffer allowed.
@@ -306,7 +312,9 @@ sign-off will cover it, and no run of release 1.2 does.
      - The island's ``buf_8`` serves as the new leaf buffer, new clock wires
        are leaf wires with the default rule, and the change's timing checks
        slew and skew.
-     - the metal-only change's sign-off
+     - release 1.3 adds no clock wire, and no clock net is routed again
+       (``route_changes.log``). Sign-off's clock and electrical checks of run
+       PM1, and the routed-clock report with zero exceptions
    * - X6
      - "Within 100 um" can mean the island centre or any spare, and the wire
        estimate ignores the round trip from source to spare to sink.
@@ -329,7 +337,8 @@ sign-off will cover it, and no run of release 1.2 does.
      - medium
      - Long wires climb to a higher metal near the spare's input, and the
        change's sign-off checks antennas.
-     - the metal-only change's sign-off
+     - the stage's antenna check (0 violations) and sign-off's antenna check
+       of run PM1
    * - X9
      - The control region was not defined well enough to measure: which
        units, which cells count, and where port logic goes.
@@ -356,7 +365,8 @@ sign-off will cover it, and no run of release 1.2 does.
      - low
      - The spare's ``Q`` takes over the ``scan_out`` connection there, and
        the chains have no lock-up latches.
-     - the metal-only change's scan shift check
+     - release 1.3 stitches no spare flop. The scan shift check on its
+       netlist, with the chain lengths of release 1.2
    * - X13
      - The scan-balance note compared the top's chains with an even split
        that counts the link chain.
@@ -364,3 +374,133 @@ sign-off will cover it, and no run of release 1.2 does.
      - The note compares them with the partition's chains and gives about
        880 flops as the best split of 19 core chains.
      - none, text only
+
+Answer time limit
+-----------------
+
+The metal-only change of release 1.3 ("Answer time limit" in the
+specification) was reviewed from the requirements, the specification and
+the change, against release 1.2's spares as they stood, by a reviewer with no
+part in it. Y1 to Y12 come from that review, on the change's first form,
+which counted in four spare flops on a new clock leaf. Y13 to Y15 come from
+writing the testbench runs against the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A tie net that loses a pin is routed again inside the crowded island
+       rows, and the router leaves shorts at the pins of a used gate next to
+       a spare that stays tied.
+     - high
+     - The stage runs in rounds. A spare at a router fault is left out of
+       the next round's plan, and the round starts again from release 1.2.
+     - ``make metal`` (faults by round in the record), sign-off's DRC and
+       LVS checks of run PM1
+   * - Y2
+     - A spare buffer as a new leaf must hang on a branch above the leaf
+       buffers, which is a clock trunk. Routing it again breaks the trunk
+       rule and moves the clock of 56 flops.
+     - high
+     - The count is held in bits 6 to 3 of the response word, which is 0
+       while a request waits, so the change needs no flop and no clock wire.
+     - ``route_changes.log`` (no clock net), the routed-clock report and the
+       trunk spacing check on release 1.3
+   * - Y3
+     - The new leaf would arrive early against its neighbours, a chain
+       neighbour sits on another branch, and shift hold of the stitch is not
+       timed.
+     - medium
+     - No flop, leaf or stitch is added (Y2).
+     - the scan shift check, sign-off's timing of both modes in run PM1
+   * - Y4
+     - A code 5 to a broadcast does not tell which quadrant missed, and a
+       response lost to a link reset looks like any lost response, whose
+       repeat can meet a late answer.
+     - medium
+     - The specification tells the processor to address no quadrant after a
+       code 5 to 0xF until a core reset, and to treat a lost response to a
+       quadrant or broadcast request as a code 5.
+     - ``phasemeter_tb +test=answer_broadcast`` and ``+test=answer_reset``
+       (the outcomes that the rules rest on)
+   * - Y5
+     - No testbench run exercises the limit.
+     - medium
+     - Five runs test a silent quadrant, answers at r+14 and r+15, a
+       broadcast with one quadrant silent, late answers and resets.
+     - ``phasemeter_tb +test=answer_silent``, ``answer_limit``,
+       ``answer_broadcast``, ``answer_late``, ``answer_reset``
+   * - Y6
+     - The difference was not yet proved equal to the patched RTL.
+     - low
+     - The routed netlist is proved against the whole patched RTL.
+     - ``make metal-checks`` (equivalence of the routed top), sign-off's
+       equiv and rtl checks of run PM1
+   * - Y7
+     - The limit's margin was stated against the wrong cycle, the response's
+       cycle was not given, and the partition's "one request at a time"
+       rule had no exception.
+     - low
+     - The text gives the margin on the deadline r+14, the response queued
+       in r+16, and the exception in "Partition ports".
+     - none, text only
+   * - Y8
+     - The ``[frozen]`` table held placeholders, and its layers were meant as
+       the layers that the change uses.
+     - medium
+     - ``layers`` names the layers that must stay unchanged, the two top
+       metals and their vias. No spare needs an exception, and
+       ``nets_rerouted`` is bounded by the plan's 80.
+     - sign-off's frozen check and goals in run PM1
+   * - Y9
+     - The ``spare_*`` pattern now also names working cells, which a fault
+       list or a scan audit would leave out.
+     - low
+     - The specification lists the used spares by name, to be taken out of
+       that pattern, and gives the spares left.
+     - none, text only
+   * - Y10
+     - Four stitched flops would lengthen one top chain by four.
+     - low
+     - No flop is added (Y2), so the lengths stay those of release 1.2.
+     - the scan shift check on release 1.3
+   * - Y11
+     - Spares up to 145 um from the logic that they join, behind size-1
+       gates, on paths from the late next-state nets.
+     - low
+     - The difference is synthesized against a budget that keeps the latest
+       input to three gates, from the kinds that islands hold most of. The
+       worst path through a used spare has 1.0 ns of slack at the slow
+       corner in the stage.
+     - ``metal_spares_setup.rpt``, sign-off's slack and antenna checks of run
+       PM1
+   * - Y12
+     - The RTL comment pointed the reader at a section of the specification.
+     - low
+     - The comment states the hazard itself.
+     - none, text only
+   * - Y13
+     - The code of a late refusal that ends a later request was not given.
+     - low
+     - It is the refusal code that the waiting request's address gives (2
+       for a sine-table address, else 1).
+     - ``phasemeter_tb +test=answer_late``
+   * - Y14
+     - A late answer is taken from cycle r-1 of the next request, the cycle
+       in which the top issues it, which the text did not say.
+     - low
+     - The specification states it.
+     - none: the runs place late answers from r+0 on
+   * - Y15
+     - Code 5 is 5 only because the count wraps to 0 at the limit of 15, so a
+       different limit would send another code.
+     - low
+     - The specification states the dependence, and a mutant with a limit of
+       14 is caught.
+     - the mutant runs of ``runs/mutant_tests.rst``

@@ -1066,6 +1066,23 @@ fault at a used spare, the next round leaves that spare out and starts again
 from release 1.2. No cell is added, removed, moved or resized, fill
 included.
 
-The scan chains keep their lengths, since no flop is added. Setup, hold,
-slew, capacitance and antennas must be met with spares alone, and the change
-is not moved onto base layers in this release.
+The plan's count is at most 80 nets routed again: the difference's own
+nets, one for each of its cells, and the released and tie nets that gain or
+lose a pin, about 40. The stage on release 1.2's top needed two rounds and
+routed 69 (31 new, 38 released and tie nets), on Metal1 to Metal5 and Via1
+to Via4. It uses these 31 spares, which a fault list or scan audit must take
+out of the ``spare_*`` pattern:
+
+- i11: ``inv_0``, ``inv_1``, ``mux2_0``, ``nand2_1``
+- i12: ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``
+- i14: ``inv_0``, ``inv_1``, ``mux2_0``, ``nand2_0``, ``nand2_1``, ``nor2_0``,
+  ``nor2_1``, ``xnor2_0``
+- i17: ``inv_0``, ``mux2_0``, ``nand2_0``, ``nor2_0``, ``nor2_1``, ``xnor2_0``
+- i20: ``nand2_1``; i21: ``inv_1``; i24: ``inv_1``, ``nand2_1``
+- i42: ``inv_1``, ``mux2_0``, ``nand2_1``, ``nor2_1``, ``xnor2_0``
+
+The scan chains keep their lengths, since no flop is added: 1,616, 1,617
+and 1,650 flops in the top's core chains, 128 in its link chain, and 721 or
+786 in each of the partitions' 16 chains. Setup, hold, slew, capacitance and
+antennas must be met with spares alone, and the change is not moved onto
+base layers in this release.
