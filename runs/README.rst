@@ -294,6 +294,76 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QS1, PS1
+   * - E2
+     - ``make signoff-earlier THREADS=8`` at e755325 from a clean checkout into its own empty build folder, beside other work: releases 1.0 and 1.1 rebuilt, ``quadrant``, ``phasemeter``, ``quadrant_eco`` and ``phasemeter_eco`` SIGNOFF PASS (30, 31, 31 and 32 checks passed), release 1.1's hand-off and the ECO checks with their bad inputs, exit status 0 in 2 h 01 min
+     - as Q8, P10, QE1 and PE1
+     - 0.0
+     - as Q8, P10, QE1 and PE1
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QE1, PE1
+   * - QS2
+     - quadrant, release 1.2 in release 1.3: QS1's layout rebuilt in C3, whole sign-off of ``quadrant_spares`` with ``--record``: SIGNOFF PASS, 30 checks passed
+     - as QS1
+     - 0.0
+     - as QS1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 352,703
+   * - PM1
+     - phasemeter, release 1.3: the answer time limit in metal alone on PS1's routed database with QS2's views (``make metal``, two routing rounds), whole sign-off of ``phasemeter_metal`` with ``--record`` in C3: SIGNOFF PASS, 31 checks passed
+     - 0.440 (sign-off 0.427)
+     - 0.0
+     - 0.053 (sign-off 0.062)
+     - 0 (incremental)
+     - 7 in round 1, 0 in round 2
+     - 0
+     - 0
+     - 602,677
+   * - C3
+     - ``make signoff THREADS=8`` at e422a3c from a clean checkout into an empty build folder: releases 1.0 to 1.3 rebuilt, QS2 and PM1, release 1.3's hand-off, the project's checks with their bad inputs, the spare coverage and the answer runs, exit status 0 in 1 h 25 min; its build folder was lost with a restart of the machine before the release run
+     - as QS2, PM1
+     - 0.0
+     - as QS2, PM1
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QS2, PM1
+   * - QS3
+     - quadrant, release 1.2 in release 1.3: QS2 repeated in C4, whole sign-off of ``quadrant_spares`` with ``--record``: SIGNOFF PASS, 30 checks passed, figures unchanged; PASS with ``--release``
+     - as QS1
+     - 0.0
+     - as QS1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 352,703
+   * - PM2
+     - phasemeter, release 1.3: PM1 repeated in C4, whole sign-off of ``phasemeter_metal`` with ``--record``: SIGNOFF PASS, 31 checks passed, figures unchanged; PASS with ``--release`` (32 checks)
+     - 0.440 (sign-off 0.427)
+     - 0.0
+     - 0.053 (sign-off 0.062)
+     - 0 (incremental)
+     - 7 in round 1, 0 in round 2
+     - 0
+     - 0
+     - 602,677
+   * - C4
+     - ``make signoff THREADS=8`` at 38a9924 from a clean checkout into an empty build folder: C3 repeated, QS3 and PM2, exit status 0 in 59 min; release 1.3 declared on it
+     - as QS3, PM2
+     - 0.0
+     - as QS3, PM2
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QS3, PM2
 
 Records
 -------
@@ -361,3 +431,12 @@ Records
    * - ``spares_release_1_2.rst``
      - QS1, PS1, C2
      - Spare islands in both levels, signed off; radii open
+   * - ``answer_limit_release_1_3.rst``
+     - QS2, PM1, C3, C4, E2
+     - Release 1.3's answer time limit in metal alone, signed off
+   * - ``answer_limit_spares.rst``
+     - PM1
+     - The used spares and the nets routed again (generated)
+   * - ``answer_limit_attempts.rst``
+     - PM1
+     - A counter in spare flops, an unbudgeted difference and a second bench fail; counting in idle bits, a delay budget and routing rounds
