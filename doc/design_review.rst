@@ -380,8 +380,8 @@ Answer time limit
 
 The metal-only change of release 1.3 ("Answer time limit" in the
 specification) was reviewed from the requirements, the specification and
-the change, against release 1.2's spares as they stood, by a reviewer with no
-part in it. Y1 to Y12 come from that review, on the change's first form,
+the change, against release 1.2's spares as they stood, apart from the
+work that made the change. Y1 to Y12 come from that review, on the change's first form,
 which counted in four spare flops on a new clock leaf. Y13 to Y15 come from
 writing the testbench runs against the specification.
 
