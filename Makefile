@@ -759,12 +759,17 @@ scan-shift-spare-fails:
 xcheck:
 	scripts/xcheck.sh $(CHECK_DIR)/xcheck $(ALL_RTL)
 
-# lock_valid without its reset value must show as unknown
+# lock_valid without its reset value must show as unknown, and so must the
+# answer wait count with the response word left out of the reset
 xcheck-fails:
-	@mkdir -p $(CHECK_DIR)/xcheck_bad
+	@mkdir -p $(CHECK_DIR)/xcheck_bad $(CHECK_DIR)/xcheck_count_bad
 	sed -f tests/cases/xcheck_lock_valid_unreset.sed $(RTL_DIR)/phasemeter/lock_sum.sv > $(CHECK_DIR)/xcheck_bad/lock_sum.sv
 	$(call expect_failure,scripts/xcheck.sh $(CHECK_DIR)/xcheck_bad $(filter-out $(RTL_DIR)/phasemeter/lock_sum.sv,$(ALL_RTL)) $(CHECK_DIR)/xcheck_bad/lock_sum.sv,$(CHECK_DIR)/xcheck_bad/check.log)
 	@grep -q "xcheck: lock_valid unknown" $(CHECK_DIR)/xcheck_bad/check.log || { echo "xcheck-fails: lock_valid was not reported"; exit 1; }
+	sed -f tests/cases/xcheck_answer_count_unreset.sed $(RTL_DIR)/phasemeter/config_bus.sv > $(CHECK_DIR)/xcheck_count_bad/config_bus.sv
+	@! cmp -s $(RTL_DIR)/phasemeter/config_bus.sv $(CHECK_DIR)/xcheck_count_bad/config_bus.sv || { echo "xcheck-fails: the count's bad input equals the RTL"; exit 1; }
+	$(call expect_failure,scripts/xcheck.sh $(CHECK_DIR)/xcheck_count_bad $(filter-out $(RTL_DIR)/phasemeter/config_bus.sv,$(ALL_RTL)) $(CHECK_DIR)/xcheck_count_bad/config_bus.sv,$(CHECK_DIR)/xcheck_count_bad/check.log)
+	@grep -q "xcheck: config_bus.answer_wait_count unknown" $(CHECK_DIR)/xcheck_count_bad/check.log || { echo "xcheck-fails: the answer wait count was not reported"; exit 1; }
 
 .PHONY: timing-summary-quadrant timing-summary-phasemeter timing-summary-fails
 timing-summary-quadrant:

@@ -8,7 +8,7 @@ module xcheck_tb;
   localparam real LINK_PERIOD = 25.0;
   localparam int RESET_CYCLES = 12;
   localparam int RUN_CYCLES = 4000;
-  localparam int CORE_SIGNALS = 2 + 4 * 7;
+  localparam int CORE_SIGNALS = 2 + 4 * 7 + 2;
   localparam int LINK_SIGNALS = 3;
 
   logic        clk_core = 1'b0;
@@ -63,7 +63,9 @@ module xcheck_tb;
     end
   end
 
-  // Control outputs of the top and of each partition, core domain
+  // Control outputs of the top and of each partition, core domain, and the
+  // command path's state and answer wait count (bits 6 to 3 of the response
+  // word, which count a request's wait for a quadrant's answer)
   string core_names [CORE_SIGNALS];
   logic [CORE_SIGNALS-1:0] core_unknown;
   assign core_unknown = {
@@ -83,7 +85,9 @@ module xcheck_tb;
     $isunknown(dut.u_quadrant3.beat_valid), $isunknown(dut.u_quadrant3.beat_run),
     $isunknown(dut.u_quadrant3.readout_valid), $isunknown(dut.u_quadrant3.cfg_done),
     $isunknown(dut.u_quadrant3.cfg_error), $isunknown(dut.u_quadrant3.status),
-    $isunknown(dut.u_quadrant3.error)
+    $isunknown(dut.u_quadrant3.error),
+    $isunknown(dut.u_control.u_config_bus.state),
+    $isunknown(dut.u_control.u_config_bus.response_data[6:3])
   };
 
   // Control outputs of the link domain
@@ -110,6 +114,8 @@ module xcheck_tb;
         core_names[CORE_SIGNALS - 3 - quadrant * 7 - port] = $sformatf("u_quadrant%0d.%s", quadrant, ports[port]);
       end
     end
+    core_names[1] = "config_bus.state";
+    core_names[0] = "config_bus.answer_wait_count";
     link_names = '{"link_tx_data", "link_tx_valid", "link_rx_ready"};
   end
 
