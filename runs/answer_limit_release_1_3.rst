@@ -217,6 +217,24 @@ of the spares left stays open within the pending bounds (top: control
 213.3 um, datapath 428.4 um, 40-cell fix 496.0 um; partition: 171, 242 and
 317 um as in release 1.2).
 
+In C4 the four-state check sampled the 33 control outputs of the top and
+the partitions, which leave the count out. From commit 244e70b it also
+samples the configuration bus's ``state`` and the answer wait count
+(``response_data[6:3]``), and a second bad input leaves the response word
+out of the command path's reset. ``make metal-checks metal-checks-fails``
+on C4's build at that commit (exit status 0, 299 s) passed every check
+again and detected all thirteen bad inputs:
+
+::
+
+    xcheck: PASS, 35 signals checked over 4046 core and 1188 link cycles, 0 ever unknown
+    xcheck: config_bus.answer_wait_count unknown in 4046 core cycles, first in cycle 1
+    xcheck-fails: failure detected
+
+The check's random link bytes form no valid command in its 4,000 cycles, so
+it sees the count at its reset value and held, not counting; the answer runs
+test the count.
+
 The answer runs, on the patched RTL and on release 1.2's:
 
 ::
