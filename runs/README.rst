@@ -364,6 +364,16 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QS3, PM2
+   * - R12
+     - ``make signoff-1.2 THREADS=8`` at 2344dfe on C4's build (layouts reused, not a clean checkout): ``quadrant_spares`` and ``phasemeter_spares`` SIGNOFF PASS (31 and 32 checks), release 1.2's hand-off, the project's checks on the spare layouts with their thirteen bad inputs and the spare coverage, exit status 0 in 39 min
+     - as QS1, PS1
+     - 0.0
+     - as QS1, PS1
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QS1, PS1
 
 Records
 -------
@@ -432,7 +442,7 @@ Records
      - QS1, PS1, C2
      - Spare islands in both levels, signed off; radii open
    * - ``answer_limit_release_1_3.rst``
-     - QS2, PM1, C3, C4, E2
+     - QS2, PM1, C3, C4, E2, R12
      - Release 1.3's answer time limit in metal alone, signed off
    * - ``answer_limit_spares.rst``
      - PM1

@@ -290,6 +290,16 @@ Whole runs
        ``phasemeter_eco`` SIGNOFF PASS (30, 31, 31 and 32 checks passed);
        release 1.1's hand-off PASS at both levels; the ECO checks PASS and
        their ten bad inputs detected
+   * - R12
+     - ``make signoff-1.2 THREADS=8`` at 2344dfe on C4's build, whose
+       release 1.2 layouts it reused (not a clean checkout)
+     - 0, 39 min (2,332 s)
+     - ``quadrant_spares`` SIGNOFF PASS (31 checks) and
+       ``phasemeter_spares`` SIGNOFF PASS (32 checks, extra DRC rules, the
+       recorded figures compared); release 1.2's hand-off PASS at both
+       levels, its manifest naming release 1.2 and commit 2344dfe; the
+       project's checks on the spare layouts PASS and their thirteen bad
+       inputs detected; spare coverage open within the pending bounds
 
 C4 took 26 minutes less than C3, and its DRC alone 1,570 s against
 2,352 s; the machine's other load differed between the two runs, and the
