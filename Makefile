@@ -22,8 +22,12 @@ endif
 export SIGNOFF_CORNER := slow
 export SIGNOFF_ROLE := slow
 
-# The project's checks of release 1.1 read the patched copy of the RTL
-RTL_DIR ?= rtl
+# Releases 1.0 to 1.3 build from a frozen copy of release 1.0's sources and
+# the patches in eco/. The mainline sources in rtl/, tb/, model/ and
+# designs/ are those of release 2.0. The project's checks of an earlier
+# release read that release's copy of the RTL.
+RELEASE_1_0 := releases/1.0
+RTL_DIR ?= $(RELEASE_1_0)/rtl
 COMMON_RTL := $(sort $(wildcard $(RTL_DIR)/common/*.sv))
 PARTITION_RTL := $(sort $(wildcard $(RTL_DIR)/quadrant/*.sv))
 QUADRANT_RTL ?= $(COMMON_RTL) $(PARTITION_RTL)
@@ -180,6 +184,13 @@ $(VIEW_DIR)/quadrant_%.lib: $(VIEW_DIR)/views.sha
 
 $(QUADRANT_VIEW_LEF): $(QUADRANT_VIEW_LIB)
 
+# Design descriptions of release 1.0's frozen sources for sign-off
+RELEASE_1_0_DESIGNS := $(BUILD)/release_1_0
+
+$(RELEASE_1_0_DESIGNS)/%.json: $(RELEASE_1_0)/designs/%.json eco/design_json.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) eco/design_json.py $(RELEASE_1_0) $* $@
+
 # Release 1.1: a functional ECO on the routed layouts of release 1.0
 #
 # The RTL and testbench change stands as patches in eco/, applied to a copy
@@ -195,7 +206,7 @@ ECO_QUADRANT_DIR := $(ECO_DIR)/quadrant
 ECO_PHASEMETER_DIR := $(ECO_DIR)/phasemeter
 ECO_VIEW_DIR := $(ECO_QUADRANT_DIR)/views
 ECO_TOP_VIEWS := $(ECO_VIEW_DIR)/quadrant_slow.lib $(ECO_VIEW_DIR)/quadrant_typ.lib $(ECO_VIEW_DIR)/quadrant_fast.lib $(ECO_VIEW_DIR)/quadrant.lef
-ECO_SOURCES = $(shell find $(ECO_COPIED) -type f | sort)
+ECO_SOURCES = $(shell find $(addprefix $(RELEASE_1_0)/,$(ECO_COPIED)) -type f | sort)
 
 # The copy follows the patches and sources alone, whatever the thread count
 $(ECO_SRC)/patch.sha: FORCE
@@ -206,7 +217,7 @@ $(ECO_SRC)/patch.sha: FORCE
 $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 	@echo "eco: applying $(ECO_PATCHES)"
 	@rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	cp -r $(addprefix $(RELEASE_1_0)/,$(ECO_COPIED)) $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -515,6 +526,23 @@ answer-bench-fails: metal-source
 metal-source: $(METAL_SRC)/applied $(METAL_SRC)/phasemeter.metal.json
 metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v $(METAL_DIR)/quadrant
 
+# Each release's sources against the checksums recorded from its release
+# build: release 1.0's frozen copy, and the patched copies of releases 1.1
+# (which release 1.2 keeps) and 1.3
+RELEASE_SOURCES = 1.0=$(RELEASE_1_0) 1.1=$(ECO_SRC) 1.3=$(METAL_SRC)
+
+.PHONY: release-sources release-sources-fails
+release-sources: $(ECO_SRC)/applied $(METAL_SRC)/applied
+	$(PYTHON_EXE) scripts/release_sources.py check releases/sources.sha256 $(RELEASE_SOURCES)
+
+# A line added to one of release 1.3's RTL files must fail, naming the file
+release-sources-fails: $(METAL_SRC)/applied
+	@rm -rf $(CHECK_DIR)/sources_bad && mkdir -p $(CHECK_DIR)/sources_bad
+	cp -r $(METAL_SRC)/. $(CHECK_DIR)/sources_bad/
+	echo "// changed" >> $(CHECK_DIR)/sources_bad/rtl/phasemeter/config_bus.sv
+	$(call expect_failure,$(PYTHON_EXE) scripts/release_sources.py check releases/sources.sha256 1.3=$(CHECK_DIR)/sources_bad,$(CHECK_DIR)/sources_bad/check.log)
+	@grep -q "FAIL 1.3/rtl/phasemeter/config_bus.sv changed" $(CHECK_DIR)/sources_bad/check.log || { echo "release-sources-fails: the changed file was not named"; exit 1; }
+
 # Layers of the clock trunks in a routed layout
 .PHONY: clock-trunks-quadrant clock-trunks-phasemeter clock-trunks-fails
 clock-trunks-quadrant:
@@ -656,13 +684,20 @@ equivalence-fails:
 SIGNOFF_OUT := $(BUILD)/ci
 SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: ci ci-function ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal ci-layout ci-early
-ci: ci-function ci-layout ci-early fir-bench answer-bench answer-bench-fails
+.PHONY: ci ci-function ci-function-quadrant-lp ci-function-phasemeter-lp ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal ci-layout ci-early
+ci: ci-function ci-layout ci-early fir-bench answer-bench answer-bench-fails release-sources release-sources-fails
 	@echo "ci: passed"
 
 # The levels' function checks are independent, so make -j runs them side by
-# side, those of the patched RTL of release 1.1 too
-ci-function: ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal
+# side: the mainline RTL of release 2.0 and the sources of releases 1.0, 1.1
+# and 1.3
+ci-function: ci-function-quadrant-lp ci-function-phasemeter-lp ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal
+
+ci-function-quadrant-lp:
+	signoff run signoff/quadrant_lp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_lp_function
+
+ci-function-phasemeter-lp:
+	signoff run signoff/phasemeter_lp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_lp_function
 
 ci-function-phasemeter-metal: metal-source
 	signoff run signoff/phasemeter_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_metal_function
@@ -673,10 +708,10 @@ ci-function-quadrant-eco: eco-source
 ci-function-phasemeter-eco: eco-source
 	signoff run signoff/phasemeter_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_eco_function
 
-ci-function-quadrant:
+ci-function-quadrant: $(RELEASE_1_0_DESIGNS)/quadrant.json
 	signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_function
 
-ci-function-phasemeter:
+ci-function-phasemeter: $(RELEASE_1_0_DESIGNS)/phasemeter.json
 	signoff run signoff/phasemeter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_function
 
 ci-layout: placed-quadrant check-floorplan-fails equivalence-quadrant
@@ -863,9 +898,9 @@ $(ECO_QUADRANT_DIR)/final/quadrant.def $(ECO_QUADRANT_DIR)/final/quadrant.v: $(E
 $(ECO_PHASEMETER_DIR)/final/phasemeter.def $(ECO_PHASEMETER_DIR)/final/phasemeter.v: $(ECO_PHASEMETER_DIR)/route.odb ;
 $(QUADRANT_DIR)/place.def: $(QUADRANT_DIR)/place.odb ;
 
-quadrant_SIGNOFF_FILES = designs/quadrant.json $(QUADRANT_DIR)/synth.v \
+quadrant_SIGNOFF_FILES = $(RELEASE_1_0_DESIGNS)/quadrant.json $(QUADRANT_DIR)/synth.v \
 	$(QUADRANT_DIR)/final/quadrant.def $(QUADRANT_GDS)
-phasemeter_SIGNOFF_FILES = designs/phasemeter.json $(PHASEMETER_DIR)/synth.v \
+phasemeter_SIGNOFF_FILES = $(RELEASE_1_0_DESIGNS)/phasemeter.json $(PHASEMETER_DIR)/synth.v \
 	$(PHASEMETER_DIR)/final/phasemeter.def $(PHASEMETER_DIR)/final/phasemeter.gds \
 	$(TOP_VIEWS) $(QUADRANT_GDS) $(SIGNOFF_FULL)/quadrant/report.json
 quadrant_eco_SIGNOFF_FILES = $(ECO_SRC)/quadrant.eco.json $(ECO_QUADRANT_DIR)/synth.v \

@@ -89,7 +89,8 @@
       "+test=frame_align",
       "+test=open_loop",
       "+test=frame_data",
-      "+test=code_reads"
+      "+test=code_reads",
+      "+test=wide_registers"
     ]
   },
   "spec": "doc/plan.rst",

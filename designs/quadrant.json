@@ -45,7 +45,9 @@
       "+test=reset",
       "+test=lock",
       "+test=ratio",
-      "+test=high_ratio"
+      "+test=high_ratio",
+      "+test=centre_change",
+      "+test=centre_reset"
     ]
   },
   "spec": "doc/plan.rst",

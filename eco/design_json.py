@@ -29,7 +29,7 @@ def main():
     with open(output, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"eco: wrote {output} from the patched sources")
+    print(f"eco: wrote {output} from the sources in {source_dir}")
 
 
 if __name__ == "__main__":

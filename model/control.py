@@ -10,6 +10,8 @@ ERROR_UNMAPPED = 1
 ERROR_TABLE_BUSY = 2
 ERROR_RANGE = 3
 ERROR_BANK_IN_USE = 4
+# No answer from a quadrant within the answer time limit (release 1.3)
+ERROR_NO_ANSWER = 5
 
 TOP = 0
 BROADCAST = 0xF
@@ -35,6 +37,7 @@ class Quadrant:
     """Configuration space of one partition, as far as the top can see it."""
 
     registers: dict = field(default_factory=lambda: {a: 0 for a in range(0x008)})
+    held_low: dict = field(default_factory=lambda: {0x001: 0, 0x003: 0})
     sine_table: list = field(default_factory=lambda: [0] * 256)
     code_memory: list = field(default_factory=lambda: [0] * 256)
     status: int = 0
@@ -42,11 +45,21 @@ class Quadrant:
     def running(self):
         return (self.registers[0x000] & 0x3) != 0
 
+    def reset(self):
+        self.registers = {a: 0 for a in range(0x008)}
+        self.held_low = {0x001: 0, 0x003: 0}
+        self.status = 0
+
     def access(self, write, word, data=0):
         """Returns (error code, read data)."""
         masks = {0x000: 0x3, 0x002: 0x3FFFFF, 0x004: 0x3FFFFF, 0x005: 0x3F3F0F0F, 0x006: 0x3F3F0F0F}
         if word < 0x008:
-            if write:
+            if write and word in self.held_low:
+                self.held_low[word] = data & 0xFFFFFFFF
+            elif write:
+                # Apply a centre's held low half with its high half
+                if word - 1 in self.held_low:
+                    self.registers[word - 1] = self.held_low[word - 1]
                 self.registers[word] = data & masks.get(word, 0xFFFFFFFF)
             return 0, (0 if write else self.registers[word])
         if word == 0x008:
@@ -86,11 +99,18 @@ class Coefficients:
 
 @dataclass
 class TopRegisters:
+    """Register file. PILOT_SCALE and PILOT_REF change only between pilot
+    corrections: a write while one runs is kept and applied at its end."""
+
     sum_mask: int = 0xF
     telemetry_enable: bool = False
     ratio_request: int = 7
     pilot_scale: int = 0
     pilot_ref: int = 0
+    pilot_ref_held_low: int = 0
+    kept_scale: int | None = None
+    kept_ref: int | None = None
+    correcting: bool = False
     bank_request: int = 0
     frame_slip: bool = False
     aligned: bool = False
@@ -128,11 +148,18 @@ class TopRegisters:
                 return ERROR_RANGE
             self.ratio_request = data
         elif word == ADDRESS_PILOT_SCALE:
-            self.pilot_scale = data
+            if self.correcting:
+                self.kept_scale = data
+            else:
+                self.pilot_scale = data
         elif word == ADDRESS_PILOT_REF_LO:
-            self.pilot_ref = (self.pilot_ref & ~0xFFFFFFFF) | data
+            self.pilot_ref_held_low = data
         elif word == ADDRESS_PILOT_REF_HI:
-            self.pilot_ref = (self.pilot_ref & 0xFFFFFFFF) | (data << 32)
+            value = (data << 32) | self.pilot_ref_held_low
+            if self.correcting:
+                self.kept_ref = value
+            else:
+                self.pilot_ref = value
         elif word == ADDRESS_FIR_BANK:
             self.bank_request = data & 1
         else:
@@ -140,6 +167,20 @@ class TopRegisters:
             self.dropped_frames = 0
             self.frame_slip = False
         return 0
+
+    def start_correction(self):
+        """Returns the PILOT_REF and PILOT_SCALE that the whole correction uses."""
+        self.correcting = True
+        return self.pilot_ref, self.pilot_scale
+
+    def end_correction(self):
+        self.correcting = False
+        if self.kept_scale is not None:
+            self.pilot_scale = self.kept_scale
+        if self.kept_ref is not None:
+            self.pilot_ref = self.kept_ref
+        self.kept_scale = None
+        self.kept_ref = None
 
 
 @dataclass
@@ -192,6 +233,9 @@ class Control:
     coefficients: Coefficients = field(default_factory=Coefficients)
     framer: Framer = None
     _decoder: link.StreamDecoder = field(default_factory=link.StreamDecoder)
+    # Quadrants whose answer does not reach the top within the answer time
+    # limit. Such a quadrant still receives the request.
+    silent: set = field(default_factory=set)
 
     def __post_init__(self):
         if self.framer is None:
@@ -214,9 +258,11 @@ class Control:
             code, data = self.coefficients.access(command.write, word & 0x3F, command.data)
         elif 1 <= target <= 4:
             code, data = self.quadrants[target - 1].access(command.write, word, command.data)
+            if target - 1 in self.silent:
+                code, data = ERROR_NO_ANSWER, 0
         elif target == BROADCAST and command.write:
             codes = [q.access(True, word, command.data)[0] for q in self.quadrants]
-            code = max(codes)
+            code = ERROR_NO_ANSWER if self.silent else max(codes)
         if code:
             return link.Response(link.TYPE_REFUSED, address, code=code)
         if command.write:
@@ -240,17 +286,18 @@ class Control:
         return stored
 
     def reset_core(self):
-        """A core reset clears registers and the frame buffer; SRAM contents survive."""
+        """A core reset clears registers, held halves, kept writes and the frame
+        buffer; SRAM contents survive."""
         self.registers = TopRegisters()
         self.framer = Framer(self.fir_macs)
         for quadrant in self.quadrants:
-            quadrant.registers = {a: 0 for a in range(0x008)}
-            quadrant.status = 0
+            quadrant.reset()
         self.coefficients.active = 0
         self._decoder = link.StreamDecoder()
 
     def reset_link(self):
-        """A link reset drops a packet in progress without counting it."""
+        """A link reset drops a packet in progress without counting it. Held
+        halves and kept writes are in the core domain and stay."""
         self._decoder = link.StreamDecoder()
 
 

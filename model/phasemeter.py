@@ -154,6 +154,7 @@ class Quadrant:
     def reset(self):
         self.run = [0, 0]
         self.centre = [0, 0]
+        self.centre_hold = [0, 0]
         self.lpf_shift = [0, 0]
         self.err_shift = [0, 0]
         self.kp_shift = [0, 0]
@@ -404,11 +405,11 @@ class Quadrant:
         if address == 0x000:
             self.run = [data & 1, (data >> 1) & 1]
         elif address in (0x001, 0x003):
-            context = (address - 1) // 2
-            self.centre[context] = (self.centre[context] & ~MASK32 & MASK54) | data
+            # Hold the low half until the high half is written
+            self.centre_hold[(address - 1) // 2] = data & MASK32
         elif address in (0x002, 0x004):
             context = (address - 2) // 2
-            self.centre[context] = (self.centre[context] & MASK32) | ((data & 0x3FFFFF) << 32)
+            self.centre[context] = ((data & 0x3FFFFF) << 32) | self.centre_hold[context]
         elif address in (0x005, 0x006):
             context = address - 5
             self.lpf_shift[context] = data & 0xF

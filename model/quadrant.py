@@ -95,6 +95,7 @@ class Quadrant:
         self.run_bit = [0, 0]
         self.centre_low = [0, 0]
         self.centre_high = [0, 0]
+        self.centre_hold = [0, 0]
         self.gains = [0, 0]
         self.code_frequency = 0
         self.pending_valid = 0
@@ -434,19 +435,18 @@ class Quadrant:
         run_bit = list(self.run_bit)
         centre_low = list(self.centre_low)
         centre_high = list(self.centre_high)
+        centre_hold = list(self.centre_hold)
         gains = list(self.gains)
         code_frequency = self.code_frequency
         if self.request_write:
             if address == CONTROL:
                 run_bit = [data & 1, (data >> 1) & 1]
-            elif address == BEAT_CENTRE_LO:
-                centre_low[0] = data
-            elif address == BEAT_CENTRE_HI:
-                centre_high[0] = data & 0x3FFFFF
-            elif address == PILOT_CENTRE_LO:
-                centre_low[1] = data
-            elif address == PILOT_CENTRE_HI:
-                centre_high[1] = data & 0x3FFFFF
+            elif address in (BEAT_CENTRE_LO, PILOT_CENTRE_LO):
+                centre_hold[int(address == PILOT_CENTRE_LO)] = data
+            elif address in (BEAT_CENTRE_HI, PILOT_CENTRE_HI):
+                pilot = int(address == PILOT_CENTRE_HI)
+                centre_low[pilot] = self.centre_hold[pilot]
+                centre_high[pilot] = data & 0x3FFFFF
             elif address == BEAT_GAINS:
                 gains[0] = data & 0x3F3F0F0F
             elif address == PILOT_GAINS:
@@ -494,6 +494,7 @@ class Quadrant:
         self.run_bit = run_bit
         self.centre_low = centre_low
         self.centre_high = centre_high
+        self.centre_hold = centre_hold
         self.gains = gains
         self.code_frequency = code_frequency
 

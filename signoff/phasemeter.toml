@@ -1,6 +1,6 @@
 # Phasemeter top-level sign-off
 include = "signoff/phasemeter.limits.toml"
-design = "designs/phasemeter.json"
+design = "build/release_1_0/phasemeter.json"
 
 # The die is about 4.4 mm2, and the decks' time follows its area
 patience = 3

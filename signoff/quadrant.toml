@@ -1,6 +1,6 @@
 # Quadrant partition sign-off
 include = "signoff/quadrant.limits.toml"
-design = "designs/quadrant.json"
+design = "build/release_1_0/quadrant.json"
 
 [files]
 synth = "build/quadrant/synth.v"

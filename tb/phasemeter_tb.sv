@@ -97,35 +97,94 @@ module phasemeter_tb;
   int rx_index = 0;
   bit rx_gaps = 1'b0;
 
-  task automatic push_packet(input byte unsigned body [$]);
+  // Staged packets wait for a chosen link edge
+  byte unsigned staged_bytes [$];
+
+  task automatic push_packet(input byte unsigned body [$], input bit staged = 1'b0);
     logic [15:0] crc;
+    byte unsigned packet [$];
     crc = crc16(body);
     body.push_back(crc[15:8]);
     body.push_back(crc[7:0]);
-    rx_stream.push_back(8'h7E);
+    packet.push_back(8'h7E);
     foreach (body[i]) begin
       if (body[i] == 8'h7E || body[i] == 8'h7D) begin
-        rx_stream.push_back(8'h7D);
-        rx_stream.push_back(body[i] ^ 8'h20);
+        packet.push_back(8'h7D);
+        packet.push_back(body[i] ^ 8'h20);
       end else begin
-        rx_stream.push_back(body[i]);
+        packet.push_back(body[i]);
       end
+    end
+    foreach (packet[i]) begin
+      if (staged) staged_bytes.push_back(packet[i]);
+      else rx_stream.push_back(packet[i]);
     end
   endtask
 
-  task automatic push_write(input logic [15:0] address, input logic [31:0] data);
-    push_packet('{8'h01, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]});
+  task automatic push_write(input logic [15:0] address, input logic [31:0] data, input bit staged = 1'b0);
+    push_packet('{8'h01, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]}, staged);
   endtask
 
   task automatic push_read(input logic [15:0] address);
     push_packet('{8'h02, address[15:8], address[7:0]});
   endtask
 
+  // Place staged packets by link edge. A key is the last byte of one packet,
+  // and its residue is the core cycle count, modulo one telemetry interval,
+  // at the edge that presents it.
+  localparam int INTERVAL = 2048;
+  localparam int KEYS = 3;
+
+  bit stage_armed = 1'b0;
+  int stage_last_byte [KEYS] = '{-1, -1, -1};
+  bit residue_wanted [KEYS][INTERVAL];
+  bit residue_used [KEYS][INTERVAL];
+  int stage_residue [KEYS];
+  longint stage_key_cycle [KEYS];
+  int stage_base = 0;
+  int key_checks = 0;
+
+  // Measure the core period, which the simulator rounds to its time precision
+  realtime core_edge_time = 0.0;
+  realtime core_period_seen = 0.0;
+
+  always @(posedge clk_core) begin
+    core_period_seen = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  function automatic longint core_cycle_at(input realtime time_ns);
+    return cycle + longint'($floor((time_ns - core_edge_time) / core_period_seen));
+  endfunction
+
+  function automatic bit stage_ready();
+    bit fire;
+    fire = 1'b0;
+    for (int k = 0; k < KEYS; k++) begin
+      stage_key_cycle[k] = core_cycle_at($realtime + stage_last_byte[k] * LINK_PERIOD);
+      stage_residue[k] = int'(stage_key_cycle[k] % INTERVAL);
+      if (residue_wanted[k][stage_residue[k]] && !residue_used[k][stage_residue[k]]) fire = 1'b1;
+    end
+    return fire;
+  endfunction
+
   // Receive side of the core: one byte a link cycle, or every other cycle with gaps
   always @(posedge clk_link) begin
     if (!rst_link_n) begin
       link_rx_valid <= 1'b0;
     end else if (!link_rx_valid || link_rx_ready) begin
+      if (stage_armed && rx_index == rx_stream.size() && stage_ready()) begin
+        stage_base = rx_stream.size();
+        foreach (staged_bytes[i]) rx_stream.push_back(staged_bytes[i]);
+        staged_bytes.delete();
+        stage_armed = 1'b0;
+      end
+      for (int k = 0; k < KEYS; k++)
+        if (rx_index == stage_base + stage_last_byte[k] && rx_index < rx_stream.size()) begin
+          key_checks++;
+          if (cycle != stage_key_cycle[k])
+            fail($sformatf("staged byte presented in core cycle %0d, placed for %0d", cycle, stage_key_cycle[k]));
+        end
       if (rx_index < rx_stream.size() && !(rx_gaps && link_cycle[0])) begin
         link_rx_data <= rx_stream[rx_index];
         link_rx_valid <= 1'b1;
@@ -135,6 +194,10 @@ module phasemeter_tb;
       end
     end
   end
+
+  // Frame checks of the wide-register run
+  typedef enum int {WIDE_OFF, WIDE_CORRECTED, WIDE_READOUTS} wide_mode_t;
+  wide_mode_t wide_mode = WIDE_OFF;
 
   // Transmit side: decode packets
 
@@ -147,6 +210,9 @@ module phasemeter_tb;
   bit allow_cut = 1'b0;
   int expected_length = 0;
   byte unsigned responses [$][$];
+  longint response_starts [$];
+  longint packet_start = 0;
+  longint response_start = -1;
   int frames = 0;
   int cut_packets = 0;
   int last_counter = -1;
@@ -181,6 +247,7 @@ module phasemeter_tb;
     end
     if (packet_body[0] != 8'hA0) begin
       responses.push_back(payload);
+      response_starts.push_back(packet_start);
       return;
     end
     for (int w = 0; w < FRAME_WORDS; w++) begin
@@ -202,6 +269,7 @@ module phasemeter_tb;
     frame_ratio.push_back(words[0][23:16]);
     frame_words.push_back(words);
     frames++;
+    if (wide_mode != WIDE_OFF) check_wide_frame(words);
     if (show_frames)
       $display("frame %0d at cycle %0d: counter %0d flags %02h dropped %0d ratio %0d", frames, cycle,
                words[0][63:48], words[0][47:40], words[0][39:32], words[0][23:16]);
@@ -235,6 +303,7 @@ module phasemeter_tb;
           in_packet = 1'b1;
           escaped = 1'b0;
           packet_body.delete();
+          packet_start = cycle;
         end else if (!in_packet) begin
           fail($sformatf("byte %02h outside a packet", link_tx_data));
         end else if (link_tx_data == 8'h7D) begin
@@ -275,12 +344,18 @@ module phasemeter_tb;
       end
     end
     response = responses.pop_front();
+    response_start = response_starts.pop_front();
   endtask
 
   task automatic check_response(input logic [15:0] address, input byte unsigned kind,
                                 input logic [31:0] value, input bit check_value);
     byte unsigned response [$];
     wait_response(response);
+    check_packet(response, address, kind, value, check_value);
+  endtask
+
+  task automatic check_packet(input byte unsigned response [$], input logic [15:0] address,
+                              input byte unsigned kind, input logic [31:0] value, input bit check_value);
     if (response.size() == 0) return;
     if (response[0] != kind || response[1] != address[15:8] || response[2] != address[7:0]) begin
       fail($sformatf("response %02h for %04h, expected %02h (error code %0d)", response[0],
@@ -631,6 +706,7 @@ module phasemeter_tb;
     if (responses.size() != 0)
       fail($sformatf("%0d response(s) sent after the link reset cut them", responses.size()));
     responses.delete();
+    response_starts.delete();
 
     $display("commands after the reset");
     read_reg(16'h0003, 32'h7E7E_7E7E);
@@ -1022,6 +1098,499 @@ module phasemeter_tb;
     read_value(16'h0007, status);
   endtask
 
+  // Wide registers
+
+  logic [63:0] ref_written [$];
+  logic [31:0] scale_written [$];
+  longint ref_shown_at [$];
+  longint scale_shown_at [$];
+  int ref_shown = 0;
+  int scale_shown = 0;
+  int wide_frames = 0;
+  logic [53:0] beat_centre [4];
+  logic [53:0] pilot_centre [4];
+
+  // Readouts of channels 6 to 9 and 11 (frame words 7 to 10 and 12)
+  logic [63:0] readout_from [5];
+  logic [63:0] readout_to [5];
+  int readouts_between [5];
+
+  function automatic int readout_word(input int channel);
+    return channel < 4 ? 7 + channel : 12;
+  endfunction
+
+  function automatic logic [63:0] corrected_readout(input int q, input logic [63:0] pilot_ref,
+                                                    input logic [31:0] scale);
+    logic [63:0] difference;
+    logic signed [63:0] deviation;
+    logic signed [31:0] factor;
+    logic signed [95:0] product;
+    difference = {pilot_centre[q], 10'd0} - pilot_ref;
+    deviation = difference;
+    factor = scale;
+    product = deviation * factor;
+    return {beat_centre[q], 10'd0} - product[94:31];
+  endfunction
+
+  // Bank 1 has h[0] = 0.5 alone, so FIR output q is corr_q >>> 1
+  function automatic bit corrected_match(input logic [63:0] words [$], input int q, input int r, input int s);
+    logic [63:0] value;
+    value = corrected_readout(q, ref_written[r], scale_written[s]);
+    return words[1 + q] === {value[63], value[63:1]};
+  endfunction
+
+  task automatic report_quadrants(input logic [63:0] words [$]);
+    for (int q = 0; q < 4; q++) begin
+      string found;
+      found = "no written pair";
+      for (int r = ref_shown; r < ref_written.size(); r++)
+        for (int s = scale_shown; s < scale_written.size(); s++)
+          if (corrected_match(words, q, r, s))
+            found = $sformatf("PILOT_REF %016h, PILOT_SCALE %08h", ref_written[r], scale_written[s]);
+      $display("  quadrant %0d FIR word %016h: %s", q, words[1 + q], found);
+    end
+    $display("  newest PILOT_REF %016h, PILOT_SCALE %08h, in the last frame %016h, %08h",
+             ref_written[ref_written.size() - 1], scale_written[scale_written.size() - 1],
+             ref_written[ref_shown], scale_written[scale_shown]);
+  endtask
+
+  // Check that one written PILOT_REF and PILOT_SCALE correct all four quadrants
+  task automatic check_wide_frame(input logic [63:0] words [$]);
+    int found_ref;
+    int found_scale;
+    wide_frames++;
+    if (wide_mode == WIDE_READOUTS) begin
+      for (int c = 0; c < 5; c++) begin
+        logic [63:0] word;
+        logic [63:0] low;
+        logic [63:0] high;
+        word = words[readout_word(c)];
+        low = readout_from[c] < readout_to[c] ? readout_from[c] : readout_to[c];
+        high = readout_from[c] < readout_to[c] ? readout_to[c] : readout_from[c];
+        if (word < low || word > high)
+          fail($sformatf("frame %0d word %0d %016h outside %016h to %016h", frames, readout_word(c), word, low,
+                         high));
+        else if (word != readout_from[c] && word != readout_to[c])
+          readouts_between[c]++;
+      end
+      return;
+    end
+
+    for (int q = 0; q < 4; q++)
+      if (words[7 + q] !== {pilot_centre[q], 10'd0})
+        fail($sformatf("frame %0d pilot readout %0d %016h, expected %016h", frames, q, words[7 + q],
+                       {pilot_centre[q], 10'd0}));
+    if (words[12] !== {beat_centre[0], 10'd0})
+      fail($sformatf("frame %0d beat readout 0 %016h, expected %016h", frames, words[12], {beat_centre[0], 10'd0}));
+
+    found_ref = -1;
+    found_scale = -1;
+    for (int r = ref_shown; r < ref_written.size() && found_ref < 0; r++)
+      for (int s = scale_shown; s < scale_written.size() && found_ref < 0; s++) begin
+        logic [63:0] total;
+        bit same;
+        total = '0;
+        same = 1'b1;
+        for (int q = 0; q < 4; q++) begin
+          total += corrected_readout(q, ref_written[r], scale_written[s]);
+          if (!corrected_match(words, q, r, s)) same = 1'b0;
+        end
+        if (same && words[11] === total) begin
+          found_ref = r;
+          found_scale = s;
+        end
+      end
+    if (found_ref < 0) begin
+      fail($sformatf("frame %0d: corrected readouts match no written PILOT_REF and PILOT_SCALE (sum %016h)",
+                     frames, words[11]));
+      if (failures <= 40) report_quadrants(words);
+      return;
+    end
+    for (int r = ref_shown + 1; r <= found_ref; r++) if (ref_shown_at[r] < 0) ref_shown_at[r] = cycle;
+    for (int s = scale_shown + 1; s <= found_scale; s++) if (scale_shown_at[s] < 0) scale_shown_at[s] = cycle;
+    ref_shown = found_ref;
+    scale_shown = found_scale;
+  endtask
+
+  // Alternate PILOT_REF across a carry into bit 32
+  function automatic logic [63:0] pilot_ref_value(input int index);
+    if (index % 2) return {32'h5C0F_FF01, 32'h0000_0010 + 32'(index % 64)};
+    return {32'h5C0F_FF00, 32'hFFFF_FFF0 - 32'(index % 64)};
+  endfunction
+
+  task automatic clear_residues();
+    for (int k = 0; k < KEYS; k++)
+      for (int r = 0; r < INTERVAL; r++) begin
+        residue_wanted[k][r] = 1'b0;
+        residue_used[k][r] = 1'b0;
+      end
+  endtask
+
+  task automatic want_residues(input int key, input longint first, input longint last);
+    for (longint r = first; r <= last; r++) residue_wanted[key][int'(((r % INTERVAL) + INTERVAL) % INTERVAL)] = 1'b1;
+  endtask
+
+  function automatic int open_residues();
+    int count;
+    count = 0;
+    for (int k = 0; k < KEYS; k++)
+      for (int r = 0; r < INTERVAL; r++) if (residue_wanted[k][r] && !residue_used[k][r]) count++;
+    return count;
+  endfunction
+
+  // Release staged packets, then check their responses
+  task automatic release_staged(input logic [15:0] address [$], output longint fired);
+    stage_armed = 1'b1;
+    for (int waited = 0; stage_armed && waited < 8 * INTERVAL; waited++) @(negedge clk_core);
+    fired = -1;
+    if (stage_armed) begin
+      stage_armed = 1'b0;
+      staged_bytes.delete();
+      fail("no link edge on a wanted residue");
+      return;
+    end
+    fired = stage_key_cycle[1];
+    for (int k = 0; k < KEYS; k++) residue_used[k][stage_residue[k]] = 1'b1;
+    foreach (address[i]) check_response(address[i], 8'h81, 32'h0, 1'b0);
+  endtask
+
+  // Stage PILOT_REF_LO, PILOT_REF_HI and PILOT_SCALE writes back to back
+  task automatic wide_trial(output longint fired);
+    int index;
+    logic [63:0] pilot_ref;
+    logic [31:0] scale;
+    index = ref_written.size();
+    pilot_ref = pilot_ref_value(index);
+    scale = 32'h4000_0000 + 32'(index) * 32'h0000_1000;
+    push_write(16'h0004, pilot_ref[31:0], 1'b1);
+    stage_last_byte[0] = staged_bytes.size() - 1;
+    push_write(16'h0005, pilot_ref[63:32], 1'b1);
+    stage_last_byte[1] = staged_bytes.size() - 1;
+    push_write(16'h0003, scale, 1'b1);
+    stage_last_byte[2] = staged_bytes.size() - 1;
+    ref_written.push_back(pilot_ref);
+    ref_shown_at.push_back(-1);
+    scale_written.push_back(scale);
+    scale_shown_at.push_back(-1);
+    release_staged('{16'h0004, 16'h0005, 16'h0003}, fired);
+  endtask
+
+  // Measure the delay from a PILOT_REF_HI key to the first frame with its value
+  task automatic wide_measure(input longint first, input longint last, output longint fired, output longint delay);
+    int index;
+    clear_residues();
+    want_residues(1, first, last);
+    index = ref_written.size();
+    wide_trial(fired);
+    delay = -1;
+    if (fired < 0) return;
+    for (int waited = 0; ref_shown < index && waited < 4 * INTERVAL; waited++) @(negedge clk_core);
+    if (ref_shown < index) fail($sformatf("PILOT_REF %016h never reached a frame", ref_written[index]));
+    else delay = ref_shown_at[index] - fired;
+  endtask
+
+  // Find the last PILOT_REF_HI residue that reaches the next boundary's
+  // correction. The delay to the frame falls a cycle per residue and jumps by
+  // an interval past that residue, so bisect on the jump.
+  task automatic wide_locate(output longint threshold, output longint span, output longint threshold_delay);
+    longint low;
+    longint low_delay;
+    longint fired;
+    longint delay;
+    longint middle;
+    longint placed;
+    wide_measure(0, 3, fired, low_delay);
+    low = fired % INTERVAL;
+    span = INTERVAL;
+    while (span > 1 && low_delay >= 0) begin
+      middle = low + span / 2;
+      wide_measure(middle, span > 16 ? middle + 3 : middle, fired, delay);
+      if (delay < 0) break;
+      placed = low + (((fired - low) % INTERVAL) + INTERVAL) % INTERVAL;
+      $display("PILOT_REF_HI key at residue %0d: first frame with the value after %0d cycles",
+               placed % INTERVAL, delay);
+      if (delay > low_delay - (placed - low) + INTERVAL / 2) begin
+        span = placed - low;
+      end else begin
+        span -= placed - low;
+        low = placed;
+        low_delay = delay;
+      end
+    end
+    threshold = low;
+    threshold_delay = low_delay;
+  endtask
+
+  // Sweep each key over every residue around the correction. The correction
+  // then starts in every cycle from before the low write to after the scale
+  // write.
+  task automatic wide_sweep(input longint threshold, input longint span);
+    longint fired;
+    int gap;
+    int trials;
+    int open;
+    gap = int'($ceil(12 * LINK_PERIOD / period_ns));
+    clear_residues();
+    want_residues(0, threshold - gap - 8, threshold + span + 25);
+    want_residues(1, threshold - 8, threshold + span + 25);
+    want_residues(2, threshold - 8, threshold + span + 25);
+    open = open_residues();
+    $display("sweep of %0d key residues from %0d to %0d", open, (threshold - gap - 8) % INTERVAL,
+             (threshold + span + 25) % INTERVAL);
+    trials = 0;
+    while (open > 0 && trials < 300) begin
+      wide_trial(fired);
+      trials++;
+      open = open_residues();
+      if (trials % 25 == 0) $display("%0d trials, %0d residues open, %0d frames checked", trials, open, wide_frames);
+    end
+    if (open > 0) fail($sformatf("%0d key residues not reached in %0d trials", open, trials));
+    $display("%0d trials cover every key residue", trials);
+  endtask
+
+  // Check that a write inside the correction is kept for the next boundary
+  task automatic wide_kept(input int key, input longint threshold, input longint threshold_delay);
+    longint fired;
+    int index;
+    longint shown;
+    for (int step = 1; step <= 17; step += 4) begin
+      clear_residues();
+      want_residues(key, threshold + step, threshold + step);
+      index = ref_written.size();
+      wide_trial(fired);
+      if (fired < 0) return;
+      for (int waited = 0; (key == 1 ? ref_shown : scale_shown) < index && waited < 5 * INTERVAL; waited++)
+        @(negedge clk_core);
+      shown = key == 1 ? ref_shown_at[index] : scale_shown_at[index];
+      if ((key == 1 ? ref_shown : scale_shown) < index) begin
+        fail($sformatf("%s write %0d cycles into the correction was lost", key == 1 ? "PILOT_REF_HI" : "PILOT_SCALE",
+                       step));
+      end else begin
+        longint late;
+        late = (shown - stage_key_cycle[key]) - (threshold_delay - step);
+        $display("%s write %0d cycles into the correction: in the frame %0d cycles after the next",
+                 key == 1 ? "PILOT_REF_HI" : "PILOT_SCALE", step, late - INTERVAL);
+        if (late < INTERVAL - 64 || late > INTERVAL + 64)
+          fail($sformatf("%s write %0d cycles into the correction reached a frame %0d cycles off the next boundary's",
+                         key == 1 ? "PILOT_REF_HI" : "PILOT_SCALE", step, late - INTERVAL));
+      end
+      repeat (INTERVAL) @(negedge clk_core);
+    end
+  endtask
+
+  // Change two quadrant centres across bit 32 ahead of a boundary
+  task automatic quadrant_trial(input longint residue, input int index, input logic [21:0] beat_high,
+                                input logic [21:0] pilot_high);
+    logic [53:0] beat;
+    logic [53:0] pilot;
+    longint fired;
+    beat = index % 2 ? {beat_high + 22'd1, 32'h0000_0010 + 32'(index)} : {beat_high, 32'hFFFF_FFF0 - 32'(index)};
+    pilot = index % 2 ? {pilot_high + 22'd1, 32'h0000_0020 + 32'(index)} : {pilot_high, 32'hFFFF_FFE0 - 32'(index)};
+    readout_from[4] = {beat_centre[0], 10'd0};
+    readout_to[4] = {beat, 10'd0};
+    readout_from[1] = {pilot_centre[1], 10'd0};
+    readout_to[1] = {pilot, 10'd0};
+    push_write(16'h1001, beat[31:0], 1'b1);
+    stage_last_byte[0] = staged_bytes.size() - 1;
+    push_write(16'h1002, 32'(beat[53:32]), 1'b1);
+    stage_last_byte[1] = staged_bytes.size() - 1;
+    push_write(16'h2003, pilot[31:0], 1'b1);
+    push_write(16'h2004, 32'(pilot[53:32]), 1'b1);
+    stage_last_byte[2] = staged_bytes.size() - 1;
+    clear_residues();
+    want_residues(0, residue, residue + 3);
+    release_staged('{16'h1001, 16'h1002, 16'h2003, 16'h2004}, fired);
+    beat_centre[0] = beat;
+    pilot_centre[1] = pilot;
+    wait_frames(3);
+    readout_from[4] = readout_to[4];
+    readout_from[1] = readout_to[1];
+  endtask
+
+  task automatic wide_registers_run();
+    longint threshold;
+    longint span;
+    longint threshold_delay;
+    logic [63:0] pilot_ref;
+    logic [31:0] value;
+    logic [21:0] beat_high;
+    logic [21:0] pilot_high;
+    load_memories();
+
+    $display("open loops on constant centres, FIR bank 1 with h[0] = 0.5 alone");
+    for (int q = 0; q < 4; q++) begin
+      logic [15:0] base;
+      base = 16'h1000 * 16'(q + 1);
+      beat_centre[q] = (54'h1A3 << 42) + 54'(q * 3 + 1) * (54'h1 << 47);
+      pilot_centre[q] = (54'h5C1 << 42) + 54'(q) * (54'h1 << 45);
+      write_reg(base | 16'h001, beat_centre[q][31:0]);
+      write_reg(base | 16'h002, 32'(beat_centre[q][53:32]));
+      write_reg(base | 16'h003, pilot_centre[q][31:0]);
+      write_reg(base | 16'h004, 32'(pilot_centre[q][53:32]));
+    end
+    write_reg(16'hF005, 32'h3F3F_0000);
+    write_reg(16'hF006, 32'h3F3F_0000);
+    write_reg(16'h0120, 32'h4000_0000);
+    for (int k = 1; k < 32; k++) write_reg(16'h0120 + 16'(k), 32'h0);
+    write_reg(16'h0006, 32'h1);
+    ref_written.push_back(pilot_ref_value(0));
+    ref_shown_at.push_back(0);
+    scale_written.push_back(32'h4000_0000);
+    scale_shown_at.push_back(0);
+    write_reg(16'h0003, scale_written[0]);
+    write_reg(16'h0004, ref_written[0][31:0]);
+    write_reg(16'h0005, ref_written[0][63:32]);
+    write_reg(16'h0001, 32'h0000_010F);
+    write_reg(16'hF000, 32'h3);
+    held_sample = '0;
+    expect_quiet = 1'b0;
+    frames_only = 1'b1;
+    wait_frames(5);
+    read_reg(16'h0006, 32'h3);
+    wait_frames(1);
+    wide_mode = WIDE_CORRECTED;
+    wait_frames(2);
+
+    $display("PILOT_REF across bit 32 and PILOT_SCALE: find the boundary's correction");
+    wide_locate(threshold, span, threshold_delay);
+    $display("last PILOT_REF_HI key residue before the correction: %0d", threshold % INTERVAL);
+    if (span != 1) fail("correction of the telemetry boundary not found");
+    wide_sweep(threshold, span);
+
+    $display("writes kept during the correction");
+    wide_kept(1, threshold, threshold_delay);
+    wide_kept(2, threshold, threshold_delay);
+    wait_frames(2);
+    if (ref_shown != ref_written.size() - 1 || scale_shown != scale_written.size() - 1)
+      fail("the last PILOT_REF or PILOT_SCALE write never reached a frame");
+    pilot_ref = ref_written[ref_written.size() - 1];
+    read_reg(16'h0004, pilot_ref[31:0]);
+    read_reg(16'h0005, pilot_ref[63:32]);
+    read_reg(16'h0003, scale_written[scale_written.size() - 1]);
+    $display("%0d frames checked, %0d PILOT_REF values, placement checked on %0d bytes", wide_frames,
+             ref_written.size(), key_checks);
+
+    $display("quadrant centres across bit 32 through the link");
+    wide_mode = WIDE_READOUTS;
+    for (int c = 0; c < 5; c++) begin
+      readout_from[c] = c < 4 ? {pilot_centre[c], 10'd0} : {beat_centre[0], 10'd0};
+      readout_to[c] = readout_from[c];
+      readouts_between[c] = 0;
+    end
+    beat_high = beat_centre[0][53:32];
+    pilot_high = pilot_centre[1][53:32];
+    for (int k = 0; k < 6; k++) quadrant_trial(threshold - 200 - 100 * k, k, beat_high, pilot_high);
+    $display("boundary readouts during the change: beat %0d, pilot %0d", readouts_between[4], readouts_between[1]);
+    if (readouts_between[4] < 3 || readouts_between[1] < 3) fail("too few boundary readouts during a centre change");
+    wide_mode = WIDE_CORRECTED;
+    wait_frames(1);
+
+    $display("link reset with PILOT_REF_LO held and a PILOT_REF_HI write cut short, read first");
+    allow_cut = 1'b1;
+    pilot_ref = pilot_ref_value(ref_written.size());
+    write_reg(16'h0004, pilot_ref[31:0]);
+    read_reg(16'h0004, ref_written[ref_written.size() - 1][31:0]);
+    push_write(16'h0005, pilot_ref[63:32]);
+    wait (rx_index == rx_stream.size() - 5);
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    repeat (3) @(negedge clk_link);
+    rst_link_n = 1'b1;
+    rx_index = rx_stream.size();
+    read_reg(16'h0004, ref_written[ref_written.size() - 1][31:0]);
+    read_reg(16'h0005, ref_written[ref_written.size() - 1][63:32]);
+    ref_written.push_back(pilot_ref);
+    ref_shown_at.push_back(-1);
+    write_reg(16'h0005, pilot_ref[63:32]);
+    read_reg(16'h0004, pilot_ref[31:0]);
+    read_reg(16'h0005, pilot_ref[63:32]);
+    wait_frames(2);
+    if (ref_shown != ref_written.size() - 1) fail("PILOT_REF after the link reset never reached a frame");
+
+    $display("link reset with a quadrant centre's low half held, high write first");
+    wide_mode = WIDE_READOUTS;
+    for (int c = 0; c < 5; c++) readouts_between[c] = 0;
+    readout_to[4] = {beat_centre[0][53:32] + 22'd1, 32'h0000_0044, 10'd0};
+    write_reg(16'h1001, 32'h0000_0044);
+    read_reg(16'h1001, beat_centre[0][31:0]);
+    pilot_ref = pilot_ref_value(ref_written.size());
+    write_reg(16'h0004, pilot_ref[31:0]);
+    @(negedge clk_link);
+    rst_link_n = 1'b0;
+    repeat (3) @(negedge clk_link);
+    rst_link_n = 1'b1;
+    push_write(16'h1002, 32'(beat_centre[0][53:32] + 22'd1));
+    check_response(16'h1002, 8'h81, 32'h0, 1'b0);
+    beat_centre[0] = readout_to[4][63:10];
+    read_reg(16'h1001, 32'h0000_0044);
+    read_reg(16'h1002, 32'(beat_centre[0][53:32]));
+    write_reg(16'h0005, pilot_ref[63:32]);
+    read_reg(16'h0004, pilot_ref[31:0]);
+    read_reg(16'h0005, pilot_ref[63:32]);
+    wait_frames(3);
+    if (frame_words[frames - 1][12] !== readout_to[4]) fail("beat readout not on the new centre after the link reset");
+    allow_cut = 1'b0;
+
+    $display("held low halves in every quadrant, with other writes before the high writes");
+    wide_mode = WIDE_OFF;
+    write_reg(16'h0001, 32'h0000_000F);
+    for (int q = 0; q < 4; q++) begin
+      logic [15:0] base;
+      base = 16'h1000 * 16'(q + 1);
+      write_reg(base | 16'h001, 32'h0A0B_0C00 + 32'(q));
+      write_reg(base | 16'h003, 32'h0D0E_0F00 + 32'(q));
+      write_reg(base | 16'h007, 32'h0);
+      read_reg(base | 16'h001, beat_centre[q][31:0]);
+      read_reg(base | 16'h003, pilot_centre[q][31:0]);
+      write_reg(base | 16'h002, 32'(beat_centre[q][53:32]));
+      read_reg(base | 16'h001, 32'h0A0B_0C00 + 32'(q));
+      read_reg(base | 16'h003, pilot_centre[q][31:0]);
+      write_reg(base | 16'h004, 32'(pilot_centre[q][53:32]));
+      read_reg(base | 16'h003, 32'h0D0E_0F00 + 32'(q));
+      read_reg(base | 16'h002, 32'(beat_centre[q][53:32]));
+      read_reg(base | 16'h004, 32'(pilot_centre[q][53:32]));
+      beat_centre[q][31:0] = 32'h0A0B_0C00 + 32'(q);
+      pilot_centre[q][31:0] = 32'h0D0E_0F00 + 32'(q);
+    end
+
+    $display("core reset with held low halves, read first");
+    repeat (2 * INTERVAL) @(negedge clk_core);
+    wait (!in_packet);
+    value = pilot_ref[31:0];
+    write_reg(16'h0004, 32'h1234_5678);
+    read_reg(16'h0004, value);
+    write_reg(16'h1003, 32'h8765_4321);
+    read_reg(16'h1003, pilot_centre[0][31:0]);
+    reset_core_pulse();
+    expect_quiet = 1'b1;
+    read_reg(16'h0004, 32'h0);
+    write_reg(16'h0005, 32'h0000_1111);
+    read_reg(16'h0004, 32'h0);
+    read_reg(16'h0005, 32'h0000_1111);
+    write_reg(16'h1004, 32'h0000_2222);
+    read_reg(16'h1003, 32'h0);
+    read_reg(16'h1004, 32'h0000_2222);
+
+    $display("core reset with held low halves, high write first");
+    write_reg(16'h0004, 32'h3333_4444);
+    read_reg(16'h0004, 32'h0);
+    write_reg(16'h2001, 32'h5555_6666);
+    read_reg(16'h2001, 32'h0);
+    reset_core_pulse();
+    write_reg(16'h0005, 32'h0000_7777);
+    read_reg(16'h0004, 32'h0);
+    read_reg(16'h0005, 32'h0000_7777);
+    write_reg(16'h2002, 32'h0000_0888);
+    read_reg(16'h2001, 32'h0);
+    read_reg(16'h2002, 32'h0000_0888);
+  endtask
+
+`ifdef ANSWER_PINS
+  // The answer time limit runs force the quadrants' answer pins, so they
+  // are built only into a bench of their own
+  `include "phasemeter_answer.svh"
+`endif
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -1035,6 +1604,9 @@ module phasemeter_tb;
     $readmemh("tests/cases/telemetry_expect.hex", telemetry_expect);
     for (int q = 0; q < 4; q++) adc_ch[q] = '0;
     $display("phasemeter_tb: test %s, clk_core period %0.3f ns", test_name, period_ns);
+`ifdef ANSWER_PINS
+    link_spread = int'($ceil(LINK_PERIOD / period_ns));
+`endif
     start_up();
 
     case (test_name)
@@ -1049,6 +1621,14 @@ module phasemeter_tb;
       "open_loop": open_loop_run();
       "frame_data": frame_data_run();
       "code_reads": code_reads_run();
+      "wide_registers": wide_registers_run();
+`ifdef ANSWER_PINS
+      "answer_silent": answer_silent_run();
+      "answer_limit": answer_limit_run();
+      "answer_broadcast": answer_broadcast_run();
+      "answer_late": answer_late_run();
+      "answer_reset": answer_reset_run();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1058,9 +1638,11 @@ module phasemeter_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, longer for the wide-register sweep
   initial begin
-    #(3.0e6);
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "wide_registers") #(6.0e6);
+    else #(3.0e6);
     $display("watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;

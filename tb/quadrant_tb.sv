@@ -102,6 +102,7 @@ module quadrant_tb;
     cfg_read = !write;
     cfg_addr = address;
     cfg_wdata = data;
+    if (write) note_centre_write(address, data, request_cycle);
     @(negedge clk_core);
     cfg_write = 1'b0;
     cfg_read = 1'b0;
@@ -665,6 +666,326 @@ module quadrant_tb;
     write_expect(10'h000, 32'h0, 1'b0);
   endtask
 
+  // Centre model. A high write with cfg_write in cycle r puts both halves
+  // into effect in cycle r+2.
+
+  localparam int HISTORY = 4096;
+
+  logic [31:0] held_low [2] = '{32'h0, 32'h0};
+  logic [53:0] centre_now [2] = '{54'h0, 54'h0};
+  logic [53:0] centre_next [2] = '{54'h0, 54'h0};
+  longint centre_change [2] = '{-1, -1};
+  logic [53:0] frequency_word [HISTORY];
+  bit sample_slot [HISTORY];
+
+  task automatic note_centre_write(input logic [9:0] address, input logic [31:0] data, input longint r);
+    int pilot;
+    if (address < 10'h001 || address > 10'h004) return;
+    pilot = address >= 10'h003;
+    if (address[0]) begin
+      held_low[pilot] = data;
+    end else begin
+      centre_next[pilot] = {data[21:0], held_low[pilot]};
+      centre_change[pilot] = r + 2;
+    end
+  endtask
+
+  task automatic clear_centre_model();
+    for (int k = 0; k < 2; k++) begin
+      held_low[k] = '0;
+      centre_now[k] = '0;
+      centre_change[k] = -1;
+    end
+  endtask
+
+  // Record each sample's frequency word. Stage 9 adds the centre in effect in
+  // cycle t to the sample that was at the input in cycle t-6.
+  always @(posedge clk_core) begin
+    longint t;
+    t = cycle;
+    sample_slot[t % HISTORY] = slot;
+    if (t >= 6) frequency_word[(t - 6) % HISTORY] = centre_now[sample_slot[(t - 6) % HISTORY]];
+    for (int k = 0; k < 2; k++)
+      if (centre_change[k] == t + 1) centre_now[k] = centre_next[k];
+  end
+
+  function automatic longint pairs(input longint count);
+    return count > 1 ? count * (count - 1) / 2 : 0;
+  endfunction
+
+  // Compute a CIC readout ending with the word of input cycle last. The word
+  // i samples earlier has the third difference of C(i+2, 2) as its weight.
+  function automatic logic [63:0] cic_readout(input longint last, input int n);
+    longint ratio;
+    logic [127:0] total;
+    ratio = longint'(1) << n;
+    total = '0;
+    for (longint i = 0; i < 3 * ratio - 2; i++) begin
+      longint u;
+      longint weight;
+      u = i + 2;
+      weight = pairs(u) - 3 * pairs(u - ratio) + 3 * pairs(u - 2 * ratio) - pairs(u - 3 * ratio);
+      total += 128'(frequency_word[(last - 2 * i) % HISTORY]) * 128'(weight);
+    end
+    return 64'(total >> (3 * n - 10));
+  endfunction
+
+  // Check open-loop readouts (F = C) against the centres in effect
+  bit centre_check = 1'b0;
+  int centre_bursts = 0;
+  int centre_words = 0;
+  logic [63:0] centre_expected [2];
+
+  always @(negedge clk_core) begin
+    if (centre_check && readout_valid) begin
+      longint word;
+      word = cycle - strobe_cycle - 8;
+      if (word == 0) begin
+        centre_bursts++;
+        centre_expected[0] = cic_readout(strobe_cycle - 10, 7);
+        centre_expected[1] = cic_readout(strobe_cycle - 7, 7);
+      end
+      if (centre_bursts > 3 && word >= 0 && word < 4) begin
+        logic [31:0] want;
+        string name;
+        name = "pilot";
+        if (word < 2) name = "beat";
+        want = centre_expected[word / 2][32 * (word % 2) +: 32];
+        if (readout_data !== want)
+          fail($sformatf("%s readout of burst %0d, word %0d: %08h, expected %08h (readout %016h)", name,
+                         centre_bursts, word % 2, readout_data, want, centre_expected[word / 2]));
+        centre_words++;
+      end
+    end
+  end
+
+  // Run strobes every 256 cycles at R = 128
+  bit strobe_train = 1'b0;
+  bit strobes_stopped = 1'b1;
+  longint next_strobe = -1;
+
+  task automatic run_strobes();
+    strobes_stopped = 1'b0;
+    sample = '0;
+    sample_valid = 1'b1;
+    @(negedge clk_core);
+    while (slot !== 1'b1) @(negedge clk_core);
+    while (strobe_train) begin
+      ratio_code = 5'd7;
+      readout_strobe = 1'b1;
+      next_strobe = cycle + 256;
+      @(negedge clk_core);
+      readout_strobe = 1'b0;
+      for (int k = 1; k < 256; k++) begin
+        ratio_code = 5'($urandom);
+        @(negedge clk_core);
+      end
+    end
+    strobes_stopped = 1'b1;
+  endtask
+
+  task automatic start_strobes();
+    strobe_train = 1'b1;
+    fork
+      run_strobes();
+    join_none
+    wait (next_strobe >= 0);
+  endtask
+
+  task automatic stop_strobes();
+    strobe_train = 1'b0;
+    wait (strobes_stopped);
+    idle(16);
+    next_strobe = -1;
+  endtask
+
+  task automatic open_loops();
+    write_expect(10'h005, open_gains(0), 1'b0);
+    write_expect(10'h006, open_gains(0), 1'b0);
+    write_expect(10'h000, 32'h3, 1'b0);
+    idle(32);
+    centre_bursts = 0;
+    centre_check = 1'b1;
+    start_strobes();
+  endtask
+
+  task automatic open_centres(input logic [53:0] beat, input logic [53:0] pilot);
+    write_expect(10'h001, beat[31:0], 1'b0);
+    write_expect(10'h002, 32'(beat[53:32]), 1'b0);
+    write_expect(10'h003, pilot[31:0], 1'b0);
+    write_expect(10'h004, 32'(pilot[53:32]), 1'b0);
+    open_loops();
+  endtask
+
+  task automatic read_centre(input logic [9:0] address);
+    logic [53:0] centre;
+    centre = centre_now[address >= 10'h003];
+    read_expect(address, address[0] ? centre[31:0] : 32'(centre[53:32]), 1'b0);
+  endtask
+
+  function automatic logic [53:0] across_bit_32(input int pilot, input bit upper, input int index);
+    logic [21:0] high;
+    high = pilot ? 22'h2A_5555 : 22'h00_0000;
+    if (upper) return {high + 22'd1, 32'h0000_0010 + 32'(index % 16)};
+    return {high, 32'hFFFF_FFF0 - 32'(index % 16)};
+  endfunction
+
+  // Change both centres across bit 32, a strobe offset cycles after the first write
+  bit offset_covered [129];
+
+  task automatic centre_trial(input int offset, input bit interleave, input int gap, input int index);
+    logic [53:0] beat;
+    logic [53:0] pilot;
+    logic [9:0] junk;
+    longint first;
+    beat = across_bit_32(0, index % 2 == 0, index);
+    pilot = across_bit_32(1, index % 2 == 0, index);
+    junk = index % 3 == 0 ? 10'h2B5 : 10'h0;
+    first = next_strobe - offset;
+    while (first <= cycle + 2) first += 256;
+    while (cycle < first - 1) @(negedge clk_core);
+    write_expect(10'h001, beat[31:0], 1'b0);
+    if (interleave) write_expect(10'h003, pilot[31:0], 1'b0);
+    idle(gap);
+    write_expect(10'h002, {junk, beat[53:32]}, 1'b0);
+    if (!interleave) begin
+      write_expect(10'h003, pilot[31:0], 1'b0);
+      idle(gap);
+    end
+    write_expect(10'h004, {junk, pilot[53:32]}, 1'b0);
+    for (longint strobe = next_strobe - 512; strobe <= next_strobe; strobe += 256)
+      if (strobe - first >= -64 && strobe - first <= 64) offset_covered[strobe - first + 64] = 1'b1;
+  endtask
+
+  task automatic centre_change_run();
+    int missing;
+    foreach (offset_covered[k]) offset_covered[k] = 1'b0;
+    load_memories();
+    $display("open loops on centres below bit 32, strobes at R = 128");
+    open_centres(across_bit_32(0, 1'b0, 0), across_bit_32(1, 1'b0, 0));
+    repeat (4) @(posedge readout_valid);
+
+    $display("centre changes across bit 32, strobe 12 cycles before to 48 after the first write");
+    for (int offset = -12; offset <= 48; offset++) centre_trial(offset, 1'b0, 0, offset + 12);
+    $display("the same with the two contexts' writes interleaved");
+    for (int offset = -12; offset <= 48; offset++) centre_trial(offset, 1'b1, 0, offset + 73);
+    missing = 0;
+    for (int offset = -12; offset <= 48; offset++) if (!offset_covered[offset + 64]) missing++;
+    if (missing > 0) fail($sformatf("%0d strobe offsets not covered", missing));
+
+    $display("low halves held for 100, 300 and 700 cycles");
+    centre_trial(20, 1'b1, 100, 171);
+    centre_trial(20, 1'b1, 300, 172);
+    centre_trial(-100, 1'b0, 700, 173);
+
+    $display("held halves: reads, two low writes, a high write alone");
+    write_expect(10'h001, 32'h1357_9BDF, 1'b0);
+    read_centre(10'h001);
+    read_centre(10'h002);
+    write_expect(10'h001, 32'h0246_8ACE, 1'b0);
+    write_expect(10'h003, 32'hFEDC_BA98, 1'b0);
+    read_centre(10'h001);
+    read_centre(10'h003);
+    write_expect(10'h007, 32'h0, 1'b0);
+    read_centre(10'h001);
+    write_expect(10'h002, 32'h0000_0003, 1'b0);
+    read_centre(10'h001);
+    read_centre(10'h002);
+    read_centre(10'h003);
+    write_expect(10'h002, 32'hFFC0_0002, 1'b0);
+    read_centre(10'h001);
+    read_centre(10'h002);
+    write_expect(10'h004, 32'h0015_5555, 1'b0);
+    read_centre(10'h003);
+    read_centre(10'h004);
+    repeat (5 * 256) @(negedge clk_core);
+
+    stop_strobes();
+    centre_check = 1'b0;
+    $display("%0d readout words checked against the centres in effect", centre_words);
+    if (centre_words < 500) fail($sformatf("only %0d readout words checked", centre_words));
+  endtask
+
+  // Access a centre in the first cycle after reset
+  task automatic request_after_reset(input bit write, input logic [9:0] address, input logic [31:0] data,
+                                     input logic [31:0] value);
+    longint request_cycle;
+    rst_n = 1'b1;
+    request_cycle = cycle;
+    response_write = write;
+    cfg_write = write;
+    cfg_read = !write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    if (write) note_centre_write(address, data, request_cycle);
+    @(negedge clk_core);
+    cfg_write = 1'b0;
+    cfg_read = 1'b0;
+    repeat (20) begin
+      if (cfg_done) break;
+      @(negedge clk_core);
+    end
+    if (!cfg_done || cfg_error || cycle - request_cycle != 5)
+      fail($sformatf("request to %03h in the first cycle after reset: done %0b error %0b after %0d cycles",
+                     address, cfg_done, cfg_error, cycle - request_cycle));
+    else if (!write && readout_data !== value)
+      fail($sformatf("read %03h in the first cycle after reset: %08h, expected %08h", address, readout_data,
+                     value));
+  endtask
+
+  task automatic reset_with_held_half();
+    stop_strobes();
+    centre_check = 1'b0;
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    clear_centre_model();
+    repeat (3) begin
+      @(negedge clk_core);
+      check_outputs_zero("in reset");
+    end
+  endtask
+
+  task automatic centre_reset_run();
+    load_memories();
+    open_centres(54'h00_0001_0000_0004, 54'h2A_5556_0000_0008);
+    repeat (4) @(posedge readout_valid);
+
+    $display("beat low half held, read back, then rst_n with a read in the first cycle");
+    write_expect(10'h001, 32'hFFFF_FFF4, 1'b0);
+    read_centre(10'h001);
+    read_centre(10'h002);
+    repeat (3 * 256) @(negedge clk_core);
+    reset_with_held_half();
+    request_after_reset(1'b0, 10'h001, 32'h0, 32'h0);
+    write_expect(10'h002, 32'h0000_0155, 1'b0);
+    read_expect(10'h001, 32'h0, 1'b0);
+    read_expect(10'h002, 32'h0000_0155, 1'b0);
+    read_expect(10'h003, 32'h0, 1'b0);
+    read_expect(10'h004, 32'h0, 1'b0);
+    $display("loops on the centres after the reset");
+    open_loops();
+    write_expect(10'h003, 32'h0000_0011, 1'b0);
+    read_centre(10'h003);
+    repeat (6 * 256) @(negedge clk_core);
+
+    $display("pilot low half held, then rst_n with a high write in the first cycle");
+    write_expect(10'h003, 32'h8000_0001, 1'b0);
+    read_centre(10'h003);
+    read_centre(10'h004);
+    repeat (3 * 256) @(negedge clk_core);
+    reset_with_held_half();
+    request_after_reset(1'b1, 10'h004, 32'h0012_3456, 32'h0);
+    read_expect(10'h003, 32'h0, 1'b0);
+    read_expect(10'h004, 32'h0012_3456, 1'b0);
+    read_expect(10'h001, 32'h0, 1'b0);
+    open_loops();
+    repeat (6 * 256) @(negedge clk_core);
+    stop_strobes();
+    centre_check = 1'b0;
+    $display("%0d readout words checked against the centres in effect", centre_words);
+    if (centre_words < 40) fail($sformatf("only %0d readout words checked", centre_words));
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -686,6 +1007,8 @@ module quadrant_tb;
       "lock": lock_run();
       "ratio": ratio_run();
       "high_ratio": high_ratio_run();
+      "centre_change": centre_change_run();
+      "centre_reset": centre_reset_run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

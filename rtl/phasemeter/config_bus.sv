@@ -32,7 +32,8 @@ module config_bus (
   output logic         response_load,
   output logic [1:0]   response_kind,
   output logic [31:0]  response_data,
-  input  logic         response_pending
+  input  logic         response_pending,
+  input  logic         write_kept
 );
 
   localparam logic [1:0] KIND_WRITE = 2'd0;
@@ -63,7 +64,8 @@ module config_bus (
   logic        top_register;
   logic        top_coefficient;
 
-  assign start = (state == IDLE) && command_valid && !command_done;
+  // Wait while a register write is kept for the end of a pilot correction
+  assign start = (state == IDLE) && command_valid && !command_done && !write_kept;
 
   // Load the bus address and data through a gated clock
   clock_gate u_bus_gate (
@@ -93,6 +95,12 @@ module config_bus (
       error_flags <= q_cfg_error;
     end
   end
+
+  // A request that a quadrant leaves unanswered for ANSWER_LIMIT cycles ends
+  // with error code 5. The wait is counted in bits 6 to 3 of the response
+  // word, which is 0 from DECODE until the answer, and which a write
+  // response does not send.
+  localparam logic [3:0] ANSWER_LIMIT = 4'd15;
 
   always_ff @(posedge clk) begin
     if (q_cfg_done[quadrant]) begin
@@ -189,6 +197,14 @@ module config_bus (
               response_data <= {24'd0, quadrant_code};
             end else if (!write) begin
               response_data <= quadrant_rdata;
+            end
+          end else begin
+            response_data[6:3] <= response_data[6:3] + 4'd1;
+            if (response_data[6:3] == ANSWER_LIMIT) begin
+              state            <= RESPOND;
+              response_kind    <= KIND_ERROR;
+              response_data[2] <= 1'b1;
+              response_data[0] <= 1'b1;
             end
           end
         end

@@ -18,6 +18,8 @@ module config_regs (
   output logic [63:0] pilot_ref,
   output logic        bank_request,
   input  logic        bank_active,
+  input  logic        correction_busy,
+  output logic        write_kept,
 
   input  logic        frame_slip,
   output logic        frame_slip_clear,
@@ -42,6 +44,11 @@ module config_regs (
   logic        scale_clk;
   logic        ref_low_clk;
   logic        ref_high_clk;
+  logic        ref_hold_clk;
+  logic [31:0] ref_hold;
+  logic        kept_write;
+  logic        scale_apply;
+  logic        ref_apply;
   logic        status_clear;
   logic [7:0]  rx_errors;
   logic [7:0]  dropped_frames;
@@ -81,10 +88,26 @@ module config_regs (
     end
   end
 
+  // PILOT_SCALE and PILOT_REF change only between pilot corrections, so
+  // that one correction uses one value. A write during a correction is
+  // kept, and the command path waits until it is applied, so that wdata and
+  // address still hold it then.
+  assign kept_write  = (write || write_kept) && (address == ADDRESS_PILOT_SCALE || address == ADDRESS_PILOT_REF_HI);
+  assign scale_apply = kept_write && (address == ADDRESS_PILOT_SCALE) && !correction_busy;
+  assign ref_apply   = kept_write && (address == ADDRESS_PILOT_REF_HI) && !correction_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_kept <= 1'b0;
+    end else begin
+      write_kept <= kept_write && correction_busy;
+    end
+  end
+
   // Wide registers on gated clocks
   clock_gate u_scale_gate (
     .clk       (clk),
-    .enable    (write && address == ADDRESS_PILOT_SCALE),
+    .enable    (scale_apply),
     .scan_en   (scan_en),
     .gated_clk (scale_clk)
   );
@@ -97,9 +120,25 @@ module config_regs (
     end
   end
 
-  clock_gate u_ref_low_gate (
+  // Hold the low half of PILOT_REF until the high half is written
+  clock_gate u_ref_hold_gate (
     .clk       (clk),
     .enable    (write && address == ADDRESS_PILOT_REF_LO),
+    .scan_en   (scan_en),
+    .gated_clk (ref_hold_clk)
+  );
+
+  always_ff @(posedge ref_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_hold <= '0;
+    end else begin
+      ref_hold <= wdata;
+    end
+  end
+
+  clock_gate u_ref_low_gate (
+    .clk       (clk),
+    .enable    (ref_apply),
     .scan_en   (scan_en),
     .gated_clk (ref_low_clk)
   );
@@ -108,13 +147,13 @@ module config_regs (
     if (!rst_n) begin
       pilot_ref_low <= '0;
     end else begin
-      pilot_ref_low <= wdata;
+      pilot_ref_low <= ref_hold;
     end
   end
 
   clock_gate u_ref_high_gate (
     .clk       (clk),
-    .enable    (write && address == ADDRESS_PILOT_REF_HI),
+    .enable    (ref_apply),
     .scan_en   (scan_en),
     .gated_clk (ref_high_clk)
   );

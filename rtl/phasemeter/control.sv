@@ -46,10 +46,12 @@ module control #(
   input  logic         result_valid,
   input  logic [63:0]  result_data,
   input  logic [7:0]   result_flags,
-  input  logic [4:0]   result_ratio
+  input  logic [4:0]   result_ratio,
+  input  logic         correction_busy
 );
 
   logic        rst_both_n;
+  logic        write_kept;
   logic        rst_core_stream_n;
   logic        rst_link_stream_n;
   logic        stream_up;
@@ -203,7 +205,8 @@ module control #(
     .response_load    (response_load),
     .response_kind    (response_kind),
     .response_data    (response_data),
-    .response_pending (response_pending)
+    .response_pending (response_pending),
+    .write_kept       (write_kept)
   );
 
   assign coef_address = cfg_addr[5:0];
@@ -225,6 +228,8 @@ module control #(
     .pilot_ref        (pilot_ref),
     .bank_request     (bank_request),
     .bank_active      (bank_active),
+    .correction_busy  (correction_busy),
+    .write_kept       (write_kept),
     .frame_slip       (frame_slip),
     .frame_slip_clear (frame_slip_clear),
     .aligned          (aligned),

@@ -45,7 +45,8 @@ module datapath #(
   output logic         result_valid,
   output logic [63:0]  result_data,
   output logic [7:0]   result_flags,
-  output logic [4:0]   result_ratio
+  output logic [4:0]   result_ratio,
+  output logic         correction_busy
 );
 
   localparam int CHANNELS   = 12;
@@ -173,7 +174,8 @@ module datapath #(
     .pilot_scale   (pilot_scale),
     .corrected     (corrected),
     .corrected_sum (corrected_sum),
-    .done          (correction_done)
+    .done          (correction_done),
+    .busy_out      (correction_busy)
   );
 
   // Mark the readout of a boundary strobe

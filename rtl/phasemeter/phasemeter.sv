@@ -72,6 +72,7 @@ module phasemeter #(
   logic [63:0]  result_data;
   logic [7:0]   result_flags;
   logic [4:0]   result_ratio;
+  logic         correction_busy;
 
   // Reset synchronizers
   reset_sync u_core_reset (
@@ -246,7 +247,8 @@ module phasemeter #(
     .result_valid     (result_valid),
     .result_data      (result_data),
     .result_flags     (result_flags),
-    .result_ratio     (result_ratio)
+    .result_ratio     (result_ratio),
+    .correction_busy  (correction_busy)
   );
 
   // Link and configuration control
@@ -293,7 +295,8 @@ module phasemeter #(
     .result_valid     (result_valid),
     .result_data      (result_data),
     .result_flags     (result_flags),
-    .result_ratio     (result_ratio)
+    .result_ratio     (result_ratio),
+    .correction_busy  (correction_busy)
   );
 
 endmodule

@@ -11,7 +11,8 @@ module pilot_correction (
   input  logic [31:0]  pilot_scale,
   output logic [255:0] corrected,
   output logic [63:0]  corrected_sum,
-  output logic         done
+  output logic         done,
+  output logic         busy_out
 );
 
   logic        busy;
@@ -82,6 +83,9 @@ module pilot_correction (
     .scan_en   (scan_en),
     .gated_clk (datapath_clk)
   );
+
+  // PILOT_REF is read while busy and PILOT_SCALE one cycle later
+  assign busy_out = busy || deviation_valid;
 
   // Chunk of the deviation, top chunk signed
   assign chunk = {deviation_step[1:0] == 2'd3 && deviation[63],

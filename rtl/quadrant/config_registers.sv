@@ -42,6 +42,8 @@ module config_registers (
   logic [21:0] beat_centre_high;
   logic [31:0] pilot_centre_low;
   logic [21:0] pilot_centre_high;
+  logic [31:0] beat_centre_hold;
+  logic [31:0] pilot_centre_hold;
   logic        request;
   logic        register_space;
   logic        sine_space;
@@ -50,6 +52,8 @@ module config_registers (
   logic [31:0] register_value;
   logic        beat_centre_low_clk;
   logic        pilot_centre_low_clk;
+  logic        beat_centre_hold_clk;
+  logic        pilot_centre_hold_clk;
   logic        code_frequency_clk;
   logic        response_clk;
   logic        pending_valid;
@@ -122,17 +126,32 @@ module config_registers (
     end
   end
 
-  // Gate the 32-bit registers
-  clock_gate u_beat_centre_low_gate (
+  // Gate the 32-bit registers. A centre's low half is held until its high
+  // half is written, and both halves then change in the same cycle.
+  clock_gate u_beat_centre_hold_gate (
     .clk       (clk),
     .enable    (request_write && (request_address == BEAT_CENTRE_LO)),
+    .scan_en   (scan_en),
+    .gated_clk (beat_centre_hold_clk)
+  );
+
+  clock_gate u_pilot_centre_hold_gate (
+    .clk       (clk),
+    .enable    (request_write && (request_address == PILOT_CENTRE_LO)),
+    .scan_en   (scan_en),
+    .gated_clk (pilot_centre_hold_clk)
+  );
+
+  clock_gate u_beat_centre_low_gate (
+    .clk       (clk),
+    .enable    (request_write && (request_address == BEAT_CENTRE_HI)),
     .scan_en   (scan_en),
     .gated_clk (beat_centre_low_clk)
   );
 
   clock_gate u_pilot_centre_low_gate (
     .clk       (clk),
-    .enable    (request_write && (request_address == PILOT_CENTRE_LO)),
+    .enable    (request_write && (request_address == PILOT_CENTRE_HI)),
     .scan_en   (scan_en),
     .gated_clk (pilot_centre_low_clk)
   );
@@ -144,11 +163,27 @@ module config_registers (
     .gated_clk (code_frequency_clk)
   );
 
+  always_ff @(posedge beat_centre_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_centre_hold <= 32'd0;
+    end else begin
+      beat_centre_hold <= request_data;
+    end
+  end
+
+  always_ff @(posedge pilot_centre_hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_centre_hold <= 32'd0;
+    end else begin
+      pilot_centre_hold <= request_data;
+    end
+  end
+
   always_ff @(posedge beat_centre_low_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_centre_low <= 32'd0;
     end else begin
-      beat_centre_low <= request_data;
+      beat_centre_low <= beat_centre_hold;
     end
   end
 
@@ -156,7 +191,7 @@ module config_registers (
     if (!rst_n) begin
       pilot_centre_low <= 32'd0;
     end else begin
-      pilot_centre_low <= request_data;
+      pilot_centre_low <= pilot_centre_hold;
     end
   end
 

@@ -1,0 +1,73 @@
+// Readout strobe and telemetry boundary
+
+module readout_timer (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       capture_valid,
+  input  logic       aligned,
+  input  logic [4:0] ratio_request,
+  output logic       strobe,
+  output logic [4:0] ratio_code,
+  output logic       boundary,
+  output logic       ratio_change,
+  output logic       interval_end,
+  output logic       refill,
+  output logic [4:0] interval_ratio
+);
+
+  logic [17:0] cycle_count;
+  logic [17:0] interval_length;
+  logic [2:0]  strobe_index;
+  logic [4:0]  ratio;
+  logic [5:0]  refill_count;
+
+  // Readout interval of 2R cycles
+  assign interval_length = 18'd1 << (ratio + 5'd1);
+
+  // Strobe on the slot-0 samples 2R, 4R, ... after alignment
+  assign strobe       = capture_valid & aligned & (cycle_count == interval_length);
+  assign boundary     = strobe & (strobe_index == 3'd7);
+  assign ratio_change = boundary & (ratio_request != ratio);
+  assign ratio_code   = boundary ? ratio_request : ratio;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count  <= '0;
+      strobe_index <= '0;
+      ratio        <= 5'd7;
+    end else begin
+      if (capture_valid)
+        cycle_count <= (strobe || !aligned) ? 18'd1 : cycle_count + 18'd1;
+      if (strobe)
+        strobe_index <= strobe_index + 3'd1;
+      if (boundary)
+        ratio <= ratio_request;
+    end
+  end
+
+  // Count readouts since the last change, saturating at 35
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_count <= '0;
+    end else if (ratio_change) begin
+      refill_count <= 6'd1;
+    end else if (strobe && refill_count != 6'd35) begin
+      refill_count <= refill_count + 6'd1;
+    end
+  end
+
+  // Interval flags, valid from the cycle after the boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_end   <= 1'b0;
+      interval_ratio <= 5'd7;
+    end else begin
+      interval_end <= boundary;
+      if (boundary)
+        interval_ratio <= ratio_request;
+    end
+  end
+
+  assign refill = refill_count != 6'd35;
+
+endmodule

@@ -1,0 +1,102 @@
+// Differential wavefront accumulation
+
+module wavefront (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [127:0] q_phase,
+  input  logic [3:0]   q_beat_valid,
+  input  logic         readout_strobe,
+  output logic [63:0]  horizontal,
+  output logic [63:0]  vertical
+);
+
+  logic [31:0] phase_collect [4];
+  logic        beat_collect;
+  logic [4:0]  strobe_delay;
+  logic        strobe_collect;
+  logic signed [32:0] difference_h;
+  logic signed [32:0] difference_v;
+  logic        difference_valid;
+  logic        difference_strobe;
+  logic [63:0] accumulator_h;
+  logic [63:0] accumulator_v;
+  logic        snapshot_clk;
+
+  // Align the distributed strobe with the collection stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_delay   <= '0;
+      strobe_collect <= 1'b0;
+    end else begin
+      strobe_delay   <= {strobe_delay[3:0], readout_strobe};
+      strobe_collect <= strobe_delay[4];
+    end
+  end
+
+  // Collect phases on beat words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++)
+        phase_collect[q] <= '0;
+      beat_collect <= 1'b0;
+    end else begin
+      beat_collect <= q_beat_valid[0];
+      for (int q = 0; q < 4; q++)
+        if (q_beat_valid[q])
+          phase_collect[q] <= q_phase[q*32 +: 32];
+    end
+  end
+
+  // Form the horizontal and vertical differences
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_h      <= '0;
+      difference_v      <= '0;
+      difference_valid  <= 1'b0;
+      difference_strobe <= 1'b0;
+    end else begin
+      difference_h      <= 33'(signed'(phase_collect[1] - phase_collect[0]))
+                         + 33'(signed'(phase_collect[3] - phase_collect[2]));
+      difference_v      <= 33'(signed'(phase_collect[0] - phase_collect[2]))
+                         + 33'(signed'(phase_collect[1] - phase_collect[3]));
+      difference_valid  <= beat_collect;
+      difference_strobe <= beat_collect & strobe_collect;
+    end
+  end
+
+  // Accumulate over the readout interval
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_h <= '0;
+      accumulator_v <= '0;
+    end else if (difference_valid) begin
+      if (difference_strobe) begin
+        accumulator_h <= 64'(difference_h);
+        accumulator_v <= 64'(difference_v);
+      end else begin
+        accumulator_h <= accumulator_h + 64'(difference_h);
+        accumulator_v <= accumulator_v + 64'(difference_v);
+      end
+    end
+  end
+
+  // Snapshot at the strobe
+  clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (difference_strobe),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horizontal <= '0;
+      vertical   <= '0;
+    end else begin
+      horizontal <= accumulator_h;
+      vertical   <= accumulator_v;
+    end
+  end
+
+endmodule
