@@ -91,7 +91,12 @@ export PYTHON_EXE
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1).func.sdc \
 	SRAM_MACROS="$($(1)_SRAM_MACROS)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
 	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
-	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)"
+	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)" OUTLINE_DEF=$(call outline_file,$(1))
+
+# A level laid out inside a released outline takes its die area and pins
+# from the extract in OUTLINE_DIR
+OUTLINE_DIR ?=
+outline_file = $(if $(OUTLINE_DIR),$(OUTLINE_DIR)/$(1).def)
 
 # Settings that every step's hash covers
 SETTINGS = $(THREADS) $(QUADRANT_UTILIZATION) $(QUADRANT_ASPECT) $(TOP_UTILIZATION) \
@@ -121,7 +126,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	@grep -E "FLOW-040" $(BUILD)/$(1)/synth.log || true
 
 $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v $(3) FORCE
-	$$(call input_hash,flow/floorplan.tcl flow/load.tcl constraints/$(1).func.sdc constraints/grade.tcl $$< $(3),$$($(1)_SIGNAL_LAYERS))
+	$$(call input_hash,flow/floorplan.tcl flow/load.tcl constraints/$(1).func.sdc constraints/grade.tcl $$< $(3) $(call outline_file,$(1)),$$($(1)_SIGNAL_LAYERS))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	@echo "floorplan: $(1)"
@@ -132,7 +137,7 @@ endef
 # One layout step reads the previous step's checkpoint
 define layout_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) $(if $(filter trunks,$(2)),flow/trunk_plan.py flow/trunk_wiring.tcl) $(if $(filter route,$(2)),flow/trunk_wiring.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $(if $(filter route,$(2)),$$($(1)_LAYER_ADJUSTMENTS)) $$($(2)_SETTINGS))
+	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) $(if $(filter trunks,$(2)),flow/trunk_plan.py flow/trunk_wiring.tcl) $(if $(filter pins,$(2)),$(call outline_file,$(1))) $(if $(filter route,$(2)),flow/trunk_wiring.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $(if $(filter route,$(2)),$$($(1)_LAYER_ADJUSTMENTS)) $$($(2)_SETTINGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "$(2): $(1)"
@@ -498,15 +503,16 @@ SRAM_BENCH_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(SRAM_MODELS)/$(macro).v)
 
 # Run every answer run on one RTL; $(1) names it, $(2) is its folder, $(3)
-# the outcome that each run must have
+# the outcome that each run must have, $(4) the folder of the testbench
+# (release 1.3's copy by default)
 define answer_bench
 	@mkdir -p $(ANSWER_BENCH_DIR)/$(1)
-	@printf '%s\n' $(SRAM_BENCH_MODELS) $(addprefix $(2)/,$(ALL_RTL:$(RTL_DIR)/%=rtl/%)) $(METAL_SRC)/tb/phasemeter_tb.sv > $(ANSWER_BENCH_DIR)/$(1)/files.f
+	@printf '%s\n' $(SRAM_BENCH_MODELS) $(addprefix $(2)/,$(ALL_RTL:$(RTL_DIR)/%=rtl/%)) $(or $(4),$(METAL_SRC))/tb/phasemeter_tb.sv > $(ANSWER_BENCH_DIR)/$(1)/files.f
 	@failed=0; \
 	for run in $(ANSWER_RUNS); do \
 		log=$(ANSWER_BENCH_DIR)/$(1)/$$run.log; \
 		timeout 600 $(SIM_RUN) phasemeter_tb $(ANSWER_BENCH_DIR)/$(1)/files.f $(SIM_ZERO_START) $(SIM_DEFINE)ANSWER_PINS \
-			$(SIM_INCDIR)$(METAL_SRC)/tb +test=$$run > $$log 2>&1; \
+			$(SIM_INCDIR)$(or $(4),$(METAL_SRC))/tb +test=$$run > $$log 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log; then outcome=PASS; else outcome=FAIL; fi; \
 		echo "answer-bench: $(1) $$run $$outcome (exit status $$status), log $$log"; \
@@ -515,7 +521,10 @@ define answer_bench
 	exit $$failed
 endef
 
-.PHONY: answer-bench answer-bench-fails
+.PHONY: answer-bench answer-bench-fails answer-bench-2.0
+answer-bench-2.0:
+	$(call answer_bench,release_2_0,.,PASS,.)
+
 answer-bench: metal-source
 	$(call answer_bench,release_1_3,$(METAL_SRC),PASS)
 
@@ -525,6 +534,36 @@ answer-bench-fails: metal-source
 .PHONY: metal-source metal
 metal-source: $(METAL_SRC)/applied $(METAL_SRC)/phasemeter.metal.json
 metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v $(METAL_DIR)/quadrant
+
+# Release 2.0: the low-power revision of both levels
+#
+# The mainline RTL is laid out anew by the project's flow in build/lp/,
+# inside the die area and pins of release 1.2's partition and release 1.3's
+# top (flow/outline/, written by scripts/outline_extract.py from those
+# routed layouts). A make of its own runs the level rules there.
+LP_DIR := $(BUILD)/lp
+LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SIGNOFF_FULL=$(LP_DIR)/signoff_full \
+	HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/lp CHECK_LAYOUTS= CHECK_HANDOFF= \
+	RELEASE=2.0 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
+
+quadrant_lp_SIGNOFF_FILES = designs/quadrant.json $(QUADRANT_DIR)/synth.v \
+	$(QUADRANT_DIR)/final/quadrant.def $(QUADRANT_GDS)
+phasemeter_lp_SIGNOFF_FILES = designs/phasemeter.json $(PHASEMETER_DIR)/synth.v \
+	$(PHASEMETER_DIR)/final/phasemeter.def $(PHASEMETER_DIR)/final/phasemeter.gds \
+	$(TOP_VIEWS) $(QUADRANT_GDS) $(SIGNOFF_FULL)/quadrant_lp/report.json
+
+.PHONY: lp-placed lp-routed lp-signoff-quadrant lp-signoff-phasemeter
+lp-placed:
+	$(LP_MAKE) placed
+
+lp-routed:
+	$(LP_MAKE) routed
+
+lp-signoff-quadrant:
+	$(LP_MAKE) signoff-quadrant_lp
+
+lp-signoff-phasemeter:
+	$(LP_MAKE) signoff-phasemeter_lp
 
 # Each release's sources against the checksums recorded from its release
 # build: release 1.0's frozen copy, and the patched copies of releases 1.1
@@ -685,7 +724,7 @@ SIGNOFF_OUT := $(BUILD)/ci
 SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: ci ci-function ci-function-quadrant-lp ci-function-phasemeter-lp ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal ci-layout ci-early
-ci: ci-function ci-layout ci-early fir-bench answer-bench answer-bench-fails release-sources release-sources-fails
+ci: ci-function ci-layout ci-early fir-bench answer-bench-2.0 answer-bench answer-bench-fails release-sources release-sources-fails
 	@echo "ci: passed"
 
 # The levels' function checks are independent, so make -j runs them side by
@@ -876,8 +915,16 @@ spare-checks-fails: spares eco-source handoff-1.2
 metal-checks: metal metal-source
 	$(METAL_MAKE) project-checks
 
-metal-checks-fails: metal metal-source handoff
-	$(METAL_MAKE) project-checks-fails scan-shift-spare-fails
+metal-checks-fails: metal metal-source handoff-1.3
+	$(METAL_MAKE) project-checks-fails scan-shift-spare-fails HANDOFF=$(HANDOFF_1_3)
+
+# The project's checks on release 2.0's layouts and the mainline RTL
+.PHONY: lp-checks lp-checks-fails
+lp-checks: lp-routed
+	$(LP_MAKE) project-checks
+
+lp-checks-fails: lp-routed handoff
+	$(LP_MAKE) project-checks-fails
 
 # Sign-off runs
 #
@@ -888,7 +935,7 @@ metal-checks-fails: metal metal-source handoff
 # build folder. The --early runs of ci-early read no GDS and no partition
 # report ('signoff help early').
 SIGNOFF_FLAGS ?=
-SIGNOFF_FULL := $(BUILD)/signoff_full
+SIGNOFF_FULL ?= $(BUILD)/signoff_full
 SIGNOFF_RELEASE := $(BUILD)/signoff_release
 
 # The routed DEF and netlist are written with each routed database, after it
@@ -938,21 +985,31 @@ $$(SIGNOFF_FULL)/$(1)/report.json: $$($(1)_SIGNOFF_FILES)
 	signoff run signoff/$(1).toml -j $$(THREADS) --out $$(SIGNOFF_FULL)/$(1)
 endef
 
-SIGNOFF_CONFIGURATIONS := quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares phasemeter_metal
+SIGNOFF_CONFIGURATIONS := quadrant_lp phasemeter_lp quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares phasemeter_metal
 $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 
-# Sign-off of release 1.3 from a clean checkout: the layouts of release 1.0,
-# the ECO of release 1.1, the spares of release 1.2 and the top's metal-only
-# change are built in turn; the partition's release 1.2 (quadrant_spares) and
-# the top's metal change (phasemeter_metal) are signed off with their figures
-# recorded and handed off, and the project's checks, the spare coverage and
-# the answer time limit's runs are run on release 1.3
-.PHONY: signoff signoff-earlier
+# Sign-off of release 2.0 from a clean checkout: both levels are laid out
+# anew from the mainline RTL, signed off with their figures recorded and
+# handed off, and the project's checks, the lock-step comparison with release
+# 1.3, the answer time limit's runs and the release sources' checksums run
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-earlier
 signoff:
-	$(MAKE) signoff-quadrant_spares SIGNOFF_FLAGS=--record
-	$(MAKE) signoff-phasemeter_metal SIGNOFF_FLAGS=--record
+	$(MAKE) lp-signoff-quadrant SIGNOFF_FLAGS=--record
+	$(MAKE) lp-signoff-phasemeter SIGNOFF_FLAGS=--record
 	$(MAKE) handoff
-	$(MAKE) metal-checks metal-checks-fails metal-coverage spare-coverage-fails answer-bench answer-bench-fails
+	$(MAKE) lp-checks lp-checks-fails answer-bench-2.0 release-sources release-sources-fails
+
+# Sign-off of release 1.3: the layouts of release 1.0, the ECO of release
+# 1.1, the spares of release 1.2 and the top's metal-only change are built in
+# turn; the partition's release 1.2 (quadrant_spares) and the top's metal
+# change (phasemeter_metal) are signed off and handed off, and the project's
+# checks, the spare coverage and the answer time limit's runs are run on
+# release 1.3
+signoff-1.3:
+	$(MAKE) signoff-quadrant_spares
+	$(MAKE) signoff-phasemeter_metal
+	$(MAKE) handoff-1.3
+	$(MAKE) metal-checks metal-checks-fails metal-coverage spare-coverage-fails answer-bench answer-bench-fails release-sources
 
 # Sign-off of release 1.2: both spare levels, the project's checks on them
 # and release 1.2's hand-off
@@ -988,12 +1045,13 @@ export STA_RUN
 
 .PHONY: handoff handoff-levels handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
 
-# The hand-off is that of release 1.3, the top after its metal-only change
-# with the partition of release 1.2, with the checks on the patched RTL;
-# handoff-1.2 and handoff-1.1 give the earlier releases in folders of their
-# own. The top's hand-off goes on after a check of the partition's fails.
+# The hand-off is that of release 2.0, both levels laid out anew from the
+# mainline RTL; handoff-1.3, handoff-1.2 and handoff-1.1 give the earlier
+# releases in folders of their own. The top's hand-off goes on after a check
+# of the partition's fails.
 HANDOFF_1_1 := $(BUILD)/handoff_1_1
 HANDOFF_1_2 := $(BUILD)/handoff_1_2
+HANDOFF_1_3 := $(BUILD)/handoff_1_3
 ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) RTL_DIR=$(ECO_SRC)/rtl HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/eco \
 	CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=1.1 RELEASE_LAYOUT="The layouts are release 1.0's after the ECO of eco/."
@@ -1005,9 +1063,12 @@ METAL_MAKE = $(MAKE) BUILD=$(METAL_DIR) RTL_DIR=$(METAL_SRC)/rtl HANDOFF=$(HANDO
 	RELEASE=1.3 RELEASE_LAYOUT="The top is release 1.2's after the metal-only change of the answer time limit, and the partition is release 1.2's."
 export RELEASE RELEASE_LAYOUT
 
-.PHONY: handoff-1.1 handoff-1.2
-handoff: metal metal-source
-	$(METAL_MAKE) handoff-levels
+.PHONY: handoff-1.1 handoff-1.2 handoff-1.3
+handoff: lp-routed
+	$(LP_MAKE) handoff-levels
+
+handoff-1.3: metal metal-source
+	$(METAL_MAKE) HANDOFF=$(HANDOFF_1_3) handoff-levels
 
 handoff-1.2: spares eco-source
 	$(SPARE_MAKE) HANDOFF=$(HANDOFF_1_2) handoff-levels

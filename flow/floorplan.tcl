@@ -74,6 +74,24 @@ if {$level eq "quadrant"} {
     puts [format "floorplan: channel %.2f um, band %.1f um high, %.1f%% used" $channel $band_height [expr {100 * $band_utilization}]]
 }
 
+# Keep a released outline where the level must stay a drop-in, with the
+# core inside the same margins
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+    set handle [open $::env(OUTLINE_DEF)]
+    set outline [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $outline -> def_units] ||
+        ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $outline -> die_x die_y]} {
+        error "floorplan: no die area in $::env(OUTLINE_DEF)"
+    }
+    set die_width [expr {$die_x / double($def_units)}]
+    set die_height [expr {$die_y / double($def_units)}]
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+    puts [format "floorplan: outline of %s, cells and macros %.1f%% of the core" $::env(OUTLINE_DEF) \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -20,7 +20,27 @@ proc signal_ports {patterns} {
     return $ports
 }
 
-if {$level eq "quadrant"} {
+if {[info exists ::env(OUTLINE_DEF)] && $::env(OUTLINE_DEF) ne ""} {
+    # Put every signal pin where the released outline has it
+    set handle [open $::env(OUTLINE_DEF)]
+    set outline [read $handle]
+    close $handle
+    regexp {UNITS DISTANCE MICRONS (\d+)} $outline -> def_units
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set placed 0
+    foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $outline] {
+        set center_x [expr {($x + ($x1 + $x2) / 2.0) / $def_units}]
+        set center_y [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]
+        set size [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]
+        place_pin -pin_name $name -layer $layer -location [list $center_x $center_y] -pin_size $size
+        incr placed
+    }
+    set total [llength [signal_ports *]]
+    if {$placed != $total} {
+        error "pins: $placed of $total signal pins found in $::env(OUTLINE_DEF)"
+    }
+    puts "pins: $placed pins from $::env(OUTLINE_DEF)"
+} elseif {$level eq "quadrant"} {
     # Every signal pin on the south edge, facing the top's band, in the order
     # of the data flow below it: samples from the capture at the west end,
     # errors and phases to the collection, then readouts and the
