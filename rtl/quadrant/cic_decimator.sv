@@ -14,12 +14,20 @@ module cic_decimator (
   output logic [63:0] pilot_readout
 );
 
-  logic [101:0] integrator1;
+  logic         parity;
+  logic [101:0] integrator1_even;
+  logic [101:0] integrator1_odd;
+  logic [101:0] integrator2_even;
+  logic [101:0] integrator2_odd;
+  logic [101:0] integrator3_even;
+  logic [101:0] integrator3_odd;
   logic [101:0] integrator1_other;
-  logic [101:0] integrator2;
   logic [101:0] integrator2_other;
-  logic [101:0] integrator3;
   logic [101:0] integrator3_other;
+  logic [101:0] integrator3;
+  logic [101:0] integrator1_next;
+  logic [101:0] integrator2_next;
+  logic [101:0] integrator3_next;
   logic         comb_clear;
   logic [6:0]   readout_shift;
   logic [101:0] comb_work;
@@ -33,6 +41,9 @@ module cic_decimator (
   logic [101:0] delayed;
   logic [101:0] subtrahend;
   logic         comb_step;
+  logic         even_clk;
+  logic         odd_clk;
+  logic         ratio_clk;
   logic         work_clk;
   logic         beat_integrator_clk;
   logic         beat_first_clk;
@@ -43,31 +54,77 @@ module cic_decimator (
   logic         beat_readout_clk;
   logic         pilot_readout_clk;
 
-  // Integrate, the pairs alternate between the contexts
+  // Toggle the bank select in every cycle, whatever the slot does
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integrator1       <= 102'd0;
-      integrator1_other <= 102'd0;
-      integrator2       <= 102'd0;
-      integrator2_other <= 102'd0;
-      integrator3       <= 102'd0;
-      integrator3_other <= 102'd0;
+      parity <= 1'b0;
     end else begin
-      integrator1       <= integrate ? integrator1_other + {48'd0, frequency} : 102'd0;
-      integrator2       <= integrate ? integrator2_other + integrator1_other : 102'd0;
-      integrator3       <= integrate ? integrator3_other + integrator2_other : 102'd0;
-      integrator1_other <= integrator1;
-      integrator2_other <= integrator2;
-      integrator3_other <= integrator3;
+      parity <= !parity;
+    end
+  end
+
+  // Read the banks, the one of this parity was written two cycles ago
+  assign integrator1_other = parity ? integrator1_odd : integrator1_even;
+  assign integrator2_other = parity ? integrator2_odd : integrator2_even;
+  assign integrator3_other = parity ? integrator3_odd : integrator3_even;
+  assign integrator3       = parity ? integrator3_even : integrator3_odd;
+
+  // Integrate, a stopped context loads zero
+  assign integrator1_next = integrate ? integrator1_other + {48'd0, frequency} : 102'd0;
+  assign integrator2_next = integrate ? integrator2_other + integrator1_other : 102'd0;
+  assign integrator3_next = integrate ? integrator3_other + integrator2_other : 102'd0;
+
+  clock_gate u_even_gate (
+    .clk       (clk),
+    .enable    (!parity),
+    .scan_en   (scan_en),
+    .gated_clk (even_clk)
+  );
+
+  clock_gate u_odd_gate (
+    .clk       (clk),
+    .enable    (parity),
+    .scan_en   (scan_en),
+    .gated_clk (odd_clk)
+  );
+
+  always_ff @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator1_even <= 102'd0;
+      integrator2_even <= 102'd0;
+      integrator3_even <= 102'd0;
+    end else begin
+      integrator1_even <= integrator1_next;
+      integrator2_even <= integrator2_next;
+      integrator3_even <= integrator3_next;
+    end
+  end
+
+  always_ff @(posedge odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator1_odd <= 102'd0;
+      integrator2_odd <= 102'd0;
+      integrator3_odd <= 102'd0;
+    end else begin
+      integrator1_odd <= integrator1_next;
+      integrator2_odd <= integrator2_next;
+      integrator3_odd <= integrator3_next;
     end
   end
 
   // Take the ratio with the strobe, a changed ratio restarts the combs
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_ratio_gate (
+    .clk       (clk),
+    .enable    (strobe),
+    .scan_en   (scan_en),
+    .gated_clk (ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio      <= 5'd0;
       comb_clear <= 1'b0;
-    end else if (strobe) begin
+    end else begin
       ratio      <= ratio_code;
       comb_clear <= (ratio_code != ratio);
     end

@@ -50,8 +50,11 @@ module config_registers (
   logic        code_space;
   logic        refused;
   logic [31:0] register_value;
-  logic        beat_centre_low_clk;
-  logic        pilot_centre_low_clk;
+  logic        control_clk;
+  logic        beat_centre_clk;
+  logic        pilot_centre_clk;
+  logic        beat_gains_clk;
+  logic        pilot_gains_clk;
   logic        beat_centre_hold_clk;
   logic        pilot_centre_hold_clk;
   logic        code_frequency_clk;
@@ -83,56 +86,27 @@ module config_registers (
   assign beat_centre  = {beat_centre_high, beat_centre_low};
   assign pilot_centre = {pilot_centre_high, pilot_centre_low};
 
-  // Write the registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_run  <= 1'b0;
-      pilot_run <= 1'b0;
-    end else if (request_write && (request_address == CONTROL)) begin
-      beat_run  <= request_data[0];
-      pilot_run <= request_data[1];
-    end
-  end
+  // Write the registers. A centre's low half is held until its high half is
+  // written, and both halves then change in the same cycle.
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (request_write && (request_address == CONTROL)),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_centre_high <= 22'd0;
-    end else if (request_write && (request_address == BEAT_CENTRE_HI)) begin
-      beat_centre_high <= request_data[21:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_centre_high <= 22'd0;
-    end else if (request_write && (request_address == PILOT_CENTRE_HI)) begin
-      pilot_centre_high <= request_data[21:0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_gains <= 20'd0;
-    end else if (request_write && (request_address == BEAT_GAINS)) begin
-      beat_gains <= {request_data[29:24], request_data[21:16], request_data[11:8], request_data[3:0]};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_gains <= 20'd0;
-    end else if (request_write && (request_address == PILOT_GAINS)) begin
-      pilot_gains <= {request_data[29:24], request_data[21:16], request_data[11:8], request_data[3:0]};
-    end
-  end
-
-  // Gate the 32-bit registers. A centre's low half is held until its high
-  // half is written, and both halves then change in the same cycle.
   clock_gate u_beat_centre_hold_gate (
     .clk       (clk),
     .enable    (request_write && (request_address == BEAT_CENTRE_LO)),
     .scan_en   (scan_en),
     .gated_clk (beat_centre_hold_clk)
+  );
+
+  clock_gate u_beat_centre_gate (
+    .clk       (clk),
+    .enable    (request_write && (request_address == BEAT_CENTRE_HI)),
+    .scan_en   (scan_en),
+    .gated_clk (beat_centre_clk)
   );
 
   clock_gate u_pilot_centre_hold_gate (
@@ -142,18 +116,25 @@ module config_registers (
     .gated_clk (pilot_centre_hold_clk)
   );
 
-  clock_gate u_beat_centre_low_gate (
-    .clk       (clk),
-    .enable    (request_write && (request_address == BEAT_CENTRE_HI)),
-    .scan_en   (scan_en),
-    .gated_clk (beat_centre_low_clk)
-  );
-
-  clock_gate u_pilot_centre_low_gate (
+  clock_gate u_pilot_centre_gate (
     .clk       (clk),
     .enable    (request_write && (request_address == PILOT_CENTRE_HI)),
     .scan_en   (scan_en),
-    .gated_clk (pilot_centre_low_clk)
+    .gated_clk (pilot_centre_clk)
+  );
+
+  clock_gate u_beat_gains_gate (
+    .clk       (clk),
+    .enable    (request_write && (request_address == BEAT_GAINS)),
+    .scan_en   (scan_en),
+    .gated_clk (beat_gains_clk)
+  );
+
+  clock_gate u_pilot_gains_gate (
+    .clk       (clk),
+    .enable    (request_write && (request_address == PILOT_GAINS)),
+    .scan_en   (scan_en),
+    .gated_clk (pilot_gains_clk)
   );
 
   clock_gate u_code_frequency_gate (
@@ -162,6 +143,16 @@ module config_registers (
     .scan_en   (scan_en),
     .gated_clk (code_frequency_clk)
   );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_run  <= 1'b0;
+      pilot_run <= 1'b0;
+    end else begin
+      beat_run  <= request_data[0];
+      pilot_run <= request_data[1];
+    end
+  end
 
   always_ff @(posedge beat_centre_hold_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,19 +170,39 @@ module config_registers (
     end
   end
 
-  always_ff @(posedge beat_centre_low_clk or negedge rst_n) begin
+  always_ff @(posedge beat_centre_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_centre_low <= 32'd0;
+      beat_centre_low  <= 32'd0;
+      beat_centre_high <= 22'd0;
     end else begin
-      beat_centre_low <= beat_centre_hold;
+      beat_centre_low  <= beat_centre_hold;
+      beat_centre_high <= request_data[21:0];
     end
   end
 
-  always_ff @(posedge pilot_centre_low_clk or negedge rst_n) begin
+  always_ff @(posedge pilot_centre_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pilot_centre_low <= 32'd0;
+      pilot_centre_low  <= 32'd0;
+      pilot_centre_high <= 22'd0;
     end else begin
-      pilot_centre_low <= pilot_centre_hold;
+      pilot_centre_low  <= pilot_centre_hold;
+      pilot_centre_high <= request_data[21:0];
+    end
+  end
+
+  always_ff @(posedge beat_gains_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_gains <= 20'd0;
+    end else begin
+      beat_gains <= {request_data[29:24], request_data[21:16], request_data[11:8], request_data[3:0]};
+    end
+  end
+
+  always_ff @(posedge pilot_gains_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_gains <= 20'd0;
+    end else begin
+      pilot_gains <= {request_data[29:24], request_data[21:16], request_data[11:8], request_data[3:0]};
     end
   end
 

@@ -11,7 +11,9 @@ module despreader (
   input  logic [4:0]         ratio,
   input  logic               snapshot,
   input  logic [15:0]        code_read_data,
-  input  logic               fetch_granted,
+  input  logic               code_access,
+  input  logic               code_write,
+  input  logic [7:0]         code_address,
   output logic               fetch_request,
   output logic [7:0]         fetch_address,
   output logic [15:0]        code_data,
@@ -28,6 +30,11 @@ module despreader (
   logic [1:0]         refresh_slot;
   logic               fetch_pending;
   logic [1:0]         fetch_slot;
+  logic [2:0]         window_stale;
+  logic [2:0]         window_written;
+  logic [2:0]         window_read;
+  logic [2:0]         refresh_select;
+  logic               refresh_due;
   logic               inflight;
   logic [1:0]         inflight_slot;
   logic               landing;
@@ -48,10 +55,19 @@ module despreader (
   logic signed [47:0] early_sum;
   logic signed [47:0] prompt_sum;
   logic signed [47:0] late_sum;
+  logic               window_load;
+  logic               window_clk;
+  logic               window_base_clk;
+  logic               code_phase_clk;
+  logic               accumulator_clk;
   logic               snapshot_clk;
 
-  // Request a word for the window
-  assign fetch_request  = enabled ? fetch_pending : 1'b1;
+  // Request a word for the window. While stopped, a slot is read only when
+  // its word may differ from the memory, because a read would otherwise
+  // bring back the word that the slot already holds.
+  assign refresh_select = 3'b001 << refresh_slot;
+  assign refresh_due    = |(window_stale & refresh_select);
+  assign fetch_request  = !code_access && (enabled ? fetch_pending : refresh_due);
   assign fetch_slot     = enabled ? 2'd2 : refresh_slot;
   assign fetch_address  = window_base + {6'd0, fetch_slot} - 8'd1;
   assign advance_window = enabled && (code_phase[31:24] != window_base);
@@ -65,11 +81,28 @@ module despreader (
       landing_slot  <= 2'd0;
       code_data     <= 16'd0;
     end else begin
-      inflight      <= fetch_granted;
+      inflight      <= fetch_request;
       inflight_slot <= fetch_slot;
       landing       <= inflight;
       landing_slot  <= inflight_slot;
       code_data     <= code_read_data;
+    end
+  end
+
+  // Mark the slots that need a read. Running or a window away from word 0
+  // marks all three, and a configuration write marks the slot of its word.
+  assign window_written[0] = code_write && (code_address == 8'd255);
+  assign window_written[1] = code_write && (code_address == 8'd0);
+  assign window_written[2] = code_write && (code_address == 8'd1);
+  assign window_read       = (fetch_request && !enabled) ? refresh_select : 3'b000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_stale <= 3'b111;
+    end else if (enabled || (window_base != 8'd0)) begin
+      window_stale <= 3'b111;
+    end else begin
+      window_stale <= window_written | (window_stale & ~window_read);
     end
   end
 
@@ -87,7 +120,16 @@ module despreader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign window_load = advance_window || landing;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_load),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_previous <= 16'd0;
       window_current  <= 16'd0;
@@ -103,36 +145,59 @@ module despreader (
     end
   end
 
-  // Refresh all three words while stopped, fetch the next word when running
+  // Return the window to word 0 while stopped, slide it when running
+  clock_gate u_window_base_gate (
+    .clk       (clk),
+    .enable    (!enabled || advance_window),
+    .scan_en   (scan_en),
+    .gated_clk (window_base_clk)
+  );
+
+  always_ff @(posedge window_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base <= 8'd0;
+    end else if (!enabled) begin
+      window_base <= 8'd0;
+    end else begin
+      window_base <= window_base + 8'd1;
+    end
+  end
+
+  // Turn through the slots while stopped, read or not, and fetch the next
+  // word when running
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_base   <= 8'd0;
       refresh_slot  <= 2'd0;
       fetch_pending <= 1'b0;
     end else if (!enabled) begin
-      window_base   <= 8'd0;
       fetch_pending <= 1'b0;
-      if (fetch_granted) begin
+      if (!code_access) begin
         refresh_slot <= (refresh_slot == 2'd2) ? 2'd0 : refresh_slot + 2'd1;
       end
     end else begin
       refresh_slot <= 2'd0;
       if (advance_window) begin
-        window_base   <= window_base + 8'd1;
         fetch_pending <= 1'b1;
-      end else if (fetch_granted) begin
+      end else if (fetch_request) begin
         fetch_pending <= 1'b0;
       end
     end
   end
 
   // Advance the code phase once per beat sample
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_code_phase_gate (
+    .clk       (clk),
+    .enable    (!enabled || beat_sample),
+    .scan_en   (scan_en),
+    .gated_clk (code_phase_clk)
+  );
+
+  always_ff @(posedge code_phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_phase <= 32'd0;
     end else if (!enabled) begin
       code_phase <= 32'd0;
-    end else if (beat_sample) begin
+    end else begin
       code_phase <= code_phase + code_frequency;
     end
   end
@@ -150,7 +215,14 @@ module despreader (
   assign late_sum   = late_accumulator + (chip_late ? product_wide : -product_wide);
 
   // Correlate, the snapshot cycle starts the new interval from zero
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (!enabled || snapshot || beat_sample),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       early_accumulator  <= 48'sd0;
       prompt_accumulator <= 48'sd0;
@@ -159,7 +231,7 @@ module despreader (
       early_accumulator  <= 48'sd0;
       prompt_accumulator <= 48'sd0;
       late_accumulator   <= 48'sd0;
-    end else if (beat_sample) begin
+    end else begin
       early_accumulator  <= early_sum;
       prompt_accumulator <= prompt_sum;
       late_accumulator   <= late_sum;

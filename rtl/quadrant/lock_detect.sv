@@ -3,6 +3,7 @@
 module lock_detect (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [15:0] error,
   input  logic signed [15:0] level,
   input  logic               saturated,
@@ -22,6 +23,8 @@ module lock_detect (
   logic       carrier_present;
   logic [7:0] count;
   logic [7:0] count_next;
+  logic       beat_count_clk;
+  logic       pilot_count_clk;
 
   // Count consecutive samples with a small error and a strong in-phase level
   assign error_small     = (error > -16'sd4096) && (error < 16'sd4096);
@@ -29,14 +32,33 @@ module lock_detect (
   assign count           = pilot_context ? pilot_count : beat_count;
   assign count_next      = (!sample_running || !error_small || !carrier_present) ? 8'd0 : (count == 8'd255) ? 8'd255 : count + 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_beat_count_gate (
+    .clk       (clk),
+    .enable    (!pilot_context),
+    .scan_en   (scan_en),
+    .gated_clk (beat_count_clk)
+  );
+
+  clock_gate u_pilot_count_gate (
+    .clk       (clk),
+    .enable    (pilot_context),
+    .scan_en   (scan_en),
+    .gated_clk (pilot_count_clk)
+  );
+
+  always_ff @(posedge beat_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_count  <= 8'd0;
-      pilot_count <= 8'd0;
-    end else if (pilot_context) begin
-      pilot_count <= count_next;
+      beat_count <= 8'd0;
     end else begin
       beat_count <= count_next;
+    end
+  end
+
+  always_ff @(posedge pilot_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_count <= 8'd0;
+    end else begin
+      pilot_count <= count_next;
     end
   end
 

@@ -61,6 +61,9 @@ module quadrant (
   logic [31:0]        response_data;
   logic [53:0]        phase_accumulator;
   logic [7:0]         table_address;
+  logic [7:0]         table_held_address;
+  logic               table_held;
+  logic               table_enable;
   logic [31:0]        table_read_data;
   logic [31:0]        table_word;
   logic signed [15:0] sine;
@@ -73,7 +76,6 @@ module quadrant (
   logic signed [15:0] level;
   logic [53:0]        frequency;
   logic               fetch_request;
-  logic               fetch_granted;
   logic [7:0]         fetch_address;
   logic [7:0]         code_address;
   logic [15:0]        code_read_data;
@@ -169,9 +171,23 @@ module quadrant (
   // Stage 1, the configuration port borrows the table while both loops are stopped
   assign table_address = sine_access ? request_address[7:0] : phase_accumulator[51:44];
 
+  // Skip a read of the word that the macro already shows. A stopped loop
+  // reads word 0 in every cycle, and the output holds until the next read.
+  assign table_enable = sine_write || !table_held || (table_address != table_held_address);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      table_held         <= 1'b0;
+      table_held_address <= 8'd0;
+    end else begin
+      table_held         <= !sine_write;
+      table_held_address <= table_address;
+    end
+  end
+
   sram_256x32 u_sine_table (
     .clk        (clk_core),
-    .enable     (1'b1),
+    .enable     (table_enable),
     .write      (sine_write),
     .address    (table_address),
     .write_data (request_data),
@@ -202,6 +218,7 @@ module quadrant (
   lowpass_filter u_quadrature_filter (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .product   (quadrature),
     .lpf_shift (lpf_shift),
     .filtered  (quadrature_filtered)
@@ -210,6 +227,7 @@ module quadrant (
   lowpass_filter u_in_phase_filter (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .product   (in_phase),
     .lpf_shift (lpf_shift),
     .filtered  (in_phase_filtered)
@@ -229,6 +247,7 @@ module quadrant (
   loop_filter u_loop_filter (
     .clk       (clk_core),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .error     (error),
     .kp_shift  (kp_shift),
     .ki_shift  (ki_shift),
@@ -240,6 +259,7 @@ module quadrant (
   nco u_nco (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .frequency         (frequency),
     .advance           (context_delay[9] ? pilot_running : beat_running),
     .phase_accumulator (phase_accumulator),
@@ -249,6 +269,7 @@ module quadrant (
   lock_detect u_lock_detect (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .error          (error),
     .level          (level),
     .saturated      (saturated),
@@ -273,8 +294,7 @@ module quadrant (
   assign despread_enabled = context_delay[5] ? despread_hold : run_delay[5];
 
   // Code memory, a configuration access wins and the fetch retries
-  assign fetch_granted = fetch_request && !code_access;
-  assign code_address  = code_access ? request_address[7:0] : fetch_address;
+  assign code_address = code_access ? request_address[7:0] : fetch_address;
 
   sram_256x16 u_code_memory (
     .clk        (clk_core),
@@ -296,7 +316,9 @@ module quadrant (
     .ratio          (ratio),
     .snapshot       (step == 4'd1),
     .code_read_data (code_read_data),
-    .fetch_granted  (fetch_granted),
+    .code_access    (code_access),
+    .code_write     (code_write),
+    .code_address   (code_address),
     .fetch_request  (fetch_request),
     .fetch_address  (fetch_address),
     .code_data      (code_data),
@@ -322,6 +344,7 @@ module quadrant (
   readout_port u_readout_port (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .strobe         (strobe_reg),
     .beat_readout   (beat_readout),
     .pilot_readout  (pilot_readout),

@@ -3,6 +3,7 @@
 module readout_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        strobe,
   input  logic [63:0] beat_readout,
   input  logic [63:0] pilot_readout,
@@ -23,6 +24,8 @@ module readout_port (
   logic [31:0] word;
   logic        response_waiting;
   logic        response_due;
+  logic        data_load;
+  logic        data_clk;
 
   // Count the steps after a strobe
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,25 +69,43 @@ module readout_port (
   // Drive the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      readout_data  <= 32'd0;
       readout_valid <= 1'b0;
       cfg_done      <= 1'b0;
       cfg_error     <= 1'b0;
     end else if (burst_word) begin
-      readout_data  <= word;
       readout_valid <= 1'b1;
       cfg_done      <= 1'b0;
       cfg_error     <= 1'b0;
     end else if (response_due) begin
-      readout_data  <= response_data;
       readout_valid <= 1'b0;
       cfg_done      <= 1'b1;
       cfg_error     <= response_error;
     end else begin
-      readout_data  <= 32'd0;
       readout_valid <= 1'b0;
       cfg_done      <= 1'b0;
       cfg_error     <= 1'b0;
+    end
+  end
+
+  // Clock the data only for a word or to return it to zero
+  assign data_load = burst_word || response_due || (readout_data != 32'd0);
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (data_load),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_data <= 32'd0;
+    end else if (burst_word) begin
+      readout_data <= word;
+    end else if (response_due) begin
+      readout_data <= response_data;
+    end else begin
+      readout_data <= 32'd0;
     end
   end
 
