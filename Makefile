@@ -1153,3 +1153,113 @@ handoff-summary-fails:
 	sed 's/-setup 0.22/-setup 2.0/' $(HANDOFF)/quadrant/quadrant.func.sdc > $(CHECK_DIR)/handoff_summary_bad/quadrant.func.sdc
 	$(call expect_failure,$(call level_env,quadrant) $(PYTHON_EXE) scripts/timing_summary.py quadrant \
 		$(CHECK_DIR)/handoff_summary_bad $(CHECK_DIR)/handoff_summary_bad/work --views,$(CHECK_DIR)/handoff_summary_bad/check.log)
+
+
+# Lock-step comparison of a new RTL with release 1.3's
+#
+# Both trees are copied with prefixed module names and compiled together
+# under a wrapper that takes the real top's name, so that the locked
+# testbenches and the random runs drive both designs at once and the wrapper
+# compares every output at every clock edge. A run passes when the simulator
+# exits 0, the bench passes and the wrapper reports no mismatch.
+LOCKSTEP_REF ?= $(METAL_SRC)/rtl
+LOCKSTEP_NEW ?= rtl
+LOCKSTEP_DIR := $(BUILD)/lockstep
+LOCKSTEP_SEEDS ?= 1 2
+LOCKSTEP_CYCLES ?= 200000
+LOCKSTEP_TIMEOUT := 300
+LOCKSTEP_THREADS := 4
+
+# The locked benches pass only with registers from 0. The random runs also
+# start from unknown registers, where a register that the new RTL no longer
+# resets shows as a difference.
+LOCKSTEP_STARTS ?= zero unknown
+
+# The planted difference and the ports where each level must name it
+LOCKSTEP_PLANT := tests/cases/lockstep_error_bit.sed
+LOCKSTEP_PLANT_FILE := quadrant/phase_detector.sv
+LOCKSTEP_PLANT_QUADRANT_PORT := error
+LOCKSTEP_PLANT_PHASEMETER_PORT := lock_error
+
+lockstep_bench_runs = $(patsubst +test=%,%,$(shell $(PYTHON_EXE) -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json))
+LOCKSTEP_QUADRANT_RUNS = $(call lockstep_bench_runs,quadrant)
+LOCKSTEP_PHASEMETER_RUNS = $(call lockstep_bench_runs,phasemeter)
+lockstep_reference_source = $(if $(filter $(METAL_SRC)/rtl,$(LOCKSTEP_REF)),metal-source)
+
+# Copy the reference and the new RTL $(2) into $(1), and list each bench's files
+define lockstep_sources
+	@rm -rf $(1) && mkdir -p $(1)
+	@test -f $(LOCKSTEP_REF)/quadrant/quadrant.sv || { echo "lockstep: FAIL no reference RTL in $(LOCKSTEP_REF)"; exit 1; }
+	@test -f $(2)/quadrant/quadrant.sv || { echo "lockstep: FAIL no new RTL in $(2)"; exit 1; }
+	$(PYTHON_EXE) scripts/lockstep_sources.py $(LOCKSTEP_REF) $(1)/ref ref_
+	$(PYTHON_EXE) scripts/lockstep_sources.py $(2) $(1)/new new_
+	@for level in quadrant phasemeter; do \
+		grep "^$$level:" $(1)/ref/headers.txt > $(1)/$$level.ref_header; \
+		grep "^$$level:" $(1)/new/headers.txt > $(1)/$$level.new_header; \
+		{ [ -s $(1)/$$level.ref_header ] && cmp -s $(1)/$$level.ref_header $(1)/$$level.new_header; } || \
+			{ echo "lockstep: FAIL the parameters or ports of $$level differ, see $(1)/$$level.ref_header and $$level.new_header"; exit 1; }; \
+		{ printf '%s\n' $(SRAM_BENCH_MODELS); cat $(1)/ref/files.f $(1)/new/files.f; echo tests/lockstep_$$level.sv; } > $(1)/$$level.f; \
+		{ cat $(1)/$$level.f; echo tb/$${level}_tb.sv; } > $(1)/$${level}_tb.f; \
+		{ cat $(1)/$$level.f; echo tests/lockstep_random_$${level}_tb.sv; } > $(1)/lockstep_random_$${level}_tb.f; \
+	done
+endef
+
+# One run in folder $(1): level $(2), bench top $(3), run name $(4), the
+# bench's pass line $(5), and options and plusargs $(6). Leaves outcome and
+# log set.
+lockstep_run = log=$(1)/$(2)_$(4).log; began=$$(date +%s%N); \
+	SIM_THREADS=$(LOCKSTEP_THREADS) timeout $(LOCKSTEP_TIMEOUT) $(SIM_RUN) $(3) $(1)/$(3).f $(6) > $$log 2>&1; status=$$?; \
+	seconds=$$(awk -v ns=$$(( $$(date +%s%N) - began )) 'BEGIN { printf "%.1f", ns / 1e9 }'); \
+	if [ $$status -eq 0 ] && grep -qx "$(5)" $$log && grep -q "^lockstep: $(2) equal" $$log; then outcome=PASS; else outcome=FAIL; fi; \
+	echo "lockstep: $(2) $(4) $$outcome ($$seconds s, exit status $$status), log $$log"; \
+	grep -m 1 "lockstep: $(2) .* differs in .* cycle [0-9]*:" $$log | sed 's/^.*lockstep: [a-z]* /  first: /'; \
+	grep -E "^lockstep: [a-z]+ [a-z_]+ differs (in|at) [0-9]+ " $$log | \
+		awk '{ list = list sep $$3 " " $$6; sep = ", " } END { if (list != "") print "  differs: " list }'; \
+	grep -E "^lockstep: [a-z]+ [a-z_]+ unknown in both designs" $$log | \
+		awk '{ list = list sep $$3 " " $$9; sep = ", " } END { if (list != "") print "  unknown in both designs: " list }'
+
+.PHONY: lockstep lockstep-fails
+lockstep: $(lockstep_reference_source)
+	$(call lockstep_sources,$(LOCKSTEP_DIR)/runs,$(LOCKSTEP_NEW))
+	@runs=0; failed=0; \
+	if [ -z "$(LOCKSTEP_QUADRANT_RUNS)" ] || [ -z "$(LOCKSTEP_PHASEMETER_RUNS)" ]; then \
+		echo "lockstep: FAIL no bench runs in designs/quadrant.json or designs/phasemeter.json"; exit 1; \
+	fi; \
+	for run in $(LOCKSTEP_QUADRANT_RUNS); do \
+		$(call lockstep_run,$(LOCKSTEP_DIR)/runs,quadrant,quadrant_tb,$$run,BENCH PASS,$(SIM_ZERO_START) +test=$$run); \
+		runs=$$((runs + 1)); [ $$outcome = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	for run in $(LOCKSTEP_PHASEMETER_RUNS); do \
+		$(call lockstep_run,$(LOCKSTEP_DIR)/runs,phasemeter,phasemeter_tb,$$run,BENCH PASS,$(SIM_ZERO_START) +test=$$run); \
+		runs=$$((runs + 1)); [ $$outcome = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	for seed in $(LOCKSTEP_SEEDS); do \
+		for start in $(LOCKSTEP_STARTS); do \
+			if [ $$start = zero ]; then options="$(SIM_ZERO_START)"; else options=; fi; \
+			for level in quadrant phasemeter; do \
+				$(call lockstep_run,$(LOCKSTEP_DIR)/runs,$${level},lockstep_random_$${level}_tb,random_seed$${seed}_$$start,LOCKSTEP PASS,$$options +seed=$$seed +cycles=$(LOCKSTEP_CYCLES)); \
+				runs=$$((runs + 1)); [ $$outcome = PASS ] || failed=$$((failed + 1)); \
+			done; \
+		done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "lockstep: PASS, $$runs runs"; else echo "lockstep: FAIL, $$failed of $$runs runs"; exit 1; fi
+
+# The planted bit must fail the runs of both levels, each naming its port
+lockstep-fails: $(lockstep_reference_source)
+	@rm -rf $(LOCKSTEP_DIR)/planted_rtl && mkdir -p $(LOCKSTEP_DIR) && cp -r $(LOCKSTEP_NEW) $(LOCKSTEP_DIR)/planted_rtl
+	sed -f $(LOCKSTEP_PLANT) $(LOCKSTEP_NEW)/$(LOCKSTEP_PLANT_FILE) > $(LOCKSTEP_DIR)/planted_rtl/$(LOCKSTEP_PLANT_FILE)
+	@! cmp -s $(LOCKSTEP_NEW)/$(LOCKSTEP_PLANT_FILE) $(LOCKSTEP_DIR)/planted_rtl/$(LOCKSTEP_PLANT_FILE) || \
+		{ echo "lockstep-fails: FAIL $(LOCKSTEP_PLANT) changes nothing in $(LOCKSTEP_PLANT_FILE)"; exit 1; }
+	$(call lockstep_sources,$(LOCKSTEP_DIR)/planted,$(LOCKSTEP_DIR)/planted_rtl)
+	@missed=0; seed=$(firstword $(LOCKSTEP_SEEDS)); \
+	for level in quadrant phasemeter; do \
+		if [ $$level = quadrant ]; then port=$(LOCKSTEP_PLANT_QUADRANT_PORT); else port=$(LOCKSTEP_PLANT_PHASEMETER_PORT); fi; \
+		$(call lockstep_run,$(LOCKSTEP_DIR)/planted,$${level},$${level}_tb,workload,BENCH PASS,$(SIM_ZERO_START) +test=workload); \
+		if [ $$outcome = PASS ] || ! grep -q "lockstep: $$level $$port differs" $$log; then \
+			echo "lockstep-fails: the $$level workload run did not name $$port"; missed=1; fi; \
+		$(call lockstep_run,$(LOCKSTEP_DIR)/planted,$${level},lockstep_random_$${level}_tb,random_seed$${seed}_zero,LOCKSTEP PASS,$(SIM_ZERO_START) +seed=$$seed +cycles=$(LOCKSTEP_CYCLES)); \
+		if [ $$outcome = PASS ] || ! grep -q "lockstep: $$level $$port differs" $$log; then \
+			echo "lockstep-fails: the $$level random run did not name $$port"; missed=1; fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "lockstep-fails: failure detected"; else echo "lockstep-fails: FAIL"; exit 1; fi
