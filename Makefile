@@ -61,6 +61,11 @@ cts_SETTINGS = $(CTS_MAX_SKEW) $(HOLD_MARGIN)
 route_SETTINGS = $(ROUTED_HOLD_MARGIN)
 export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
 
+# Spare islands made at placement when SPARE_ISLANDS is 1 (release 2.0).
+# Unset, the place stage's inputs and settings are those of release 1.0.
+SPARE_ISLAND_SCRIPTS = $(if $(filter 1,$(SPARE_ISLANDS)),flow/spare_islands.tcl flow/spare_lattice.py flow/spare_plan.py scripts/def_layout.py)
+place_SETTINGS = $(if $(filter 1,$(SPARE_ISLANDS)),$(SPARE_RADIUS_CONTROL) $(SPARE_RADIUS_DATAPATH))
+
 # The top keeps more hold in hand at its SRAMs' data pins, which need about
 # 0.37 ns at fast: sign-off's extraction and timer gave one of them 28 ps
 # less than the route stage's repair had aimed for
@@ -137,7 +142,7 @@ endef
 # One layout step reads the previous step's checkpoint
 define layout_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl) $(if $(filter trunks,$(2)),flow/trunk_plan.py flow/trunk_wiring.tcl) $(if $(filter pins,$(2)),$(call outline_file,$(1))) $(if $(filter route,$(2)),flow/trunk_wiring.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $(if $(filter route,$(2)),$$($(1)_LAYER_ADJUSTMENTS)) $$($(2)_SETTINGS))
+	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl $$(SPARE_ISLAND_SCRIPTS)) $(if $(filter trunks,$(2)),flow/trunk_plan.py flow/trunk_wiring.tcl) $(if $(filter pins,$(2)),$(call outline_file,$(1))) $(if $(filter route,$(2)),flow/trunk_wiring.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $(if $(filter route,$(2)),$$($(1)_LAYER_ADJUSTMENTS)) $$($(2)_SETTINGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "$(2): $(1)"
@@ -540,9 +545,10 @@ metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/fina
 # The mainline RTL is laid out anew by the project's flow in build/lp/,
 # inside the die area and pins of release 1.2's partition and release 1.3's
 # top (flow/outline/, written by scripts/outline_extract.py from those
-# routed layouts). A make of its own runs the level rules there.
+# routed layouts). A make of its own runs the level rules there, with the
+# spare islands made at placement (SPARE_ISLANDS=1).
 LP_DIR := $(BUILD)/lp
-LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SIGNOFF_FULL=$(LP_DIR)/signoff_full \
+LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SPARE_ISLANDS=1 SIGNOFF_FULL=$(LP_DIR)/signoff_full \
 	HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/lp CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=2.0 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
 

@@ -30,11 +30,33 @@ foreach bterm [$block getBTerms] {
     puts "place: buffer on input $name"
 }
 
+# Spare islands of a new layout, ahead of repair and legalization
+set with_spares [expr {[info exists ::env(SPARE_ISLANDS)] && $::env(SPARE_ISLANDS) eq "1"}]
+if {$with_spares} {
+    source [file join [file dirname [info script]] spare_islands.tcl]
+}
+
 # Electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Lock the spares where legalization left them
+if {$with_spares} {
+    set spare_shift 0.0
+    foreach name $spare_names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "place: spare $name is gone after repair"
+        }
+        lassign [$inst getLocation] x y
+        lassign [dict get $spare_sites $name] plan_x plan_y
+        set spare_shift [expr {max($spare_shift, hypot($x - $plan_x, $y - $plan_y) / double($dbu))}]
+        $inst setPlacementStatus LOCKED
+    }
+    puts [format "place: %d spares locked, legalization moved them up to %.2f um" [llength $spare_names] $spare_shift]
+}
 
 # Tie the new scan and repair buffers to the supplies
 global_connect
@@ -43,8 +65,42 @@ set failures {}
 
 # Every endpoint constrained, every clock reaching its registers
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+
+# The spare flops' clock pins are tied low, so they are listed as unclocked.
+# Their lines are dropped, and the warning too when it counts them alone.
+if {$with_spares} {
+    set spare_flops [llength [lsearch -all $spare_names spare_*_flop_*]]
+    set listed 0
+    set kept {}
+    foreach line [split $setup_log \n] {
+        if {[regexp {^  spare_i[0-9]+_flop_[0-9]+/CLK$} $line]} {
+            incr listed
+        } elseif {$line ne "Warning: There are $spare_flops unclocked register/latch pins."} {
+            lappend kept $line
+        }
+    }
+    if {$listed == $spare_flops} {
+        set setup_log [join $kept \n]
+    }
+}
 if {[regexp -line {^Warning|unconstrained|unclocked|loop} $setup_log]} {
     lappend failures "check_setup reports gaps"
+}
+
+# Spares locked, each tie net with its planned pins alone
+if {$with_spares} {
+    foreach name $spare_names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend failures "spare $name is not locked in place"
+        }
+    }
+    dict for {net_name pins} $spare_tie_pins {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [llength [$net getITerms]] != $pins || [llength [$net getBTerms]]} {
+            lappend failures "tie net $net_name does not hold its $pins planned pins alone"
+        }
+    }
 }
 
 # Macros fixed, inside the core, on the grid and apart from each other
