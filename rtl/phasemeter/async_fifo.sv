@@ -3,6 +3,8 @@
 module async_fifo #(
   parameter int WIDTH = 8
 ) (
+  input  logic             scan_en,
+
   input  logic             write_clk,
   input  logic             write_rst_n,
   input  logic             write_enable,
@@ -30,6 +32,7 @@ module async_fifo #(
 
   logic push;
   logic pop;
+  logic storage_clk;
 
   // Write side
   assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
@@ -47,10 +50,15 @@ module async_fifo #(
   end
 
   // Store words without reset, since only words behind the write pointer are read
-  always_ff @(posedge write_clk) begin
-    if (push) begin
-      storage[write_binary[2:0]] <= write_data;
-    end
+  clock_gate u_storage_gate (
+    .clk       (write_clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    storage[write_binary[2:0]] <= write_data;
   end
 
   sync_2ff #(

@@ -52,7 +52,10 @@ module config_bus (
   logic [3:0]  target;
   logic        write;
   logic        bus_clk;
+  logic        sequence_clk;
+  logic        answer_clk;
   logic        start;
+  logic        sequencing;
   logic [1:0]  quadrant;
   logic [3:0]  pending;
   logic [3:0]  done_flags;
@@ -67,7 +70,7 @@ module config_bus (
   // Wait while a register write is kept for the end of a pilot correction
   assign start = (state == IDLE) && command_valid && !command_done && !write_kept;
 
-  // Load the bus address and data through a gated clock
+  // Load the command through a gated clock
   clock_gate u_bus_gate (
     .clk       (clk),
     .enable    (start),
@@ -79,14 +82,32 @@ module config_bus (
     if (!rst_n) begin
       cfg_addr  <= '0;
       cfg_wdata <= '0;
+      target    <= '0;
+      write     <= 1'b0;
+      quadrant  <= '0;
     end else begin
       cfg_addr  <= command_address[9:0];
       cfg_wdata <= command_wdata;
+      target    <= command_address[15:12];
+      write     <= command_write;
+      quadrant  <= command_address[13:12] - 2'd1;
     end
   end
 
+  // Clock the sequencer from a start to the cycle after its response. In
+  // IDLE every request pulse is already 0, and the partition flags are
+  // reloaded in DECODE before WAIT_QUADRANT reads them.
+  assign sequencing = start || (state != IDLE) || command_done;
+
+  clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (sequencing),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
   // Register partition responses at the boundary
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_flags  <= '0;
       error_flags <= '0;
@@ -102,10 +123,15 @@ module config_bus (
   // response does not send.
   localparam logic [3:0] ANSWER_LIMIT = 4'd15;
 
-  always_ff @(posedge clk) begin
-    if (q_cfg_done[quadrant]) begin
-      quadrant_rdata <= q_readout_data[quadrant*32 +: 32];
-    end
+  clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (q_cfg_done[quadrant]),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    quadrant_rdata <= q_readout_data[quadrant*32 +: 32];
   end
 
   // Decode the target
@@ -115,12 +141,9 @@ module config_bus (
   assign quadrant_code = (cfg_addr[9:8] == 2'b01) ? 8'd2 : 8'd1;
 
   // Sequence one command at a time
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
-      target          <= '0;
-      write           <= 1'b0;
-      quadrant        <= '0;
       pending         <= '0;
       quadrant_failed <= 1'b0;
       q_cfg_write     <= '0;
@@ -144,10 +167,7 @@ module config_bus (
       case (state)
         IDLE: begin
           if (start) begin
-            target   <= command_address[15:12];
-            write    <= command_write;
-            quadrant <= command_address[13:12] - 2'd1;
-            state    <= DECODE;
+            state <= DECODE;
           end
         end
 

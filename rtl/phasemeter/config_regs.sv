@@ -41,6 +41,8 @@ module config_regs (
   localparam logic [2:0] ADDRESS_FIR_BANK = 3'd6;
   localparam logic [2:0] ADDRESS_STATUS = 3'd7;
 
+  logic        control_clk;
+  logic        count_clk;
   logic        scale_clk;
   logic        ref_low_clk;
   logic        ref_high_clk;
@@ -67,8 +69,17 @@ module config_regs (
     end
   end
 
-  // Small registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Small registers, on one gated clock. The gate also opens in reset, so
+  // that a simulator whose reset is low from time 0, and so makes no edge,
+  // still loads the reset values of 0xF and 7.
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (write || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_mask         <= 4'hF;
       telemetry_enable <= 1'b0;
@@ -172,13 +183,24 @@ module config_regs (
   assign status_clear = write && (address == ADDRESS_STATUS);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_errors        <= '0;
-      dropped_frames   <= '0;
+    if (!rst_n)
       frame_slip_clear <= 1'b0;
-    end else begin
+    else
       frame_slip_clear <= status_clear;
+  end
 
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (status_clear || rx_error || frame_dropped),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_errors      <= '0;
+      dropped_frames <= '0;
+    end else begin
       if (status_clear) begin
         rx_errors <= {7'd0, rx_error};
       end else if (rx_error && rx_errors != 8'hFF) begin

@@ -139,6 +139,7 @@ module control #(
   link_rx u_link_rx (
     .clk_link      (clk_link),
     .rst_n         (rst_link_stream_n),
+    .scan_en       (scan_en),
     .link_rx_data  (link_rx_data),
     .link_rx_valid (link_rx_valid),
     .link_rx_ready (link_rx_ready),
@@ -150,6 +151,7 @@ module control #(
   async_fifo #(
     .WIDTH (8)
   ) u_rx_fifo (
+    .scan_en      (scan_en),
     .write_clk    (clk_link),
     .write_rst_n  (rst_link_stream_n),
     .write_enable (rx_fifo_write),
@@ -165,6 +167,7 @@ module control #(
   packet_parser u_packet_parser (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .clear           (stream_restart),
     .fifo_empty      (rx_fifo_empty),
     .fifo_data       (rx_fifo_rdata),
@@ -286,6 +289,7 @@ module control #(
   frame_reader u_frame_reader (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .restart         (stream_restart),
     .write_commit    (write_commit),
     .read_head       (read_head),
@@ -304,6 +308,7 @@ module control #(
   tx_packer u_tx_packer (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .restart          (stream_restart),
     .fifo_full        (tx_fifo_full),
     .fifo_write       (tx_fifo_write),
@@ -322,6 +327,7 @@ module control #(
   async_fifo #(
     .WIDTH (8)
   ) u_tx_fifo (
+    .scan_en      (scan_en),
     .write_clk    (clk_core),
     .write_rst_n  (rst_core_stream_n),
     .write_enable (tx_fifo_write),

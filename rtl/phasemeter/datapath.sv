@@ -87,6 +87,8 @@ module datapath #(
   logic [63:0]  tail [TAIL_WORDS];
   logic         raw_clk;
   logic         correlation_clk;
+  logic         flags_clk;
+  logic         result_clk;
 
   // Stages 1 and 2
   sample_input u_sample_input (
@@ -113,6 +115,7 @@ module datapath #(
   readout_timer u_readout_timer (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .capture_valid  (capture_valid),
     .aligned        (aligned),
     .ratio_request  (ratio_request),
@@ -129,6 +132,7 @@ module datapath #(
   lock_sum u_lock_sum (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .q_error      (q_error),
     .q_beat_valid (q_beat_valid),
     .q_beat_run   (q_beat_run),
@@ -227,8 +231,16 @@ module datapath #(
     .pass_done        (fir_done)
   );
 
-  // Interval flags, held until the next boundary
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // Interval flags, held until the next boundary. The gate also opens in
+  // reset, for the ratio's reset value of 7.
+  clock_gate u_flags_gate (
+    .clk       (clk_core),
+    .enable    (interval_end || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_flags <= '0;
       result_ratio <= 5'd7;
@@ -300,20 +312,30 @@ module datapath #(
     if (!rst_n) begin
       result_start <= 1'b0;
       result_valid <= 1'b0;
-      result_data  <= '0;
-      tail_active  <= 1'b0;
-      tail_index   <= '0;
     end else begin
       result_start <= fir_start;
-      if (fir_valid) begin
-        result_valid <= 1'b1;
-        result_data  <= fir_data;
-      end else if (tail_active) begin
-        result_valid <= 1'b1;
-        result_data  <= tail[0];
-      end else begin
-        result_valid <= 1'b0;
-      end
+      result_valid <= fir_valid || tail_active;
+    end
+  end
+
+  // Hold the word and the tail count between results
+  clock_gate u_result_gate (
+    .clk       (clk_core),
+    .enable    (fir_valid || fir_done || tail_active),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_data <= '0;
+      tail_active <= 1'b0;
+      tail_index  <= '0;
+    end else begin
+      if (fir_valid)
+        result_data <= fir_data;
+      else if (tail_active)
+        result_data <= tail[0];
 
       if (fir_done) begin
         tail_active <= 1'b1;

@@ -69,6 +69,7 @@ module fir #(
   logic [63:0] history_wdata;
   logic [63:0] history_rdata [2];
   logic [63:0] history_capture [2];
+  logic [1:0]  history_read;
   logic        coef_enable;
   logic        coef_write_enable;
   logic [7:0]  coef_sram_address;
@@ -101,6 +102,20 @@ module fir #(
   logic [31:0] coefficient [3];
   logic [63:0] unit_result [FIR_MACS];
   logic        result_clk;
+
+  logic        request_load;
+  logic        coefficient_load;
+
+  // Gated clocks of the register groups
+  logic        ring_clk;
+  logic        pass_clk;
+  logic        address_clk;
+  logic        wdata_clk;
+  logic        capture_clk;
+  logic        coef_capture_clk;
+  logic        request_clk;
+  logic        coef_request_clk;
+  logic        coefficient_clk;
 
   // Channel to memory side and ring base: unit u = ch mod FIR_MACS
   // filters channels u and u + FIR_MACS, and its rings sit in SRAM u mod 2.
@@ -141,28 +156,49 @@ module fir #(
   // History writes, one channel per free cycle of its memory
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_busy     <= 1'b0;
+      write_busy   <= 1'b0;
+      pass_pending <= 1'b0;
+    end else begin
+      if (channel_load) begin
+        write_busy <= 1'b1;
+      end else if (write_issue && write_last) begin
+        write_busy <= 1'b0;
+        if (write_boundary)
+          pass_pending <= 1'b1;
+      end
+
+      if (running)
+        pass_pending <= 1'b0;
+    end
+  end
+
+  // Ring state changes only with a readout, a history write or a restart
+  clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (channel_load || write_issue || fill_restart),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_channel  <= '0;
       write_boundary <= 1'b0;
       write_position <= '0;
       fill           <= '0;
-      pass_pending   <= 1'b0;
       pass_newest    <= '0;
       pass_fill      <= '0;
     end else begin
       if (channel_load) begin
-        write_busy     <= 1'b1;
         write_channel  <= '0;
         write_boundary <= channel_boundary;
       end else if (write_issue) begin
         write_channel <= write_channel + 4'd1;
         if (write_last) begin
-          write_busy     <= 1'b0;
           write_position <= (write_position == 6'(RING - 1)) ? 6'd0 : write_position + 6'd1;
           if (write_boundary) begin
-            pass_pending <= 1'b1;
-            pass_newest  <= write_position;
-            pass_fill    <= fill_restart ? 6'd0 : fill_next;
+            pass_newest <= write_position;
+            pass_fill   <= fill_restart ? 6'd0 : fill_next;
           end
         end
       end
@@ -171,14 +207,18 @@ module fir #(
         fill <= '0;
       else if (write_issue && write_last)
         fill <= fill_next;
-
-      if (running)
-        pass_pending <= 1'b0;
     end
   end
 
   // Pass sequencing: two halves, then the drain of each half
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (running || (pass_pending && !switch_pending)),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       running      <= 1'b0;
       half         <= 1'b0;
@@ -212,29 +252,58 @@ module fir #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int side = 0; side < 2; side++) begin
-        history_enable[side]  <= 1'b0;
-        history_write[side]   <= 1'b0;
-        history_address[side] <= '0;
+        history_enable[side] <= 1'b0;
+        history_write[side]  <= 1'b0;
       end
-      history_wdata <= '0;
     end else begin
       for (int side = 0; side < 2; side++) begin
         if (read_issue[side]) begin
-          history_enable[side]  <= 1'b1;
-          history_write[side]   <= 1'b0;
-          history_address[side] <= read_address;
+          history_enable[side] <= 1'b1;
+          history_write[side]  <= 1'b0;
         end else if (write_issue && write_side == 1'(side)) begin
-          history_enable[side]  <= 1'b1;
-          history_write[side]   <= 1'b1;
-          history_address[side] <= write_base + 8'(write_position);
+          history_enable[side] <= 1'b1;
+          history_write[side]  <= 1'b1;
         end else begin
-          history_enable[side]  <= 1'b0;
-          history_write[side]   <= 1'b0;
+          history_enable[side] <= 1'b0;
+          history_write[side]  <= 1'b0;
         end
       end
-      if (write_issue)
-        history_wdata <= write_word;
     end
+  end
+
+  clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (|read_issue || write_issue),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int side = 0; side < 2; side++)
+        history_address[side] <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++) begin
+        if (read_issue[side])
+          history_address[side] <= read_address;
+        else if (write_issue && write_side == 1'(side))
+          history_address[side] <= write_base + 8'(write_position);
+      end
+    end
+  end
+
+  clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (write_issue),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n)
+      history_wdata <= '0;
+    else
+      history_wdata <= write_word;
   end
 
   sram_256x64 u_history0 (
@@ -255,31 +324,60 @@ module fir #(
     .read_data  (history_rdata[1])
   );
 
-  // Capture read data with no logic in front
+  // Capture read data with no logic in front, in the cycle after each read.
+  // Between reads the macros hold their data, and the captures hold too.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_read <= '0;
+    end else begin
+      for (int side = 0; side < 2; side++)
+        history_read[side] <= history_enable[side] && !history_write[side];
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (|history_read),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       history_capture[0] <= '0;
       history_capture[1] <= '0;
-      coef_capture       <= '0;
     end else begin
-      history_capture[0] <= history_rdata[0];
-      history_capture[1] <= history_rdata[1];
-      coef_capture       <= coef_sram_rdata;
+      for (int side = 0; side < 2; side++)
+        if (history_read[side])
+          history_capture[side] <= history_rdata[side];
     end
+  end
+
+  // Capture a coefficient after each read, for the pass or a command
+  clock_gate u_coef_capture_gate (
+    .clk       (clk),
+    .enable    (issue_token[1] || read_token[1]),
+    .scan_en   (scan_en),
+    .gated_clk (coef_capture_clk)
+  );
+
+  always_ff @(posedge coef_capture_clk or negedge rst_n) begin
+    if (!rst_n)
+      coef_capture <= '0;
+    else
+      coef_capture <= coef_sram_rdata;
   end
 
   // Coefficient requests: refuse the bank in use, hold the rest for a free cycle
   assign request_issue = request_valid && !coef_issue;
+  assign request_load  = (coef_write && coef_address[5] != bank_active) || coef_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid   <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
-      coef_done       <= 1'b0;
-      coef_error      <= 1'b0;
-      read_token      <= '0;
+      request_valid <= 1'b0;
+      coef_done     <= 1'b0;
+      coef_error    <= 1'b0;
+      read_token    <= '0;
     end else begin
       coef_done  <= (coef_write && coef_address[5] == bank_active)
                   || (request_issue && request_write)
@@ -287,14 +385,29 @@ module fir #(
       coef_error <= coef_write && coef_address[5] == bank_active;
       read_token <= {read_token[1:0], request_issue && !request_write};
 
-      if ((coef_write && coef_address[5] != bank_active) || coef_read) begin
-        request_valid   <= 1'b1;
-        request_write   <= coef_write;
-        request_address <= coef_address;
-        request_data    <= coef_wdata;
-      end else if (request_issue) begin
+      if (request_load)
+        request_valid <= 1'b1;
+      else if (request_issue)
         request_valid <= 1'b0;
-      end
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_load),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write   <= 1'b0;
+      request_address <= '0;
+      request_data    <= '0;
+    end else begin
+      request_write   <= coef_write;
+      request_address <= coef_address;
+      request_data    <= coef_wdata;
     end
   end
 
@@ -315,24 +428,39 @@ module fir #(
     end
   end
 
+  // Coefficient memory requests, the pass first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_enable       <= 1'b0;
       coef_write_enable <= 1'b0;
-      coef_sram_address <= '0;
-      coef_sram_wdata   <= '0;
     end else if (coef_issue) begin
       coef_enable       <= 1'b1;
       coef_write_enable <= 1'b0;
-      coef_sram_address <= {2'b00, pass_bank, issue_k};
     end else if (request_issue) begin
       coef_enable       <= 1'b1;
       coef_write_enable <= request_write;
-      coef_sram_address <= {2'b00, request_address};
-      coef_sram_wdata   <= request_data;
     end else begin
       coef_enable       <= 1'b0;
       coef_write_enable <= 1'b0;
+    end
+  end
+
+  clock_gate u_coef_request_gate (
+    .clk       (clk),
+    .enable    (coef_issue || request_issue),
+    .scan_en   (scan_en),
+    .gated_clk (coef_request_clk)
+  );
+
+  always_ff @(posedge coef_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_sram_address <= '0;
+      coef_sram_wdata   <= '0;
+    end else if (coef_issue) begin
+      coef_sram_address <= {2'b00, pass_bank, issue_k};
+    end else begin
+      coef_sram_address <= {2'b00, request_address};
+      coef_sram_wdata   <= request_data;
     end
   end
 
@@ -385,21 +513,40 @@ module fir #(
   assign control[0] = {issue_token[2], multiply, multiply_step,
                        accumulate, accumulate_step, accumulate_first, accumulate_masked};
 
-  // Shared coefficient, delayed with the control of each group
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Shared coefficient, delayed with the control of each group. A later
+  // group's copy changes only one cycle after the copy ahead of it, in the
+  // cycle that the group's operand load bit marks.
+  assign coefficient_load = issue_token[2]
+                          || (FIR_MACS > 2 && control[1][8])
+                          || (FIR_MACS > 4 && control[2][8]);
+
+  clock_gate u_coefficient_gate (
+    .clk       (clk),
+    .enable    (coefficient_load),
+    .scan_en   (scan_en),
+    .gated_clk (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
     if (!rst_n) begin
       coefficient[0] <= '0;
       coefficient[1] <= '0;
       coefficient[2] <= '0;
-      control[1]     <= '0;
-      control[2]     <= '0;
     end else begin
       if (issue_token[2])
         coefficient[0] <= coef_capture;
       coefficient[1] <= coefficient[0];
       coefficient[2] <= coefficient[1];
-      control[1]     <= control[0];
-      control[2]     <= control[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control[1] <= '0;
+      control[2] <= '0;
+    end else begin
+      control[1] <= control[0];
+      control[2] <= control[1];
     end
   end
 

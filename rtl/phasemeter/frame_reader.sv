@@ -3,6 +3,7 @@
 module frame_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
 
   input  logic [8:0]  write_commit,
@@ -24,6 +25,8 @@ module frame_reader (
 
   logic [4:0] fetch_left;
   logic       read_issued;
+  logic       fetch_clk;
+  logic       data_clk;
 
   assign frame_available = (read_head != write_commit);
 
@@ -32,11 +35,8 @@ module frame_reader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_head      <= '0;
-      buffer_address <= '0;
-      fetch_left     <= '0;
-      read_issued    <= 1'b0;
-      word_valid     <= 1'b0;
+      read_issued <= 1'b0;
+      word_valid  <= 1'b0;
     end else begin
       read_issued <= buffer_read && buffer_grant;
 
@@ -48,6 +48,31 @@ module frame_reader (
         word_valid <= 1'b0;
       end
 
+      if (begin_frame) begin
+        word_valid <= 1'b0;
+      end
+
+      if (restart) begin
+        word_valid  <= 1'b0;
+        read_issued <= 1'b0;
+      end
+    end
+  end
+
+  // Advance the pointers only on a read, a new frame or a restart
+  clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    ((buffer_read && buffer_grant) || begin_frame || restart),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_head      <= '0;
+      buffer_address <= '0;
+      fetch_left     <= '0;
+    end else begin
       if (buffer_read && buffer_grant) begin
         buffer_address <= buffer_address + 8'd1;
         fetch_left     <= fetch_left - 5'd1;
@@ -57,21 +82,26 @@ module frame_reader (
       if (begin_frame) begin
         buffer_address <= read_head[7:0];
         fetch_left     <= 5'(FRAME_WORDS);
-        word_valid     <= 1'b0;
       end
 
       // Free the unread rest of a frame that a link reset cut short
       if (restart) begin
-        read_head   <= read_head + {4'd0, fetch_left};
-        fetch_left  <= '0;
-        word_valid  <= 1'b0;
-        read_issued <= 1'b0;
+        read_head  <= read_head + {4'd0, fetch_left};
+        fetch_left <= '0;
       end
     end
   end
 
-  // Capture read data directly in every cycle. The macro holds it between reads.
-  always_ff @(posedge clk) begin
+  // Capture read data in the cycle after each read. The macro holds it
+  // between reads, and word_valid is set only by such a cycle.
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     word_data <= buffer_rdata;
   end
 

@@ -29,6 +29,10 @@ module framer #(
 
   logic        header_clk;
   logic        word_clk;
+  logic        count_clk;
+  logic        frame_start;
+  logic        word_write;
+  logic        frame_end;
   logic [63:0] header;
   logic [63:0] word;
   logic        word_valid;
@@ -82,46 +86,71 @@ module framer #(
   end
 
   // Accept or drop, then write words as they come and the header in a free cycle
+  assign frame_start = result_start && telemetry_enable && !active;
+  assign word_write  = active && word_valid && words_left != 5'd0;
+  assign frame_end   = active && words_left == 5'd0 && !header_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_counter  <= '0;
-      dropped        <= '0;
       active         <= 1'b0;
       header_pending <= 1'b0;
-      words_left     <= '0;
-      write_pointer  <= '0;
-      write_commit   <= '0;
       frame_dropped  <= 1'b0;
     end else begin
       frame_dropped <= 1'b0;
 
-      if (result_start && telemetry_enable && !active) begin
-        frame_counter <= frame_counter + 16'd1;
+      if (frame_start) begin
         if (fits) begin
           active         <= 1'b1;
           header_pending <= 1'b1;
-          words_left     <= 5'(FRAME_WORDS - 1);
-          write_pointer  <= write_commit + 9'd1;
-          dropped        <= '0;
         end else begin
           frame_dropped <= 1'b1;
-          if (dropped != 8'hFF) begin
-            dropped <= dropped + 8'd1;
-          end
         end
       end
 
-      if (active && word_valid && words_left != 5'd0) begin
+      if (header_pending && !word_write) begin
+        header_pending <= 1'b0;
+      end
+
+      if (frame_end) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // Clock the counts and pointers only when a frame starts, a word is written
+  // or a frame ends
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (frame_start || word_write || frame_end),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_counter <= '0;
+      dropped       <= '0;
+      words_left    <= '0;
+      write_pointer <= '0;
+      write_commit  <= '0;
+    end else begin
+      if (frame_start) begin
+        frame_counter <= frame_counter + 16'd1;
+        if (fits) begin
+          words_left    <= 5'(FRAME_WORDS - 1);
+          write_pointer <= write_commit + 9'd1;
+          dropped       <= '0;
+        end else if (dropped != 8'hFF) begin
+          dropped <= dropped + 8'd1;
+        end
+      end
+
+      if (word_write) begin
         write_pointer <= write_pointer + 9'd1;
         words_left    <= words_left - 5'd1;
       end
 
-      if (header_pending && !(active && word_valid && words_left != 5'd0)) begin
-        header_pending <= 1'b0;
-      end
-
-      if (active && words_left == 5'd0 && !header_pending) begin
-        active       <= 1'b0;
+      if (frame_end) begin
         write_commit <= write_commit + 9'(FRAME_WORDS);
       end
     end
@@ -132,7 +161,7 @@ module framer #(
     buffer_write   = 1'b0;
     buffer_address = write_commit[7:0];
     buffer_wdata   = header;
-    if (active && word_valid && words_left != 5'd0) begin
+    if (word_write) begin
       buffer_write   = 1'b1;
       buffer_address = write_pointer[7:0];
       buffer_wdata   = word;

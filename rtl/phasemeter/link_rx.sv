@@ -3,6 +3,7 @@
 module link_rx (
   input  logic       clk_link,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic [7:0] link_rx_data,
   input  logic       link_rx_valid,
@@ -20,6 +21,7 @@ module link_rx (
   logic [1:0] count_next;
   logic       accept;
   logic       drain;
+  logic       entry_clk;
 
   assign accept = link_rx_valid && link_rx_ready;
   assign drain = (count != 2'd0) && !fifo_full;
@@ -42,7 +44,14 @@ module link_rx (
   end
 
   // Shift the skid entries
-  always_ff @(posedge clk_link) begin
+  clock_gate u_entry_gate (
+    .clk       (clk_link),
+    .enable    (drain || accept),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (drain) begin
       entry0 <= entry1;
     end

@@ -3,6 +3,7 @@
 module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   input  logic        fifo_empty,
@@ -41,6 +42,10 @@ module packet_parser (
   logic [7:0]  value;
   logic        is_start;
   logic        is_escape;
+  logic        pop;
+  logic        field_load;
+  logic        byte_clk;
+  logic        field_clk;
 
   // Register each byte from the FIFO before decoding it
   assign consume = byte_valid && (state != HOLD);
@@ -56,10 +61,19 @@ module packet_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      byte_data <= fifo_data;
-    end
+  // Take a byte only when the FIFO gives one. The decode reads byte_data
+  // only while byte_valid is set, and only a taken byte sets it.
+  assign pop = fifo_read && !fifo_empty;
+
+  clock_gate u_byte_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk) begin
+    byte_data <= fifo_data;
   end
 
   // Decode the byte
@@ -80,8 +94,6 @@ module packet_parser (
     if (!rst_n) begin
       state         <= HUNT;
       escape        <= 1'b0;
-      index         <= 4'd0;
-      crc           <= 16'hFFFF;
       command_valid <= 1'b0;
       rx_error      <= 1'b0;
     end else begin
@@ -100,15 +112,11 @@ module packet_parser (
           rx_error <= (state == BODY) && (index != 4'd0);
           state    <= BODY;
           escape   <= 1'b0;
-          index    <= 4'd0;
-          crc      <= 16'hFFFF;
         end else if (state == BODY) begin
           if (is_escape && !escape) begin
             escape <= 1'b1;
           end else begin
             escape <= 1'b0;
-            crc    <= crc_next;
-            index  <= index + 4'd1;
 
             if (index == 4'd0 && value != TYPE_WRITE && value != TYPE_READ) begin
               rx_error <= 1'b1;
@@ -130,9 +138,34 @@ module packet_parser (
     end
   end
 
+  // Clock the count, the CRC and the fields only with a start or a data byte
+  assign field_load = consume && (is_start || (state == BODY && !(is_escape && !escape)));
+
+  clock_gate u_field_gate (
+    .clk       (clk),
+    .enable    (field_load),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= 4'd0;
+      crc   <= 16'hFFFF;
+    end else if (!clear) begin
+      if (is_start) begin
+        index <= 4'd0;
+        crc   <= 16'hFFFF;
+      end else begin
+        index <= index + 4'd1;
+        crc   <= crc_next;
+      end
+    end
+  end
+
   // Collect the command fields, qualified by command_valid
-  always_ff @(posedge clk) begin
-    if (consume && state == BODY && !is_start && !(is_escape && !escape)) begin
+  always_ff @(posedge field_clk) begin
+    if (!is_start) begin
       if (index == 4'd0) begin
         command_write <= (value == TYPE_WRITE);
       end

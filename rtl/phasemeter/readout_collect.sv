@@ -17,6 +17,15 @@ module readout_collect (
   logic [2:0]  word_count [4];
   logic [3:0]  complete;
   logic [3:0]  burst_clk;
+  logic        count_clk;
+
+  // Counts change only with a burst word or a clear
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (ready || |q_readout_valid),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
 
   for (genvar q = 0; q < 4; q++) begin : g_quadrant
 
@@ -42,7 +51,7 @@ module readout_collect (
     end
 
     // Count burst words
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n)
         word_count[q] <= '0;
       else if (ready)

@@ -3,6 +3,7 @@
 module readout_timer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       capture_valid,
   input  logic       aligned,
   input  logic [4:0] ratio_request,
@@ -20,6 +21,7 @@ module readout_timer (
   logic [2:0]  strobe_index;
   logic [4:0]  ratio;
   logic [5:0]  refill_count;
+  logic        strobe_clk;
 
   // Readout interval of 2R cycles
   assign interval_length = 18'd1 << (ratio + 5'd1);
@@ -31,13 +33,26 @@ module readout_timer (
   assign ratio_code   = boundary ? ratio_request : ratio;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cycle_count <= '0;
+    else if (capture_valid)
+      cycle_count <= (strobe || !aligned) ? 18'd1 : cycle_count + 18'd1;
+  end
+
+  // Strobe count, ratio and refill count change only at a strobe. The gate
+  // also opens in reset, for the ratio's reset value of 7.
+  clock_gate u_strobe_gate (
+    .clk       (clk),
+    .enable    (strobe || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count  <= '0;
       strobe_index <= '0;
       ratio        <= 5'd7;
     end else begin
-      if (capture_valid)
-        cycle_count <= (strobe || !aligned) ? 18'd1 : cycle_count + 18'd1;
       if (strobe)
         strobe_index <= strobe_index + 3'd1;
       if (boundary)
@@ -46,7 +61,7 @@ module readout_timer (
   end
 
   // Count readouts since the last change, saturating at 35
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       refill_count <= '0;
     end else if (ratio_change) begin
@@ -58,14 +73,17 @@ module readout_timer (
 
   // Interval flags, valid from the cycle after the boundary
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      interval_end   <= 1'b0;
-      interval_ratio <= 5'd7;
-    end else begin
+    if (!rst_n)
+      interval_end <= 1'b0;
+    else
       interval_end <= boundary;
-      if (boundary)
-        interval_ratio <= ratio_request;
-    end
+  end
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
+    if (!rst_n)
+      interval_ratio <= 5'd7;
+    else if (boundary)
+      interval_ratio <= ratio_request;
   end
 
   assign refill = refill_count != 6'd35;

@@ -3,6 +3,7 @@
 module tx_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
 
   input  logic        fifo_full,
@@ -47,6 +48,8 @@ module tx_packer (
   logic        have_byte;
   logic        push;
   logic        advance;
+  logic        packet_load;
+  logic        packet_clk;
 
   // Select the byte to send
   always_comb begin
@@ -93,11 +96,6 @@ module tx_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
-      sending_frame  <= 1'b0;
-      shift          <= '0;
-      byte_count     <= '0;
-      words_left     <= '0;
-      crc            <= 16'hFFFF;
       escape_pending <= 1'b0;
     end else if (restart) begin
       state          <= IDLE;
@@ -105,20 +103,9 @@ module tx_packer (
     end else begin
       case (state)
         IDLE: begin
-          crc            <= 16'hFFFF;
           escape_pending <= 1'b0;
-          if (frame_available) begin
-            sending_frame <= 1'b1;
-            shift         <= {TYPE_FRAME, 56'd0};
-            byte_count    <= 4'd1;
-            words_left    <= 5'(FRAME_WORDS);
-            state         <= HEAD;
-          end else if (response_pending) begin
-            sending_frame <= 1'b0;
-            shift         <= {response_body, 8'd0};
-            byte_count    <= {1'b0, response_length};
-            words_left    <= '0;
-            state         <= HEAD;
+          if (frame_available || response_pending) begin
+            state <= HEAD;
           end
         end
 
@@ -132,18 +119,9 @@ module tx_packer (
           if (byte_count == 4'd0) begin
             if (words_left == 5'd0) begin
               state <= CRC_HIGH;
-            end else if (word_valid) begin
-              shift      <= word_data;
-              byte_count <= 4'd8;
-              words_left <= words_left - 5'd1;
             end
           end else if (push) begin
             escape_pending <= !advance;
-            if (advance) begin
-              crc        <= crc_next;
-              shift      <= {shift[55:0], 8'd0};
-              byte_count <= byte_count - 4'd1;
-            end
           end
         end
 
@@ -169,6 +147,51 @@ module tx_packer (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Load the packet registers when a packet starts, a word is taken or a
+  // byte is sent. The CRC is used only after the start byte, and it is
+  // preset as a packet starts rather than in every idle cycle.
+  assign packet_load = !restart
+                       && ((state == IDLE && (frame_available || response_pending))
+                           || (state == BODY && byte_count == 4'd0 && words_left != 5'd0 && word_valid)
+                           || (state == BODY && advance));
+
+  clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (packet_load),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending_frame <= 1'b0;
+      shift         <= '0;
+      byte_count    <= '0;
+      words_left    <= '0;
+      crc           <= 16'hFFFF;
+    end else if (state == IDLE) begin
+      crc           <= 16'hFFFF;
+      sending_frame <= frame_available;
+      if (frame_available) begin
+        shift      <= {TYPE_FRAME, 56'd0};
+        byte_count <= 4'd1;
+        words_left <= 5'(FRAME_WORDS);
+      end else begin
+        shift      <= {response_body, 8'd0};
+        byte_count <= {1'b0, response_length};
+        words_left <= '0;
+      end
+    end else if (byte_count == 4'd0) begin
+      shift      <= word_data;
+      byte_count <= 4'd8;
+      words_left <= words_left - 5'd1;
+    end else begin
+      crc        <= crc_next;
+      shift      <= {shift[55:0], 8'd0};
+      byte_count <= byte_count - 4'd1;
     end
   end
 
