@@ -9,6 +9,9 @@ PNR_RUN = laypnr -exit
 # Equivalence of a placed netlist with the RTL
 EQUIVALENCE_JOB = tools/eqcheck_job.sh
 
+# Equivalence of one module's RTL with an earlier release's
+RTL_EQUIVALENCE_JOB = tools/rtl_equivalence_job.sh
+
 # Four-state simulation with the kit's cell models, no specify blocks
 SIM_RUN = tools/sim_job.sh
 
