@@ -1269,3 +1269,103 @@ lockstep-fails: $(lockstep_reference_source)
 			echo "lockstep-fails: the $$level random run did not name $$port"; missed=1; fi; \
 	done; \
 	if [ $$missed -eq 0 ]; then echo "lockstep-fails: failure detected"; else echo "lockstep-fails: FAIL"; exit 1; fi
+
+# Equivalence of release 2.0's RTL with release 1.3's, module by module
+#
+# Each module whose registers correspond in both releases is synthesized
+# from the new RTL with its submodules and proved against the reference RTL
+# register by register, with every clock gate taken as the enable of its
+# bank and scan held off. The other modules are left to make lockstep, in
+# groups by reason, and every module of the new RTL must stand in exactly
+# one list. A proof without an answer in its budget fails.
+RTL_EQUIVALENCE_REF ?= $(METAL_SRC)/rtl
+RTL_EQUIVALENCE_NEW ?= rtl
+RTL_EQUIVALENCE_DIR := $(BUILD)/rtl_equivalence
+RTL_EQUIVALENCE_BUDGET := 45
+RTL_EQUIVALENCE_THREADS := 4
+rtl_equivalence_reference_source = $(if $(filter $(METAL_SRC)/rtl,$(RTL_EQUIVALENCE_REF)),metal-source)
+rtl_equivalence_env = SRAM_MACROS="$(sort $(quadrant_SRAM_MACROS) $(phasemeter_SRAM_MACROS))" \
+	BUDGET_WALL_S=$(RTL_EQUIVALENCE_BUDGET) THREADS=$(RTL_EQUIVALENCE_THREADS)
+
+RTL_EQUIVALENCE_MODULES := clock_gate reset_sync sync_2ff sram_256x16 sram_256x32 sram_256x64 \
+	config_registers mixer phase_detector sine_lookup \
+	config_regs crc16_update fir_mac framer link_tx pilot_correction readout_collect \
+	response_builder sample_distribution sample_input
+
+RTL_LOCKSTEP_GROUPS := BANKS READS LOADS PORTS PARENTS
+RTL_LOCKSTEP_BANKS := cic_decimator nco loop_filter lowpass_filter
+RTL_LOCKSTEP_BANKS_REASON := per-context banks on a free-running parity replace the swapping pair
+RTL_LOCKSTEP_READS := quadrant despreader
+RTL_LOCKSTEP_READS_REASON := registers added to skip reads of the sine table or the code memory
+RTL_LOCKSTEP_LOADS := config_bus fir frame_reader lock_sum packet_parser tx_packer wavefront
+RTL_LOCKSTEP_LOADS_REASON := registers that now load only in the cycles whose values are used
+RTL_LOCKSTEP_PORTS := lock_detect readout_port async_fifo link_rx readout_timer
+RTL_LOCKSTEP_PORTS_REASON := the ports changed, so it cannot be proved alone, and its parent is left to lock-step
+RTL_LOCKSTEP_PARENTS := datapath control phasemeter
+RTL_LOCKSTEP_PARENTS_REASON := holds modules left to lock-step
+RTL_LOCKSTEP_MODULES = $(foreach group,$(RTL_LOCKSTEP_GROUPS),$(RTL_LOCKSTEP_$(group)))
+
+# The planted difference and the module whose proof must name it
+RTL_EQUIVALENCE_PLANT := tests/cases/rtl_equivalence_gated_bit.sed
+RTL_EQUIVALENCE_PLANT_FILE := quadrant/config_registers.sv
+RTL_EQUIVALENCE_PLANT_MODULE := config_registers
+RTL_EQUIVALENCE_PLANT_REGISTER := beat_gains[0]
+
+# Print the modules of lock-step group $(1) with the reason and the port
+# comparison. A module of the group PORTS whose ports agree fails.
+define rtl_lockstep_group
+	for module in $(RTL_LOCKSTEP_$(1)); do \
+		log=$(RTL_EQUIVALENCE_DIR)/ports/$$module.log; status=0; \
+		PORTS_ONLY=1 $(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $$module $(RTL_EQUIVALENCE_NEW) $(RTL_EQUIVALENCE_REF) \
+			$(RTL_EQUIVALENCE_DIR)/ports/$$module > $$log 2>&1 || status=$$?; \
+		ports=$$(sed -n "s/^rtl-equivalence: $$module \(ports .*\) between the releases/\1/p" $$log); \
+		echo "rtl-equivalence: $$module left to lock-step, $(RTL_LOCKSTEP_$(1)_REASON) ($${ports:-ports not compared, see $$log})"; \
+		if [ $$status -ne 0 ] && [ $$status -ne 10 ]; then wrong=$$((wrong + 1)); fi; \
+		if [ $(1) = PORTS ] && [ $$status -ne 10 ]; then echo "rtl-equivalence: FAIL $$module is listed for its ports"; wrong=$$((wrong + 1)); fi; \
+	done;
+endef
+
+.PHONY: rtl-equivalence rtl-equivalence-fails
+rtl-equivalence: $(rtl_equivalence_reference_source)
+	@mkdir -p $(RTL_EQUIVALENCE_DIR)/ports
+	@declared=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $$(find $(RTL_EQUIVALENCE_NEW) -name '*.sv') | sort); \
+	listed=$$(printf '%s\n' $(RTL_EQUIVALENCE_MODULES) $(RTL_LOCKSTEP_MODULES) | sort); \
+	if [ "$$declared" != "$$listed" ]; then \
+		echo "rtl-equivalence: FAIL the lists do not name each module of $(RTL_EQUIVALENCE_NEW) once (< declared, > listed)"; \
+		diff <(echo "$$declared") <(echo "$$listed") | grep '^[<>]'; exit 1; \
+	fi
+	@began=$$(date +%s); proved=0; failed=0; wrong=0; \
+	for module in $(RTL_EQUIVALENCE_MODULES); do \
+		log=$(RTL_EQUIVALENCE_DIR)/$$module.log; status=0; \
+		$(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $$module $(RTL_EQUIVALENCE_NEW) $(RTL_EQUIVALENCE_REF) \
+			$(RTL_EQUIVALENCE_DIR)/$$module > $$log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ] && tail -1 $$log | grep -q "^rtl-equivalence: $$module PASS"; then \
+			proved=$$((proved + 1)); tail -1 $$log; \
+		else \
+			failed=$$((failed + 1)); \
+			tail -1 $$log | grep "^rtl-equivalence: $$module FAIL" || echo "rtl-equivalence: $$module FAIL (exit status $$status)"; \
+			grep "^rtl-equivalence:  " $$log; echo "  log $$log"; \
+		fi; \
+	done; \
+	$(foreach group,$(RTL_LOCKSTEP_GROUPS),$(call rtl_lockstep_group,$(group))) \
+	seconds=$$(( $$(date +%s) - began )); \
+	if [ $$failed -eq 0 ] && [ $$wrong -eq 0 ]; then \
+		echo "rtl-equivalence: PASS, $$proved modules proved, $(words $(RTL_LOCKSTEP_MODULES)) left to lock-step, $$seconds s"; \
+	else \
+		echo "rtl-equivalence: FAIL, $$failed of $(words $(RTL_EQUIVALENCE_MODULES)) proofs failed, $$wrong lock-step entries wrong, $$seconds s"; exit 1; \
+	fi
+
+# The planted bit must fail the module's proof, which must name the register
+rtl-equivalence-fails: $(rtl_equivalence_reference_source)
+	@rm -rf $(RTL_EQUIVALENCE_DIR)/planted_rtl && mkdir -p $(RTL_EQUIVALENCE_DIR) && cp -r $(RTL_EQUIVALENCE_NEW) $(RTL_EQUIVALENCE_DIR)/planted_rtl
+	sed -f $(RTL_EQUIVALENCE_PLANT) $(RTL_EQUIVALENCE_NEW)/$(RTL_EQUIVALENCE_PLANT_FILE) > $(RTL_EQUIVALENCE_DIR)/planted_rtl/$(RTL_EQUIVALENCE_PLANT_FILE)
+	@! cmp -s $(RTL_EQUIVALENCE_NEW)/$(RTL_EQUIVALENCE_PLANT_FILE) $(RTL_EQUIVALENCE_DIR)/planted_rtl/$(RTL_EQUIVALENCE_PLANT_FILE) || \
+		{ echo "rtl-equivalence-fails: FAIL $(RTL_EQUIVALENCE_PLANT) changes nothing in $(RTL_EQUIVALENCE_PLANT_FILE)"; exit 1; }
+	@log=$(RTL_EQUIVALENCE_DIR)/planted.log; status=0; \
+	$(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $(RTL_EQUIVALENCE_PLANT_MODULE) $(RTL_EQUIVALENCE_DIR)/planted_rtl $(RTL_EQUIVALENCE_REF) \
+		$(RTL_EQUIVALENCE_DIR)/planted > $$log 2>&1 || status=$$?; \
+	grep "^rtl-equivalence:  \|^rtl-equivalence: $(RTL_EQUIVALENCE_PLANT_MODULE) \(PASS\|FAIL\)" $$log; \
+	if [ $$status -eq 0 ]; then echo "rtl-equivalence-fails: FAIL the planted bit passed"; exit 1; fi; \
+	grep -qF "suspect: $(RTL_EQUIVALENCE_PLANT_REGISTER)" $$log || \
+		{ echo "rtl-equivalence-fails: FAIL $(RTL_EQUIVALENCE_PLANT_REGISTER) was not named, see $$log"; exit 1; }; \
+	echo "rtl-equivalence-fails: failure detected"
