@@ -173,8 +173,11 @@ registers").
      - Operation
    * - 1
      - SRAM input latch, quadrant bits ``q``
-     - ``a = P[51:44]``, ``q = P[53:52]`` of the stage-10 register, with no
-       logic between that register and the macro's address pins
+     - ``a = P[51:44]``, ``q = P[53:52]`` of the stage-10 register, through
+       only the select of the configuration port's access and, from release
+       2.0, the parity select of the phase banks ahead of the macro's address
+       pins; the macro's enable then follows from an 8-bit compare with the
+       last address read (section "Power")
    * - 2
      - table word, captured straight from ``read_data``, and ``q``
      - ``s = word[31:16]``, ``c = word[15:0]`` (signed), where word ``a``
@@ -212,8 +215,10 @@ registers").
      - ``P <= P + F`` modulo 2^54
 
 Each recursion (``y``, ``I``, ``P``) reads its own context's previous value,
-which is the value two cycles earlier in the shared register, so each of these
-is a pair of registers. A shift of 54 or more in stage 8 gives 0, as the
+which is the value two cycles earlier in the shared register. Up to release
+1.3 each of these is a pair of registers that swap in every cycle. From
+release 2.0 each is a bank for even and a bank for odd cycles, each loaded
+in every second cycle (section "Power"). A shift of 54 or more in stage 8 gives 0, as the
 modulo rule implies.
 
 A context is stopped while its run bit is 0 or ``sample_valid`` is 0. Stages 8
@@ -586,10 +591,12 @@ chains, and the top has 3 core chains and 1 link chain of its own, so the top's
 ``scan_in`` and ``scan_out`` are 20 bits wide (bits 2 to 0 the top's core
 chains, bit 3 its link chain, then four bits for each quadrant in order).
 
-Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on register banks of
-32 bits or more that load on a common, infrequent enable: configuration
-registers, CIC combs, readout and snapshot registers, FIR accumulators and the
-frame header. The loop datapath loads in every cycle and is never gated.
+Clock gates (``clock_gate``, an ``sg13g2_slgcp_1``) sit on register banks that
+load on a common enable: configuration registers, CIC combs, readout and
+snapshot registers, FIR accumulators and the frame header, and from release
+2.0 every bank that loads less than every cycle and each context's bank of
+the loop recursions (section "Power"). The loop's pipeline registers load in
+every cycle and are not gated.
 
 Long-life grade
 ---------------
@@ -778,8 +785,8 @@ the trunk runs north on Metal4 from the clock pin. The top's tree allows for
 each partition's internal insertion delay, which its timing views give.
 ``clk_link`` enters on the east edge and serves only the link's cluster there.
 
-Power
-=====
+Power grid
+==========
 
 Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails,
 TopMetal1 straps and Metal5 straps over the SRAMs, whose supply pins run
@@ -1086,3 +1093,143 @@ and 1,650 flops in the top's core chains, 128 in its link chain, and 721 or
 786 in each of the partitions' 16 chains. Setup, hold, slew, capacitance and
 antennas must be met with spares alone, and the change is not moved onto
 base layers in this release.
+
+
+Power
+=====
+
+Release 2.0 is a new base-layer revision of both levels that keeps release
+1.3's function, outline, ports and pins and draws less power at the
+workload run. Release 1.3 draws 23.80 mW in each partition and 112.0 mW at
+the top, which counts each partition at the partition's own figure. Half of
+the partition's power and four fifths of the top's own logic's power go to
+clocking registers, and most clocked registers either hold or load in only
+every second cycle (run record "Power breakdown of release 1.3").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3 (mW)
+     - Target (mW)
+     - Planned (mW)
+   * - ``quadrant``
+     - 23.80
+     - 20.0 at most
+     - about 18.8
+   * - ``phasemeter``, own logic
+     - 16.81
+     - none of its own
+     - about 11
+   * - ``phasemeter``, four partitions included
+     - 112.00
+     - 92.0 at most
+     - about 86
+
+Power is that of the whole workload run of the locked testbench, in
+functional mode at the typical corner, as sign-off measures it, with each
+partition counted at the power of its own sign-off run.
+
+Changes
+-------
+
+The savings below are estimates from release 1.3's power tables. The
+measured figures are in the run record of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 40 12
+
+   * - Change
+     - Level
+     - What it takes out
+     - Saving (mW)
+   * - Per-context banks of the loop recursions
+     - ``quadrant``
+     - half the clock edges of 956 registers (the CIC integrators, NCO
+       phase, loop-filter integral and both low-pass filters)
+     - 3.1, less about 1.0 for the bank selects
+   * - Clock gates on banks that load less than every cycle
+     - ``quadrant``
+     - clock edges of 400 registers: run bits, centre and gain banks, the
+       despreader's accumulators, code phase and window, the readout data,
+       the lock counts and the CIC ratio
+     - 1.0
+   * - Sine-table and code-memory reads only when their word may change
+     - ``quadrant``
+     - 0.35 of the sine table's 1.0 reads a cycle and 0.37 of the code
+       memory's 0.40
+     - 2.0
+   * - Clock gates on banks that load less than every cycle
+     - ``phasemeter``
+     - clock edges of about 1,200 registers: the FIR's history, capture,
+       write-data and coefficient path, the frame buffer path, the wavefront
+       and lock-sum collections, the configuration bus and registers, the
+       packet parser, transmit packer and FIFOs, the readout timer
+     - 4.9
+   * - Clock tree rebuilt for the new gates
+     - both
+     - leaf buffers behind closed gates
+     - 1.2 and 1.5
+
+Each recursion's pair of registers (``X`` and ``X_other``) becomes a bank
+for even and a bank for odd cycles, each behind its own clock gate. A
+register of the bank's parity toggles in every cycle from reset, whatever
+the slot does, so the bank of the current parity is always the register
+written two cycles earlier, which is what ``X_other`` held, and the other
+bank is what ``X`` held. The recursion reads its banks through a select by
+the parity. The outputs therefore equal release 1.3's for any input
+sequence, a slot that does not alternate included. Each loop still takes a
+sample every two cycles, and the phase loop still closes in 10 cycles.
+
+A gate's enable is the condition under which its bank loaded a new value in
+release 1.3, so the bank's hold path goes. Where a register loaded in every
+cycle but its new value is used only in some, the gate opens only in those
+cycles and the register is then equal at the ports but not register by
+register: the FIR's memory captures, the frame buffer's read word, the
+wavefront differences, the lock-error collection and pairs, the parser's
+byte and the transmit packer's CRC, the configuration bus's done and error
+flags (held while idle), the FIR's coefficient copies of the second and third
+MAC groups, and the partition's code word (the code memory keeps an older
+word while the despreader is stopped). Each is read only in cycles where it
+equals release 1.3's value. Every gate added in release 2.0 whose bank has
+an asynchronous reset also opens while that reset is asserted, so that the
+bank takes its reset value at a clock edge in reset too, as a simulator that
+sees no reset edge at time zero requires.
+
+The sine table is read only when its address differs from the last read's,
+or the table was written since, because the macro's output keeps the last
+word read. A stopped loop reads address 0 in every cycle, which is most of
+the saving. While the despreader is stopped it reads a window word again
+only when that word may differ from the memory: after reset, after running,
+or after a configuration write to its address. A configuration read and
+write of the code memory in the same cycle, which the top never issues, can
+then return another word than release 1.3's. The top's four macros were
+already enabled only in their access cycles.
+
+Operand isolation is not added. While the loops are stopped the samples are
+zero and nothing toggles in the despreader's adders, and forcing the
+products to zero in the other context's cycles would swap one toggle pattern
+for another.
+
+What must not change
+--------------------
+
+- The function at every port of both levels, cycle for cycle from reset.
+  This is shown by the locked testbench at both levels, by a lock-step
+  simulation of release 1.3's and the new RTL on that testbench's stimuli
+  and on long random runs of the ADC, link and configuration inputs, and by
+  the equivalence proof of each routed netlist against the new RTL.
+- The loop's latency of 10 cycles and one sample per loop every two cycles
+  (68.03 MS/s).
+- Scan shift through every register: every new gate is the clock-gate
+  wrapper with ``scan_en`` on its test enable, so that shift opens it, and
+  every new register is a scan register on the chains of its clock.
+- Each level's outline, ports, pins and pin order, which the layout takes
+  from an extract of the released layouts (``flow/outline/``), and the
+  spare mix and 3% cap of section "Spare cells". The islands are placed
+  with the logic, before detailed placement, since the layout is new.
+- The clock trunks on Metal4 and Metal5 at double width and spacing with no
+  exception, and a whole-tree skew no worse than release 1.0's (0.230 ns at
+  the top, 0.101 ns in the partition).
+

@@ -101,7 +101,7 @@ module config_bus (
 
   clock_gate u_sequence_gate (
     .clk       (clk),
-    .enable    (sequencing),
+    .enable    (sequencing || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sequence_clk)
   );

@@ -191,7 +191,7 @@ module config_regs (
 
   clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (status_clear || rx_error || frame_dropped),
+    .enable    ((status_clear || rx_error || frame_dropped) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );

@@ -321,7 +321,7 @@ module datapath #(
   // Hold the word and the tail count between results
   clock_gate u_result_gate (
     .clk       (clk_core),
-    .enable    (fir_valid || fir_done || tail_active),
+    .enable    ((fir_valid || fir_done || tail_active) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );

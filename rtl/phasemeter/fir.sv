@@ -175,7 +175,7 @@ module fir #(
   // Ring state changes only with a readout, a history write or a restart
   clock_gate u_ring_gate (
     .clk       (clk),
-    .enable    (channel_load || write_issue || fill_restart),
+    .enable    ((channel_load || write_issue || fill_restart) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (ring_clk)
   );
@@ -213,7 +213,7 @@ module fir #(
   // Pass sequencing: two halves, then the drain of each half
   clock_gate u_pass_gate (
     .clk       (clk),
-    .enable    (running || (pass_pending && !switch_pending)),
+    .enable    ((running || (pass_pending && !switch_pending)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pass_clk)
   );
@@ -273,7 +273,7 @@ module fir #(
 
   clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (|read_issue || write_issue),
+    .enable    ((|read_issue || write_issue) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
@@ -294,7 +294,7 @@ module fir #(
 
   clock_gate u_wdata_gate (
     .clk       (clk),
-    .enable    (write_issue),
+    .enable    (write_issue || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (wdata_clk)
   );
@@ -337,7 +337,7 @@ module fir #(
 
   clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (|history_read),
+    .enable    ((|history_read) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
@@ -356,7 +356,7 @@ module fir #(
   // Capture a coefficient after each read, for the pass or a command
   clock_gate u_coef_capture_gate (
     .clk       (clk),
-    .enable    (issue_token[1] || read_token[1]),
+    .enable    ((issue_token[1] || read_token[1]) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (coef_capture_clk)
   );
@@ -394,7 +394,7 @@ module fir #(
 
   clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (request_load),
+    .enable    (request_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
@@ -447,7 +447,7 @@ module fir #(
 
   clock_gate u_coef_request_gate (
     .clk       (clk),
-    .enable    (coef_issue || request_issue),
+    .enable    ((coef_issue || request_issue) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (coef_request_clk)
   );
@@ -522,7 +522,7 @@ module fir #(
 
   clock_gate u_coefficient_gate (
     .clk       (clk),
-    .enable    (coefficient_load),
+    .enable    (coefficient_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (coefficient_clk)
   );

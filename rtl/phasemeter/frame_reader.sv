@@ -62,7 +62,7 @@ module frame_reader (
   // Advance the pointers only on a read, a new frame or a restart
   clock_gate u_fetch_gate (
     .clk       (clk),
-    .enable    ((buffer_read && buffer_grant) || begin_frame || restart),
+    .enable    (((buffer_read && buffer_grant) || begin_frame || restart) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (fetch_clk)
   );

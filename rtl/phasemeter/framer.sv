@@ -121,7 +121,7 @@ module framer #(
   // or a frame ends
   clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (frame_start || word_write || frame_end),
+    .enable    ((frame_start || word_write || frame_end) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );

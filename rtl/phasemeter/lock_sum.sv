@@ -29,7 +29,7 @@ module lock_sum (
 
   clock_gate u_collect_gate (
     .clk       (clk),
-    .enable    (|summed),
+    .enable    ((|summed) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (collect_clk)
   );
@@ -64,7 +64,7 @@ module lock_sum (
 
   clock_gate u_pair_gate (
     .clk       (clk),
-    .enable    (pair_load),
+    .enable    (pair_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pair_clk)
   );

@@ -143,7 +143,7 @@ module packet_parser (
 
   clock_gate u_field_gate (
     .clk       (clk),
-    .enable    (field_load),
+    .enable    (field_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (field_clk)
   );

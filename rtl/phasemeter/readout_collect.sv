@@ -22,7 +22,7 @@ module readout_collect (
   // Counts change only with a burst word or a clear
   clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (ready || |q_readout_valid),
+    .enable    ((ready || |q_readout_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );

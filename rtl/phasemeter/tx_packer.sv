@@ -160,7 +160,7 @@ module tx_packer (
 
   clock_gate u_packet_gate (
     .clk       (clk),
-    .enable    (packet_load),
+    .enable    (packet_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (packet_clk)
   );

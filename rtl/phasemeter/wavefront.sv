@@ -47,7 +47,7 @@ module wavefront (
 
   clock_gate u_collect_gate (
     .clk       (clk),
-    .enable    (|q_beat_valid),
+    .enable    ((|q_beat_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (collect_clk)
   );
@@ -67,7 +67,7 @@ module wavefront (
   // beat_collect, because the accumulators read them only in the next cycle.
   clock_gate u_difference_gate (
     .clk       (clk),
-    .enable    (beat_collect),
+    .enable    (beat_collect || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (difference_clk)
   );
@@ -97,7 +97,7 @@ module wavefront (
   // Accumulate over the readout interval
   clock_gate u_accumulator_gate (
     .clk       (clk),
-    .enable    (difference_valid),
+    .enable    (difference_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );

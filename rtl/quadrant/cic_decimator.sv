@@ -76,14 +76,14 @@ module cic_decimator (
 
   clock_gate u_even_gate (
     .clk       (clk),
-    .enable    (!parity),
+    .enable    (!parity || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (even_clk)
   );
 
   clock_gate u_odd_gate (
     .clk       (clk),
-    .enable    (parity),
+    .enable    (parity || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (odd_clk)
   );
@@ -115,7 +115,7 @@ module cic_decimator (
   // Take the ratio with the strobe, a changed ratio restarts the combs
   clock_gate u_ratio_gate (
     .clk       (clk),
-    .enable    (strobe),
+    .enable    (strobe || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (ratio_clk)
   );

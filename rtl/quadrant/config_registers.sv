@@ -90,7 +90,7 @@ module config_registers (
   // written, and both halves then change in the same cycle.
   clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (request_write && (request_address == CONTROL)),
+    .enable    ((request_write && (request_address == CONTROL)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -104,7 +104,7 @@ module config_registers (
 
   clock_gate u_beat_centre_gate (
     .clk       (clk),
-    .enable    (request_write && (request_address == BEAT_CENTRE_HI)),
+    .enable    ((request_write && (request_address == BEAT_CENTRE_HI)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_centre_clk)
   );
@@ -118,21 +118,21 @@ module config_registers (
 
   clock_gate u_pilot_centre_gate (
     .clk       (clk),
-    .enable    (request_write && (request_address == PILOT_CENTRE_HI)),
+    .enable    ((request_write && (request_address == PILOT_CENTRE_HI)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pilot_centre_clk)
   );
 
   clock_gate u_beat_gains_gate (
     .clk       (clk),
-    .enable    (request_write && (request_address == BEAT_GAINS)),
+    .enable    ((request_write && (request_address == BEAT_GAINS)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_gains_clk)
   );
 
   clock_gate u_pilot_gains_gate (
     .clk       (clk),
-    .enable    (request_write && (request_address == PILOT_GAINS)),
+    .enable    ((request_write && (request_address == PILOT_GAINS)) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pilot_gains_clk)
   );

@@ -124,7 +124,7 @@ module despreader (
 
   clock_gate u_window_gate (
     .clk       (clk),
-    .enable    (window_load),
+    .enable    (window_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (window_clk)
   );
@@ -148,7 +148,7 @@ module despreader (
   // Return the window to word 0 while stopped, slide it when running
   clock_gate u_window_base_gate (
     .clk       (clk),
-    .enable    (!enabled || advance_window),
+    .enable    ((!enabled || advance_window) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (window_base_clk)
   );
@@ -187,7 +187,7 @@ module despreader (
   // Advance the code phase once per beat sample
   clock_gate u_code_phase_gate (
     .clk       (clk),
-    .enable    (!enabled || beat_sample),
+    .enable    ((!enabled || beat_sample) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (code_phase_clk)
   );
@@ -217,7 +217,7 @@ module despreader (
   // Correlate, the snapshot cycle starts the new interval from zero
   clock_gate u_accumulator_gate (
     .clk       (clk),
-    .enable    (!enabled || snapshot || beat_sample),
+    .enable    ((!enabled || snapshot || beat_sample) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (accumulator_clk)
   );

@@ -34,14 +34,14 @@ module lock_detect (
 
   clock_gate u_beat_count_gate (
     .clk       (clk),
-    .enable    (!pilot_context),
+    .enable    (!pilot_context || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (beat_count_clk)
   );
 
   clock_gate u_pilot_count_gate (
     .clk       (clk),
-    .enable    (pilot_context),
+    .enable    (pilot_context || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pilot_count_clk)
   );

@@ -36,14 +36,14 @@ module lowpass_filter (
 
   clock_gate u_even_gate (
     .clk       (clk),
-    .enable    (!parity),
+    .enable    (!parity || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (even_clk)
   );
 
   clock_gate u_odd_gate (
     .clk       (clk),
-    .enable    (parity),
+    .enable    (parity || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (odd_clk)
   );

@@ -92,7 +92,7 @@ module readout_port (
 
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (data_load),
+    .enable    (data_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
