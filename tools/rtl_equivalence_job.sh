@@ -56,6 +56,11 @@ fi
 changed=$(sed -n 's/^changed=//p' "$work/ports.txt")
 clocks=$(sed -n 's/^clocks=//p' "$work/ports.txt")
 held=$(sed -n 's/^held=//p' "$work/ports.txt")
+
+# Hold a reset inactive where RESET_HELD names it
+if [ -n "${RESET_HELD:-}" ]; then
+    held="${held:+$held, }$RESET_HELD: 1"
+fi
 if [ -n "$changed" ]; then
     echo "rtl-equivalence: $module ports differ between the releases: $changed"
     [ -n "${PORTS_ONLY:-}" ] || verdict "FAIL (ports differ)"
@@ -128,7 +133,10 @@ awk '$NF == "sg13g2_slgcp_1" { print "rtl-equivalence: clock gates kept: " $1 }'
 # shares between a register that the old one gated and one that loaded
 # through an enable, so it is off, and plain controls bound the candidate's
 # clock and reset paths in its place. The kit has no flip-flop with a set
-# pin, so a bit that resets to 1 holds its complement behind a clear.
+# pin, so a bit that resets to 1 holds its complement behind a clear. The
+# gates of release 2.0 also open while the reset is asserted, so the edge
+# at which the reset ends must not count, as the reset's recovery timing
+# at sign-off ensures (race: hold).
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -144,6 +152,7 @@ coarse_cells: true
 clock_gates: as_enables
 control_rule: off
 controls: plain
+race: hold
 hints: ['in/stages']
 budget_wall_s: $budget
 threads: ${THREADS:-4}
