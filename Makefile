@@ -571,6 +571,40 @@ lp-signoff-quadrant:
 lp-signoff-phasemeter:
 	$(LP_MAKE) signoff-phasemeter_lp
 
+# Spare coverage of release 2.0's layouts against the plan's radii, with
+# the specification's open items from signoff/pending
+lp_spare_lefs = $(filter-out $(SPARE_VIEW_DIR)/quadrant.lef,$(call spare_lefs,$(1))) \
+	$(if $(filter phasemeter,$(1)),$(LP_DIR)/quadrant/views/quadrant.lef)
+lp_spare_coverage = $(PYTHON_EXE) scripts/spare_coverage.py $(1) $(2) $(3) --pending signoff/pending --name $(1)_lp $(call lp_spare_lefs,$(1))
+
+.PHONY: lp-coverage lp-coverage-fails
+lp-coverage: lp-routed
+	@mkdir -p $(CHECK_DIR)/lp/spares
+	$(call lp_spare_coverage,quadrant,$(LP_DIR)/quadrant/final/quadrant.def,$(CHECK_DIR)/lp/spares/quadrant_coverage.rpt)
+	$(call lp_spare_coverage,phasemeter,$(LP_DIR)/phasemeter/final/phasemeter.def,$(CHECK_DIR)/lp/spares/phasemeter_coverage.rpt)
+
+# The partition's layout with one island taken out must fail, naming it
+lp-coverage-fails: lp-routed
+	@mkdir -p $(CHECK_DIR)/lp/spares_bad
+	$(PYTHON_EXE) tests/cases/remove_island.py $(LP_DIR)/quadrant/final/quadrant.def $(CHECK_DIR)/lp/spares_bad/quadrant.def | tee $(CHECK_DIR)/lp/spares_bad/case.log
+	$(call expect_failure,$(call lp_spare_coverage,quadrant,$(CHECK_DIR)/lp/spares_bad/quadrant.def,$(CHECK_DIR)/lp/spares_bad/coverage.rpt),$(CHECK_DIR)/lp/spares_bad/check.log)
+	@island=$$(awk '{print $$2}' $(CHECK_DIR)/lp/spares_bad/case.log); \
+	grep "FAIL island $$island has 0 " $(CHECK_DIR)/lp/spares_bad/check.log > /dev/null || { echo "lp-coverage-fails: island $$island was not reported"; exit 1; }
+
+# Release 2.0's power by kind, unit, bank, SRAM and clock network against
+# release 1.3's, from both levels' sign-off folders
+LP_POWER := $(LP_DIR)/power
+
+.PHONY: lp-power
+lp-power:
+	@mkdir -p $(LP_POWER)
+	$(PYTHON_EXE) scripts/power_breakdown.py breakdown $(LP_DIR)/signoff_full/quadrant_lp --output $(LP_POWER)/quadrant_lp.rst \
+		--run "release 2.0" --title "Partition quadrant, release 2.0"
+	$(PYTHON_EXE) scripts/power_breakdown.py breakdown $(LP_DIR)/signoff_full/phasemeter_lp --output $(LP_POWER)/phasemeter_lp.rst \
+		--run "release 2.0" --title "Top phasemeter, release 2.0" --depth 2 --partition quadrant=$(LP_DIR)/signoff_full/quadrant_lp
+	$(PYTHON_EXE) scripts/power_breakdown.py compare runs/power_baseline/quadrant_spares.json $(LP_POWER)/quadrant_lp.json --output $(LP_POWER)/quadrant_compare.rst
+	$(PYTHON_EXE) scripts/power_breakdown.py compare runs/power_baseline/phasemeter_metal.json $(LP_POWER)/phasemeter_lp.json --output $(LP_POWER)/phasemeter_compare.rst
+
 # Each release's sources against the checksums recorded from its release
 # build: release 1.0's frozen copy, and the patched copies of releases 1.1
 # (which release 1.2 keeps) and 1.3
@@ -930,7 +964,7 @@ lp-checks: lp-routed
 	$(LP_MAKE) project-checks
 
 lp-checks-fails: lp-routed handoff
-	$(LP_MAKE) project-checks-fails
+	$(LP_MAKE) project-checks-fails scan-shift-spare-fails
 
 # Sign-off runs
 #
@@ -996,14 +1030,16 @@ $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 
 # Sign-off of release 2.0 from a clean checkout: both levels are laid out
 # anew from the mainline RTL, signed off with their figures recorded and
-# handed off, and the project's checks, the lock-step comparison with release
+# handed off, and the project's checks, the spare coverage, the power
+# breakdown, the lock-step comparison and module proofs against release
 # 1.3, the answer time limit's runs and the release sources' checksums run
 .PHONY: signoff signoff-1.3 signoff-1.2 signoff-earlier
 signoff:
 	$(MAKE) lp-signoff-quadrant SIGNOFF_FLAGS=--record
 	$(MAKE) lp-signoff-phasemeter SIGNOFF_FLAGS=--record
 	$(MAKE) handoff
-	$(MAKE) lp-checks lp-checks-fails answer-bench-2.0 release-sources release-sources-fails
+	$(MAKE) lp-checks lp-checks-fails lp-coverage lp-coverage-fails lp-power
+	$(MAKE) lockstep lockstep-fails rtl-equivalence rtl-equivalence-fails answer-bench-2.0 release-sources release-sources-fails
 
 # Sign-off of release 1.3: the layouts of release 1.0, the ECO of release
 # 1.1, the spares of release 1.2 and the top's metal-only change are built in
@@ -1306,6 +1342,13 @@ RTL_LOCKSTEP_PARENTS_REASON := holds modules left to lock-step
 RTL_LOCKSTEP_MODULES = $(foreach group,$(RTL_LOCKSTEP_GROUPS),$(RTL_LOCKSTEP_$(group)))
 
 # The planted difference and the module whose proof must name it
+# Modules proved with rst_n held inactive. Their gates open while the reset
+# is asserted, which the checker cannot pair with the reference's enables
+# although the reset holds the banks then. Their reset values are shown by
+# sign-off's gate simulation from random states and the lock-step runs with
+# random resets.
+RTL_EQUIVALENCE_RESET_HELD := config_registers
+
 RTL_EQUIVALENCE_PLANT := tests/cases/rtl_equivalence_gated_bit.sed
 RTL_EQUIVALENCE_PLANT_FILE := quadrant/config_registers.sv
 RTL_EQUIVALENCE_PLANT_MODULE := config_registers
@@ -1337,7 +1380,8 @@ rtl-equivalence: $(rtl_equivalence_reference_source)
 	@began=$$(date +%s); proved=0; failed=0; wrong=0; \
 	for module in $(RTL_EQUIVALENCE_MODULES); do \
 		log=$(RTL_EQUIVALENCE_DIR)/$$module.log; status=0; \
-		$(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $$module $(RTL_EQUIVALENCE_NEW) $(RTL_EQUIVALENCE_REF) \
+		reset_held=; case " $(RTL_EQUIVALENCE_RESET_HELD) " in *" $$module "*) reset_held=rst_n;; esac; \
+		RESET_HELD=$$reset_held $(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $$module $(RTL_EQUIVALENCE_NEW) $(RTL_EQUIVALENCE_REF) \
 			$(RTL_EQUIVALENCE_DIR)/$$module > $$log 2>&1 || status=$$?; \
 		if [ $$status -eq 0 ] && tail -1 $$log | grep -q "^rtl-equivalence: $$module PASS"; then \
 			proved=$$((proved + 1)); tail -1 $$log; \
@@ -1362,7 +1406,7 @@ rtl-equivalence-fails: $(rtl_equivalence_reference_source)
 	@! cmp -s $(RTL_EQUIVALENCE_NEW)/$(RTL_EQUIVALENCE_PLANT_FILE) $(RTL_EQUIVALENCE_DIR)/planted_rtl/$(RTL_EQUIVALENCE_PLANT_FILE) || \
 		{ echo "rtl-equivalence-fails: FAIL $(RTL_EQUIVALENCE_PLANT) changes nothing in $(RTL_EQUIVALENCE_PLANT_FILE)"; exit 1; }
 	@log=$(RTL_EQUIVALENCE_DIR)/planted.log; status=0; \
-	$(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $(RTL_EQUIVALENCE_PLANT_MODULE) $(RTL_EQUIVALENCE_DIR)/planted_rtl $(RTL_EQUIVALENCE_REF) \
+	RESET_HELD=$(if $(filter $(RTL_EQUIVALENCE_PLANT_MODULE),$(RTL_EQUIVALENCE_RESET_HELD)),rst_n) $(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $(RTL_EQUIVALENCE_PLANT_MODULE) $(RTL_EQUIVALENCE_DIR)/planted_rtl $(RTL_EQUIVALENCE_REF) \
 		$(RTL_EQUIVALENCE_DIR)/planted > $$log 2>&1 || status=$$?; \
 	grep "^rtl-equivalence:  \|^rtl-equivalence: $(RTL_EQUIVALENCE_PLANT_MODULE) \(PASS\|FAIL\)" $$log; \
 	if [ $$status -eq 0 ]; then echo "rtl-equivalence-fails: FAIL the planted bit passed"; exit 1; fi; \
