@@ -58,8 +58,15 @@ CTS_MAX_SKEW := 0.15
 HOLD_MARGIN := 0.1
 ROUTED_HOLD_MARGIN := 0.05
 cts_SETTINGS = $(CTS_MAX_SKEW) $(HOLD_MARGIN)
+trunks_SETTINGS = $(TRUNK_ROOM)
 route_SETTINGS = $(ROUTED_HOLD_MARGIN)
 export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
+
+# Levels whose trunk cells get room before the trunk plan, the clock roots
+# beside their pins and free sites beside every trunk cell (release 2.0's
+# top); unset, the tree builder's places stay
+TRUNK_ROOM ?=
+export TRUNK_ROOM
 
 # Spare islands made at placement when SPARE_ISLANDS is 1 (release 2.0).
 # Unset, the place stage's inputs and settings are those of release 1.0.
@@ -548,7 +555,7 @@ metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/fina
 # routed layouts). A make of its own runs the level rules there, with the
 # spare islands made at placement (SPARE_ISLANDS=1).
 LP_DIR := $(BUILD)/lp
-LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SPARE_ISLANDS=1 SIGNOFF_FULL=$(LP_DIR)/signoff_full \
+LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SPARE_ISLANDS=1 TRUNK_ROOM=phasemeter SIGNOFF_FULL=$(LP_DIR)/signoff_full \
 	HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/lp CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=2.0 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
 

@@ -43,6 +43,54 @@ if {$level eq "phasemeter"} {
     global_connect
 }
 
+# Give the trunk cells room on the levels that TRUNK_ROOM names. The tree
+# builder can leave a clock's root buffer in a corner of the band under a
+# partition, from where the planner finds no way east, so the root goes
+# beside its pin and the trunk starts at the die edge. It also packs a
+# gated subtree's buffers side by side, where their via stacks at double
+# spacing leave a pin no way out, so each trunk cell keeps four free sites
+# on either side.
+if {[info exists ::env(TRUNK_ROOM)] && $level in $::env(TRUNK_ROOM)} {
+    set die [$block getDieArea]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$bterm getIoType] ne "INPUT"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} continue
+        set root [[lindex $loads 0] getInst]
+        if {[$root isBlock] || ![string match sg13g2_buf* [[$root getMaster] getName]]} continue
+        set pin [$bterm getBBox]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set inside [ord::microns_to_dbu 10]
+        if {[$pin xMin] - [$die xMin] < [$die xMax] - [$pin xMax]} {
+            set x [expr {[$pin xMax] + $inside}]
+        } else {
+            set x [expr {[$pin xMin] - $inside - [[$root getMaster] getWidth]}]
+        }
+        $root setLocation $x $pin_y
+        $root setPlacementStatus PLACED
+        puts "trunks: root [$root getName] of [$bterm getName] moved beside its pin"
+    }
+    set roomy {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$inst isBlock] && [$inst getPlacementStatus] ne "LOCKED"} {
+                lappend roomy [$inst getName]
+            }
+        }
+    }
+    set roomy [get_cells [lsort -unique $roomy]]
+    set_placement_padding -instances $roomy -left 4 -right 4
+    detailed_placement
+    set_placement_padding -instances $roomy -left 0 -right 0
+    check_placement -verbose
+    global_connect
+    puts "trunks: [llength $roomy] trunk cells placed again with four free sites each side"
+}
+
 # Collect the trunk nets, which carry the clock_trunk rule since the tree
 set trunk_nets {}
 foreach net [$block getNets] {
