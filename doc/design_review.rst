@@ -504,3 +504,352 @@ writing the testbench runs against the specification.
      - The specification states the dependence, and a mutant with a limit of
        14 is caught.
      - the mutant runs of ``runs/mutant_tests.rst``
+
+Low-power revision (release 2.0)
+--------------------------------
+
+The low-power RTL of release 2.0 (section "Power" of the specification) was
+reviewed against release 1.3's RTL at mode changes: scan shift, the resets of
+each domain, a ratio change, a loop start and stop and the first SRAM access
+after reset, with the clock-gating structure itself. P1 to P25 cover the 51
+gate instances that release 2.0 adds and its new registers (the per-context
+banks, the five parity registers, ``table_held``, ``table_held_address``,
+``window_stale`` and ``history_read``). P7, P24 and P25 led to changes, and
+the other rows record why the case is safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Shift starts (``scan_en`` rises) while a new gate is closed, such as
+       the odd bank of a recursion in an even cycle, the CIC ratio gate
+       between strobes or the parser's byte gate with the FIFO empty. A gate
+       that stayed closed would stop its flops from shifting and break the
+       chain.
+     - high
+     - Every new gate is the ``clock_gate`` wrapper with ``scan_en`` on its
+       test enable, which the cell ORs with the enable ahead of its latch.
+       No module with a gate leaves ``scan_en`` open or tied. A rise in the
+       low phase opens the gate at once and a rise in the high phase at the
+       falling edge, so the first shift edge clocks every bank.
+     - the scan shift check on the routed netlists of both levels (every
+       chain flushed, a scan flop on no chain fails it). It holds
+       ``scan_en`` at 1 from the start, so the rising edge is covered only by
+       the shift-mode timing of ``scan_en`` at the gates' test-enable pins.
+   * - P2
+     - Shift ends (``scan_en`` falls) with every latch open, and the capture
+       edge follows enables computed from shifted-in states that never occur
+       in operation. The five parity registers of a partition can hold
+       different values, so a capture loads both banks of one recursion and
+       neither of another.
+     - medium
+     - The latch is transparent only while the clock is low and the gated
+       clock is the clock ANDed with it, so ``scan_en`` falling in either
+       phase gives no short pulse. Every bank, parity, ``table_held`` and
+       ``window_stale`` flop is a scan flop, so what a capture loads into it
+       is observed on its chain like any other flop.
+     - the scan shift check, for shift only. The exit and the capture are
+       not covered, because no locked run, lock-step run or four-state run
+       drives ``scan_en``.
+   * - P3
+     - Operation resumes after shift without a reset. ``table_held`` and
+       ``table_held_address`` then come from the chain and not from the last
+       read, so the first sine-table read can be skipped and stage 2 takes
+       the word that the last shift cycle read. A clear ``window_stale`` bit
+       can likewise leave a window slot unread.
+     - medium
+     - A reset is needed after a test, as in release 1.3, where every flop
+       also holds chain data after shift. The reset clears ``table_held``
+       (the first cycle reads), sets ``window_stale`` to 111 (the first turn
+       reads all three slots) and clears every parity and bank.
+     - ``quadrant_tb +test=reset`` and the lock-step random runs (resets in
+       mid-traffic, ports equal to release 1.3 after each one) show that the
+       reset restores the state. Shift followed by a reset is not
+       covered, because no project run enters shift mode.
+   * - P4
+     - With ``scan_mode`` at 1 the top's reset synchronizers are bypassed,
+       so the reset pins reach every clear and the enables of the three gates
+       that also open in reset (P6) directly.
+     - low
+     - In shift the reset pins are held inactive and ``scan_en`` opens these
+       gates anyway. In capture, a reset pin that a pattern asserts opens
+       them only while the same reset holds their flops clear, so nothing is
+       loaded. No new register is reset outside the existing synchronizers.
+     - the scan shift check (resets released, ``scan_mode`` at 1). Capture
+       with a reset pin asserted is not covered by a project run.
+   * - P5
+     - A reset asserted close to a rising edge changes enables built from
+       flops that it clears (``!parity``, the register write decodes,
+       ``strobe``, ``running`` and others) inside the latch's setup window,
+       and the latch can pass a short pulse to its bank.
+     - medium
+     - Every flop behind such a gate is cleared by the same reset, and the
+       clear overrides the clock, so a short pulse loads nothing. The release
+       leaves the synchronizer (for the partition, the top's reset register)
+       just after a rising edge while the latches are closed, so the enables
+       settle in the high phase and the first gated edge comes a cycle later,
+       as at an ungated flop.
+     - not covered. The lock-step random runs assert each reset at random
+       points of the cycle, but they show the ports of a simulation without
+       latch timing, and the reset's clear-to-output path is not timed.
+   * - P6
+     - ``u_control_gate`` of ``config_regs``, ``u_flags_gate`` of
+       ``datapath`` and ``u_strobe_gate`` of ``readout_timer`` have
+       ``!rst_n`` on their enable, which changes asynchronously on
+       assertion, and their flops reset to 0xF and 7.
+     - low
+     - All flops behind these gates are cleared by the same ``rst_n`` (P5).
+       The release is synchronous, so the enable falls in the high phase
+       after a normal edge. In a simulation whose reset is low from time 0,
+       the open gate gives the edge that loads 0xF and 7.
+     - ``phasemeter_tb +test=reset_core`` (CONTROL read as 0x0F after a core
+       reset in mid-traffic), ``+test=config`` (the ratio register read as
+       7), the four-state check
+   * - P7
+     - The CRC registers of the packet parser (``crc`` behind
+       ``u_field_gate``) and of the transmit packer (``crc`` behind
+       ``u_packet_gate``) reset to 0xFFFF, but the first form kept both gates
+       closed in reset. A simulation of either unit with registers from 0 and
+       its reset low from time 0 left ``crc`` at 0 after the reset, where
+       release 1.3 gives 0xFFFF.
+     - low
+     - Every gate added in release 2.0 whose bank has an asynchronous reset
+       now also opens while the reset is asserted. No port differed before,
+       because the parser presets ``crc`` with the start byte and the packer
+       as a packet starts. Sign-off's gate simulation of the top from random
+       states showed the same gap as a fault in other gated banks, where the
+       partitions then never answered (run record of release 2.0).
+     - sign-off's gate simulation of both levels from random states
+       (``gatesim``, runs of release 2.0)
+   * - P8
+     - ``rst_link_n`` alone asserts asynchronously to ``clk_core`` and
+       clears the transmit FIFO's write side and the receive FIFO's read side
+       at once through the stream reset. The enables of the transmit FIFO's
+       storage gate (``push``), the parser's byte gate (``pop``) and the
+       packer's packet gate (through ``fifo_full``) then change at any point
+       of the ``clk_core`` cycle.
+     - medium
+     - The flops behind them hold nothing that is used after the clear. FIFO
+       words are read only behind the write pointer, ``byte_data`` only while
+       ``byte_valid`` is set, and the packer reloads ``shift``,
+       ``byte_count``, ``words_left``, ``crc`` and ``sending_frame`` in IDLE,
+       where the stream restart puts it within two cycles. A held command is
+       kept, because the field gate stays closed in HOLD. In release 1.3 the
+       same change reached the D inputs of these flops.
+     - ``phasemeter_tb +test=reset_link``, ``+test=reset_response``, the
+       lock-step random top runs (link resets at any point of the
+       ``clk_core`` cycle, ports equal). A short gated pulse is not covered
+       by any simulation.
+   * - P9
+     - A core reset alone, or both resets, in mid-frame and mid-command. The
+       captures of the FIR memories, the coefficient memory and the frame
+       buffer now hold 0 after reset instead of following the macro's held
+       word, and ``done_flags`` and ``error_flags`` of the configuration bus
+       hold while it is idle.
+     - medium
+     - The captures are read only after a read that follows the reset (P20).
+       The flags are loaded again in DECODE before WAIT_QUADRANT reads them.
+       Every gated flop with a reset is cleared by the reset of its domain,
+       and the SRAM contents survive as before.
+     - ``phasemeter_tb +test=reset_core``, ``+test=reset_response``,
+       ``+test=backpressure`` (frames after reset and bank switch), the
+       lock-step random top runs (core and link resets at random, from zero
+       and from unknown registers), the four-state check
+   * - P10
+     - After a reset in mid-run the free-running parity of each recursion can
+       take another phase against the slot than before, and with ``slot``
+       not alternating the parity and the context disagree.
+     - high
+     - Each parity resets to 0 and toggles in every cycle, and each bank
+       resets to 0. The bank of the current parity is always the one written
+       two cycles earlier, which is what ``X_other`` held in release 1.3,
+       whatever the slot does, so the phase against the slot does not
+       matter. Synthesis keeps the five parity registers, which stay equal.
+     - ``quadrant_tb +test=reset``, ``+test=centre_reset``, the lock-step
+       random partition runs (resets at random, free windows with random
+       ``slot`` and ``sample_valid``), the equivalence proof of the routed
+       partition
+   * - P11
+     - The first sine-table read after reset would be skipped if
+       ``table_held`` were set, and the first window fetch if
+       ``window_stale`` were clear. On assertion the reset also raises the
+       sine table's ``A_MEN`` asynchronously if the loop was skipping, where
+       release 1.3 held it high.
+     - medium
+     - ``table_held`` resets to 0, so the table reads in every reset cycle
+       and in the first cycle after release, and ``window_stale`` resets to
+       111. ``A_WEN`` is low in reset because the request registers are
+       cleared, so a read cut by the assertion writes nothing and is repeated
+       before release. In release 1.3 the address pins and the code memory's
+       enable already changed asynchronously at reset.
+     - ``quadrant_tb +test=reset`` (code word 0xA5 read in the first cycle
+       after reset, tracking after reset), the lock-step random partition
+       runs. The macro's pin timing at assertion is not covered.
+   * - P12
+     - The ratio code changes at a strobe. ``ratio`` and ``comb_clear`` now
+       load through ``u_ratio_gate``, and the combs read ``integrator3``
+       through the parity select.
+     - medium
+     - The gate opens on ``strobe``, the condition of release 1.3's load,
+       so the comb restart and the three invalid readouts after a change are
+       unchanged. ``integrator3`` is the bank written in the previous cycle,
+       which is release 1.3's ``integrator3``.
+     - ``quadrant_tb +test=ratio`` (every burst checked through the change),
+       ``+test=high_ratio``, ``phasemeter_tb +test=ratio``, the lock-step
+       random partition runs (ratio noise between strobes, random codes at
+       strobes)
+   * - P13
+     - A CIC_RATIO write takes effect at the next telemetry boundary.
+       ``strobe_index``, ``ratio``, ``refill_count`` and ``interval_ratio``
+       now load on the readout timer's strobe gate, and ``result_flags`` and
+       ``result_ratio`` on ``interval_end``.
+     - medium
+     - ``boundary`` and ``ratio_change`` are both ANDed with ``strobe``, so
+       every load of release 1.3 falls in an open cycle, and the interval
+       length follows the new ratio from the same edge. The reset value 7
+       loads through the gate's opening in reset (P6).
+     - ``phasemeter_tb +test=ratio`` (change to R = 256, first unflagged
+       frame), ``+test=config`` (codes 6 and 17 refused), the lock-step
+       random top runs
+   * - P14
+     - A run bit is written to 1 or 0 while the other context runs. The run
+       bits now load through ``u_control_gate`` of the partition's
+       configuration registers.
+     - high
+     - The gate opens on a write to CONTROL, the condition of release 1.3,
+       so the bits change at the same edge and stages 8 and 10 see them in
+       the same cycle.
+     - ``quadrant_tb +test=lock``, ``+test=workload``, the lock-step random
+       partition runs (CONTROL writes with random run bits in traffic)
+   * - P15
+     - ``sample_valid`` falls or rises in any cycle, so ``integrate`` and
+       ``advance`` drop for a context, whose CIC integrators, ``I`` and ``P``
+       must load 0.
+     - high
+     - The stopped context's next value is computed as 0 and loaded into the
+       bank of the cycle's parity, the register that release 1.3 loaded. The
+       other bank keeps the other context's value, and both banks of a
+       context stopped for two cycles hold 0.
+     - ``quadrant_tb +test=lock``, ``+test=centre_change``, the lock-step
+       random partition runs (dropouts of 1 to 20 samples, random
+       ``sample_valid`` in free windows)
+   * - P16
+     - The despreader stops with a fetch in flight and ``window_base`` away
+       from 0, or restarts with a window slot whose word was written while it
+       was stopped.
+     - high
+     - The code phase, accumulator and window-base gates open while the
+       despreader is disabled, so these load 0 as before. ``window_stale``
+       is set to 111 in every enabled cycle and while ``window_base`` is not
+       0, so the first turn after a stop reads all three words after any
+       landing. A write to word 255, 0 or 1 marks its slot, and a slot read
+       in flight when its word is written is read again on the next turn.
+     - ``phasemeter_tb +test=code_reads``, ``+test=frame_data``, the
+       lock-step random partition runs (code-memory writes and reads while
+       stopped and running, random code frequencies)
+   * - P17
+     - A quadrant's beat run flag or ``sample_valid`` falls or rises, or
+       ``sum_mask`` changes. The lock-error collection now holds the last
+       word of a quadrant that is not summed, and the pairs hold while
+       nothing is collected.
+     - medium
+     - Each term is masked by ``summed_collect``, so a held word adds 0 as
+       the cleared word did, and ``lock_error`` loads 0 while ``pair_valid``
+       is low, which was the sum of cleared words. The wavefront differences
+       load with ``beat_collect`` and are read only in the next cycle.
+     - ``phasemeter_tb +test=workload``, ``+test=open_loop``, the lock-step
+       random top runs (``sum_mask`` writes, core resets)
+   * - P18
+     - A sine-table read is skipped because its address equals the last one,
+       but the word at that address has changed since, for example by a
+       configuration write of that word.
+     - high
+     - A write cycle clears ``table_held``, so the next cycle reads again,
+       because a write leaves ``read_data`` unchanged. A read is skipped only
+       when the macro already shows the word of that address, and stage 2
+       still captures ``read_data`` in every cycle, so each word arrives in
+       the same cycle as before.
+     - ``quadrant_tb +test=workload`` (sine-table reload with both loops
+       stopped, word 5 written and read back twice), the lock-step random
+       partition runs (table loads with corrupt words, table reads between
+       loads)
+   * - P19
+     - A configuration read and write of the code memory in the same cycle.
+     - low
+     - The macro now keeps an older word, so the answer can differ from
+       release 1.3's, as section "Power" states. The top's configuration bus
+       never asserts ``q_cfg_write`` and ``q_cfg_read`` together.
+     - not covered, because the top cannot issue it and the partition's
+       benches do not.
+   * - P20
+     - The first read of a FIR history memory, the coefficient memory or the
+       frame buffer after reset, or a read next to a write of the same macro.
+       The captures now load only in the cycle after a read.
+     - high
+     - ``history_read``, ``issue_token[1]`` and ``read_token[1]``, and
+       ``read_issued`` each mark the cycle in which the macro shows the
+       read's word, the cycle that release 1.3 captured, and a write leaves
+       the macro's output unchanged. The coefficient copies of groups 1 and 2
+       load in the cycle of their group's operand-load bit and hold through
+       its four multiply steps.
+     - the FIR unit testbench ``fir_tb`` at ``FIR_MACS = 2`` and 6 (the only
+       run of groups 1 and 2), ``phasemeter_tb +test=frame_data``,
+       ``+test=wide_registers``, ``+test=backpressure``, the lock-step random
+       top runs
+   * - P21
+     - An enable that changes late in the cycle, or without the gate's clock,
+       reaches the latch while it closes.
+     - medium
+     - Every new enable is decoded from flops of the gate's own clock, apart
+       from ``link_rx_valid`` at the receive skid (an input timed against
+       ``clk_link``), the openings in reset (P5, P6) and the stream-reset
+       clears (P8). The latch passes the enable only while the clock is low,
+       so a glitch that settles before the rising edge never reaches the
+       gated clock.
+     - the func-mode timing at sign-off, which checks each gate's enable
+       against its clock
+   * - P22
+     - A gate fed by another gate's output would need both enables for an
+       edge and add a latch and a second insertion delay to the tree.
+     - low
+     - No gate is cascaded. Every new gate takes ``clk``, ``clk_core``,
+       ``clk_link`` or a FIFO's write clock, which are root clocks, and no
+       module is instantiated on a gated clock.
+     - not covered by a check, found by reading every gate instance
+   * - P23
+     - An enable that depends on the clock it gates, directly or through a
+       latch, would make a loop through the clock network.
+     - low
+     - No enable reads a clock or a latch. Some read flops behind their own
+       gate (``readout_data``, ``tail_active``, the FIR's ``running``, and
+       ``state`` and ``command_done`` of the configuration bus), the usual
+       hold-until-done form. Each is launched by the gated edge and timed to
+       the gate within a cycle.
+     - the func-mode timing at sign-off
+   * - P24
+     - The stage-1 address now passes the parity select of the NCO banks
+       before the configuration select and the sine table's address pins,
+       and a new path runs from the banks through an 8-bit compare to
+       ``A_MEN``, which release 1.3 tied high. Section "Loop pipeline" still
+       states no logic between the stage-10 register and the address pins.
+     - low
+     - Stage 1 of "Loop pipeline" now names both selects and the enable's
+       compare. ``A_MEN`` is timed as a pin of the macro like its address.
+     - the routed timing of the partition at sign-off. No functional check
+       applies.
+   * - P25
+     - Section "Power" lists the registers that equal release 1.3's only at
+       the ports, but leaves out ``done_flags`` and ``error_flags`` of the
+       configuration bus (held while idle), the FIR's coefficient copies of
+       groups 1 and 2, and the partition's ``code_data`` (the code memory
+       keeps an older word while the despreader is stopped).
+     - low
+     - Section "Power" now lists them. Each is read only where it equals
+       release 1.3's value (P9, P16, P20).
+     - the lock-step runs (ports equal). No check compares registers.

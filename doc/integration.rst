@@ -827,6 +827,53 @@ flops, and the chains keep their lengths: 1,616, 1,617 and 1,650 flops in the
 top's core chains, 128 in its link chain, and 721 or 786 in each of the
 partitions' chains.
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of both levels from the low-power RTL
+(section "Power" of the specification). It behaves exactly as release 1.3
+at every port, in every cycle from reset, so nothing changes for the
+neighbours at the pins: the die area, the ports, their pins, layers and
+order are release 1.3's, taken from an extract of its routed layout
+(``flow/outline/``). Use release 2.0's views, since the internal delays,
+the partition's clock insertion and the power have changed. The power at
+the workload falls from 23.80 to about 18.7 mW per partition and from
+112.0 to about 84 mW for the block; the run record of release 2.0 gives the
+signed-off figures.
+
+For test, many more registers sit behind clock gates. Every gate is the
+clock-gate wrapper, whose test enable is ``scan_en``, so shift opens it and
+every register shifts as before. A capture clocks a gated register only
+where its enable is true in that cycle, as in release 1.3's gated banks,
+so your test program must expect the capture values that the gates give.
+The chains are stitched again, with these lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.3 (flops)
+     - Release 2.0 (flops)
+   * - Top's core chains, ``scan_in[2:0]``
+     - 1,616, 1,617, 1,650
+     - 1,628, 1,628, 1,629
+   * - Top's link chain, ``scan_in[3]``
+     - 128
+     - 128
+   * - Each partition's four chains
+     - 721 or 786
+     - 741 or 742
+
+The longest chain has 1,629 flops, so a full load takes 1,629 shift
+cycles. Apply a reset after a test, as before, because the gates' read-skip
+state (the sine table's last address, the despreader's stale window words)
+comes from the chains after shift.
+
+The spare islands are placed anew, 30 in each partition and 47 in the
+band, with release 1.2's mix and names (``spare_i07_flop_1``). Their
+places are in the coverage reports of the hand-off's build. A spare flop has
+its clock tied low and is on no chain.
+
 Power
 =====
 
