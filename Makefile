@@ -217,8 +217,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/atomic_writes.patch
 ECO_COPIED := rtl tb model tests designs
-ECO_QUADRANT_RTL := $(addprefix $(ECO_SRC)/,$(QUADRANT_RTL))
-ECO_PHASEMETER_RTL := $(addprefix $(ECO_SRC)/,$(PHASEMETER_RTL))
+ECO_QUADRANT_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(QUADRANT_RTL))
+ECO_PHASEMETER_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(PHASEMETER_RTL))
 ECO_QUADRANT_DIR := $(ECO_DIR)/quadrant
 ECO_PHASEMETER_DIR := $(ECO_DIR)/phasemeter
 ECO_VIEW_DIR := $(ECO_QUADRANT_DIR)/views
@@ -413,7 +413,7 @@ METAL_DIR := $(BUILD)/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_PATCH := eco/answer_limit.patch
 METAL_PHASEMETER_DIR := $(METAL_DIR)/phasemeter
-METAL_PHASEMETER_RTL := $(addprefix $(METAL_SRC)/,$(PHASEMETER_RTL))
+METAL_PHASEMETER_RTL := $(patsubst $(RTL_DIR)/%,$(METAL_SRC)/rtl/%,$(PHASEMETER_RTL))
 # Layers that the change may route on, below the top metals
 METAL_LAYERS := Metal2-Metal5
 # Spare kinds that the difference may use. An island holds two of each gate
