@@ -565,7 +565,7 @@ phasemeter_lp_SIGNOFF_FILES = designs/phasemeter.json $(PHASEMETER_DIR)/synth.v 
 	$(PHASEMETER_DIR)/final/phasemeter.def $(PHASEMETER_DIR)/final/phasemeter.gds \
 	$(TOP_VIEWS) $(QUADRANT_GDS) $(SIGNOFF_FULL)/quadrant_lp/report.json
 
-.PHONY: lp-placed lp-routed lp-signoff-quadrant lp-signoff-phasemeter
+.PHONY: lp-placed lp-routed lp-signoff-quadrant lp-signoff-phasemeter lp-release-quadrant lp-release-phasemeter
 lp-placed:
 	$(LP_MAKE) placed
 
@@ -577,6 +577,12 @@ lp-signoff-quadrant:
 
 lp-signoff-phasemeter:
 	$(LP_MAKE) signoff-phasemeter_lp
+
+lp-release-quadrant:
+	$(LP_MAKE) release-quadrant_lp
+
+lp-release-phasemeter:
+	$(LP_MAKE) release-phasemeter_lp
 
 # Spare coverage of release 2.0's layouts against the plan's radii, with
 # the specification's open items from signoff/pending
@@ -597,6 +603,14 @@ lp-coverage-fails: lp-routed
 	$(call expect_failure,$(call lp_spare_coverage,quadrant,$(CHECK_DIR)/lp/spares_bad/quadrant.def,$(CHECK_DIR)/lp/spares_bad/coverage.rpt),$(CHECK_DIR)/lp/spares_bad/check.log)
 	@island=$$(awk '{print $$2}' $(CHECK_DIR)/lp/spares_bad/case.log); \
 	grep "FAIL island $$island has 0 " $(CHECK_DIR)/lp/spares_bad/check.log > /dev/null || { echo "lp-coverage-fails: island $$island was not reported"; exit 1; }
+
+# Pictures of release 2.0's routed levels, the spare islands marked
+.PHONY: lp-pictures
+lp-pictures: lp-routed
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(LP_DIR)/quadrant/final/quadrant.def runs/images/power_quadrant.png --mark '^spare_' --width 400
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(LP_DIR)/phasemeter/final/phasemeter.def runs/images/power_phasemeter.png \
+		--lef $(LP_DIR)/quadrant/views/quadrant.lef --mark '^spare_' --width 800
 
 # Release 2.0's power by kind, unit, bank, SRAM and clock network against
 # release 1.3's, from both levels' sign-off folders

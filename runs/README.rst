@@ -374,6 +374,66 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QS1, PS1
+   * - L0
+     - quadrant, release 1.3's RTL laid out by release 2.0's flow inside release 1.2's outline (``make lp-placed`` at df0cf0a), before the spare islands: routed, power 23.861 mW by ``signoff run --only power``
+     - 0.239
+     - 0.0
+     - 0.051
+     - 1 (global route)
+     - 0
+     - 0
+     -
+     -
+   * - QT1
+     - quadrant, release 2.0's partition RTL of ef37203 with spare islands, whole sign-off of ``quadrant_lp`` without ``--record``: 30 checks passed, only the record check failed (no row yet); power 18.714 mW
+     - 0.307 (sign-off)
+     - 0.0
+     - 0.068 (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 373,059
+   * - PT1
+     - phasemeter, release 2.0's top RTL of 8d29307 beside QT1's partition, whole sign-off of ``phasemeter_lp``: 29 checks passed, gate simulation failed (22 of 24 runs, gated banks unreset from random states), levels and record failed; power 84.643 mW
+     - 0.548 (sign-off)
+     - 0.0
+     - 0.085 (sign-off)
+     - 4 (global route)
+     - 0
+     - 0
+     - 0
+     - 608,460
+   * - QL1
+     - quadrant, release 2.0: whole sign-off of ``quadrant_lp`` with ``--record`` in C5: SIGNOFF PASS, 30 checks passed; power 18.955 mW
+     - 0.228 (sign-off)
+     - 0.0
+     - 0.066 (sign-off)
+     - 1 (global route)
+     - 0
+     - 0
+     - 0
+     - 368,924
+   * - PL1
+     - phasemeter, release 2.0: whole sign-off of ``phasemeter_lp`` with ``--record`` and QL1's report in C5: SIGNOFF PASS, 31 checks passed; power 85.305 mW
+     - 0.592 (sign-off)
+     - 0.0
+     - 0.111 (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 608,054
+   * - C5
+     - ``make signoff THREADS=8`` at 3b6986e from a clean checkout into an empty build folder: release 2.0 laid out, QL1 and PL1, hand-off, project checks with their bad inputs, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs and release sources; release 2.0 declared on it
+     - as QL1, PL1
+     - 0.0
+     - as QL1, PL1
+     - as QL1, PL1
+     - 0
+     - 0
+     - 0
+     - as QL1, PL1
 
 Records
 -------
@@ -450,3 +510,9 @@ Records
    * - ``answer_limit_attempts.rst``
      - PM1
      - A counter in spare flops, an unbudgeted difference and a second bench fail; counting in idle bits, a delay budget and routing rounds
+   * - ``power_baseline.rst``
+     - QS3, PM2 (run C4)
+     - Where release 1.3's power goes, the base of release 2.0's plan (generated tables in ``power_baseline/``)
+   * - ``power_release_2_0.rst``
+     - L0, QT1, PT1, QL1, PL1, C5
+     - Release 2.0's low-power revision, signed off at 18.95 and 85.30 mW; skew of release 1.0 and the 40-cell fix radius open

@@ -1,0 +1,1603 @@
+Top phasemeter, release 2.0
+---------------------------
+
+These tables give the power of ``phasemeter`` in the workload run of sign-off run release 2.0, which lasts 144.1 us, in functional mode at the typical corner. They are read from the sign-off folder ``phasemeter_lp``, with ``clk_core`` at 136.05 MHz and ``clk_link`` at 40.00 MHz, and add up to 85.305 mW, where report.json gives 85.305 mW (-0.000%).
+
+Power by kind
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - mW
+     - Share
+     - Estimate
+     - How it is found
+   * - Register clock pins
+     - 3.624
+     - 4.2%
+     - yes
+     - Liberty internal power of each register's clock pin, weighted by its conditions at the pins' duties, at 0.060 ns slew, times the pin's toggle rate
+   * - Register data and internal
+     - 0.965
+     - 1.1%
+     - yes
+     - the registers' internal and switching power less the clock-pin estimate
+   * - Clock network buffers and gates
+     - 2.949
+     - 3.5%
+     - no
+     - the sign-off's figures of the cells whose output carries a clock
+   * - Combinational
+     - 1.448
+     - 1.7%
+     - no
+     - the sign-off's figures of every other cell
+   * - SRAMs
+     - 0.492
+     - 0.6%
+     - no
+     - the sign-off's figures of the macros
+   * - Partitions
+     - 75.819
+     - 88.9%
+     - no
+     - each instance at the power_mw of its own sign-off run
+   * - Leakage
+     - 0.008
+     - 0.0%
+     - no
+     - the sign-off's leakage of every cell
+   * - Total
+     - 85.305
+     - 100.0%
+     - 
+     - 
+
+The split of the registers' power between the clock pin and the rest is an estimate. The clock pin's energy is read from the Liberty at 0.060 ns of input slew (fitted to the 591 registers whose clock pin alone toggles), because the sign-off keeps no slew for each pin. On the 591 registers whose clock pin is the only pin that toggles, the estimate is 0.986 to 1.012 times the sign-off's internal power (median 1.001). Every other row is the sum of the sign-off's own figures for each instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off group
+     - This breakdown (mW)
+     - report.json (mW)
+   * - Clock
+     - 2.949
+     - 2.949
+   * - Sequential
+     - 4.592
+     - 4.592
+   * - Combinational
+     - 1.452
+     - 1.452
+   * - Macro
+     - 76.312
+     - 76.312
+
+Registers by class
+~~~~~~~~~~~~~~~~~~
+
+Each register is put in one class by its clock pin's and Q's toggle rates in the workload run. An edge is a rising edge of the register's own clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rule
+     - Registers
+     - mW
+   * - Behind a mostly closed gate
+     - clock reaches fewer than 50% of its root clock's edges, so it sits behind a gate that is mostly closed
+     - 4241
+     - 0.984
+   * - Running clock, Q still
+     - clock runs, and Q toggles on fewer than 1% of its clock edges
+     - 218
+     - 1.022
+   * - Running clock, Q toggles often
+     - clock runs, and Q toggles on 10% or more of its clock edges
+     - 283
+     - 1.447
+   * - Running clock, in between
+     - clock runs, and Q toggles on 1% to 10% of its clock edges
+     - 271
+     - 1.140
+   * - No clock
+     - clock pin tied off (spare cells)
+     - 94
+     - 0.000
+   * - All
+     - 
+     - 5107
+     - 4.592
+
+Power by unit
+~~~~~~~~~~~~~
+
+A unit is a top-level instance of ``phasemeter``, and its own registers and named cells form the row of the level's own logic. A cell that synthesis, buffering or repair named without a hierarchy is shared equally among the register banks, SRAMs, gates and ports that its outputs reach through other such cells, and each share goes to the unit that holds that sink. The clock network has its own row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Closed
+     - Still
+     - Often
+     - Registers (mW)
+     - Logic (mW)
+     - SRAMs (mW)
+     - Partitions (mW)
+     - Total (mW)
+     - Share
+   * - ``u_quadrant3``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.043
+     - 0.000
+     - 18.955
+     - 18.998
+     - 22.3%
+   * - ``u_quadrant2``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.026
+     - 0.000
+     - 18.955
+     - 18.981
+     - 22.3%
+   * - ``u_quadrant1``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.014
+     - 0.000
+     - 18.955
+     - 18.968
+     - 22.2%
+   * - ``u_quadrant0``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.004
+     - 0.000
+     - 18.955
+     - 18.959
+     - 22.2%
+   * - ``u_datapath``
+     - 3979
+     - 3395
+     - 183
+     - 246
+     - 3.824
+     - 1.244
+     - 0.402
+     - 0.000
+     - 5.470
+     - 6.4%
+   * - ``u_control``
+     - 1030
+     - 846
+     - 31
+     - 37
+     - 0.752
+     - 0.099
+     - 0.091
+     - 0.000
+     - 0.943
+     - 1.1%
+   * - output ports
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.021
+     - 0.000
+     - 0.000
+     - 0.021
+     - 0.0%
+   * - ``u_core_reset``
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.012
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.012
+     - 0.0%
+   * - ``u_link_reset``
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.004
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.004
+     - 0.0%
+   * - spare cells
+     - 94
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.0%
+   * - clock network
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.949
+     - 3.5%
+
+Power by unit, second level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Closed
+     - Still
+     - Often
+     - Registers (mW)
+     - Logic (mW)
+     - SRAMs (mW)
+     - Partitions (mW)
+     - Total (mW)
+     - Share
+   * - ``u_quadrant3``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.043
+     - 0.000
+     - 18.955
+     - 18.998
+     - 22.3%
+   * - ``u_quadrant2``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.026
+     - 0.000
+     - 18.955
+     - 18.981
+     - 22.3%
+   * - ``u_quadrant1``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.014
+     - 0.000
+     - 18.955
+     - 18.968
+     - 22.2%
+   * - ``u_quadrant0``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.004
+     - 0.000
+     - 18.955
+     - 18.959
+     - 22.2%
+   * - ``u_datapath.u_wavefront``
+     - 459
+     - 128
+     - 97
+     - 215
+     - 1.656
+     - 0.701
+     - 0.000
+     - 0.000
+     - 2.357
+     - 2.8%
+   * - ``u_datapath.u_fir``
+     - 916
+     - 880
+     - 24
+     - 0
+     - 0.420
+     - 0.121
+     - 0.402
+     - 0.000
+     - 0.942
+     - 1.1%
+   * - ``u_datapath.u_sample_input``
+     - 148
+     - 0
+     - 30
+     - 6
+     - 0.878
+     - 0.051
+     - 0.000
+     - 0.000
+     - 0.929
+     - 1.1%
+   * - ``u_datapath.u_lock_sum``
+     - 120
+     - 98
+     - 0
+     - 22
+     - 0.381
+     - 0.281
+     - 0.000
+     - 0.000
+     - 0.662
+     - 0.8%
+   * - ``u_datapath.u_pilot_correction``
+     - 536
+     - 512
+     - 15
+     - 0
+     - 0.195
+     - 0.060
+     - 0.000
+     - 0.000
+     - 0.255
+     - 0.3%
+   * - ``u_control.u_rx_fifo``
+     - 96
+     - 0
+     - 0
+     - 10
+     - 0.160
+     - 0.015
+     - 0.000
+     - 0.000
+     - 0.175
+     - 0.2%
+   * - ``u_control.u_tx_fifo``
+     - 96
+     - 64
+     - 0
+     - 9
+     - 0.142
+     - 0.013
+     - 0.000
+     - 0.000
+     - 0.155
+     - 0.2%
+   * - ``u_control.u_packet_parser``
+     - 83
+     - 77
+     - 2
+     - 1
+     - 0.130
+     - 0.024
+     - 0.000
+     - 0.000
+     - 0.153
+     - 0.2%
+   * - ``u_datapath.u_readout_collect``
+     - 908
+     - 908
+     - 0
+     - 0
+     - 0.116
+     - 0.006
+     - 0.000
+     - 0.000
+     - 0.122
+     - 0.1%
+   * - ``u_datapath.u_readout_timer``
+     - 38
+     - 19
+     - 13
+     - 3
+     - 0.113
+     - 0.004
+     - 0.000
+     - 0.000
+     - 0.117
+     - 0.1%
+   * - ``u_control.u_config_bus``
+     - 144
+     - 144
+     - 0
+     - 0
+     - 0.085
+     - 0.017
+     - 0.000
+     - 0.000
+     - 0.102
+     - 0.1%
+   * - ``u_control.u_tx_packer``
+     - 94
+     - 90
+     - 1
+     - 0
+     - 0.086
+     - 0.015
+     - 0.000
+     - 0.000
+     - 0.101
+     - 0.1%
+   * - ``u_control.u_frame_buffer``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.002
+     - 0.091
+     - 0.000
+     - 0.094
+     - 0.1%
+   * - ``u_control.u_link_rx``
+     - 19
+     - 0
+     - 11
+     - 8
+     - 0.024
+     - 0.003
+     - 0.000
+     - 0.000
+     - 0.028
+     - 0.0%
+   * - ``u_control.u_framer``
+     - 178
+     - 174
+     - 4
+     - 0
+     - 0.027
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.027
+     - 0.0%
+   * - ``u_control.u_response_builder``
+     - 60
+     - 56
+     - 3
+     - 0
+     - 0.025
+     - 0.002
+     - 0.000
+     - 0.000
+     - 0.027
+     - 0.0%
+   * - ``u_datapath`` own logic
+     - 86
+     - 82
+     - 4
+     - 0
+     - 0.025
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.026
+     - 0.0%
+   * - ``u_control.u_link_tx``
+     - 9
+     - 0
+     - 0
+     - 9
+     - 0.017
+     - 0.004
+     - 0.000
+     - 0.000
+     - 0.021
+     - 0.0%
+   * - output ports
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.021
+     - 0.000
+     - 0.000
+     - 0.021
+     - 0.0%
+   * - ``u_control.u_config_regs``
+     - 157
+     - 155
+     - 2
+     - 0
+     - 0.017
+     - 0.002
+     - 0.000
+     - 0.000
+     - 0.018
+     - 0.0%
+   * - ``u_control.u_frame_reader``
+     - 88
+     - 86
+     - 2
+     - 0
+     - 0.014
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.015
+     - 0.0%
+   * - ``u_core_reset`` own logic
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.012
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.012
+     - 0.0%
+   * - ``u_control.u_stream_up_sync``
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.012
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.012
+     - 0.0%
+   * - ``u_control.u_core_stream_reset``
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.012
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.012
+     - 0.0%
+   * - ``u_datapath.g_tail[2]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.005
+     - 0.004
+     - 0.000
+     - 0.000
+     - 0.008
+     - 0.0%
+   * - ``u_datapath.g_tail[10]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.003
+     - 0.003
+     - 0.000
+     - 0.000
+     - 0.006
+     - 0.0%
+   * - ``u_datapath.g_tail[11]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.004
+     - 0.003
+     - 0.000
+     - 0.000
+     - 0.006
+     - 0.0%
+   * - ``u_datapath.g_tail[8]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.004
+     - 0.003
+     - 0.000
+     - 0.000
+     - 0.006
+     - 0.0%
+   * - ``u_datapath.g_tail[9]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.004
+     - 0.003
+     - 0.000
+     - 0.000
+     - 0.006
+     - 0.0%
+   * - ``u_datapath.g_tail[3]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.004
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.005
+     - 0.0%
+   * - ``u_datapath.g_tail[4]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.004
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.004
+     - 0.0%
+   * - ``u_datapath.g_tail[5]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.003
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.004
+     - 0.0%
+   * - ``u_datapath.g_tail[7]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.003
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.004
+     - 0.0%
+   * - ``u_link_reset`` own logic
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.004
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.004
+     - 0.0%
+   * - ``u_datapath.g_tail[6]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.003
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.004
+     - 0.0%
+   * - ``u_control.u_link_stream_reset``
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.003
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.003
+     - 0.0%
+   * - ``u_datapath.g_tail[1]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.003
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.003
+     - 0.0%
+   * - ``u_datapath.g_tail[0]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.002
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.002
+     - 0.0%
+   * - spare cells
+     - 94
+     - 0
+     - 0
+     - 0
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.0%
+   * - clock network
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2.949
+     - 3.5%
+
+Register banks, the 25 of most power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank is the set of registers whose names differ only in their bit index. The clock column gives the share of the root clock's edges that reach the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flops
+     - Clock
+     - Q toggles per edge
+     - Closed
+     - Still
+     - Often
+     - Clock pins (mW)
+     - Data (mW)
+     - Total (mW)
+   * - ``u_datapath.u_wavefront.phase_collect``
+     - 128
+     - gated, 76.96% of edges
+     - 0.159 (at most 0.255)
+     - 0
+     - 0
+     - 120
+     - 0.472
+     - 0.203
+     - 0.674
+   * - ``u_datapath.u_sample_input.capture_sample``
+     - 56
+     - ungated
+     - 0.073 (at most 0.082)
+     - 0
+     - 0
+     - 0
+     - 0.283
+     - 0.041
+     - 0.324
+   * - ``u_datapath.u_wavefront.accumulator_h``
+     - 64
+     - gated, 76.96% of edges
+     - 0.066 (at most 0.256)
+     - 0
+     - 34
+     - 26
+     - 0.259
+     - 0.043
+     - 0.302
+   * - ``u_datapath.u_wavefront.accumulator_v``
+     - 64
+     - gated, 76.96% of edges
+     - 0.069 (at most 0.254)
+     - 0
+     - 33
+     - 27
+     - 0.230
+     - 0.043
+     - 0.273
+   * - ``u_datapath.u_wavefront.difference_h``
+     - 33
+     - gated, 76.96% of edges
+     - 0.089 (at most 0.199)
+     - 0
+     - 12
+     - 20
+     - 0.128
+     - 0.027
+     - 0.155
+   * - ``u_datapath.u_wavefront.difference_v``
+     - 33
+     - gated, 76.96% of edges
+     - 0.093 (at most 0.199)
+     - 0
+     - 11
+     - 20
+     - 0.124
+     - 0.026
+     - 0.150
+   * - ``u_datapath.u_lock_sum.error_collect``
+     - 64
+     - gated, 23.12% of edges
+     - 0.343 (at most 0.384)
+     - 64
+     - 0
+     - 0
+     - 0.075
+     - 0.067
+     - 0.142
+   * - ``u_datapath.u_lock_sum.lock_error``
+     - 16
+     - ungated
+     - 0.156 (at most 0.166)
+     - 0
+     - 0
+     - 16
+     - 0.086
+     - 0.026
+     - 0.112
+   * - ``u_datapath.u_readout_timer.cycle_count``
+     - 18
+     - ungated
+     - 0.051 (at most 0.461)
+     - 0
+     - 12
+     - 3
+     - 0.096
+     - 0.011
+     - 0.107
+   * - ``u_datapath.u_sample_input.u_distribution2.sample``
+     - 14
+     - ungated
+     - 0.072 (at most 0.081)
+     - 0
+     - 0
+     - 0
+     - 0.071
+     - 0.015
+     - 0.086
+   * - ``u_datapath.u_sample_input.u_distribution3.sample``
+     - 14
+     - ungated
+     - 0.073 (at most 0.082)
+     - 0
+     - 0
+     - 0
+     - 0.071
+     - 0.015
+     - 0.085
+   * - ``u_datapath.u_sample_input.u_distribution1.sample``
+     - 14
+     - ungated
+     - 0.072 (at most 0.081)
+     - 0
+     - 0
+     - 0
+     - 0.071
+     - 0.013
+     - 0.084
+   * - ``u_datapath.u_sample_input.u_distribution0.sample``
+     - 14
+     - ungated
+     - 0.073 (at most 0.082)
+     - 0
+     - 0
+     - 0
+     - 0.071
+     - 0.010
+     - 0.081
+   * - ``u_control.u_rx_fifo.storage``
+     - 64
+     - gated, 50.28% of edges
+     - 0.063 (at most 0.075)
+     - 0
+     - 0
+     - 0
+     - 0.043
+     - 0.008
+     - 0.051
+   * - ``u_control.u_tx_packer.shift``
+     - 64
+     - gated, 9.20% of edges
+     - 0.139 (at most 0.435)
+     - 64
+     - 0
+     - 0
+     - 0.032
+     - 0.009
+     - 0.041
+   * - ``u_control.u_tx_fifo.storage``
+     - 64
+     - gated, 11.77% of edges
+     - 0.057 (at most 0.072)
+     - 64
+     - 0
+     - 0
+     - 0.033
+     - 0.006
+     - 0.039
+   * - ``u_datapath.u_lock_sum.pair_west``
+     - 17
+     - gated, 23.12% of edges
+     - 0.343 (at most 0.384)
+     - 17
+     - 0
+     - 0
+     - 0.020
+     - 0.018
+     - 0.038
+   * - ``u_datapath.u_lock_sum.summed_collect``
+     - 4
+     - ungated
+     - 0.461 (at most 0.461)
+     - 0
+     - 0
+     - 4
+     - 0.019
+     - 0.017
+     - 0.036
+   * - ``u_datapath.u_lock_sum.pair_east``
+     - 17
+     - gated, 23.12% of edges
+     - 0.341 (at most 0.381)
+     - 17
+     - 0
+     - 0
+     - 0.020
+     - 0.015
+     - 0.035
+   * - ``u_control.u_packet_parser.command_wdata``
+     - 32
+     - gated, 14.63% of edges
+     - 0.193 (at most 0.201)
+     - 32
+     - 0
+     - 0
+     - 0.021
+     - 0.011
+     - 0.032
+   * - ``u_control.u_config_bus.response_data``
+     - 32
+     - gated, 16.05% of edges
+     - 0.034 (at most 0.540)
+     - 32
+     - 0
+     - 0
+     - 0.029
+     - 0.003
+     - 0.032
+   * - ``u_datapath.u_readout_collect.g_quadrant[3].word``
+     - 224
+     - gated, 1.25% of edges
+     - 0.402 (at most 0.506)
+     - 224
+     - 0
+     - 0
+     - 0.014
+     - 0.016
+     - 0.030
+   * - ``u_datapath.u_fir.g_unit[0].u_mac.accumulator``
+     - 95
+     - gated, 5.22% of edges
+     - 0.000 (at most 0.000)
+     - 95
+     - 0
+     - 0
+     - 0.029
+     - 0.001
+     - 0.030
+   * - ``u_datapath.u_sample_input.u_distribution0.ratio``
+     - 5
+     - ungated
+     - 0.000 (at most 0.000)
+     - 0
+     - 5
+     - 0
+     - 0.029
+     - 0.000
+     - 0.029
+   * - ``u_datapath.u_fir.g_unit[0].u_mac.operand``
+     - 64
+     - gated, 5.27% of edges
+     - 0.249 (at most 0.419)
+     - 64
+     - 0
+     - 0
+     - 0.019
+     - 0.010
+     - 0.029
+
+SRAMs
+~~~~~
+
+Accesses per cycle are the duty of each macro's enable pin at its active level, since an access takes place at every rising clock edge with the enable asserted. The enable and its level are found from the conditions of the clock pin's power in the macro's Liberty. The sign-off's energy per access is the macro's internal and switching power over its accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Enable
+     - Accesses per cycle
+     - Read enable duty
+     - Write enable duty
+     - mW
+     - pJ per access
+     - Liberty read (pJ)
+     - Liberty write (pJ)
+   * - ``u_datapath.u_fir.u_history0.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - A_MEN (active high)
+     - 0.0166
+     - 0.9964
+     - 0.0036
+     - 0.157
+     - 69.42
+     - 49.63
+     - 63.44
+   * - ``u_datapath.u_fir.u_history1.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - A_MEN (active high)
+     - 0.0166
+     - 0.9964
+     - 0.0036
+     - 0.157
+     - 69.41
+     - 49.63
+     - 63.44
+   * - ``u_control.u_frame_buffer.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - A_MEN (active high)
+     - 0.0069
+     - 0.9965
+     - 0.0035
+     - 0.091
+     - 96.32
+     - 49.63
+     - 63.44
+   * - ``u_datapath.u_fir.u_coefficients.u_macro``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - A_MEN (active high)
+     - 0.0131
+     - 1.0000
+     - 0.0000
+     - 0.087
+     - 48.97
+     - 26.01
+     - 33.45
+
+Clock network
+~~~~~~~~~~~~~
+
+Buffers and gates are the cells whose output carries a clock. A register is behind a gate when its clock pin traces back through buffers to a gate's output. The register clock pins are the estimate of the first table. 47 spare gates drive no clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - MHz
+     - Buffers
+     - Buffers (mW)
+     - Buffers behind gates
+     - Leaf buffers
+     - Leaf (uW per clock pin)
+     - Gates
+     - Gates (mW)
+     - Registers
+     - Behind gates
+     - Behind closed gates
+     - Register clock pins (mW)
+   * - ``clk_core``
+     - 136.05
+     - 901
+     - 2.721
+     - 803 (0.891 mW)
+     - 78 (1.286 mW, 385 clock pins)
+     - 3.34
+     - 55
+     - 0.146
+     - 4885
+     - 4563 (93.4%)
+     - 4241
+     - 3.503
+   * - ``clk_link``
+     - 40.00
+     - 27
+     - 0.079
+     - 17 (0.053 mW)
+     - 8 (0.022 mW, 49 clock pins)
+     - 0.44
+     - 2
+     - 0.003
+     - 128
+     - 80 (62.5%)
+     - 0
+     - 0.121
+
+A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate clock pins directly, and its power per clock pin is what a clock pin that a new gate takes off the running tree saves at the leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open share of edges
+     - Registers
+     - Registers below
+     - Buffers behind
+     - Gate (mW)
+     - Buffers (mW)
+     - Register clock pins (mW)
+   * - ``u_datapath.u_wavefront.u_collect_gate.u_cell``
+     - 76.96%
+     - 128
+     - 128
+     - 25
+     - 0.0076
+     - 0.3593
+     - 0.4719
+   * - ``u_datapath.u_wavefront.u_accumulator_gate.u_cell``
+     - 76.96%
+     - 128
+     - 128
+     - 21
+     - 0.0076
+     - 0.1708
+     - 0.4898
+   * - ``u_datapath.u_wavefront.u_difference_gate.u_cell``
+     - 76.96%
+     - 66
+     - 66
+     - 14
+     - 0.0083
+     - 0.0827
+     - 0.2521
+   * - ``u_datapath.u_lock_sum.u_collect_gate.u_cell``
+     - 23.12%
+     - 64
+     - 64
+     - 11
+     - 0.0054
+     - 0.0433
+     - 0.0746
+   * - ``u_control.u_config_bus.u_sequence_gate.u_cell``
+     - 16.05%
+     - 63
+     - 63
+     - 11
+     - 0.0027
+     - 0.0334
+     - 0.0568
+   * - ``u_control.u_rx_fifo.u_storage_gate.u_cell``
+     - 50.28%
+     - 64
+     - 64
+     - 14
+     - 0.0014
+     - 0.0465
+     - 0.0434
+   * - ``u_datapath.u_lock_sum.u_pair_gate.u_cell``
+     - 23.12%
+     - 34
+     - 34
+     - 7
+     - 0.0056
+     - 0.0315
+     - 0.0397
+   * - ``u_control.u_packet_parser.u_field_gate.u_cell``
+     - 14.63%
+     - 69
+     - 69
+     - 13
+     - 0.0035
+     - 0.0140
+     - 0.0456
+   * - ``u_control.u_tx_packer.u_packet_gate.u_cell``
+     - 9.20%
+     - 90
+     - 90
+     - 17
+     - 0.0030
+     - 0.0133
+     - 0.0429
+   * - ``u_datapath.u_fir.g_unit[0].u_mac.u_operand_gate.u_cell``
+     - 5.27%
+     - 113
+     - 113
+     - 21
+     - 0.0023
+     - 0.0163
+     - 0.0343
+   * - ``u_datapath.u_fir.g_unit[1].u_mac.u_operand_gate.u_cell``
+     - 5.27%
+     - 113
+     - 113
+     - 21
+     - 0.0023
+     - 0.0119
+     - 0.0343
+   * - ``u_datapath.u_pilot_correction.u_datapath_gate.u_cell``
+     - 3.21%
+     - 192
+     - 192
+     - 31
+     - 0.0022
+     - 0.0115
+     - 0.0342
+   * - ``u_control.u_tx_fifo.u_storage_gate.u_cell``
+     - 11.77%
+     - 64
+     - 64
+     - 13
+     - 0.0030
+     - 0.0105
+     - 0.0333
+   * - ``u_datapath.u_fir.g_unit[1].u_mac.u_accumulator_gate.u_cell``
+     - 5.22%
+     - 95
+     - 95
+     - 19
+     - 0.0022
+     - 0.0097
+     - 0.0288
+   * - ``u_datapath.u_fir.g_unit[0].u_mac.u_accumulator_gate.u_cell``
+     - 5.22%
+     - 95
+     - 95
+     - 15
+     - 0.0022
+     - 0.0089
+     - 0.0288
+   * - ``u_datapath.u_fir.u_result_gate.u_cell``
+     - 5.65%
+     - 67
+     - 67
+     - 15
+     - 0.0023
+     - 0.0111
+     - 0.0220
+   * - ``u_datapath.u_readout_collect.g_quadrant[0].u_burst_gate.u_cell``
+     - 1.25%
+     - 224
+     - 224
+     - 34
+     - 0.0021
+     - 0.0079
+     - 0.0140
+   * - ``u_datapath.u_readout_collect.g_quadrant[3].u_burst_gate.u_cell``
+     - 1.25%
+     - 224
+     - 224
+     - 34
+     - 0.0021
+     - 0.0079
+     - 0.0141
+   * - ``u_datapath.u_readout_collect.g_quadrant[2].u_burst_gate.u_cell``
+     - 1.25%
+     - 224
+     - 224
+     - 34
+     - 0.0021
+     - 0.0077
+     - 0.0141
+   * - ``u_datapath.u_readout_collect.g_quadrant[1].u_burst_gate.u_cell``
+     - 1.25%
+     - 224
+     - 224
+     - 34
+     - 0.0021
+     - 0.0076
+     - 0.0140
+   * - ``u_control.u_link_rx.u_entry_gate.u_cell``
+     - 50.57%
+     - 16
+     - 16
+     - 3
+     - 0.0012
+     - 0.0070
+     - 0.0125
+   * - ``u_datapath.u_fir.u_capture_gate.u_cell``
+     - 1.39%
+     - 128
+     - 128
+     - 21
+     - 0.0022
+     - 0.0037
+     - 0.0093
+   * - ``u_datapath.g_raw_gate.u_raw_gate.u_cell``
+     - 0.27%
+     - 512
+     - 512
+     - 78
+     - 0.0020
+     - 0.0028
+     - 0.0071
+   * - ``u_control.u_packet_parser.u_byte_gate.u_cell``
+     - 14.78%
+     - 8
+     - 8
+     - 1
+     - 0.0036
+     - 0.0024
+     - 0.0053
+   * - ``u_datapath.u_fir.u_pass_gate.u_cell``
+     - 5.74%
+     - 17
+     - 17
+     - 5
+     - 0.0022
+     - 0.0021
+     - 0.0054
+   * - ``u_control.u_response_builder.u_body_gate.u_cell``
+     - 1.46%
+     - 56
+     - 56
+     - 8
+     - 0.0022
+     - 0.0016
+     - 0.0045
+   * - ``u_control.u_config_bus.u_bus_gate.u_cell``
+     - 1.46%
+     - 49
+     - 49
+     - 8
+     - 0.0022
+     - 0.0020
+     - 0.0034
+   * - ``u_datapath.u_correlation_gate.u_cell``
+     - 0.27%
+     - 256
+     - 256
+     - 47
+     - 0.0021
+     - 0.0015
+     - 0.0036
+   * - ``u_datapath.u_fir.u_coef_request_gate.u_cell``
+     - 1.39%
+     - 40
+     - 40
+     - 6
+     - 0.0023
+     - 0.0013
+     - 0.0032
+   * - ``u_datapath.u_fir.u_wdata_gate.u_cell``
+     - 0.80%
+     - 64
+     - 64
+     - 11
+     - 0.0021
+     - 0.0016
+     - 0.0027
+   * - ``u_datapath.u_fir.u_coef_capture_gate.u_cell``
+     - 1.39%
+     - 32
+     - 32
+     - 6
+     - 0.0022
+     - 0.0015
+     - 0.0026
+   * - ``u_datapath.u_fir.u_coefficient_gate.u_cell``
+     - 1.39%
+     - 32
+     - 32
+     - 6
+     - 0.0022
+     - 0.0012
+     - 0.0026
+   * - ``u_control.u_config_bus.u_answer_gate.u_cell``
+     - 1.44%
+     - 32
+     - 32
+     - 6
+     - 0.0022
+     - 0.0010
+     - 0.0027
+   * - ``u_datapath.u_pilot_correction.u_sum_gate.u_cell``
+     - 0.71%
+     - 64
+     - 64
+     - 11
+     - 0.0021
+     - 0.0013
+     - 0.0023
+   * - ``u_datapath.u_fir.u_address_gate.u_cell``
+     - 2.11%
+     - 16
+     - 16
+     - 4
+     - 0.0023
+     - 0.0013
+     - 0.0017
+   * - ``u_datapath.u_result_gate.u_cell``
+     - 0.41%
+     - 69
+     - 69
+     - 18
+     - 0.0020
+     - 0.0007
+     - 0.0014
+   * - ``u_datapath.u_fir.u_ring_gate.u_cell``
+     - 0.98%
+     - 29
+     - 29
+     - 6
+     - 0.0021
+     - 0.0005
+     - 0.0015
+   * - ``u_control.u_framer.u_count_gate.u_cell``
+     - 0.45%
+     - 46
+     - 46
+     - 8
+     - 0.0021
+     - 0.0008
+     - 0.0012
+   * - ``u_control.u_frame_reader.u_data_gate.u_cell``
+     - 0.35%
+     - 64
+     - 64
+     - 13
+     - 0.0021
+     - 0.0008
+     - 0.0011
+   * - ``u_datapath.u_wavefront.u_snapshot_gate.u_cell``
+     - 0.18%
+     - 128
+     - 128
+     - 22
+     - 0.0021
+     - 0.0005
+     - 0.0011
+   * - ``u_control.u_framer.u_word_gate.u_cell``
+     - 0.33%
+     - 64
+     - 64
+     - 13
+     - 0.0020
+     - 0.0005
+     - 0.0011
+   * - ``u_datapath.u_readout_collect.u_count_gate.u_cell``
+     - 1.52%
+     - 12
+     - 12
+     - 3
+     - 0.0021
+     - 0.0003
+     - 0.0010
+   * - ``u_datapath.u_pilot_correction.g_corrected[1].u_corrected_gate.u_cell``
+     - 0.18%
+     - 64
+     - 64
+     - 11
+     - 0.0021
+     - 0.0004
+     - 0.0006
+   * - ``u_datapath.u_pilot_correction.g_corrected[2].u_corrected_gate.u_cell``
+     - 0.18%
+     - 64
+     - 64
+     - 12
+     - 0.0021
+     - 0.0004
+     - 0.0006
+   * - ``u_datapath.u_pilot_correction.g_corrected[3].u_corrected_gate.u_cell``
+     - 0.18%
+     - 64
+     - 64
+     - 11
+     - 0.0021
+     - 0.0004
+     - 0.0006
+   * - ``u_datapath.u_pilot_correction.g_corrected[0].u_corrected_gate.u_cell``
+     - 0.18%
+     - 64
+     - 64
+     - 11
+     - 0.0021
+     - 0.0004
+     - 0.0006
+   * - ``u_control.u_frame_reader.u_fetch_gate.u_cell``
+     - 0.48%
+     - 22
+     - 22
+     - 5
+     - 0.0021
+     - 0.0003
+     - 0.0006
+   * - ``u_datapath.u_readout_timer.u_strobe_gate.u_cell``
+     - 0.27%
+     - 19
+     - 19
+     - 5
+     - 0.0021
+     - 0.0001
+     - 0.0003
+   * - ``u_datapath.u_fir.u_request_gate.u_cell``
+     - 0.09%
+     - 39
+     - 39
+     - 7
+     - 0.0020
+     - 0.0001
+     - 0.0002
+   * - ``u_datapath.u_flags_gate.u_cell``
+     - 0.11%
+     - 13
+     - 13
+     - 4
+     - 0.0020
+     - 0.0001
+     - 0.0001
+   * - ``u_control.u_framer.u_header_gate.u_cell``
+     - 0.02%
+     - 64
+     - 64
+     - 16
+     - 0.0020
+     - 0.0000
+     - 0.0001
+   * - ``u_control.u_config_regs.u_control_gate.u_cell``
+     - 0.09%
+     - 11
+     - 11
+     - 3
+     - 0.0020
+     - 0.0000
+     - 0.0001
+   * - ``u_control.u_config_regs.u_count_gate.u_cell``
+     - 0.09%
+     - 16
+     - 16
+     - 3
+     - 0.0020
+     - 0.0000
+     - 0.0001
+   * - ``u_control.u_config_regs.u_scale_gate.u_cell``
+     - 0.00%
+     - 32
+     - 32
+     - 6
+     - 0.0021
+     - 0.0000
+     - 0.0000
+   * - ``u_control.u_config_regs.u_ref_low_gate.u_cell``
+     - 0.00%
+     - 32
+     - 32
+     - 6
+     - 0.0020
+     - 0.0000
+     - 0.0000
+   * - ``u_control.u_config_regs.u_ref_hold_gate.u_cell``
+     - 0.00%
+     - 32
+     - 32
+     - 6
+     - 0.0020
+     - 0.0000
+     - 0.0000
+   * - ``u_control.u_config_regs.u_ref_high_gate.u_cell``
+     - 0.00%
+     - 32
+     - 32
+     - 6
+     - 0.0020
+     - 0.0000
+     - 0.0000
