@@ -425,7 +425,7 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 608,054
    * - C5
-     - ``make signoff THREADS=8`` at 3b6986e from a clean checkout into an empty build folder: release 2.0 laid out, QL1 and PL1, hand-off, project checks with their bad inputs, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs and release sources; release 2.0 declared on it
+     - ``make signoff THREADS=8`` at 3b6986e from a clean checkout into an empty build folder: release 2.0 laid out, QL1 and PL1, hand-off, project checks with their 16 bad inputs detected, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs and release sources, exit status 0 in 54 min; ``--release`` on its build: ``quadrant_lp`` SIGNOFF PASS (31 checks), ``phasemeter_lp`` SIGNOFF PASS (32); release 2.0 declared on it
      - as QL1, PL1
      - 0.0
      - as QL1, PL1
@@ -434,6 +434,16 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QL1, PL1
+   * - R13
+     - ``make signoff-1.3 THREADS=8`` at 3de942c from a clean checkout into an empty build folder, after the fold: releases 1.0 to 1.3 rebuilt from the frozen sources and patches, ``quadrant_spares`` and ``phasemeter_metal`` SIGNOFF PASS (31 and 32 checks), release 1.3's hand-off, the project's checks with 13 bad inputs detected, the spare coverage, the answer runs and the release sources, exit status 0 in 69 min (a first attempt at 5d0f965 stopped at the ECO synthesis)
+     - as QS3, PM2
+     - 0.0
+     - as QS3, PM2
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QS3, PM2
 
 Records
 -------
@@ -514,5 +524,5 @@ Records
      - QS3, PM2 (run C4)
      - Where release 1.3's power goes, the base of release 2.0's plan (generated tables in ``power_baseline/``)
    * - ``power_release_2_0.rst``
-     - L0, QT1, PT1, QL1, PL1, C5
+     - L0, QT1, PT1, QL1, PL1, C5, R13
      - Release 2.0's low-power revision, signed off at 18.95 and 85.30 mW; skew of release 1.0 and the 40-cell fix radius open
