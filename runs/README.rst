@@ -444,6 +444,16 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QS3, PM2
+   * - R14
+     - ``make signoff-1.2 THREADS=8`` at 5a81f1a from a clean checkout into an empty build folder, after the fold: releases 1.0 to 1.2 rebuilt, ``quadrant_spares`` and ``phasemeter_spares`` SIGNOFF PASS (31 and 32 checks), release 1.2's hand-off, the project's checks on the spare layouts with 13 bad inputs detected and the spare coverage, exit status 0 in 60 min
+     - as QS1, PS1
+     - 0.0
+     - as QS1, PS1
+     - 0
+     - 0
+     - 0
+     - 0
+     - as QS1, PS1
 
 Records
 -------
@@ -524,5 +534,5 @@ Records
      - QS3, PM2 (run C4)
      - Where release 1.3's power goes, the base of release 2.0's plan (generated tables in ``power_baseline/``)
    * - ``power_release_2_0.rst``
-     - L0, QT1, PT1, QL1, PL1, C5, R13
+     - L0, QT1, PT1, QL1, PL1, C5, R13, R14
      - Release 2.0's low-power revision, signed off at 18.95 and 85.30 mW; skew of release 1.0 and the 40-cell fix radius open
