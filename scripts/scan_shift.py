@@ -14,12 +14,15 @@ SPARE = re.compile(r"spare_i\d+_flop_\d+$")
 TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 SIM_SECONDS = 1800
 
+# Progress and failure lines name the check that traces the chains
+LABEL = "scan-shift"
+
 # Repair can string dozens of buffers and inverters behind one flop
 BUFFER_DEPTH = 100
 
 
 def fail(message):
-    print(f"scan-shift: FAIL {message}")
+    print(f"{LABEL}: FAIL {message}")
     sys.exit(1)
 
 
@@ -111,17 +114,26 @@ def trace_level(module, blocks, label):
         own = [flop for flop in flops if flop in module.instances and SCAN_FLOP.match(module.instances[flop][0])]
         chained.update(own)
         chains[port] = (end, len(flops), invert)
-        print(f"scan-shift: {label} {port} -> {end}, {len(flops)} flops ({len(own)} of its own), "
+        print(f"{LABEL}: {label} {port} -> {end}, {len(flops)} flops ({len(own)} of its own), "
               f"{'inverted' if invert else 'not inverted'}")
     flops = [name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)]
     spares = [name for name in flops if name not in chained and unused_spare(module, name)]
     if spares:
-        print(f"scan-shift: {label} {len(spares)} unused spare flops on no chain, every input tied")
+        print(f"{LABEL}: {label} {len(spares)} unused spare flops on no chain, every input tied")
     missing = [name for name in flops if name not in chained and name not in spares]
     if missing:
         fail(f"{label}: {len(missing)} of {len(flops)} scan flops are on no chain, first {missing[0]}")
-    print(f"scan-shift: {label} has {len(flops)} scan flops, all on its {len(chains)} chains")
+    print(f"{LABEL}: {label} has {len(flops)} scan flops, all on its {len(chains)} chains")
     return chains
+
+
+def sram_models(modules):
+    """The kit's models of the SRAM macros that the netlists use."""
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    masters = {master for module in modules.values() for master, _ in module.instances.values()}
+    files = [os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+    files += sorted(os.path.join(sram, f"{master}.v") for master in masters if master.startswith("RM_IHPSG13"))
+    return files
 
 
 def main():
@@ -156,11 +168,7 @@ def main():
             handle.write(f"{port[len('scan_in['):-1]} {length} {int(invert)}\n")
 
     # File list: SRAM models, netlists, testbench
-    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    masters = {master for module in modules.values() for master, _ in module.instances.values()}
-    files = [os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
-    files += sorted(os.path.join(sram, f"{master}.v") for master in masters if master.startswith("RM_IHPSG13"))
-    files += [os.path.abspath(path) for path in reversed(paths)]
+    files = sram_models(modules) + [os.path.abspath(path) for path in reversed(paths)]
     files += [os.path.join(root, "tests", "scan_shift_checker.sv"),
               os.path.join(root, "tests", f"scan_shift_{level}_tb.sv")]
     file_list = os.path.join(out_dir, "scan_shift.f")
