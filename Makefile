@@ -857,7 +857,7 @@ CHECK_DIR := $(BUILD)/checks
 newest_netlist = $(or $(shell ls -t $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/place.v 2>/dev/null | head -1),$(BUILD)/$(1)/place.v)
 newest_database = $(or $(shell ls -t $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/place.odb 2>/dev/null | head -1),$(BUILD)/$(1)/place.odb)
 ALL_RTL := $(COMMON_RTL) $(PARTITION_RTL) $(sort $(wildcard $(RTL_DIR)/phasemeter/*.sv))
-export SIM_RUN PNR_RUN
+export SIM_RUN PNR_RUN SIM_INCDIR
 
 # Expect a check to fail, and show its FAIL lines
 define expect_failure
@@ -889,6 +889,13 @@ scan-shift-spare-fails:
 	$(call expect_failure,$(PYTHON_EXE) scripts/scan_shift.py quadrant $(CHECK_DIR)/scan_spare_bad $(CHECK_DIR)/scan_spare_bad/quadrant.v,$(CHECK_DIR)/scan_spare_bad/check.log)
 	@spare=$$(awk '{print $$2}' $(CHECK_DIR)/scan_spare_bad/case.log); \
 	grep "on no chain, first $$spare" $(CHECK_DIR)/scan_spare_bad/check.log > /dev/null || { echo "scan-shift-spare-fails: $$spare was not reported"; exit 1; }
+
+# Release 2.0's clock gates at scan mode changes: shift entry and exit in
+# both clock phases, capture, a reset pin in capture, and the ports after a
+# reset against an instance that never left functional mode
+.PHONY: scan-modes-quadrant
+scan-modes-quadrant:
+	$(PYTHON_EXE) scripts/scan_modes.py quadrant $(CHECK_DIR)/modes_quadrant $(call newest_netlist,quadrant)
 
 .PHONY: xcheck xcheck-fails
 xcheck:
