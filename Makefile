@@ -893,9 +893,12 @@ scan-shift-spare-fails:
 # Release 2.0's clock gates at scan mode changes: shift entry and exit in
 # both clock phases, capture, a reset pin in capture, and the ports after a
 # reset against an instance that never left functional mode
-.PHONY: scan-modes-quadrant
+.PHONY: scan-modes-quadrant scan-modes-phasemeter
 scan-modes-quadrant:
 	$(PYTHON_EXE) scripts/scan_modes.py quadrant $(CHECK_DIR)/modes_quadrant $(call newest_netlist,quadrant)
+
+scan-modes-phasemeter:
+	$(PYTHON_EXE) scripts/scan_modes.py phasemeter $(CHECK_DIR)/modes_phasemeter $(call newest_netlist,phasemeter) $(call newest_netlist,quadrant)
 
 .PHONY: xcheck xcheck-fails
 xcheck:
