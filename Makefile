@@ -893,12 +893,23 @@ scan-shift-spare-fails:
 # Release 2.0's clock gates at scan mode changes: shift entry and exit in
 # both clock phases, capture, a reset pin in capture, and the ports after a
 # reset against an instance that never left functional mode
-.PHONY: scan-modes-quadrant scan-modes-phasemeter
+.PHONY: scan-modes-quadrant scan-modes-phasemeter scan-modes-fails
 scan-modes-quadrant:
 	$(PYTHON_EXE) scripts/scan_modes.py quadrant $(CHECK_DIR)/modes_quadrant $(call newest_netlist,quadrant)
 
 scan-modes-phasemeter:
 	$(PYTHON_EXE) scripts/scan_modes.py phasemeter $(CHECK_DIR)/modes_phasemeter $(call newest_netlist,phasemeter) $(call newest_netlist,quadrant)
+
+# The CIC ratio gate with its test enable tied low must fail the shift
+# entry, and table_held left out of the reset must fail the resume alone
+scan-modes-fails:
+	@mkdir -p $(CHECK_DIR)/modes_gate_bad $(CHECK_DIR)/modes_reset_bad
+	$(PYTHON_EXE) tests/cases/clock_gate_test_cut.py $(call newest_netlist,quadrant) $(CHECK_DIR)/modes_gate_bad/quadrant.v u_cic_decimator.u_ratio_gate.u_cell
+	$(call expect_failure,$(PYTHON_EXE) scripts/scan_modes.py quadrant $(CHECK_DIR)/modes_gate_bad $(CHECK_DIR)/modes_gate_bad/quadrant.v,$(CHECK_DIR)/modes_gate_bad/check.log)
+	@grep -q "FAIL quadrant: entry-low chain" $(CHECK_DIR)/modes_gate_bad/check.log || { echo "scan-modes-fails: the shift entry did not fail"; exit 1; }
+	$(PYTHON_EXE) tests/cases/register_reset_cut.py $(call newest_netlist,quadrant) $(CHECK_DIR)/modes_reset_bad/quadrant.v table_held
+	$(call expect_failure,$(PYTHON_EXE) scripts/scan_modes.py quadrant $(CHECK_DIR)/modes_reset_bad $(CHECK_DIR)/modes_reset_bad/quadrant.v,$(CHECK_DIR)/modes_reset_bad/check.log)
+	@grep -q "FAIL quadrant: resume-1 (" $(CHECK_DIR)/modes_reset_bad/check.log || { echo "scan-modes-fails: the resume did not fail alone"; exit 1; }
 
 .PHONY: xcheck xcheck-fails
 xcheck:
