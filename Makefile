@@ -1000,13 +1000,14 @@ metal-checks: metal metal-source
 metal-checks-fails: metal metal-source handoff-1.3
 	$(METAL_MAKE) project-checks-fails scan-shift-spare-fails HANDOFF=$(HANDOFF_1_3)
 
-# The project's checks on release 2.0's layouts and the mainline RTL
+# The project's checks on release 2.0's layouts and the mainline RTL, with
+# the scan mode check of its clock gates
 .PHONY: lp-checks lp-checks-fails
 lp-checks: lp-routed
-	$(LP_MAKE) project-checks
+	$(LP_MAKE) project-checks scan-modes-quadrant scan-modes-phasemeter
 
 lp-checks-fails: lp-routed handoff
-	$(LP_MAKE) project-checks-fails scan-shift-spare-fails
+	$(LP_MAKE) project-checks-fails scan-shift-spare-fails scan-modes-fails
 
 # Sign-off runs
 #
