@@ -140,8 +140,9 @@
         end
         if (bad && shown < SHOWN_BITS) begin
           shown++;
-          $display("modes: %s chain %0d, bit %0d of %0d out is %b, expected %b", step, chain, cycle,
-                   chain_length[chain], value, expected);
+          $display("modes: %s chain %0d, bit %0d of %0d out is %b, expected %s", step, chain, cycle,
+                   chain_length[chain], value,
+                   unload != ENTRY_STATE && $isunknown(expected) ? "0 or 1" : $sformatf("%b", expected));
         end
       end
 
