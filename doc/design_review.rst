@@ -539,9 +539,13 @@ the other rows record why the case is safe.
        low phase opens the gate at once and a rise in the high phase at the
        falling edge, so the first shift edge clocks every bank.
      - the scan shift check on the routed netlists of both levels (every
-       chain flushed, a scan flop on no chain fails it). It holds
-       ``scan_en`` at 1 from the start, so the rising edge is covered only by
-       the shift-mode timing of ``scan_en`` at the gates' test-enable pins.
+       chain flushed, a scan flop on no chain fails it), and the scan mode
+       check (``make scan-modes-LEVEL``), which raises ``scan_en`` in
+       mid-traffic in each phase, with 31 of the partition's 37 gates and
+       159 to 167 of the top's 205 closed, and reads every chain's state and
+       pattern back unchanged. It has no delays, so the rising edge's timing
+       rests on the shift-mode timing of ``scan_en`` at the gates'
+       test-enable pins.
    * - P2
      - Shift ends (``scan_en`` falls) with every latch open, and the capture
        edge follows enables computed from shifted-in states that never occur
@@ -554,9 +558,9 @@ the other rows record why the case is safe.
        phase gives no short pulse. Every bank, parity, ``table_held`` and
        ``window_stale`` flop is a scan flop, so what a capture loads into it
        is observed on its chain like any other flop.
-     - the scan shift check, for shift only. The exit and the capture are
-       not covered, because no locked run, lock-step run or four-state run
-       drives ``scan_en``.
+     - the scan mode check, in which ``scan_en`` falls in each phase, one to
+       three capture edges follow and no chain holds an unknown bit. A short
+       pulse is not covered, because the simulation has no delays.
    * - P3
      - Operation resumes after shift without a reset. ``table_held`` and
        ``table_held_address`` then come from the chain and not from the last
@@ -570,8 +574,11 @@ the other rows record why the case is safe.
        reads all three slots) and clears every parity and bank.
      - ``quadrant_tb +test=reset`` and the lock-step random runs (resets in
        mid-traffic, ports equal to release 1.3 after each one) show that the
-       reset restores the state. Shift followed by a reset is not
-       covered, because no project run enters shift mode.
+       reset restores the state. The scan mode check resets each level
+       after shift beside an instance that stayed in functional mode, with
+       the SRAM words copied over as a reload of the tables would leave
+       them, and every port stays equal for 6,000 cycles in the partition
+       and 12,000 at the top. It fails when ``table_held`` loses its reset.
    * - P4
      - With ``scan_mode`` at 1 the top's reset synchronizers are bypassed,
        so the reset pins reach every clear and the enables of the three gates
@@ -581,8 +588,11 @@ the other rows record why the case is safe.
        gates anyway. In capture, a reset pin that a pattern asserts opens
        them only while the same reset holds their flops clear, so nothing is
        loaded. No new register is reset outside the existing synchronizers.
-     - the scan shift check (resets released, ``scan_mode`` at 1). Capture
-       with a reset pin asserted is not covered by a project run.
+     - the scan shift check (resets released, ``scan_mode`` at 1), and the
+       scan mode check, which holds each reset pin low over two capture
+       edges and finds every flop that the pin clears in the netlist at its
+       reset value: the partition's 2,966 for ``rst_n``, and 16,505 of the
+       top's 16,877 for ``rst_core_n`` and 82 for ``rst_link_n``.
    * - P5
      - A reset asserted close to a rising edge changes enables built from
        flops that it clears (``!parity``, the register write decodes,
