@@ -238,11 +238,15 @@ def main():
         # Count the test instance's clock gates that their latch holds
         # closed. The latch's output is a net inside the kit's cell model.
         gates = cells(modules, level, GATE)
-        handle.write(f"\nlocalparam int GATES = {len(gates)};\n\nfunction automatic int closed_gates();\n"
-                     "  int closed = 0;\n")
-        for path in gates:
-            handle.write(f"  closed += {hierarchy('dut_test', path)}.int_fwire_int_GATE !== 1'b1;\n")
-        handle.write("  return closed;\nendfunction\n")
+        handle.write(f"\nlocalparam int GATES = {len(gates)};\n\n"
+                     "function automatic logic [GATES-1:0] closed_gates();\n")
+        for index, path in enumerate(gates):
+            handle.write(f"  closed_gates[{index}] = {hierarchy('dut_test', path)}.int_fwire_int_GATE !== 1'b1;\n")
+        handle.write("endfunction\n\nfunction automatic string gate_name(input int index);\n  case (index)\n")
+        for index, path in enumerate(gates):
+            name = ".".join(part.lstrip("\\") for part in path)
+            handle.write(f'    {index}: return "{name}";\n')
+        handle.write('    default: return "";\n  endcase\nendfunction\n')
 
         # Start every SRAM word at random in both instances, and copy the
         # reference's words into the test instance
@@ -340,6 +344,9 @@ def main():
     for step in STEPS[level]:
         if step.startswith("entry") and int(closed.get(step, 0)) == 0:
             fail(f"{step} found no clock gate closed, so it tested no closed gate")
+    gates = re.search(r"^modes: (\d+) of (\d+) clock gates closed at an entry", text, re.M)
+    if not gates:
+        fail("no count of the clock gates closed at an entry")
     for case, cleared in cleared_bits.items():
         if f"modes: reset-{case}, {cleared} bits cleared by {case} checked" not in text:
             fail(f"reset-{case} did not check the {cleared} bits that {case} clears")
@@ -356,6 +363,7 @@ def main():
     pattern = sum(int(line[5]) for line in chain_lines)
     cycles = sum(int(line[1]) for line in resume_lines)
     print(f"scan-modes: PASS {level}, {len(STEPS[level])} steps on {len(ordered)} chains, "
+          f"{gates.group(1)} of {gates.group(2)} clock gates closed at an entry, "
           f"{state} state bits and {pattern} pattern bits shifted out, {cycles} cycles compared after resets")
 
 

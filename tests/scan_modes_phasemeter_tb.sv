@@ -402,7 +402,7 @@ module scan_modes_phasemeter_tb;
     repeat (captures) @(posedge clk_core);
     @(negedge clk_core);
     #1 drive_test_reset(reset_case, 1'b1);
-    enter_shift(1'b0, 1'b0);
+    enter_shift(1'b0);
     shift_chains($sformatf("reset-%s", reset_case), RESET_CAPTURED, reset_case);
   endtask
 
@@ -414,7 +414,7 @@ module scan_modes_phasemeter_tb;
     if (high) begin
       do @(posedge clk_core);
       while (!clk_link || link_next_edge() < 1.0 + EDGE_MARGIN || link_next_edge() > CORE_PERIOD_NS - 1.0);
-      #1 gates_closed = closed_gates();
+      #1 note_closed_gates();
       scan_en_test = 1'b1;
       take_entry_state();
       @(negedge clk_link);
@@ -424,7 +424,7 @@ module scan_modes_phasemeter_tb;
       do @(negedge clk_core);
       while (clk_link || link_edge_near());
       link_on_core = 1'b1;
-      #1 gates_closed = closed_gates();
+      #1 note_closed_gates();
       scan_en_test = 1'b1;
       take_entry_state();
     end
@@ -477,12 +477,12 @@ module scan_modes_phasemeter_tb;
     // Entry in the low phase, exits in both, each reset pin in capture
     scan_mode_test = 1'b1;
     enter_from_traffic(1'b0);
-    shift_chains("entry-low", ENTRY_STATE);
+    shift_chains("entry-low", FROM_TRAFFIC);
     exit_shift(1'b0, 1);
-    enter_shift(1'b1, 1'b0);
+    enter_shift(1'b1);
     shift_chains("exit-low", CAPTURED);
     exit_shift(1'b1, 2);
-    enter_shift(1'b0, 1'b0);
+    enter_shift(1'b0);
     shift_chains("exit-high", CAPTURED);
     capture_in_reset("rst_core_n", 2);
     capture_in_reset("rst_link_n", 2);
@@ -492,15 +492,16 @@ module scan_modes_phasemeter_tb;
     run_traffic(WARM_UP / 4);
     scan_mode_test = 1'b1;
     enter_from_traffic(1'b1);
-    shift_chains("entry-high", ENTRY_STATE);
+    shift_chains("entry-high", FROM_TRAFFIC);
     exit_shift(1'b1, 1);
-    enter_shift(1'b1, 1'b0);
+    enter_shift(1'b1);
     shift_chains("exit-high-2", CAPTURED);
     exit_shift(1'b0, 3);
-    enter_shift(1'b0, 1'b0);
+    enter_shift(1'b0);
     shift_chains("exit-low-2", CAPTURED);
     resume("resume-2");
 
+    report_gates();
     $display("modes: done");
     $finish;
   end

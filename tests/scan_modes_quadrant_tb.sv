@@ -335,7 +335,7 @@ module scan_modes_quadrant_tb;
     repeat (captures) @(posedge clk_core);
     @(negedge clk_core);
     #1 drive_test_reset(reset_case, 1'b1);
-    enter_shift(1'b0, 1'b0);
+    enter_shift(1'b0);
     shift_chains($sformatf("reset-%s", reset_case), RESET_CAPTURED, reset_case);
   endtask
 
@@ -376,13 +376,13 @@ module scan_modes_quadrant_tb;
     // Entry in the low phase, exits in both, a reset in capture
     scan_mode_test = 1'b1;
     @(negedge clk_core);
-    enter_shift(1'b0, 1'b1);
-    shift_chains("entry-low", ENTRY_STATE);
+    enter_shift(1'b0);
+    shift_chains("entry-low", FROM_TRAFFIC);
     exit_shift(1'b0, 1);
-    enter_shift(1'b1, 1'b0);
+    enter_shift(1'b1);
     shift_chains("exit-low", CAPTURED);
     exit_shift(1'b1, 2);
-    enter_shift(1'b0, 1'b0);
+    enter_shift(1'b0);
     shift_chains("exit-high", CAPTURED);
     capture_in_reset("rst_n", 2);
     resume("resume-1");
@@ -391,16 +391,17 @@ module scan_modes_quadrant_tb;
     run_traffic(WARM_UP / 4);
     scan_mode_test = 1'b1;
     @(negedge clk_core);
-    enter_shift(1'b1, 1'b1);
-    shift_chains("entry-high", ENTRY_STATE);
+    enter_shift(1'b1);
+    shift_chains("entry-high", FROM_TRAFFIC);
     exit_shift(1'b1, 1);
-    enter_shift(1'b1, 1'b0);
+    enter_shift(1'b1);
     shift_chains("exit-high-2", CAPTURED);
     exit_shift(1'b0, 3);
-    enter_shift(1'b0, 1'b0);
+    enter_shift(1'b0);
     shift_chains("exit-low-2", CAPTURED);
     resume("resume-2");
 
+    report_gates();
     $display("modes: done");
     $finish;
   end

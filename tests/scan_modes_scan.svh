@@ -3,13 +3,14 @@
   localparam int EXTRA_BITS = 96;
   localparam int SHOWN_BITS = 5;
 
-  typedef enum {ENTRY_STATE, CAPTURED, RESET_CAPTURED} unload_t;
+  typedef enum {FROM_TRAFFIC, CAPTURED, RESET_CAPTURED} unload_t;
 
   int    chain_length [CHAINS];
   bit    chain_invert [CHAINS];
   int    longest = 0;
   string reset_bits [string];
-  int    gates_closed = 0;
+  logic [GATES-1:0] gates_closed = '0;
+  logic [GATES-1:0] closed_at_entry = '0;
 
   // Read the chain table and the bits that each reset pin clears
   task automatic read_scan_tables();
@@ -45,21 +46,34 @@
     $fclose(file);
   endtask
 
+  // Note the gates that their latch holds closed just before scan_en rises
+  function automatic void note_closed_gates();
+    gates_closed = closed_gates();
+    closed_at_entry |= gates_closed;
+  endfunction
+
+  // List the gates that no entry found closed
+  function automatic void report_gates();
+    $display("modes: %0d of %0d clock gates closed at an entry", $countones(closed_at_entry), GATES);
+    for (int index = 0; index < GATES; index++)
+      if (!closed_at_entry[index]) $display("modes: %s open at every entry", gate_name(index));
+  endfunction
+
   // Raise scan_en of dut_test in the low phase, or in the high phase after
-  // the next rising edge, and return in the low phase before the first
-  // shift edge
-  task automatic enter_shift(input bit high, input bit snapshot);
+  // the next rising edge, take the state and return in the low phase before
+  // the first shift edge
+  task automatic enter_shift(input bit high);
     if (high) begin
       if (!clk_core) @(posedge clk_core);
-      #1 gates_closed = closed_gates();
+      #1 note_closed_gates();
       scan_en_test = 1'b1;
-      if (snapshot) take_entry_state();
+      take_entry_state();
       @(negedge clk_core);
     end else begin
       if (clk_core) @(negedge clk_core);
-      #1 gates_closed = closed_gates();
+      #1 note_closed_gates();
       scan_en_test = 1'b1;
-      if (snapshot) take_entry_state();
+      take_entry_state();
     end
   endtask
 
@@ -72,8 +86,10 @@
   endtask
 
   // Shift every chain for its length and 96 bits more. The first bits out
-  // are the state at entry or after a capture, the rest the random bits
-  // shifted in. Call this in the low phase before the first shift edge.
+  // must be the state as scan_en rose, with no unknown bit after a capture
+  // and the cleared bits at their reset value after a reset capture, and
+  // the rest the random bits shifted in. Call this in the low phase before
+  // the first shift edge.
   task automatic shift_chains(input string step, input unload_t unload, input string reset_case = "");
     bit    sent [CHAINS][$];
     int    state_bits [CHAINS];
@@ -101,8 +117,7 @@
       end
     end
     $display("modes: %s, shifting %0d cycles", step, longest + EXTRA_BITS);
-    if (unload == ENTRY_STATE)
-      $display("modes: %s, %0d of %0d clock gates closed as scan_en rose", step, gates_closed, GATES);
+    $display("modes: %s, %0d of %0d clock gates closed as scan_en rose", step, $countones(gates_closed), GATES);
 
     for (int cycle = 0; cycle < longest + EXTRA_BITS; cycle++) begin
       if (cycle > 0) begin
@@ -116,21 +131,14 @@
         if (cycle < chain_length[chain]) begin
           state_bits[chain]++;
           unknown[chain] += $isunknown(value);
-          case (unload)
-            ENTRY_STATE: begin
-              expected = entry_state[chain][cycle];
-              bad = value !== expected;
-            end
-            CAPTURED: begin
-              expected = 1'bx;
-              bad = $isunknown(value);
-            end
-            default: begin
-              expected = expected_reset[chain][cycle] inside {"0", "1"} ? expected_reset[chain][cycle] == "1" : 1'bx;
-              bad = $isunknown(value) || (!$isunknown(expected) && value !== expected);
-              cleared += !$isunknown(expected);
-            end
-          endcase
+          expected = entry_state[chain][cycle];
+          bad = value !== expected;
+          if (unload != FROM_TRAFFIC) bad |= $isunknown(value);
+          if (unload == RESET_CAPTURED && expected_reset[chain][cycle] inside {"0", "1"}) begin
+            expected = expected_reset[chain][cycle] == "1";
+            bad |= value !== expected;
+            cleared++;
+          end
           state_wrong[chain] += bad;
         end else begin
           expected = sent[chain][cycle - chain_length[chain]] ^ chain_invert[chain];
@@ -142,7 +150,7 @@
           shown++;
           $display("modes: %s chain %0d, bit %0d of %0d out is %b, expected %s", step, chain, cycle,
                    chain_length[chain], value,
-                   unload != ENTRY_STATE && $isunknown(expected) ? "0 or 1" : $sformatf("%b", expected));
+                   unload != FROM_TRAFFIC && $isunknown(expected) ? "0 or 1" : $sformatf("%b", expected));
         end
       end
 
