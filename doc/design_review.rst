@@ -541,11 +541,12 @@ the other rows record why the case is safe.
      - the scan shift check on the routed netlists of both levels (every
        chain flushed, a scan flop on no chain fails it), and the scan mode
        check (``make scan-modes-LEVEL``), which raises ``scan_en`` in
-       mid-traffic in each phase, with 31 of the partition's 37 gates and
-       159 to 167 of the top's 205 closed, and reads every chain's state and
-       pattern back unchanged. It has no delays, so the rising edge's timing
-       rests on the shift-mode timing of ``scan_en`` at the gates'
-       test-enable pins.
+       mid-traffic and after captures, in each phase, and reads every
+       chain's state and pattern back unchanged. All 37 of the partition's
+       gates and 204 of the top's 205 were closed at one rise at least
+       (``u_quadrant2``'s despreader accumulator gate was open at each). It
+       has no delays, so the rising edge's timing rests on the shift-mode
+       timing of ``scan_en`` at the gates' test-enable pins.
    * - P2
      - Shift ends (``scan_en`` falls) with every latch open, and the capture
        edge follows enables computed from shifted-in states that never occur
