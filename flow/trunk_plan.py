@@ -42,7 +42,7 @@ FENCE_WIDTH = 10
 
 STEP_COST = (PITCH_Y, PITCH_X)
 VIA_COST = 1500
-MAX_EXPANSIONS = 6_000_000
+MAX_EXPANSIONS = 30_000_000
 
 ATTEMPTS = 12
 
@@ -462,21 +462,40 @@ class Planner:
 
     def assign_accesses(self, nets):
         # Give every pin its way up before any trunk is routed, pins with
-        # the fewest choices first, so that no trunk closes a pin off
-        plans = {net_id: {"wires": [], "vias": [], "nodes": {}} for net_id, _ in nets}
+        # the fewest choices first, so that no trunk closes a pin off. A pin
+        # that its neighbours' ways close off goes first in the next attempt.
         pending = []
         for net_id, net in nets:
             for index, pin in enumerate(net["pins"]):
                 pending.append((self.accesses(pin, net_id), net_id, index, pin, net))
-        pending.sort(key=lambda item: (len(item[0]), item[1], item[2]))
-        for candidates, net_id, index, pin, net in pending:
-            access = next((access for access in candidates if self.valid(access, net_id)), None)
-            if access is None:
-                raise ValueError(f"trunk plan: no way up from {pin['inst']}/{pin['name']} on {net['name']} "
-                                 f"among {len(candidates)} candidates")
-            self.commit_access(access, net_id, plans[net_id])
-            plans[net_id]["nodes"][index] = access["node"]
-        return plans
+        state = self.snapshot()
+        lower = {key: list(shapes) for key, shapes in self.lower.bins.items()}
+        near = self.near.copy()
+        first = []
+        for attempt in range(1, ATTEMPTS + 1):
+            self.restore(state)
+            self.lower.bins = {key: list(shapes) for key, shapes in lower.items()}
+            self.near = near.copy()
+            plans = {net_id: {"wires": [], "vias": [], "nodes": {}} for net_id, _ in nets}
+            rank = {pin: len(first) - position for position, pin in enumerate(first)}
+            order = sorted(pending, key=lambda item: (rank.get((item[1], item[2]), len(first) + 1), len(item[0]),
+                                                      item[1], item[2]))
+            failed = None
+            for candidates, net_id, index, pin, net in order:
+                access = next((access for access in candidates if self.valid(access, net_id)), None)
+                if access is None:
+                    failed = (net_id, index)
+                    print(f"trunk plan: access attempt {attempt}: no way up from {pin['inst']}/{pin['name']} "
+                          f"on {net['name']} among {len(candidates)} candidates")
+                    break
+                self.commit_access(access, net_id, plans[net_id])
+                plans[net_id]["nodes"][index] = access["node"]
+            if failed is None:
+                return plans
+            if failed in first:
+                first.remove(failed)
+            first.append(failed)
+        raise ValueError(f"trunk plan: no order of the pins gives each its way up after {ATTEMPTS} attempts")
 
     def snapshot(self):
         return self.owner.copy(), {net: (set(shapes[0]), set(shapes[1])) for net, shapes in self.mine.items()}
