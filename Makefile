@@ -57,10 +57,24 @@ phasemeter_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.05 TopMeta
 CTS_MAX_SKEW := 0.15
 HOLD_MARGIN := 0.1
 ROUTED_HOLD_MARGIN := 0.05
-cts_SETTINGS = $(CTS_MAX_SKEW) $(HOLD_MARGIN)
+cts_SETTINGS = $(CTS_MAX_SKEW) $(HOLD_MARGIN) $(CLOCK_BALANCE) $(phasemeter_CTS_CLOCK_WIRES)
 trunks_SETTINGS = $(TRUNK_ROOM)
-route_SETTINGS = $(ROUTED_HOLD_MARGIN)
+route_SETTINGS = $(ROUTED_HOLD_MARGIN) $(CLOCK_BALANCE) $(quadrant_CLOCK_BALANCE_WINDOW) $(phasemeter_CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_REACH)
 export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
+
+# Clock balance when CLOCK_BALANCE is 1 (release 2.0). The top's tree is
+# built on clock wire values from its routed extraction (trunk resistance
+# and capacitance per um on Metal4 and Metal5, then the leaves'), in the
+# kilohm and picofarad units of the platform's wire values. At routing each
+# level's register clock sinks are brought into a window of arrivals of the
+# given width, in ns, moving a sink at most the reach, in um, to another
+# leaf. The widths stay 6 and 30 ps under release 1.0's whole-tree skew.
+CLOCK_BALANCE ?=
+phasemeter_CTS_CLOCK_WIRES := 3.9E-04 1.45E-04 7.8E-04 1.26E-04
+quadrant_CLOCK_BALANCE_WINDOW := 0.095
+phasemeter_CLOCK_BALANCE_WINDOW := 0.200
+CLOCK_BALANCE_REACH := 100
+clock_balance_env = $(if $(filter 1,$(CLOCK_BALANCE)),CTS_CLOCK_WIRES="$($(1)_CTS_CLOCK_WIRES)" CLOCK_BALANCE_WINDOW=$($(1)_CLOCK_BALANCE_WINDOW) CLOCK_BALANCE_REACH=$(CLOCK_BALANCE_REACH))
 
 # Levels whose trunk cells get room before the trunk plan, the clock roots
 # beside their pins and free sites beside every trunk cell (release 2.0's
@@ -103,7 +117,7 @@ export PYTHON_EXE
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FUNC=constraints/$(1).func.sdc \
 	SRAM_MACROS="$($(1)_SRAM_MACROS)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) \
 	SCAN_CHAINS="$($(1)_SCAN_CHAINS)" PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
-	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)" OUTLINE_DEF=$(call outline_file,$(1))
+	LAYER_ADJUSTMENTS="$($(1)_LAYER_ADJUSTMENTS)" OUTLINE_DEF=$(call outline_file,$(1)) $(call clock_balance_env,$(1))
 
 # A level laid out inside a released outline takes its die area and pins
 # from the extract in OUTLINE_DIR
@@ -149,7 +163,7 @@ endef
 # One layout step reads the previous step's checkpoint
 define layout_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
-	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl $$(SPARE_ISLAND_SCRIPTS)) $(if $(filter trunks,$(2)),flow/trunk_plan.py flow/trunk_wiring.tcl) $(if $(filter pins,$(2)),$(call outline_file,$(1))) $(if $(filter route,$(2)),flow/trunk_wiring.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $(if $(filter route,$(2)),$$($(1)_LAYER_ADJUSTMENTS)) $$($(2)_SETTINGS))
+	$$(call input_hash,flow/$(2).tcl flow/load.tcl $(if $(filter place,$(2)),flow/scan_stitch.tcl flow/clock_root.tcl $$(SPARE_ISLAND_SCRIPTS)) $(if $(filter trunks,$(2)),flow/trunk_plan.py flow/trunk_wiring.tcl) $(if $(filter pins,$(2)),$(call outline_file,$(1))) $(if $(filter route,$(2)),flow/trunk_wiring.tcl flow/clock_balance.tcl $(ROUTED_REPAIR) $(BUILD)/$(1)/trunks.plan) constraints/$(1).func.sdc constraints/grade.tcl $$< $(4),$$($(1)_SCAN_CHAINS) $$($(1)_PLACE_DENSITY) $$($(1)_SIGNAL_LAYERS) $(if $(filter route,$(2)),$$($(1)_LAYER_ADJUSTMENTS)) $$($(2)_SETTINGS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "$(2): $(1)"
@@ -555,7 +569,7 @@ metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/fina
 # routed layouts). A make of its own runs the level rules there, with the
 # spare islands made at placement (SPARE_ISLANDS=1).
 LP_DIR := $(BUILD)/lp
-LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SPARE_ISLANDS=1 TRUNK_ROOM=phasemeter SIGNOFF_FULL=$(LP_DIR)/signoff_full \
+LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SPARE_ISLANDS=1 TRUNK_ROOM=phasemeter CLOCK_BALANCE=1 SIGNOFF_FULL=$(LP_DIR)/signoff_full \
 	HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/lp CHECK_LAYOUTS= CHECK_HANDOFF= \
 	RELEASE=2.0 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
 

@@ -12,6 +12,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Build the tree at the slow corner. The library's fanout limit of 8 binds
 # the clock nets too, and the skew bound keeps the builder from spending
 # skew on data paths.
+# Price the clock wires as the level's routed extraction gave them, where
+# it sets values (release 2.0's top). There the drawn double-width trunks
+# carry about 1.5 times the capacitance that Metal4 and Metal5 are estimated
+# with, and the leaves 0.87 times, so that a tree balanced on the plain
+# estimate spread its routed arrivals over 0.25 to 0.3 ns.
+if {[info exists ::env(CTS_CLOCK_WIRES)] && $::env(CTS_CLOCK_WIRES) ne ""} {
+    lassign $::env(CTS_CLOCK_WIRES) trunk_resistance trunk_capacitance leaf_resistance leaf_capacitance
+    foreach layer {Metal4 Metal5} {
+        set_layer_rc -layer $layer -resistance $trunk_resistance -capacitance $trunk_capacitance
+    }
+    set_wire_rc -clock -resistance $leaf_resistance -capacitance $leaf_capacitance
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 

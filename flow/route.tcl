@@ -52,6 +52,31 @@ puts [format "route: %d trunk nets as signal wiring, %.1f um" [llength $trunk_ne
 # their data and address pins at fast.
 set extract_options [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
 
+# Balance the clock sinks on extracted wires before the hold repair, where
+# the level sets a window (release 2.0). A round that moves nothing ends it.
+if {[info exists ::env(CLOCK_BALANCE_WINDOW)] && $::env(CLOCK_BALANCE_WINDOW) ne ""} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    for {set round 1} {$round <= 3} {incr round} {
+        extract_parasitics {*}$extract_options
+        write_spef $level_dir/balance.spef
+        read_spef $level_dir/balance.spef
+        global_route -start_incremental
+        set balanced [balance_clock_sinks $::env(CLOCK_BALANCE_WINDOW) $::env(CLOCK_BALANCE_REACH)]
+        foreach name $balanced {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        if {![llength $balanced]} break
+        detailed_route -output_drc $level_dir/route_drc.rpt {*}$route_options
+    }
+    file delete $level_dir/balance.spef
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
+
 source $::env(ROUTED_REPAIR)
 
 # Route once more, since extraction drops the router's patches. The repair's
