@@ -915,7 +915,11 @@ scan-modes-phasemeter:
 	$(PYTHON_EXE) scripts/scan_modes.py phasemeter $(CHECK_DIR)/modes_phasemeter $(call newest_netlist,phasemeter) $(call newest_netlist,quadrant)
 
 # The CIC ratio gate with its test enable tied low must fail the shift
-# entry, and table_held left out of the reset must fail the resume alone
+# entry, and table_held left out of the reset must fail the resume alone.
+# A scan_out bit whose last flop has no reset is compared after a reset
+# from the cycle both instances agree: a flop added in front of the link
+# chain's scan_out that holds its value outside shift never agrees
+MODES_HOLD_FLOP := modes_hold_flop
 scan-modes-fails:
 	@mkdir -p $(CHECK_DIR)/modes_gate_bad $(CHECK_DIR)/modes_reset_bad
 	$(PYTHON_EXE) tests/cases/clock_gate_test_cut.py $(call newest_netlist,quadrant) $(CHECK_DIR)/modes_gate_bad/quadrant.v u_cic_decimator.u_ratio_gate.u_cell
@@ -924,6 +928,10 @@ scan-modes-fails:
 	$(PYTHON_EXE) tests/cases/register_reset_cut.py $(call newest_netlist,quadrant) $(CHECK_DIR)/modes_reset_bad/quadrant.v table_held
 	$(call expect_failure,$(PYTHON_EXE) scripts/scan_modes.py quadrant $(CHECK_DIR)/modes_reset_bad $(CHECK_DIR)/modes_reset_bad/quadrant.v,$(CHECK_DIR)/modes_reset_bad/check.log)
 	@grep -q "FAIL quadrant: resume-1 (" $(CHECK_DIR)/modes_reset_bad/check.log || { echo "scan-modes-fails: the resume did not fail alone"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/modes_hold_bad
+	$(PYTHON_EXE) tests/cases/flop_hold.py $(call newest_netlist,phasemeter) $(CHECK_DIR)/modes_hold_bad/phasemeter.v scan_out[3] $(MODES_HOLD_FLOP)
+	$(call expect_failure,$(PYTHON_EXE) scripts/scan_modes.py phasemeter $(CHECK_DIR)/modes_hold_bad $(CHECK_DIR)/modes_hold_bad/phasemeter.v $(call newest_netlist,quadrant),$(CHECK_DIR)/modes_hold_bad/check.log)
+	@grep -F "never agreed" $(CHECK_DIR)/modes_hold_bad/check.log | grep -qF 'scan_out[3] (last flop $(MODES_HOLD_FLOP), no reset) never agreed' || { echo "scan-modes-fails: the late scan_out comparison did not fail"; exit 1; }
 
 .PHONY: xcheck xcheck-fails
 xcheck:

@@ -579,7 +579,10 @@ the other rows record why the case is safe.
        after shift beside an instance that stayed in functional mode, with
        the SRAM words copied over as a reload of the tables would leave
        them, and every port stays equal for 6,000 cycles in the partition
-       and 12,000 at the top. It fails when ``table_held`` loses its reset.
+       and 12,000 at the top; the top's ``scan_out[3]``, whose last flop
+       is a receive FIFO word without a reset, is compared from the first
+       cycle both instances agree on it. It fails when ``table_held`` loses
+       its reset.
    * - P4
      - With ``scan_mode`` at 1 the top's reset synchronizers are bypassed,
        so the reset pins reach every clear and the enables of the three gates

@@ -235,6 +235,14 @@ def main():
                 handle.write(f"  entry_state[{index}][{bit}] = {hierarchy('dut_test', path)}.Q ^ 1'b{int(parity ^ total)};\n")
         handle.write("endtask\n")
 
+        # Name each chain's last flop, the one at its scan_out
+        handle.write("\nfunction automatic string tail_flop(input int chain);\n  case (chain)\n")
+        for port in ordered:
+            path = flops[port][0][-1][0]
+            name = ".".join(part.lstrip("\\") for part in path)
+            handle.write(f'    {port[len("scan_in["):-1]}: return "{name}";\n')
+        handle.write('    default: return "";\n  endcase\nendfunction\n')
+
         # Count the test instance's clock gates that their latch holds
         # closed. The latch's output is a net inside the kit's cell model.
         gates = cells(modules, level, GATE)
@@ -265,6 +273,7 @@ def main():
     # say
     reset_file = os.path.join(out_dir, "scan_resets.txt")
     cleared_bits = {}
+    tail_cleared = set()
     with open(reset_file, "w") as handle:
         for case, pins in RESET_CASES[level]:
             evaluator = Evaluator(modules[level], dict(pins, scan_mode=1, scan_en=0), modules)
@@ -281,12 +290,23 @@ def main():
                         expected.append("-" if value == 1 else "?")
                         unknown += value is None
                 handle.write(f"{case} {port[len('scan_in['):-1]} {''.join(expected)}\n")
+                if expected and expected[0] in "01":
+                    tail_cleared.add(port)
             cleared_bits[case] = cleared
             total_flops = sum(chains[port][1] for port in ordered)
             print(f"scan-modes: {case} low in capture clears {cleared} of {total_flops} chained flops"
                   f"{f', {unknown} left unknown by the netlist' if unknown else ''}")
             if cleared == 0:
                 fail(f"{case} clears no flop")
+
+    # Name the chains whose last flop no reset clears: their scan_out bit is
+    # compared after a reset only from the cycle in which both instances agree
+    late = [port.replace("scan_in", "scan_out") for port in ordered if port not in tail_cleared]
+    for port in ordered:
+        if port not in tail_cleared:
+            name = ".".join(part.lstrip("\\") for part in flops[port][0][-1][0])
+            print(f"scan-modes: {port.replace('scan_in', 'scan_out')} ends at {name}, which no reset clears; "
+                  f"compared after a reset from the first cycle both instances agree")
 
     # List the SRAM models, netlists and testbench
     files = scan_shift.sram_models(modules) + [os.path.abspath(path) for path in reversed(paths)]
@@ -336,6 +356,14 @@ def main():
     for step, cycles, mismatches in resume_lines:
         if int(mismatches):
             failures.append(f"{step} ({mismatches} mismatches in {cycles} cycles)")
+    late_lines = re.findall(r"^modes: (resume-\d+), (scan_out\[\d+\]) \(last flop \S+, no reset\) "
+                            r"(?:compared from cycle (\d+)|(never agreed))$", text, re.M)
+    for step in STEPS[level]:
+        if step.startswith("resume"):
+            found = sorted(port for found_step, port, *_ in late_lines if found_step == step)
+            if found != sorted(late):
+                failures.append(f"{step} reported late comparisons of {', '.join(found) or 'no bit'}, "
+                                f"expected {', '.join(late) or 'none'}")
     if failures:
         fail(f"{level}: {'; '.join(failures)}")
     if returncode != 0:

@@ -382,7 +382,7 @@ module scan_modes_phasemeter_tb;
       compare_port("link_rx_ready", link_rx_ready[0], link_rx_ready[1]);
       compare_port("link_tx_data", link_tx_data[0], link_tx_data[1]);
       compare_port("link_tx_valid", link_tx_valid[0], link_tx_valid[1]);
-      compare_port("scan_out", scan_out[0], scan_out[1]);
+      compare_scan_out(scan_out[0], scan_out[1], compared);
     end
   end
 
@@ -445,6 +445,7 @@ module scan_modes_phasemeter_tb;
     resume_step = step;
     compared = 0;
     mismatches = 0;
+    start_scan_out_compare();
     @(negedge clk_core);
     comparing = 1'b1;
     repeat (RESET_CYCLES) @(negedge clk_core);
@@ -453,6 +454,7 @@ module scan_modes_phasemeter_tb;
     rst_link_n = 1'b1;
     repeat (RESUME_CYCLES) @(negedge clk_core);
     comparing = 1'b0;
+    mismatches += report_scan_out_compare(step);
     $display("modes: %s: %0d cycles compared, %0d mismatches", step, compared, mismatches);
   endtask
 

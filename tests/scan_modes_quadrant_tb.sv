@@ -318,7 +318,7 @@ module scan_modes_quadrant_tb;
       compare_port("cfg_done", cfg_done[0], cfg_done[1]);
       compare_port("cfg_error", cfg_error[0], cfg_error[1]);
       compare_port("status", status[0], status[1]);
-      compare_port("scan_out", scan_out[0], scan_out[1]);
+      compare_scan_out(scan_out[0], scan_out[1], compared);
     end
   end
 
@@ -349,12 +349,14 @@ module scan_modes_quadrant_tb;
     resume_step = step;
     compared = 0;
     mismatches = 0;
+    start_scan_out_compare();
     @(negedge clk_core);
     comparing = 1'b1;
     repeat (RESET_CYCLES) @(negedge clk_core);
     rst_n = 1'b1;
     repeat (RESUME_CYCLES) @(negedge clk_core);
     comparing = 1'b0;
+    mismatches += report_scan_out_compare(step);
     $display("modes: %s: %0d cycles compared, %0d mismatches", step, compared, mismatches);
   endtask
 

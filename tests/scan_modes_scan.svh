@@ -171,3 +171,58 @@
     $display("modes: %s, %0d state bits with %0d wrong, %0d pattern bits with %0d wrong", step,
              state_bits.sum(), state_wrong.sum(), pattern_bits.sum(), pattern_wrong.sum());
   endtask
+
+  // After a reset, scan_out carries the Q of each chain's last flop. Where
+  // no reset pin clears that flop, both instances hold their own values in
+  // it until it loads, so its scan_out bit is compared from the first cycle
+  // in which the instances agree on it; a bit that never agrees is a
+  // mismatch. Every other scan_out bit is compared from the reset on.
+  logic [CHAINS-1:0] tail_reset = '0;
+  logic [CHAINS-1:0] scan_out_waiting = '0;
+  int                scan_out_from [CHAINS];
+
+  function automatic void find_tail_resets();
+    string key;
+    int    chain;
+    string name;
+    tail_reset = '0;
+    if (reset_bits.first(key))
+      do begin
+        if ($sscanf(key, "%s %d", name, chain) != 2) $fatal(1, "modes: bad reset key %s", key);
+        if (reset_bits[key][0] inside {"0", "1"}) tail_reset[chain] = 1'b1;
+      end while (reset_bits.next(key));
+  endfunction
+
+  function automatic void start_scan_out_compare();
+    find_tail_resets();
+    scan_out_waiting = ~tail_reset;
+    for (int chain = 0; chain < CHAINS; chain++) scan_out_from[chain] = 0;
+  endfunction
+
+  function automatic void compare_scan_out(input logic [CHAINS-1:0] reference, input logic [CHAINS-1:0] test,
+                                           input int cycle);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (scan_out_waiting[chain] && test[chain] === reference[chain]) begin
+        scan_out_waiting[chain] = 1'b0;
+        scan_out_from[chain] = cycle;
+      end
+      if (!scan_out_waiting[chain])
+        compare_port($sformatf("scan_out[%0d]", chain), reference[chain], test[chain]);
+    end
+  endfunction
+
+  // Report the bits compared late and return how many never agreed
+  function automatic int report_scan_out_compare(input string step);
+    int never = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (!tail_reset[chain]) begin
+        if (scan_out_waiting[chain]) begin
+          $display("modes: %s, scan_out[%0d] (last flop %s, no reset) never agreed", step, chain,
+                   tail_flop(chain));
+          never++;
+        end else
+          $display("modes: %s, scan_out[%0d] (last flop %s, no reset) compared from cycle %0d", step, chain,
+                   tail_flop(chain), scan_out_from[chain]);
+      end
+    return never;
+  endfunction
