@@ -1,7 +1,7 @@
 release 2.0 against PM2 (run C4)
 --------------------------------
 
-The power at the workload run, typical corner, is 112.002 mW in PM2 (run C4) and 85.305 mW in release 2.0, a change of -26.698 mW. The sign-off folders are ``phasemeter_metal`` and ``phasemeter_lp``.
+The power at the workload run, typical corner, is 112.002 mW in PM2 (run C4) and 85.201 mW in release 2.0, a change of -26.801 mW. The sign-off folders are ``phasemeter_metal`` and ``phasemeter_lp``.
 
 Power by kind
 ~~~~~~~~~~~~~
@@ -15,36 +15,36 @@ Power by kind
      - Change (mW)
    * - Register clock pins
      - 9.491
-     - 3.624
-     - -5.867
+     - 3.612
+     - -5.879
    * - Register data and internal
      - 1.002
-     - 0.965
-     - -0.037
+     - 0.970
+     - -0.032
    * - Clock network buffers and gates
      - 4.263
-     - 2.949
-     - -1.315
+     - 2.862
+     - -1.401
    * - Combinational
      - 1.555
-     - 1.448
-     - -0.106
+     - 1.436
+     - -0.118
    * - SRAMs
      - 0.492
      - 0.492
      - -0.000
    * - Partitions
      - 95.191
-     - 75.819
-     - -19.372
+     - 75.820
+     - -19.371
    * - Leakage
      - 0.008
      - 0.008
      - +0.000
    * - Total
      - 112.002
-     - 85.305
-     - -26.698
+     - 85.201
+     - -26.801
 
 Registers by class
 ~~~~~~~~~~~~~~~~~~
@@ -64,29 +64,29 @@ Registers by class
      - 4241
      - 1100
      - 0.444
-     - 0.984
-     - +0.540
+     - 0.985
+     - +0.541
    * - Running clock, Q still
      - 1073
      - 218
      - -855
      - 5.691
-     - 1.022
-     - -4.669
+     - 1.024
+     - -4.667
    * - Running clock, Q toggles often
      - 335
      - 283
      - -52
      - 2.096
-     - 1.447
-     - -0.649
+     - 1.438
+     - -0.658
    * - Running clock, in between
      - 462
      - 271
      - -191
      - 2.265
-     - 1.140
-     - -1.125
+     - 1.138
+     - -1.126
    * - No clock
      - 102
      - 94
@@ -115,30 +115,30 @@ Power by unit
    * - ``u_quadrant3``
      - 23.844
      - 18.998
-     - -4.846
+     - -4.845
    * - ``u_quadrant2``
      - 23.825
-     - 18.981
+     - 18.982
      - -4.844
    * - ``u_quadrant1``
      - 23.812
-     - 18.968
-     - -4.844
+     - 18.969
+     - -4.843
    * - ``u_quadrant0``
      - 23.803
      - 18.959
      - -4.844
    * - ``u_datapath``
      - 9.037
-     - 5.470
-     - -3.568
+     - 5.447
+     - -3.591
    * - ``u_control``
      - 3.374
-     - 0.943
-     - -2.432
+     - 0.946
+     - -2.428
    * - output ports
      - 0.024
-     - 0.021
+     - 0.022
      - -0.002
    * - ``u_core_reset``
      - 0.012
@@ -170,82 +170,82 @@ Power by unit, second level
    * - ``u_quadrant3``
      - 23.844
      - 18.998
-     - -4.846
+     - -4.845
    * - ``u_quadrant2``
      - 23.825
-     - 18.981
+     - 18.982
      - -4.844
    * - ``u_quadrant1``
      - 23.812
-     - 18.968
-     - -4.844
+     - 18.969
+     - -4.843
    * - ``u_quadrant0``
      - 23.803
      - 18.959
      - -4.844
    * - ``u_datapath.u_fir``
      - 3.027
-     - 0.942
-     - -2.085
+     - 0.946
+     - -2.082
    * - ``u_datapath.u_wavefront``
      - 2.786
-     - 2.357
-     - -0.429
+     - 2.349
+     - -0.437
    * - ``u_datapath.u_lock_sum``
      - 1.144
-     - 0.662
-     - -0.482
+     - 0.645
+     - -0.499
    * - ``u_datapath.u_sample_input``
      - 0.922
-     - 0.929
-     - +0.007
+     - 0.928
+     - +0.006
    * - ``u_control.u_config_bus``
      - 0.610
-     - 0.102
-     - -0.508
+     - 0.103
+     - -0.507
    * - ``u_control.u_tx_packer``
      - 0.566
-     - 0.101
-     - -0.465
+     - 0.102
+     - -0.464
    * - ``u_control.u_packet_parser``
      - 0.471
-     - 0.153
+     - 0.154
      - -0.317
    * - ``u_control.u_frame_reader``
      - 0.449
      - 0.015
-     - -0.435
+     - -0.434
    * - ``u_datapath own logic``
      - 0.439
      - 0.026
      - -0.413
    * - ``u_control.u_tx_fifo``
      - 0.401
-     - 0.155
-     - -0.246
+     - 0.156
+     - -0.245
    * - ``u_control.u_framer``
      - 0.279
      - 0.027
      - -0.252
    * - ``u_datapath.u_pilot_correction``
      - 0.256
-     - 0.255
-     - -0.001
+     - 0.256
+     - -0.000
    * - ``u_datapath.u_readout_timer``
      - 0.218
      - 0.117
      - -0.101
    * - ``u_control.u_rx_fifo``
      - 0.218
-     - 0.175
+     - 0.174
      - -0.043
    * - ``u_datapath.u_readout_collect``
      - 0.189
-     - 0.122
-     - -0.067
+     - 0.121
+     - -0.068
    * - ``u_control.u_config_regs``
      - 0.173
-     - 0.018
+     - 0.019
      - -0.154
    * - ``u_control.u_frame_buffer``
      - 0.093
@@ -254,18 +254,18 @@ Power by unit, second level
    * - ``u_control.u_link_rx``
      - 0.039
      - 0.028
-     - -0.012
+     - -0.011
    * - ``u_control.u_response_builder``
      - 0.026
      - 0.027
-     - +0.000
+     - +0.001
    * - output ports
      - 0.024
-     - 0.021
+     - 0.022
      - -0.002
    * - ``u_control.u_link_tx``
      - 0.022
-     - 0.021
+     - 0.022
      - -0.000
    * - ``u_control.u_core_stream_reset``
      - 0.012
@@ -274,14 +274,14 @@ Power by unit, second level
    * - ``u_control.u_stream_up_sync``
      - 0.012
      - 0.012
-     - -0.000
+     - +0.000
    * - ``u_core_reset own logic``
      - 0.012
      - 0.012
      - +0.000
    * - ``u_datapath.g_tail[2]``
      - 0.007
-     - 0.008
+     - 0.009
      - +0.002
    * - ``u_datapath.g_tail[8]``
      - 0.006
@@ -289,7 +289,7 @@ Power by unit, second level
      - +0.000
    * - ``u_datapath.g_tail[10]``
      - 0.006
-     - 0.006
+     - 0.007
      - +0.000
    * - ``u_datapath.g_tail[9]``
      - 0.006
@@ -298,15 +298,15 @@ Power by unit, second level
    * - ``u_datapath.g_tail[11]``
      - 0.006
      - 0.006
-     - +0.001
+     - +0.000
    * - ``u_datapath.g_tail[3]``
      - 0.005
-     - 0.005
-     - +0.000
+     - 0.004
+     - -0.000
    * - ``u_datapath.g_tail[4]``
      - 0.004
      - 0.004
-     - +0.000
+     - -0.000
    * - ``u_datapath.g_tail[7]``
      - 0.004
      - 0.004
@@ -318,19 +318,19 @@ Power by unit, second level
    * - ``u_datapath.g_tail[5]``
      - 0.004
      - 0.004
-     - +0.000
+     - -0.000
    * - ``u_link_reset own logic``
      - 0.004
      - 0.004
      - +0.000
    * - ``u_control.u_link_stream_reset``
      - 0.004
-     - 0.003
+     - 0.004
      - -0.000
    * - ``u_datapath.g_tail[6]``
      - 0.003
-     - 0.004
-     - +0.000
+     - 0.003
+     - -0.000
    * - ``u_datapath.g_tail[1]``
      - 0.002
      - 0.003
@@ -383,7 +383,7 @@ SRAMs
      - 0.0166
      - 0.157
      - 0.157
-     - -0.000
+     - +0.000
    * - ``u_control.u_frame_buffer.u_macro``
      - 0.0069
      - 0.0069
@@ -409,12 +409,12 @@ Clock network
      - Change
    * - ``clk_core`` buffers
      - 823
-     - 901
-     - +78
+     - 1011
+     - +188
    * - ``clk_core`` buffers (mW)
      - 4.085
-     - 2.721
-     - -1.363
+     - 2.648
+     - -1.436
    * - ``clk_core`` gates
      - 26
      - 55
@@ -429,16 +429,16 @@ Clock network
      - +1422
    * - ``clk_core`` register clock pins (mW)
      - 9.315
-     - 3.503
-     - -5.812
+     - 3.491
+     - -5.824
    * - ``clk_link`` buffers
      - 21
-     - 27
-     - +6
+     - 24
+     - +3
    * - ``clk_link`` buffers (mW)
      - 0.124
-     - 0.079
-     - -0.045
+     - 0.066
+     - -0.058
    * - ``clk_link`` gates
      - 0
      - 2
@@ -479,7 +479,7 @@ The banks among the 25 of most power at either side, largest saving first.
      - gated, 1.39% of edges
      - 0.669
      - 0.013
-     - -0.655
+     - -0.656
    * - ``u_control.u_tx_packer.shift``
      - 64
      - 64
@@ -518,16 +518,16 @@ The banks among the 25 of most power at either side, largest saving first.
      - ungated
      - gated, 23.12% of edges
      - 0.453
-     - 0.142
-     - -0.311
+     - 0.141
+     - -0.312
    * - ``u_control.u_tx_fifo.storage``
      - 64
      - 64
      - ungated
      - gated, 11.77% of edges
      - 0.286
-     - 0.039
-     - -0.247
+     - 0.040
+     - -0.246
    * - ``u_datapath.u_fir.request_data``
      - 32
      - 32
@@ -582,8 +582,8 @@ The banks among the 25 of most power at either side, largest saving first.
      - ungated
      - gated, 76.96% of edges
      - 0.808
-     - 0.674
-     - -0.133
+     - 0.665
+     - -0.143
    * - ``u_control.u_packet_parser.command_wdata``
      - 32
      - 32
@@ -607,15 +607,15 @@ The banks among the 25 of most power at either side, largest saving first.
      - gated, 23.12% of edges
      - 0.118
      - 0.035
-     - -0.084
+     - -0.083
    * - ``u_datapath.u_wavefront.accumulator_h``
      - 64
      - 64
      - ungated
      - gated, 76.96% of edges
      - 0.369
-     - 0.302
-     - -0.067
+     - 0.301
+     - -0.068
    * - ``u_datapath.u_wavefront.accumulator_v``
      - 64
      - 64
@@ -631,23 +631,23 @@ The banks among the 25 of most power at either side, largest saving first.
      - gated, 50.28% of edges
      - 0.094
      - 0.051
-     - -0.043
-   * - ``u_datapath.u_wavefront.difference_v``
-     - 33
-     - 33
-     - ungated
-     - gated, 76.96% of edges
-     - 0.187
-     - 0.150
-     - -0.037
+     - -0.044
    * - ``u_datapath.u_wavefront.difference_h``
      - 33
      - 33
      - ungated
      - gated, 76.96% of edges
      - 0.191
-     - 0.155
-     - -0.036
+     - 0.154
+     - -0.037
+   * - ``u_datapath.u_wavefront.difference_v``
+     - 33
+     - 33
+     - ungated
+     - gated, 76.96% of edges
+     - 0.187
+     - 0.152
+     - -0.035
    * - ``u_datapath.u_lock_sum.summed_collect``
      - 4
      - 4
@@ -656,14 +656,14 @@ The banks among the 25 of most power at either side, largest saving first.
      - 0.045
      - 0.036
      - -0.009
-   * - ``u_datapath.u_fir.g_unit[0].u_mac.accumulator``
-     - 95
-     - 95
-     - gated, 5.22% of edges
-     - gated, 5.22% of edges
+   * - ``u_datapath.u_sample_input.u_distribution1.ratio``
+     - 5
+     - 5
+     - ungated
+     - ungated
      - 0.030
-     - 0.030
-     - -0.000
+     - 0.029
+     - -0.001
    * - ``u_datapath.u_sample_input.u_distribution1.sample``
      - 14
      - 14
@@ -672,6 +672,22 @@ The banks among the 25 of most power at either side, largest saving first.
      - 0.084
      - 0.084
      - -0.000
+   * - ``u_datapath.u_fir.g_unit[0].u_mac.accumulator``
+     - 95
+     - 95
+     - gated, 5.22% of edges
+     - gated, 5.22% of edges
+     - 0.030
+     - 0.030
+     - -0.000
+   * - ``u_datapath.u_fir.g_unit[1].u_mac.accumulator``
+     - 95
+     - 95
+     - gated, 5.22% of edges
+     - gated, 5.22% of edges
+     - 0.029
+     - 0.029
+     - +0.000
    * - ``u_datapath.u_sample_input.u_distribution0.sample``
      - 14
      - 14
@@ -680,21 +696,13 @@ The banks among the 25 of most power at either side, largest saving first.
      - 0.081
      - 0.081
      - +0.000
-   * - ``u_datapath.u_fir.g_unit[0].u_mac.operand``
-     - 64
-     - 64
-     - gated, 5.27% of edges
-     - gated, 5.27% of edges
-     - 0.029
-     - 0.029
-     - +0.000
    * - ``u_datapath.u_sample_input.u_distribution0.ratio``
      - 5
      - 5
      - ungated
      - ungated
      - 0.029
-     - 0.029
+     - 0.030
      - +0.001
    * - ``u_datapath.u_readout_timer.cycle_count``
      - 18
@@ -704,14 +712,6 @@ The banks among the 25 of most power at either side, largest saving first.
      - 0.106
      - 0.107
      - +0.001
-   * - ``u_datapath.u_lock_sum.lock_error``
-     - 16
-     - 16
-     - ungated
-     - ungated
-     - 0.111
-     - 0.112
-     - +0.002
    * - ``u_datapath.u_sample_input.capture_sample``
      - 56
      - 56
@@ -719,14 +719,22 @@ The banks among the 25 of most power at either side, largest saving first.
      - ungated
      - 0.322
      - 0.324
+     - +0.001
+   * - ``u_datapath.u_lock_sum.lock_error``
+     - 16
+     - 16
+     - ungated
+     - ungated
+     - 0.111
+     - 0.113
      - +0.002
-   * - ``u_datapath.u_readout_collect.g_quadrant[3].word``
-     - 224
-     - 224
-     - gated, 1.25% of edges
-     - gated, 1.25% of edges
-     - 0.028
-     - 0.030
+   * - ``u_datapath.u_sample_input.u_distribution2.sample``
+     - 14
+     - 14
+     - ungated
+     - ungated
+     - 0.082
+     - 0.085
      - +0.003
    * - ``u_datapath.u_sample_input.u_distribution3.sample``
      - 14
@@ -735,12 +743,4 @@ The banks among the 25 of most power at either side, largest saving first.
      - ungated
      - 0.082
      - 0.085
-     - +0.003
-   * - ``u_datapath.u_sample_input.u_distribution2.sample``
-     - 14
-     - 14
-     - ungated
-     - ungated
-     - 0.082
-     - 0.086
      - +0.004

@@ -1,7 +1,7 @@
 Top phasemeter, release 2.0
 ---------------------------
 
-These tables give the power of ``phasemeter`` in the workload run of sign-off run release 2.0, which lasts 144.1 us, in functional mode at the typical corner. They are read from the sign-off folder ``phasemeter_lp``, with ``clk_core`` at 136.05 MHz and ``clk_link`` at 40.00 MHz, and add up to 85.305 mW, where report.json gives 85.305 mW (-0.000%).
+These tables give the power of ``phasemeter`` in the workload run of sign-off run release 2.0, which lasts 144.1 us, in functional mode at the typical corner. They are read from the sign-off folder ``phasemeter_lp``, with ``clk_core`` at 136.05 MHz and ``clk_link`` at 40.00 MHz, and add up to 85.201 mW, where report.json gives 85.201 mW (-0.000%).
 
 Power by kind
 ~~~~~~~~~~~~~
@@ -15,22 +15,22 @@ Power by kind
      - Estimate
      - How it is found
    * - Register clock pins
-     - 3.624
+     - 3.612
      - 4.2%
      - yes
-     - Liberty internal power of each register's clock pin, weighted by its conditions at the pins' duties, at 0.060 ns slew, times the pin's toggle rate
+     - Liberty internal power of each register's clock pin, weighted by its conditions at the pins' duties, at 0.068 ns slew, times the pin's toggle rate
    * - Register data and internal
-     - 0.965
+     - 0.970
      - 1.1%
      - yes
      - the registers' internal and switching power less the clock-pin estimate
    * - Clock network buffers and gates
-     - 2.949
-     - 3.5%
+     - 2.862
+     - 3.4%
      - no
      - the sign-off's figures of the cells whose output carries a clock
    * - Combinational
-     - 1.448
+     - 1.436
      - 1.7%
      - no
      - the sign-off's figures of every other cell
@@ -40,8 +40,8 @@ Power by kind
      - no
      - the sign-off's figures of the macros
    * - Partitions
-     - 75.819
-     - 88.9%
+     - 75.820
+     - 89.0%
      - no
      - each instance at the power_mw of its own sign-off run
    * - Leakage
@@ -50,12 +50,12 @@ Power by kind
      - no
      - the sign-off's leakage of every cell
    * - Total
-     - 85.305
+     - 85.201
      - 100.0%
      - 
      - 
 
-The split of the registers' power between the clock pin and the rest is an estimate. The clock pin's energy is read from the Liberty at 0.060 ns of input slew (fitted to the 591 registers whose clock pin alone toggles), because the sign-off keeps no slew for each pin. On the 591 registers whose clock pin is the only pin that toggles, the estimate is 0.986 to 1.012 times the sign-off's internal power (median 1.001). Every other row is the sum of the sign-off's own figures for each instance.
+The split of the registers' power between the clock pin and the rest is an estimate. The clock pin's energy is read from the Liberty at 0.068 ns of input slew (fitted to the 583 registers whose clock pin alone toggles), because the sign-off keeps no slew for each pin. On the 583 registers whose clock pin is the only pin that toggles, the estimate is 0.984 to 1.010 times the sign-off's internal power (median 1.001). Every other row is the sum of the sign-off's own figures for each instance.
 
 .. list-table::
    :header-rows: 1
@@ -64,17 +64,17 @@ The split of the registers' power between the clock pin and the rest is an estim
      - This breakdown (mW)
      - report.json (mW)
    * - Clock
-     - 2.949
-     - 2.949
+     - 2.863
+     - 2.863
    * - Sequential
-     - 4.592
-     - 4.592
+     - 4.586
+     - 4.586
    * - Combinational
-     - 1.452
-     - 1.452
+     - 1.440
+     - 1.440
    * - Macro
-     - 76.312
-     - 76.312
+     - 76.313
+     - 76.313
 
 Registers by class
 ~~~~~~~~~~~~~~~~~~
@@ -91,19 +91,19 @@ Each register is put in one class by its clock pin's and Q's toggle rates in the
    * - Behind a mostly closed gate
      - clock reaches fewer than 50% of its root clock's edges, so it sits behind a gate that is mostly closed
      - 4241
-     - 0.984
+     - 0.985
    * - Running clock, Q still
      - clock runs, and Q toggles on fewer than 1% of its clock edges
      - 218
-     - 1.022
+     - 1.024
    * - Running clock, Q toggles often
      - clock runs, and Q toggles on 10% or more of its clock edges
      - 283
-     - 1.447
+     - 1.438
    * - Running clock, in between
      - clock runs, and Q toggles on 1% to 10% of its clock edges
      - 271
-     - 1.140
+     - 1.138
    * - No clock
      - clock pin tied off (spare cells)
      - 94
@@ -111,7 +111,7 @@ Each register is put in one class by its clock pin's and Q's toggle rates in the
    * - All
      - 
      - 5107
-     - 4.592
+     - 4.586
 
 Power by unit
 ~~~~~~~~~~~~~
@@ -149,10 +149,10 @@ A unit is a top-level instance of ``phasemeter``, and its own registers and name
      - 0
      - 0
      - 0.000
-     - 0.026
+     - 0.027
      - 0.000
      - 18.955
-     - 18.981
+     - 18.982
      - 22.3%
    * - ``u_quadrant1``
      - 0
@@ -163,8 +163,8 @@ A unit is a top-level instance of ``phasemeter``, and its own registers and name
      - 0.014
      - 0.000
      - 18.955
-     - 18.968
-     - 22.2%
+     - 18.969
+     - 22.3%
    * - ``u_quadrant0``
      - 0
      - 0
@@ -175,28 +175,28 @@ A unit is a top-level instance of ``phasemeter``, and its own registers and name
      - 0.000
      - 18.955
      - 18.959
-     - 22.2%
+     - 22.3%
    * - ``u_datapath``
      - 3979
      - 3395
      - 183
      - 246
-     - 3.824
-     - 1.244
+     - 3.814
+     - 1.231
      - 0.402
      - 0.000
-     - 5.470
+     - 5.447
      - 6.4%
    * - ``u_control``
      - 1030
      - 846
      - 31
      - 37
-     - 0.752
+     - 0.756
      - 0.099
      - 0.091
      - 0.000
-     - 0.943
+     - 0.946
      - 1.1%
    * - output ports
      - 0
@@ -204,10 +204,10 @@ A unit is a top-level instance of ``phasemeter``, and its own registers and name
      - 0
      - 0
      - 0.000
-     - 0.021
+     - 0.022
      - 0.000
      - 0.000
-     - 0.021
+     - 0.022
      - 0.0%
    * - ``u_core_reset``
      - 2
@@ -251,8 +251,8 @@ A unit is a top-level instance of ``phasemeter``, and its own registers and name
      - 
      - 
      - 
-     - 2.949
-     - 3.5%
+     - 2.863
+     - 3.4%
 
 Power by unit, second level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,10 +288,10 @@ Power by unit, second level
      - 0
      - 0
      - 0.000
-     - 0.026
+     - 0.027
      - 0.000
      - 18.955
-     - 18.981
+     - 18.982
      - 22.3%
    * - ``u_quadrant1``
      - 0
@@ -302,8 +302,8 @@ Power by unit, second level
      - 0.014
      - 0.000
      - 18.955
-     - 18.968
-     - 22.2%
+     - 18.969
+     - 22.3%
    * - ``u_quadrant0``
      - 0
      - 0
@@ -314,17 +314,17 @@ Power by unit, second level
      - 0.000
      - 18.955
      - 18.959
-     - 22.2%
+     - 22.3%
    * - ``u_datapath.u_wavefront``
      - 459
      - 128
      - 97
      - 215
-     - 1.656
-     - 0.701
+     - 1.647
+     - 0.702
      - 0.000
      - 0.000
-     - 2.357
+     - 2.349
      - 2.8%
    * - ``u_datapath.u_fir``
      - 916
@@ -332,10 +332,10 @@ Power by unit, second level
      - 24
      - 0
      - 0.420
-     - 0.121
+     - 0.125
      - 0.402
      - 0.000
-     - 0.942
+     - 0.946
      - 1.1%
    * - ``u_datapath.u_sample_input``
      - 148
@@ -343,10 +343,10 @@ Power by unit, second level
      - 30
      - 6
      - 0.878
-     - 0.051
+     - 0.050
      - 0.000
      - 0.000
-     - 0.929
+     - 0.928
      - 1.1%
    * - ``u_datapath.u_lock_sum``
      - 120
@@ -354,10 +354,10 @@ Power by unit, second level
      - 0
      - 22
      - 0.381
-     - 0.281
+     - 0.264
      - 0.000
      - 0.000
-     - 0.662
+     - 0.645
      - 0.8%
    * - ``u_datapath.u_pilot_correction``
      - 536
@@ -368,29 +368,29 @@ Power by unit, second level
      - 0.060
      - 0.000
      - 0.000
-     - 0.255
+     - 0.256
      - 0.3%
    * - ``u_control.u_rx_fifo``
      - 96
      - 0
      - 0
      - 10
-     - 0.160
+     - 0.159
      - 0.015
      - 0.000
      - 0.000
-     - 0.175
+     - 0.174
      - 0.2%
    * - ``u_control.u_tx_fifo``
      - 96
      - 64
      - 0
      - 9
-     - 0.142
+     - 0.143
      - 0.013
      - 0.000
      - 0.000
-     - 0.155
+     - 0.156
      - 0.2%
    * - ``u_control.u_packet_parser``
      - 83
@@ -401,25 +401,25 @@ Power by unit, second level
      - 0.024
      - 0.000
      - 0.000
-     - 0.153
+     - 0.154
      - 0.2%
    * - ``u_datapath.u_readout_collect``
      - 908
      - 908
      - 0
      - 0
-     - 0.116
+     - 0.115
      - 0.006
      - 0.000
      - 0.000
-     - 0.122
+     - 0.121
      - 0.1%
    * - ``u_datapath.u_readout_timer``
      - 38
      - 19
      - 13
      - 3
-     - 0.113
+     - 0.114
      - 0.004
      - 0.000
      - 0.000
@@ -430,11 +430,11 @@ Power by unit, second level
      - 144
      - 0
      - 0
-     - 0.085
+     - 0.086
      - 0.017
      - 0.000
      - 0.000
-     - 0.102
+     - 0.103
      - 0.1%
    * - ``u_control.u_tx_packer``
      - 94
@@ -442,10 +442,10 @@ Power by unit, second level
      - 1
      - 0
      - 0.086
-     - 0.015
+     - 0.016
      - 0.000
      - 0.000
-     - 0.101
+     - 0.102
      - 0.1%
    * - ``u_control.u_frame_buffer``
      - 0
@@ -464,7 +464,7 @@ Power by unit, second level
      - 11
      - 8
      - 0.024
-     - 0.003
+     - 0.004
      - 0.000
      - 0.000
      - 0.028
@@ -497,21 +497,10 @@ Power by unit, second level
      - 4
      - 0
      - 0.025
-     - 0.000
+     - 0.001
      - 0.000
      - 0.000
      - 0.026
-     - 0.0%
-   * - ``u_control.u_link_tx``
-     - 9
-     - 0
-     - 0
-     - 9
-     - 0.017
-     - 0.004
-     - 0.000
-     - 0.000
-     - 0.021
      - 0.0%
    * - output ports
      - 0
@@ -519,10 +508,21 @@ Power by unit, second level
      - 0
      - 0
      - 0.000
-     - 0.021
+     - 0.022
      - 0.000
      - 0.000
-     - 0.021
+     - 0.022
+     - 0.0%
+   * - ``u_control.u_link_tx``
+     - 9
+     - 0
+     - 0
+     - 9
+     - 0.017
+     - 0.005
+     - 0.000
+     - 0.000
+     - 0.022
      - 0.0%
    * - ``u_control.u_config_regs``
      - 157
@@ -533,7 +533,7 @@ Power by unit, second level
      - 0.002
      - 0.000
      - 0.000
-     - 0.018
+     - 0.019
      - 0.0%
    * - ``u_control.u_frame_reader``
      - 88
@@ -546,7 +546,7 @@ Power by unit, second level
      - 0.000
      - 0.015
      - 0.0%
-   * - ``u_core_reset`` own logic
+   * - ``u_control.u_stream_up_sync``
      - 2
      - 0
      - 2
@@ -557,7 +557,7 @@ Power by unit, second level
      - 0.000
      - 0.012
      - 0.0%
-   * - ``u_control.u_stream_up_sync``
+   * - ``u_core_reset`` own logic
      - 2
      - 0
      - 2
@@ -588,7 +588,7 @@ Power by unit, second level
      - 0.004
      - 0.000
      - 0.000
-     - 0.008
+     - 0.009
      - 0.0%
    * - ``u_datapath.g_tail[10]``
      - 64
@@ -596,6 +596,17 @@ Power by unit, second level
      - 0
      - 0
      - 0.003
+     - 0.003
+     - 0.000
+     - 0.000
+     - 0.007
+     - 0.0%
+   * - ``u_datapath.g_tail[9]``
+     - 64
+     - 64
+     - 0
+     - 0
+     - 0.004
      - 0.003
      - 0.000
      - 0.000
@@ -623,17 +634,6 @@ Power by unit, second level
      - 0.000
      - 0.006
      - 0.0%
-   * - ``u_datapath.g_tail[9]``
-     - 64
-     - 64
-     - 0
-     - 0
-     - 0.004
-     - 0.003
-     - 0.000
-     - 0.000
-     - 0.006
-     - 0.0%
    * - ``u_datapath.g_tail[3]``
      - 64
      - 64
@@ -643,7 +643,7 @@ Power by unit, second level
      - 0.001
      - 0.000
      - 0.000
-     - 0.005
+     - 0.004
      - 0.0%
    * - ``u_datapath.g_tail[4]``
      - 64
@@ -689,6 +689,17 @@ Power by unit, second level
      - 0.000
      - 0.004
      - 0.0%
+   * - ``u_control.u_link_stream_reset``
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0.004
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.004
+     - 0.0%
    * - ``u_datapath.g_tail[6]``
      - 64
      - 64
@@ -698,17 +709,6 @@ Power by unit, second level
      - 0.001
      - 0.000
      - 0.000
-     - 0.004
-     - 0.0%
-   * - ``u_control.u_link_stream_reset``
-     - 2
-     - 0
-     - 2
-     - 0
-     - 0.003
-     - 0.000
-     - 0.000
-     - 0.000
      - 0.003
      - 0.0%
    * - ``u_datapath.g_tail[1]``
@@ -716,7 +716,7 @@ Power by unit, second level
      - 64
      - 0
      - 0
-     - 0.003
+     - 0.002
      - 0.001
      - 0.000
      - 0.000
@@ -753,8 +753,8 @@ Power by unit, second level
      - 
      - 
      - 
-     - 2.949
-     - 3.5%
+     - 2.863
+     - 3.4%
 
 Register banks, the 25 of most power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -781,9 +781,9 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0
      - 0
      - 120
-     - 0.472
-     - 0.203
-     - 0.674
+     - 0.470
+     - 0.195
+     - 0.665
    * - ``u_datapath.u_sample_input.capture_sample``
      - 56
      - ungated
@@ -791,8 +791,8 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0
      - 0
      - 0
-     - 0.283
-     - 0.041
+     - 0.282
+     - 0.042
      - 0.324
    * - ``u_datapath.u_wavefront.accumulator_h``
      - 64
@@ -803,7 +803,7 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 26
      - 0.259
      - 0.043
-     - 0.302
+     - 0.301
    * - ``u_datapath.u_wavefront.accumulator_v``
      - 64
      - gated, 76.96% of edges
@@ -822,8 +822,8 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 12
      - 20
      - 0.128
-     - 0.027
-     - 0.155
+     - 0.026
+     - 0.154
    * - ``u_datapath.u_wavefront.difference_v``
      - 33
      - gated, 76.96% of edges
@@ -832,8 +832,8 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 11
      - 20
      - 0.124
-     - 0.026
-     - 0.150
+     - 0.028
+     - 0.152
    * - ``u_datapath.u_lock_sum.error_collect``
      - 64
      - gated, 23.12% of edges
@@ -841,9 +841,9 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 64
      - 0
      - 0
-     - 0.075
-     - 0.067
-     - 0.142
+     - 0.074
+     - 0.066
+     - 0.141
    * - ``u_datapath.u_lock_sum.lock_error``
      - 16
      - ungated
@@ -852,8 +852,8 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0
      - 16
      - 0.086
-     - 0.026
-     - 0.112
+     - 0.027
+     - 0.113
    * - ``u_datapath.u_readout_timer.cycle_count``
      - 18
      - ungated
@@ -862,18 +862,8 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 12
      - 3
      - 0.096
-     - 0.011
+     - 0.012
      - 0.107
-   * - ``u_datapath.u_sample_input.u_distribution2.sample``
-     - 14
-     - ungated
-     - 0.072 (at most 0.081)
-     - 0
-     - 0
-     - 0
-     - 0.071
-     - 0.015
-     - 0.086
    * - ``u_datapath.u_sample_input.u_distribution3.sample``
      - 14
      - ungated
@@ -884,6 +874,16 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0.071
      - 0.015
      - 0.085
+   * - ``u_datapath.u_sample_input.u_distribution2.sample``
+     - 14
+     - ungated
+     - 0.072 (at most 0.081)
+     - 0
+     - 0
+     - 0
+     - 0.071
+     - 0.014
+     - 0.085
    * - ``u_datapath.u_sample_input.u_distribution1.sample``
      - 14
      - ungated
@@ -892,7 +892,7 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0
      - 0
      - 0.071
-     - 0.013
+     - 0.014
      - 0.084
    * - ``u_datapath.u_sample_input.u_distribution0.sample``
      - 14
@@ -902,7 +902,7 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0
      - 0
      - 0.071
-     - 0.010
+     - 0.011
      - 0.081
    * - ``u_control.u_rx_fifo.storage``
      - 64
@@ -912,7 +912,7 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0
      - 0
      - 0.043
-     - 0.008
+     - 0.007
      - 0.051
    * - ``u_control.u_tx_packer.shift``
      - 64
@@ -932,8 +932,8 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0
      - 0
      - 0.033
-     - 0.006
-     - 0.039
+     - 0.007
+     - 0.040
    * - ``u_datapath.u_lock_sum.pair_west``
      - 17
      - gated, 23.12% of edges
@@ -984,16 +984,6 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 0.029
      - 0.003
      - 0.032
-   * - ``u_datapath.u_readout_collect.g_quadrant[3].word``
-     - 224
-     - gated, 1.25% of edges
-     - 0.402 (at most 0.506)
-     - 224
-     - 0
-     - 0
-     - 0.014
-     - 0.016
-     - 0.030
    * - ``u_datapath.u_fir.g_unit[0].u_mac.accumulator``
      - 95
      - gated, 5.22% of edges
@@ -1012,17 +1002,27 @@ A bank is the set of registers whose names differ only in their bit index. The c
      - 5
      - 0
      - 0.029
-     - 0.000
+     - 0.001
+     - 0.030
+   * - ``u_datapath.u_sample_input.u_distribution1.ratio``
+     - 5
+     - ungated
+     - 0.000 (at most 0.000)
+     - 0
+     - 5
+     - 0
      - 0.029
-   * - ``u_datapath.u_fir.g_unit[0].u_mac.operand``
-     - 64
-     - gated, 5.27% of edges
-     - 0.249 (at most 0.419)
-     - 64
+     - 0.001
+     - 0.029
+   * - ``u_datapath.u_fir.g_unit[1].u_mac.accumulator``
+     - 95
+     - gated, 5.22% of edges
+     - 0.000 (at most 0.000)
+     - 95
      - 0
      - 0
-     - 0.019
-     - 0.010
+     - 0.029
+     - 0.001
      - 0.029
 
 SRAMs
@@ -1060,7 +1060,7 @@ Accesses per cycle are the duty of each macro's enable pin at its active level, 
      - 0.9964
      - 0.0036
      - 0.157
-     - 69.41
+     - 69.42
      - 49.63
      - 63.44
    * - ``u_control.u_frame_buffer.u_macro``
@@ -1107,24 +1107,24 @@ Buffers and gates are the cells whose output carries a clock. A register is behi
      - Register clock pins (mW)
    * - ``clk_core``
      - 136.05
-     - 901
-     - 2.721
-     - 803 (0.891 mW)
-     - 78 (1.286 mW, 385 clock pins)
-     - 3.34
+     - 1011
+     - 2.648
+     - 880 (0.703 mW)
+     - 88 (1.216 mW, 385 clock pins)
+     - 3.16
      - 55
      - 0.146
      - 4885
      - 4563 (93.4%)
      - 4241
-     - 3.503
+     - 3.491
    * - ``clk_link``
      - 40.00
-     - 27
-     - 0.079
-     - 17 (0.053 mW)
-     - 8 (0.022 mW, 49 clock pins)
-     - 0.44
+     - 24
+     - 0.066
+     - 15 (0.041 mW)
+     - 7 (0.021 mW, 49 clock pins)
+     - 0.42
      - 2
      - 0.003
      - 128
@@ -1145,165 +1145,165 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - Gate (mW)
      - Buffers (mW)
      - Register clock pins (mW)
-   * - ``u_datapath.u_wavefront.u_collect_gate.u_cell``
-     - 76.96%
-     - 128
-     - 128
-     - 25
-     - 0.0076
-     - 0.3593
-     - 0.4719
    * - ``u_datapath.u_wavefront.u_accumulator_gate.u_cell``
      - 76.96%
      - 128
      - 128
      - 21
-     - 0.0076
-     - 0.1708
-     - 0.4898
+     - 0.0072
+     - 0.1658
+     - 0.4882
+   * - ``u_datapath.u_wavefront.u_collect_gate.u_cell``
+     - 76.96%
+     - 128
+     - 128
+     - 21
+     - 0.0088
+     - 0.1762
+     - 0.4703
    * - ``u_datapath.u_wavefront.u_difference_gate.u_cell``
      - 76.96%
      - 66
      - 66
-     - 14
-     - 0.0083
-     - 0.0827
-     - 0.2521
+     - 13
+     - 0.0078
+     - 0.0832
+     - 0.2512
    * - ``u_datapath.u_lock_sum.u_collect_gate.u_cell``
      - 23.12%
      - 64
      - 64
-     - 11
-     - 0.0054
-     - 0.0433
-     - 0.0746
+     - 12
+     - 0.0053
+     - 0.0519
+     - 0.0744
    * - ``u_control.u_config_bus.u_sequence_gate.u_cell``
      - 16.05%
      - 63
      - 63
      - 11
      - 0.0027
-     - 0.0334
-     - 0.0568
+     - 0.0275
+     - 0.0566
    * - ``u_control.u_rx_fifo.u_storage_gate.u_cell``
      - 50.28%
      - 64
      - 64
-     - 14
+     - 12
      - 0.0014
-     - 0.0465
-     - 0.0434
+     - 0.0345
+     - 0.0432
    * - ``u_datapath.u_lock_sum.u_pair_gate.u_cell``
      - 23.12%
      - 34
      - 34
      - 7
-     - 0.0056
-     - 0.0315
-     - 0.0397
+     - 0.0054
+     - 0.0299
+     - 0.0395
    * - ``u_control.u_packet_parser.u_field_gate.u_cell``
      - 14.63%
      - 69
      - 69
-     - 13
-     - 0.0035
-     - 0.0140
-     - 0.0456
+     - 14
+     - 0.0036
+     - 0.0157
+     - 0.0454
+   * - ``u_control.u_tx_fifo.u_storage_gate.u_cell``
+     - 11.77%
+     - 64
+     - 64
+     - 12
+     - 0.0031
+     - 0.0234
+     - 0.0332
    * - ``u_control.u_tx_packer.u_packet_gate.u_cell``
      - 9.20%
      - 90
      - 90
      - 17
-     - 0.0030
-     - 0.0133
-     - 0.0429
-   * - ``u_datapath.u_fir.g_unit[0].u_mac.u_operand_gate.u_cell``
-     - 5.27%
-     - 113
-     - 113
-     - 21
-     - 0.0023
-     - 0.0163
-     - 0.0343
+     - 0.0029
+     - 0.0134
+     - 0.0427
    * - ``u_datapath.u_fir.g_unit[1].u_mac.u_operand_gate.u_cell``
      - 5.27%
      - 113
      - 113
      - 21
      - 0.0023
-     - 0.0119
-     - 0.0343
+     - 0.0118
+     - 0.0342
    * - ``u_datapath.u_pilot_correction.u_datapath_gate.u_cell``
      - 3.21%
      - 192
      - 192
-     - 31
+     - 29
      - 0.0022
-     - 0.0115
+     - 0.0116
+     - 0.0341
+   * - ``u_datapath.u_fir.g_unit[0].u_mac.u_operand_gate.u_cell``
+     - 5.27%
+     - 113
+     - 113
+     - 21
+     - 0.0023
+     - 0.0110
      - 0.0342
-   * - ``u_control.u_tx_fifo.u_storage_gate.u_cell``
-     - 11.77%
-     - 64
-     - 64
-     - 13
-     - 0.0030
-     - 0.0105
-     - 0.0333
-   * - ``u_datapath.u_fir.g_unit[1].u_mac.u_accumulator_gate.u_cell``
-     - 5.22%
-     - 95
-     - 95
-     - 19
-     - 0.0022
-     - 0.0097
-     - 0.0288
    * - ``u_datapath.u_fir.g_unit[0].u_mac.u_accumulator_gate.u_cell``
      - 5.22%
      - 95
      - 95
-     - 15
+     - 21
      - 0.0022
-     - 0.0089
-     - 0.0288
+     - 0.0087
+     - 0.0287
+   * - ``u_datapath.u_fir.g_unit[1].u_mac.u_accumulator_gate.u_cell``
+     - 5.22%
+     - 95
+     - 95
+     - 18
+     - 0.0023
+     - 0.0085
+     - 0.0287
    * - ``u_datapath.u_fir.u_result_gate.u_cell``
      - 5.65%
      - 67
      - 67
-     - 15
+     - 16
      - 0.0023
-     - 0.0111
-     - 0.0220
+     - 0.0066
+     - 0.0219
+   * - ``u_datapath.u_readout_collect.g_quadrant[2].u_burst_gate.u_cell``
+     - 1.25%
+     - 224
+     - 224
+     - 51
+     - 0.0021
+     - 0.0072
+     - 0.0141
    * - ``u_datapath.u_readout_collect.g_quadrant[0].u_burst_gate.u_cell``
      - 1.25%
      - 224
      - 224
-     - 34
+     - 48
      - 0.0021
-     - 0.0079
+     - 0.0071
+     - 0.0140
+   * - ``u_datapath.u_readout_collect.g_quadrant[1].u_burst_gate.u_cell``
+     - 1.25%
+     - 224
+     - 224
+     - 40
+     - 0.0021
+     - 0.0071
      - 0.0140
    * - ``u_datapath.u_readout_collect.g_quadrant[3].u_burst_gate.u_cell``
      - 1.25%
      - 224
      - 224
-     - 34
+     - 49
      - 0.0021
-     - 0.0079
-     - 0.0141
-   * - ``u_datapath.u_readout_collect.g_quadrant[2].u_burst_gate.u_cell``
-     - 1.25%
-     - 224
-     - 224
-     - 34
-     - 0.0021
-     - 0.0077
-     - 0.0141
-   * - ``u_datapath.u_readout_collect.g_quadrant[1].u_burst_gate.u_cell``
-     - 1.25%
-     - 224
-     - 224
-     - 34
-     - 0.0021
-     - 0.0076
+     - 0.0070
      - 0.0140
    * - ``u_control.u_link_rx.u_entry_gate.u_cell``
      - 50.57%
@@ -1317,25 +1317,25 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 1.39%
      - 128
      - 128
-     - 21
+     - 31
      - 0.0022
-     - 0.0037
+     - 0.0041
      - 0.0093
    * - ``u_datapath.g_raw_gate.u_raw_gate.u_cell``
      - 0.27%
      - 512
      - 512
-     - 78
+     - 77
      - 0.0020
-     - 0.0028
+     - 0.0025
      - 0.0071
    * - ``u_control.u_packet_parser.u_byte_gate.u_cell``
      - 14.78%
      - 8
      - 8
      - 1
-     - 0.0036
-     - 0.0024
+     - 0.0034
+     - 0.0013
      - 0.0053
    * - ``u_datapath.u_fir.u_pass_gate.u_cell``
      - 5.74%
@@ -1343,39 +1343,39 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 17
      - 5
      - 0.0022
-     - 0.0021
-     - 0.0054
+     - 0.0017
+     - 0.0053
    * - ``u_control.u_response_builder.u_body_gate.u_cell``
      - 1.46%
      - 56
      - 56
-     - 8
+     - 12
      - 0.0022
-     - 0.0016
-     - 0.0045
+     - 0.0019
+     - 0.0044
    * - ``u_control.u_config_bus.u_bus_gate.u_cell``
      - 1.46%
      - 49
      - 49
      - 8
      - 0.0022
-     - 0.0020
+     - 0.0017
      - 0.0034
    * - ``u_datapath.u_correlation_gate.u_cell``
      - 0.27%
      - 256
      - 256
-     - 47
-     - 0.0021
-     - 0.0015
+     - 43
+     - 0.0020
+     - 0.0014
      - 0.0036
    * - ``u_datapath.u_fir.u_coef_request_gate.u_cell``
      - 1.39%
      - 40
      - 40
      - 6
-     - 0.0023
-     - 0.0013
+     - 0.0022
+     - 0.0015
      - 0.0032
    * - ``u_datapath.u_fir.u_wdata_gate.u_cell``
      - 0.80%
@@ -1385,35 +1385,35 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.0021
      - 0.0016
      - 0.0027
-   * - ``u_datapath.u_fir.u_coef_capture_gate.u_cell``
-     - 1.39%
-     - 32
-     - 32
-     - 6
-     - 0.0022
-     - 0.0015
-     - 0.0026
    * - ``u_datapath.u_fir.u_coefficient_gate.u_cell``
      - 1.39%
      - 32
      - 32
      - 6
      - 0.0022
-     - 0.0012
+     - 0.0013
      - 0.0026
    * - ``u_control.u_config_bus.u_answer_gate.u_cell``
      - 1.44%
      - 32
      - 32
+     - 7
+     - 0.0022
+     - 0.0009
+     - 0.0027
+   * - ``u_datapath.u_fir.u_coef_capture_gate.u_cell``
+     - 1.39%
+     - 32
+     - 32
      - 6
      - 0.0022
      - 0.0010
-     - 0.0027
+     - 0.0026
    * - ``u_datapath.u_pilot_correction.u_sum_gate.u_cell``
      - 0.71%
      - 64
      - 64
-     - 11
+     - 12
      - 0.0021
      - 0.0013
      - 0.0023
@@ -1421,26 +1421,26 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 2.11%
      - 16
      - 16
-     - 4
-     - 0.0023
-     - 0.0013
+     - 6
+     - 0.0022
+     - 0.0010
      - 0.0017
-   * - ``u_datapath.u_result_gate.u_cell``
-     - 0.41%
-     - 69
-     - 69
-     - 18
-     - 0.0020
-     - 0.0007
-     - 0.0014
    * - ``u_datapath.u_fir.u_ring_gate.u_cell``
      - 0.98%
      - 29
      - 29
-     - 6
+     - 7
      - 0.0021
-     - 0.0005
+     - 0.0007
      - 0.0015
+   * - ``u_datapath.u_result_gate.u_cell``
+     - 0.41%
+     - 69
+     - 69
+     - 20
+     - 0.0021
+     - 0.0007
+     - 0.0014
    * - ``u_control.u_framer.u_count_gate.u_cell``
      - 0.45%
      - 46
@@ -1453,15 +1453,7 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.35%
      - 64
      - 64
-     - 13
-     - 0.0021
-     - 0.0008
-     - 0.0011
-   * - ``u_datapath.u_wavefront.u_snapshot_gate.u_cell``
-     - 0.18%
-     - 128
-     - 128
-     - 22
+     - 11
      - 0.0021
      - 0.0005
      - 0.0011
@@ -1469,9 +1461,17 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.33%
      - 64
      - 64
-     - 13
-     - 0.0020
+     - 12
+     - 0.0021
      - 0.0005
+     - 0.0010
+   * - ``u_datapath.u_wavefront.u_snapshot_gate.u_cell``
+     - 0.18%
+     - 128
+     - 128
+     - 21
+     - 0.0021
+     - 0.0004
      - 0.0011
    * - ``u_datapath.u_readout_collect.u_count_gate.u_cell``
      - 1.52%
@@ -1485,14 +1485,6 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.18%
      - 64
      - 64
-     - 11
-     - 0.0021
-     - 0.0004
-     - 0.0006
-   * - ``u_datapath.u_pilot_correction.g_corrected[2].u_corrected_gate.u_cell``
-     - 0.18%
-     - 64
-     - 64
      - 12
      - 0.0021
      - 0.0004
@@ -1501,7 +1493,15 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.18%
      - 64
      - 64
-     - 11
+     - 13
+     - 0.0021
+     - 0.0004
+     - 0.0006
+   * - ``u_datapath.u_pilot_correction.g_corrected[2].u_corrected_gate.u_cell``
+     - 0.18%
+     - 64
+     - 64
+     - 13
      - 0.0021
      - 0.0004
      - 0.0006
@@ -1509,7 +1509,7 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.18%
      - 64
      - 64
-     - 11
+     - 12
      - 0.0021
      - 0.0004
      - 0.0006
@@ -1519,7 +1519,7 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 22
      - 5
      - 0.0021
-     - 0.0003
+     - 0.0001
      - 0.0006
    * - ``u_datapath.u_readout_timer.u_strobe_gate.u_cell``
      - 0.27%
@@ -1533,32 +1533,24 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.09%
      - 39
      - 39
-     - 7
-     - 0.0020
-     - 0.0001
+     - 8
+     - 0.0021
+     - 0.0002
      - 0.0002
    * - ``u_datapath.u_flags_gate.u_cell``
      - 0.11%
      - 13
      - 13
-     - 4
-     - 0.0020
+     - 6
+     - 0.0021
      - 0.0001
      - 0.0001
    * - ``u_control.u_framer.u_header_gate.u_cell``
      - 0.02%
      - 64
      - 64
-     - 16
-     - 0.0020
-     - 0.0000
-     - 0.0001
-   * - ``u_control.u_config_regs.u_control_gate.u_cell``
-     - 0.09%
-     - 11
-     - 11
-     - 3
-     - 0.0020
+     - 13
+     - 0.0021
      - 0.0000
      - 0.0001
    * - ``u_control.u_config_regs.u_count_gate.u_cell``
@@ -1569,15 +1561,23 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.0020
      - 0.0000
      - 0.0001
-   * - ``u_control.u_config_regs.u_scale_gate.u_cell``
+   * - ``u_control.u_config_regs.u_control_gate.u_cell``
+     - 0.09%
+     - 11
+     - 11
+     - 9
+     - 0.0020
+     - 0.0000
+     - 0.0001
+   * - ``u_control.u_config_regs.u_ref_low_gate.u_cell``
      - 0.00%
      - 32
      - 32
      - 6
-     - 0.0021
+     - 0.0020
      - 0.0000
      - 0.0000
-   * - ``u_control.u_config_regs.u_ref_low_gate.u_cell``
+   * - ``u_control.u_config_regs.u_scale_gate.u_cell``
      - 0.00%
      - 32
      - 32
@@ -1597,7 +1597,7 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 0.00%
      - 32
      - 32
-     - 6
+     - 8
      - 0.0020
      - 0.0000
      - 0.0000

@@ -28,7 +28,7 @@ Power by kind
    * - Combinational
      - 3.594
      - 4.842
-     - +1.248
+     - +1.249
    * - SRAMs
      - 4.300
      - 2.397

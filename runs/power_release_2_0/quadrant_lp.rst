@@ -1,7 +1,7 @@
 Partition quadrant, release 2.0
 -------------------------------
 
-These tables give the power of ``quadrant`` in the workload run of sign-off run release 2.0, which lasts 60.7 us, in functional mode at the typical corner. They are read from the sign-off folder ``quadrant_lp``, with ``clk_core`` at 136.05 MHz, and add up to 18.955 mW, where report.json gives 18.955 mW (-0.000%).
+These tables give the power of ``quadrant`` in the workload run of sign-off run release 2.0, which lasts 60.7 us, in functional mode at the typical corner. They are read from the sign-off folder ``quadrant_lp``, with ``clk_core`` at 136.05 MHz, and add up to 18.955 mW, where report.json gives 18.955 mW (+0.000%).
 
 Power by kind
 ~~~~~~~~~~~~~
@@ -59,11 +59,11 @@ The split of the registers' power between the clock pin and the rest is an estim
      - This breakdown (mW)
      - report.json (mW)
    * - Clock
-     - 2.726
-     - 2.726
+     - 2.727
+     - 2.727
    * - Sequential
-     - 8.986
-     - 8.986
+     - 8.987
+     - 8.987
    * - Combinational
      - 4.844
      - 4.844
@@ -106,7 +106,7 @@ Each register is put in one class by its clock pin's and Q's toggle rates in the
    * - All
      - 
      - 3026
-     - 8.986
+     - 8.987
 
 Power by unit
 ~~~~~~~~~~~~~
@@ -304,7 +304,7 @@ A unit is a top-level instance of ``quadrant``, and its own registers and named 
      - 
      - 
      - 
-     - 2.726
+     - 2.727
      - 14.4%
 
 Register banks, the 25 of most power
@@ -640,7 +640,7 @@ Buffers and gates are the cells whose output carries a clock. A register is behi
      - 136.05
      - 539
      - 2.564
-     - 432 (1.049 mW)
+     - 432 (1.050 mW)
      - 85 (1.164 mW, 562 clock pins)
      - 2.07
      - 37
@@ -693,7 +693,7 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 54
      - 12
      - 0.0078
-     - 0.0614
+     - 0.0615
      - 0.1413
    * - ``u_loop_filter.u_odd_gate.u_cell``
      - 50.02%
@@ -701,7 +701,7 @@ A leaf buffer is an ungated buffer that drives register, SRAM, partition or gate
      - 54
      - 12
      - 0.0080
-     - 0.0472
+     - 0.0474
      - 0.1376
    * - ``u_nco.u_odd_gate.u_cell``
      - 50.02%
