@@ -454,6 +454,126 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QS1, PS1
+   * - CK1
+     - both levels routed on the dev build with a tree skew limit of 0 in place of 0.15 ns (``make lp-routed``): whole-tree skew 0.130 ns in the partition and 0.255 ns at the top by the floorplan figures
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - CK2
+     - as CK1 with a skew limit of 0.08 ns: partition skew 0.119 ns with 0.4 ns more insertion delay; the top stopped at the trunk plan (root net search limit)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - CK3
+     - partition tree built on the kit's extraction rules: stopped at the trunk plan (pin access)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - CK4
+     - CK3 with skew limit 0 and trunk room at both levels: partition skew 0.144 ns; the top stopped at the trunk plan
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - CK5
+     - clock wire values from the partition's extraction, skew limit 0: partition skew 0.133 ns; the top stopped at the trunk plan
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - CK6
+     - skew limit 0, trunk room at both levels, gate cloning and the trunk plan's retries: partition skew 0.126 ns, top 0.319 ns
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - CK7
+     - commit c093d9a on the dev build: the top's tree on wire values from its routed extraction and the balance step at both levels: skew 0.093 ns in the partition, 0.189 ns at the top; ``--only slack,electrical,clocks,power`` PASS at both levels
+     - 0.229 (sign-off)
+     - 0.0
+     - 0.066 (sign-off)
+     - 1 (global route)
+     - 0
+     - 0
+     - not run
+     - not measured
+   * - C6
+     - ``make signoff THREADS=8`` at c093d9a from a clean checkout into an empty build folder: both levels SIGNOFF PASS with QL2's and PL2's figures and handed off, then stopped at the top's scan mode check (``scan_out[3]`` differed for 34 cycles after ``resume-1``, its chain ending at a FIFO word without a reset), exit status 2 in 34 min
+     - as QL2, PL2
+     - 0.0
+     - as QL2, PL2
+     - as QL2, PL2
+     - 0
+     - 0
+     - 0
+     - as QL2, PL2
+   * - C7
+     - ``make signoff THREADS=8`` at b76d5eb from a clean checkout into an empty build folder: both levels SIGNOFF PASS with QL2's and PL2's figures, hand-off, project checks and their bad inputs passed, then stopped at the top's spare coverage (40-cell fix 352.9 um against the open row's bound of 348 um), exit status 2 in 45 min
+     - as QL2, PL2
+     - 0.0
+     - as QL2, PL2
+     - as QL2, PL2
+     - 0
+     - 0
+     - 0
+     - as QL2, PL2
+   * - QL2
+     - quadrant, release 2.0 with the balanced clock tree: whole sign-off of ``quadrant_lp`` with ``--record`` in C8: SIGNOFF PASS, 29 checks passed; power 18.955 mW; whole-tree skew 0.093 ns
+     - 0.229 (sign-off)
+     - 0.0
+     - 0.066 (sign-off)
+     - 1 (global route, free tracks)
+     - 0
+     - 0
+     - 0
+     - 368,938
+   * - PL2
+     - phasemeter, release 2.0 with the balanced clock tree: whole sign-off of ``phasemeter_lp`` with ``--record`` and QL2's report in C8: SIGNOFF PASS, 30 checks passed; power 85.201 mW; whole-tree skew 0.189 ns
+     - 0.512 (sign-off)
+     - 0.0
+     - 0.079 (sign-off)
+     - 2 (global route, free tracks)
+     - 0
+     - 0
+     - 0
+     - 606,516
+   * - C8
+     - ``make signoff THREADS=8`` at feb3c3d from a clean checkout into an empty build folder: release 2.0 laid out with balanced trees, QL2 and PL2, hand-off, project checks with their 19 bad inputs detected, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs and release sources, exit status 0 in 44 min; ``--release`` on its build at 692bf6c: ``quadrant_lp`` SIGNOFF PASS (30 checks), ``phasemeter_lp`` SIGNOFF PASS (31); release 2.0 declared on it
+     - as QL2, PL2
+     - 0.0
+     - as QL2, PL2
+     - as QL2, PL2
+     - 0
+     - 0
+     - 0
+     - as QL2, PL2
 
 Records
 -------
@@ -534,5 +654,5 @@ Records
      - QS3, PM2 (run C4)
      - Where release 1.3's power goes, the base of release 2.0's plan (generated tables in ``power_baseline/``)
    * - ``power_release_2_0.rst``
-     - L0, QT1, PT1, QL1, PL1, C5, R13, R14
-     - Release 2.0's low-power revision, signed off at 18.95 and 85.30 mW; skew of release 1.0 and the 40-cell fix radius open
+     - L0, QT1, PT1, QL1, PL1, C5, R13, R14, CK1 to CK7, C6, C7, QL2, PL2, C8
+     - Release 2.0's low-power revision, signed off at 18.96 and 85.20 mW with clock trees balanced under release 1.0's skew; the 40-cell fix radius open
