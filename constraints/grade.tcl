@@ -10,11 +10,12 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
     set grade_role slow
 }
 
-# Add the 6% end-of-life derate to the 5% late OCV on every cell delay. It
-# also lengthens the late clock path of the slow corner's hold check, which
-# is stricter than required and is kept.
+# Take the 6% end-of-life derate on top of the 5% late OCV on every cell
+# delay, as a product (1.05 x 1.06). It also lengthens the late clock path
+# of the slow corner's hold check, which is stricter than required and is
+# kept.
 if {$grade_role eq "slow"} {
-    set_timing_derate -late 1.11 -cell_delay
+    set_timing_derate -late 1.113 -cell_delay
 }
 
 # Transition limits

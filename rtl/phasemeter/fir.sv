@@ -452,11 +452,11 @@ module fir #(
     .gated_clk (coef_request_clk)
   );
 
-  always_ff @(posedge coef_request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_sram_address <= '0;
-      coef_sram_wdata   <= '0;
-    end else if (coef_issue) begin
+  // Keep the macro's address and write data free of the reset, so that a
+  // reset asserted between clock edges can only drop the enables. The
+  // gate opens in reset, so they hold known values after its first edge.
+  always_ff @(posedge coef_request_clk) begin
+    if (coef_issue) begin
       coef_sram_address <= {2'b00, pass_bank, issue_k};
     end else begin
       coef_sram_address <= {2'b00, request_address};

@@ -37,6 +37,8 @@ module tx_packer (
 
   state_t      state;
   logic        sending_frame;
+  logic        response_waited;
+  logic        take_frame;
   logic [63:0] shift;
   logic [3:0]  byte_count;
   logic [4:0]  words_left;
@@ -86,13 +88,28 @@ module tx_packer (
     .crc_next (crc_next)
   );
 
+  // Take a complete frame before a response, unless the response has
+  // already waited through a frame. A response then waits for one frame
+  // at most, however slowly the processor takes bytes.
+  assign take_frame = frame_available && !(response_pending && response_waited);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_waited <= 1'b0;
+    end else if (restart || state == IDLE) begin
+      response_waited <= 1'b0;
+    end else if (sending_frame && response_pending) begin
+      response_waited <= 1'b1;
+    end
+  end
+
   // Hand-shakes with the frame reader and the response register
-  assign begin_frame = (state == IDLE) && !restart && frame_available;
+  assign begin_frame = (state == IDLE) && !restart && take_frame;
   assign word_take = (state == BODY) && !restart && (byte_count == 4'd0)
                      && (words_left != 5'd0) && word_valid;
   assign response_done = (state == CRC_LOW) && !restart && advance && !sending_frame;
 
-  // Send start byte, body and CRC, taking a waiting frame before a response
+  // Send start byte, body and CRC
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
@@ -174,8 +191,8 @@ module tx_packer (
       crc           <= 16'hFFFF;
     end else if (state == IDLE) begin
       crc           <= 16'hFFFF;
-      sending_frame <= frame_available;
-      if (frame_available) begin
+      sending_frame <= take_frame;
+      if (take_frame) begin
         shift      <= {TYPE_FRAME, 56'd0};
         byte_count <= 4'd1;
         words_left <= 5'(FRAME_WORDS);

@@ -49,6 +49,7 @@ module config_registers (
   logic        sine_space;
   logic        code_space;
   logic        refused;
+  logic        table_busy;
   logic [31:0] register_value;
   logic        control_clk;
   logic        beat_centre_clk;
@@ -75,7 +76,7 @@ module config_registers (
   assign register_space = (request_address <= STATUS);
   assign sine_space     = (request_address[9:8] == 2'd1);
   assign code_space     = (request_address[9:8] == 2'd2);
-  assign refused        = !(register_space || sine_space || code_space) || (sine_space && (beat_run || pilot_run));
+  assign refused        = !(register_space || sine_space || code_space) || (sine_space && table_busy);
 
   assign sine_access  = request && sine_space && !refused;
   assign sine_write   = sine_access && request_write;
@@ -152,6 +153,13 @@ module config_registers (
       beat_run  <= request_data[0];
       pilot_run <= request_data[1];
     end
+  end
+
+  // Refuse table writes on a copy of the run bits that the reset clears
+  // only at a clock edge. A run bit cleared between edges would otherwise
+  // lift the refusal of a write still presented to the table.
+  always_ff @(posedge control_clk) begin
+    table_busy <= rst_n && (request_data[0] || request_data[1]);
   end
 
   always_ff @(posedge beat_centre_hold_clk or negedge rst_n) begin

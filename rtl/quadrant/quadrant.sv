@@ -102,8 +102,6 @@ module quadrant (
       ratio_reg       <= 5'd0;
       request_write   <= 1'b0;
       request_read    <= 1'b0;
-      request_address <= 10'd0;
-      request_data    <= 32'd0;
     end else begin
       sample_reg      <= sample;
       slot_reg        <= slot;
@@ -112,9 +110,15 @@ module quadrant (
       ratio_reg       <= ratio_code;
       request_write   <= cfg_write;
       request_read    <= cfg_read;
-      request_address <= cfg_addr;
-      request_data    <= cfg_wdata;
     end
+  end
+
+  // Keep the request's address and data free of the reset. They select and
+  // feed the sine table and the code memory, so a reset asserted between
+  // clock edges can then only drop the request's enables.
+  always_ff @(posedge clk_core) begin
+    request_address <= cfg_addr;
+    request_data    <= cfg_wdata;
   end
 
   // Carry the context and run flag down the loop
