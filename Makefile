@@ -1264,14 +1264,17 @@ handoff-summary-fails:
 
 # Lock-step comparison of a new RTL with release 1.3's
 #
-# Both trees are copied with prefixed module names and compiled together
+# The reference is release 1.3's RTL with release 2.1's bound on a
+# response's wait behind frames (tests/lockstep_reference.patch), the one
+# change of function since release 1.3. Both trees are copied with prefixed module names and compiled together
 # under a wrapper that takes the real top's name, so that the locked
 # testbenches and the random runs drive both designs at once and the wrapper
 # compares every output at every clock edge. A run passes when the simulator
 # exits 0, the bench passes and the wrapper reports no mismatch.
-LOCKSTEP_REF ?= $(METAL_SRC)/rtl
-LOCKSTEP_NEW ?= rtl
 LOCKSTEP_DIR := $(BUILD)/lockstep
+LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/reference
+LOCKSTEP_REF ?= $(LOCKSTEP_REFERENCE)/rtl
+LOCKSTEP_NEW ?= rtl
 LOCKSTEP_SEEDS ?= 1 2
 LOCKSTEP_CYCLES ?= 200000
 LOCKSTEP_TIMEOUT := 300
@@ -1292,7 +1295,13 @@ lockstep_bench_runs = $(patsubst +test=%,%,$(shell $(PYTHON_EXE) -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json))
 LOCKSTEP_QUADRANT_RUNS = $(call lockstep_bench_runs,quadrant)
 LOCKSTEP_PHASEMETER_RUNS = $(call lockstep_bench_runs,phasemeter)
-lockstep_reference_source = $(if $(filter $(METAL_SRC)/rtl,$(LOCKSTEP_REF)),metal-source)
+lockstep_reference_source = $(if $(filter $(LOCKSTEP_REFERENCE)/rtl,$(LOCKSTEP_REF)),$(LOCKSTEP_REFERENCE)/applied)
+
+$(LOCKSTEP_REFERENCE)/applied: $(METAL_SRC)/applied tests/lockstep_reference.patch
+	@rm -rf $(LOCKSTEP_REFERENCE) && mkdir -p $(LOCKSTEP_REFERENCE)
+	cp -r $(METAL_SRC)/rtl $(LOCKSTEP_REFERENCE)/
+	cd $(LOCKSTEP_REFERENCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/tests/lockstep_reference.patch
+	@touch $@
 
 # Copy the reference and the new RTL $(2) into $(1), and list each bench's files
 define lockstep_sources
@@ -1389,17 +1398,19 @@ rtl_equivalence_env = SRAM_MACROS="$(sort $(quadrant_SRAM_MACROS) $(phasemeter_S
 	BUDGET_WALL_S=$(RTL_EQUIVALENCE_BUDGET) THREADS=$(RTL_EQUIVALENCE_THREADS)
 
 RTL_EQUIVALENCE_MODULES := clock_gate reset_sync sync_2ff sram_256x16 sram_256x32 sram_256x64 \
-	config_registers mixer phase_detector sine_lookup \
+	mixer phase_detector sine_lookup \
 	config_regs crc16_update fir_mac framer link_tx pilot_correction readout_collect \
 	response_builder sample_distribution sample_input
 
-RTL_LOCKSTEP_GROUPS := BANKS READS LOADS PORTS PARENTS
+RTL_LOCKSTEP_GROUPS := BANKS READS LOADS COPIES PORTS PARENTS
 RTL_LOCKSTEP_BANKS := cic_decimator nco loop_filter lowpass_filter
 RTL_LOCKSTEP_BANKS_REASON := per-context banks on a free-running parity replace the swapping pair
 RTL_LOCKSTEP_READS := quadrant despreader
 RTL_LOCKSTEP_READS_REASON := registers added to skip reads of the sine table or the code memory
 RTL_LOCKSTEP_LOADS := config_bus fir frame_reader lock_sum packet_parser tx_packer wavefront
 RTL_LOCKSTEP_LOADS_REASON := registers that now load only in the cycles whose values are used
+RTL_LOCKSTEP_COPIES := config_registers
+RTL_LOCKSTEP_COPIES_REASON := a copy of the run bits without a reset holds the sine table's refusal through a core reset
 RTL_LOCKSTEP_PORTS := lock_detect readout_port async_fifo link_rx readout_timer
 RTL_LOCKSTEP_PORTS_REASON := the ports changed, so it cannot be proved alone, and its parent is left to lock-step
 RTL_LOCKSTEP_PARENTS := datapath control phasemeter
@@ -1407,17 +1418,10 @@ RTL_LOCKSTEP_PARENTS_REASON := holds modules left to lock-step
 RTL_LOCKSTEP_MODULES = $(foreach group,$(RTL_LOCKSTEP_GROUPS),$(RTL_LOCKSTEP_$(group)))
 
 # The planted difference and the module whose proof must name it
-# Modules proved with rst_n held inactive. Their gates open while the reset
-# is asserted, which the checker cannot pair with the reference's enables
-# although the reset holds the banks then. Their reset values are shown by
-# sign-off's gate simulation from random states and the lock-step runs with
-# random resets.
-RTL_EQUIVALENCE_RESET_HELD := config_registers
-
 RTL_EQUIVALENCE_PLANT := tests/cases/rtl_equivalence_gated_bit.sed
-RTL_EQUIVALENCE_PLANT_FILE := quadrant/config_registers.sv
-RTL_EQUIVALENCE_PLANT_MODULE := config_registers
-RTL_EQUIVALENCE_PLANT_REGISTER := beat_gains[0]
+RTL_EQUIVALENCE_PLANT_FILE := phasemeter/readout_collect.sv
+RTL_EQUIVALENCE_PLANT_MODULE := readout_collect
+RTL_EQUIVALENCE_PLANT_REGISTER := g_quadrant[0].word[6][0]
 
 # Print the modules of lock-step group $(1) with the reason and the port
 # comparison. A module of the group PORTS whose ports agree fails.
@@ -1445,8 +1449,7 @@ rtl-equivalence: $(rtl_equivalence_reference_source)
 	@began=$$(date +%s); proved=0; failed=0; wrong=0; \
 	for module in $(RTL_EQUIVALENCE_MODULES); do \
 		log=$(RTL_EQUIVALENCE_DIR)/$$module.log; status=0; \
-		reset_held=; case " $(RTL_EQUIVALENCE_RESET_HELD) " in *" $$module "*) reset_held=rst_n;; esac; \
-		RESET_HELD=$$reset_held $(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $$module $(RTL_EQUIVALENCE_NEW) $(RTL_EQUIVALENCE_REF) \
+		$(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $$module $(RTL_EQUIVALENCE_NEW) $(RTL_EQUIVALENCE_REF) \
 			$(RTL_EQUIVALENCE_DIR)/$$module > $$log 2>&1 || status=$$?; \
 		if [ $$status -eq 0 ] && tail -1 $$log | grep -q "^rtl-equivalence: $$module PASS"; then \
 			proved=$$((proved + 1)); tail -1 $$log; \
@@ -1471,7 +1474,7 @@ rtl-equivalence-fails: $(rtl_equivalence_reference_source)
 	@! cmp -s $(RTL_EQUIVALENCE_NEW)/$(RTL_EQUIVALENCE_PLANT_FILE) $(RTL_EQUIVALENCE_DIR)/planted_rtl/$(RTL_EQUIVALENCE_PLANT_FILE) || \
 		{ echo "rtl-equivalence-fails: FAIL $(RTL_EQUIVALENCE_PLANT) changes nothing in $(RTL_EQUIVALENCE_PLANT_FILE)"; exit 1; }
 	@log=$(RTL_EQUIVALENCE_DIR)/planted.log; status=0; \
-	RESET_HELD=$(if $(filter $(RTL_EQUIVALENCE_PLANT_MODULE),$(RTL_EQUIVALENCE_RESET_HELD)),rst_n) $(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $(RTL_EQUIVALENCE_PLANT_MODULE) $(RTL_EQUIVALENCE_DIR)/planted_rtl $(RTL_EQUIVALENCE_REF) \
+	$(rtl_equivalence_env) $(RTL_EQUIVALENCE_JOB) $(RTL_EQUIVALENCE_PLANT_MODULE) $(RTL_EQUIVALENCE_DIR)/planted_rtl $(RTL_EQUIVALENCE_REF) \
 		$(RTL_EQUIVALENCE_DIR)/planted > $$log 2>&1 || status=$$?; \
 	grep "^rtl-equivalence:  \|^rtl-equivalence: $(RTL_EQUIVALENCE_PLANT_MODULE) \(PASS\|FAIL\)" $$log; \
 	if [ $$status -eq 0 ]; then echo "rtl-equivalence-fails: FAIL the planted bit passed"; exit 1; fi; \

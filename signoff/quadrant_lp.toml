@@ -1,4 +1,4 @@
-# Quadrant partition sign-off, release 2.0
+# Quadrant partition sign-off, release 2.1
 #
 # The low-power revision ("Power" in the specification), laid out anew
 # within release 1.2's outline and pins
@@ -49,4 +49,4 @@ reason = "the reset bypass for scan is in the top's synchronizer, so the partiti
 [frozen]
 start = "flow/outline/quadrant.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 lays the partition out anew from the low-power netlist, inside release 1.2's die area and with its pins, taken from the committed extract of release 1.2's routed layout"
+reason = "release 2.1 lays the partition out anew from the low-power netlist, inside release 1.2's die area and with its pins, taken from the committed extract of release 1.2's routed layout"
