@@ -1591,6 +1591,11 @@ module phasemeter_tb;
   `include "phasemeter_answer.svh"
 `endif
 
+`ifdef RTL_PROBES
+  // The fault runs reach into the RTL, so they cannot run on a netlist
+  `include "phasemeter_fault.svh"
+`endif
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
@@ -1628,6 +1633,13 @@ module phasemeter_tb;
       "answer_broadcast": answer_broadcast_run();
       "answer_late": answer_late_run();
       "answer_reset": answer_reset_run();
+`endif
+`ifdef RTL_PROBES
+      "response_bound": response_bound_run();
+      "reset_coefficient_write": reset_coefficient_write_run();
+      "reset_sine_write": reset_sine_write_run();
+      "reset_code_write": reset_code_write_run();
+      "reset_refused_write": reset_refused_write_run();
 `endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase

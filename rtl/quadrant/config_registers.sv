@@ -6,6 +6,7 @@ module config_registers (
   input  logic        scan_en,
   input  logic        request_write,
   input  logic        request_read,
+  input  logic        request_present,
   input  logic [9:0]  request_address,
   input  logic [31:0] request_data,
   input  logic [5:0]  status,
@@ -19,9 +20,10 @@ module config_registers (
   output logic [19:0] pilot_gains,
   output logic [31:0] code_frequency,
   output logic        clear_sticky,
-  output logic        sine_access,
+  output logic        sine_select,
   output logic        sine_write,
   output logic        code_access,
+  output logic        code_select,
   output logic        code_write,
   output logic        response_ready,
   output logic        response_error,
@@ -49,6 +51,7 @@ module config_registers (
   logic        sine_space;
   logic        code_space;
   logic        refused;
+  logic        sine_access;
   logic        table_busy;
   logic [31:0] register_value;
   logic        control_clk;
@@ -83,6 +86,11 @@ module config_registers (
   assign code_access  = request && code_space;
   assign code_write   = code_access && request_write;
   assign clear_sticky = request_write && (request_address == STATUS);
+
+  // Select the memories' request address from a copy of the request that
+  // the reset does not clear, so that a reset drops only the write enables
+  assign sine_select  = request_present && sine_space && !refused;
+  assign code_select  = request_present && code_space;
 
   assign beat_centre  = {beat_centre_high, beat_centre_low};
   assign pilot_centre = {pilot_centre_high, pilot_centre_low};

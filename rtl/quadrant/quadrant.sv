@@ -34,6 +34,7 @@ module quadrant (
   logic [4:0]         ratio_reg;
   logic               request_write;
   logic               request_read;
+  logic               request_present;
   logic [9:0]         request_address;
   logic [31:0]        request_data;
   logic [9:4]         context_delay;
@@ -52,9 +53,10 @@ module quadrant (
   logic [5:0]         ki_shift;
   logic [31:0]        code_frequency;
   logic               clear_sticky;
-  logic               sine_access;
+  logic               sine_select;
   logic               sine_write;
   logic               code_access;
+  logic               code_select;
   logic               code_write;
   logic               response_ready;
   logic               response_error;
@@ -113,10 +115,11 @@ module quadrant (
     end
   end
 
-  // Keep the request's address and data free of the reset. They select and
-  // feed the sine table and the code memory, so a reset asserted between
-  // clock edges can then only drop the request's enables.
+  // Keep the request's address, data and presence free of the reset. They
+  // select and feed the sine table and the code memory, so a reset asserted
+  // between clock edges can then only drop the request's enables.
   always_ff @(posedge clk_core) begin
+    request_present <= cfg_write || cfg_read;
     request_address <= cfg_addr;
     request_data    <= cfg_wdata;
   end
@@ -150,6 +153,7 @@ module quadrant (
     .scan_en         (scan_en),
     .request_write   (request_write),
     .request_read    (request_read),
+    .request_present (request_present),
     .request_address (request_address),
     .request_data    (request_data),
     .status          (status),
@@ -163,9 +167,10 @@ module quadrant (
     .pilot_gains     (pilot_gains),
     .code_frequency  (code_frequency),
     .clear_sticky    (clear_sticky),
-    .sine_access     (sine_access),
+    .sine_select     (sine_select),
     .sine_write      (sine_write),
     .code_access     (code_access),
+    .code_select     (code_select),
     .code_write      (code_write),
     .response_ready  (response_ready),
     .response_error  (response_error),
@@ -173,7 +178,7 @@ module quadrant (
   );
 
   // Stage 1, the configuration port borrows the table while both loops are stopped
-  assign table_address = sine_access ? request_address[7:0] : phase_accumulator[51:44];
+  assign table_address = sine_select ? request_address[7:0] : phase_accumulator[51:44];
 
   // Skip a read of the word that the macro already shows. A stopped loop
   // reads word 0 in every cycle, and the output holds until the next read.
@@ -298,7 +303,7 @@ module quadrant (
   assign despread_enabled = context_delay[5] ? despread_hold : run_delay[5];
 
   // Code memory, a configuration access wins and the fetch retries
-  assign code_address = code_access ? request_address[7:0] : fetch_address;
+  assign code_address = code_select ? request_address[7:0] : fetch_address;
 
   sram_256x16 u_code_memory (
     .clk        (clk_core),
