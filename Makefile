@@ -24,7 +24,7 @@ export SIGNOFF_ROLE := slow
 
 # Releases 1.0 to 1.3 build from a frozen copy of release 1.0's sources and
 # the patches in eco/. The mainline sources in rtl/, tb/, model/ and
-# designs/ are those of release 2.0. The project's checks of an earlier
+# designs/ are those of release 2.1. The project's checks of an earlier
 # release read that release's copy of the RTL.
 RELEASE_1_0 := releases/1.0
 RTL_DIR ?= $(RELEASE_1_0)/rtl
@@ -62,7 +62,7 @@ trunks_SETTINGS = $(TRUNK_ROOM)
 route_SETTINGS = $(ROUTED_HOLD_MARGIN) $(CLOCK_BALANCE) $(quadrant_CLOCK_BALANCE_WINDOW) $(phasemeter_CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_REACH)
 export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
 
-# Clock balance when CLOCK_BALANCE is 1 (release 2.0). The top's tree is
+# Clock balance when CLOCK_BALANCE is 1 (releases 2.0 and 2.1). The top's tree is
 # built on clock wire values from its routed extraction (trunk resistance
 # and capacitance per um on Metal4 and Metal5, then the leaves'), in the
 # kilohm and picofarad units of the platform's wire values. At routing each
@@ -77,12 +77,12 @@ CLOCK_BALANCE_REACH := 100
 clock_balance_env = $(if $(filter 1,$(CLOCK_BALANCE)),CTS_CLOCK_WIRES="$($(1)_CTS_CLOCK_WIRES)" CLOCK_BALANCE_WINDOW=$($(1)_CLOCK_BALANCE_WINDOW) CLOCK_BALANCE_REACH=$(CLOCK_BALANCE_REACH))
 
 # Levels whose trunk cells get room before the trunk plan, the clock roots
-# beside their pins and free sites beside every trunk cell (release 2.0's
+# beside their pins and free sites beside every trunk cell (the low-power releases'
 # top); unset, the tree builder's places stay
 TRUNK_ROOM ?=
 export TRUNK_ROOM
 
-# Spare islands made at placement when SPARE_ISLANDS is 1 (release 2.0).
+# Spare islands made at placement when SPARE_ISLANDS is 1 (releases 2.0 and 2.1).
 # Unset, the place stage's inputs and settings are those of release 1.0.
 SPARE_ISLAND_SCRIPTS = $(if $(filter 1,$(SPARE_ISLANDS)),flow/spare_islands.tcl flow/spare_lattice.py flow/spare_plan.py scripts/def_layout.py)
 place_SETTINGS = $(if $(filter 1,$(SPARE_ISLANDS)),$(SPARE_RADIUS_CONTROL) $(SPARE_RADIUS_DATAPATH))
@@ -521,8 +521,8 @@ $(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v: $(METAL_PHASEMETER_DIR)/final
 	$(PYTHON_EXE) scripts/pair_spares.py $< $(METAL_PHASEMETER_DIR)/spare_pairs.txt $@
 
 # The answer time limit's runs force the quadrants' answer pins, so they
-# are built into a bench of their own. They must pass on the patched RTL and
-# each fail on release 1.2's.
+# are built into a bench of their own. They must pass on the mainline RTL
+# and on release 1.3's, and each fail on release 1.2's.
 ANSWER_RUNS := answer_silent answer_limit answer_broadcast answer_late answer_reset
 ANSWER_BENCH_DIR := $(BUILD)/answer_bench
 SRAM_BENCH_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -547,9 +547,9 @@ define answer_bench
 	exit $$failed
 endef
 
-.PHONY: answer-bench answer-bench-fails answer-bench-2.0
-answer-bench-2.0:
-	$(call answer_bench,release_2_0,.,PASS,.)
+.PHONY: answer-bench answer-bench-fails answer-bench-lp
+answer-bench-lp:
+	$(call answer_bench,mainline,.,PASS,.)
 
 answer-bench: metal-source
 	$(call answer_bench,release_1_3,$(METAL_SRC),PASS)
@@ -613,7 +613,7 @@ fault-bench-fails: $(RELEASE_2_0_PATCH)
 metal-source: $(METAL_SRC)/applied $(METAL_SRC)/phasemeter.metal.json
 metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v $(METAL_DIR)/quadrant
 
-# Release 2.0: the low-power revision of both levels
+# Releases 2.0 and 2.1: the low-power revision of both levels
 #
 # The mainline RTL is laid out anew by the project's flow in build/lp/,
 # inside the die area and pins of release 1.2's partition and release 1.3's
@@ -623,7 +623,7 @@ metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/fina
 LP_DIR := $(BUILD)/lp
 LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SPARE_ISLANDS=1 TRUNK_ROOM=phasemeter CLOCK_BALANCE=1 SIGNOFF_FULL=$(LP_DIR)/signoff_full \
 	HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/lp CHECK_LAYOUTS= CHECK_HANDOFF= \
-	RELEASE=2.0 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
+	RELEASE=2.1 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
 
 quadrant_lp_SIGNOFF_FILES = designs/quadrant.json $(QUADRANT_DIR)/synth.v \
 	$(QUADRANT_DIR)/final/quadrant.def $(QUADRANT_GDS)
@@ -650,7 +650,7 @@ lp-release-quadrant:
 lp-release-phasemeter:
 	$(LP_MAKE) release-phasemeter_lp
 
-# Spare coverage of release 2.0's layouts against the plan's radii, with
+# Spare coverage of the mainline layouts against the plan's radii, with
 # the specification's open items from signoff/pending
 lp_spare_lefs = $(filter-out $(SPARE_VIEW_DIR)/quadrant.lef,$(call spare_lefs,$(1))) \
 	$(if $(filter phasemeter,$(1)),$(LP_DIR)/quadrant/views/quadrant.lef)
@@ -670,7 +670,7 @@ lp-coverage-fails: lp-routed
 	@island=$$(awk '{print $$2}' $(CHECK_DIR)/lp/spares_bad/case.log); \
 	grep "FAIL island $$island has 0 " $(CHECK_DIR)/lp/spares_bad/check.log > /dev/null || { echo "lp-coverage-fails: island $$island was not reported"; exit 1; }
 
-# Pictures of release 2.0's routed levels, the spare islands marked
+# Pictures of the mainline's routed levels, the spare islands marked
 .PHONY: lp-pictures
 lp-pictures: lp-routed
 	@mkdir -p runs/images
@@ -678,7 +678,7 @@ lp-pictures: lp-routed
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(LP_DIR)/phasemeter/final/phasemeter.def runs/images/power_phasemeter.png \
 		--lef $(LP_DIR)/quadrant/views/quadrant.lef --mark '^spare_' --width 800
 
-# Release 2.0's power by kind, unit, bank, SRAM and clock network against
+# The mainline's power by kind, unit, bank, SRAM and clock network against
 # release 1.3's, from both levels' sign-off folders
 LP_POWER := $(LP_DIR)/power
 
@@ -686,9 +686,9 @@ LP_POWER := $(LP_DIR)/power
 lp-power:
 	@mkdir -p $(LP_POWER)
 	$(PYTHON_EXE) scripts/power_breakdown.py breakdown $(LP_DIR)/signoff_full/quadrant_lp --output $(LP_POWER)/quadrant_lp.rst \
-		--run "release 2.0" --title "Partition quadrant, release 2.0"
+		--run "release 2.1" --title "Partition quadrant, release 2.1"
 	$(PYTHON_EXE) scripts/power_breakdown.py breakdown $(LP_DIR)/signoff_full/phasemeter_lp --output $(LP_POWER)/phasemeter_lp.rst \
-		--run "release 2.0" --title "Top phasemeter, release 2.0" --depth 2 --partition quadrant=$(LP_DIR)/signoff_full/quadrant_lp
+		--run "release 2.1" --title "Top phasemeter, release 2.1" --depth 2 --partition quadrant=$(LP_DIR)/signoff_full/quadrant_lp
 	$(PYTHON_EXE) scripts/power_breakdown.py compare runs/power_baseline/quadrant_spares.json $(LP_POWER)/quadrant_lp.json --output $(LP_POWER)/quadrant_compare.rst
 	$(PYTHON_EXE) scripts/power_breakdown.py compare runs/power_baseline/phasemeter_metal.json $(LP_POWER)/phasemeter_lp.json --output $(LP_POWER)/phasemeter_compare.rst
 
@@ -850,21 +850,51 @@ equivalence-fails:
 SIGNOFF_OUT := $(BUILD)/ci
 SIGNOFF_THREADS ?= $(THREADS)
 
-.PHONY: ci ci-function ci-function-quadrant-lp ci-function-phasemeter-lp ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal ci-layout ci-early
-ci: ci-function ci-layout ci-early fir-bench answer-bench-2.0 answer-bench answer-bench-fails release-sources release-sources-fails
+# The lp configurations name their files under build/lp/, so a build folder
+# elsewhere runs a copy of each with those paths moved into its own lp/.
+lp_configuration = $(if $(filter build/lp,$(LP_DIR)),signoff/$(1).toml,$(SIGNOFF_OUT)/configurations/$(1).toml)
+
+$(SIGNOFF_OUT)/configurations/%.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	sed 's|"build/lp/|"$(LP_DIR)/|g' $< > $@
+
+.PHONY: ci ci-function ci-function-quadrant-lp ci-function-phasemeter-lp ci-layout ci-early ci-early-quadrant ci-early-phasemeter
+ci: ci-function ci-layout ci-early fir-bench answer-bench-lp fault-bench fault-bench-fails release-sources release-sources-fails
 	@echo "ci: passed"
 
-# The levels' function checks are independent, so make -j runs them side by
-# side: the mainline RTL of release 2.0 and the sources of releases 1.0, 1.1
-# and 1.3
-ci-function: ci-function-quadrant-lp ci-function-phasemeter-lp ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal
+# Function checks of the mainline RTL with mutants, both levels side by side
+ci-function: ci-function-quadrant-lp ci-function-phasemeter-lp
 
-ci-function-quadrant-lp:
-	signoff run signoff/quadrant_lp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_lp_function
+ci-function-quadrant-lp: $(call lp_configuration,quadrant_lp)
+	signoff run $< --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/quadrant_lp_function
 
-ci-function-phasemeter-lp:
-	signoff run signoff/phasemeter_lp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_lp_function
+ci-function-phasemeter-lp: $(call lp_configuration,phasemeter_lp)
+	signoff run $< --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_lp_function
 
+# The mainline partition through global placement in build/lp/, with the
+# placement's and the floorplan's checks, a bad placement that the floorplan
+# check must fail, and the proof of the placed netlist against the RTL
+ci-layout:
+	$(LP_MAKE) placed-quadrant check-floorplan-fails equivalence-quadrant
+
+# Early checks of the placed partition and of the top's netlist. The top is
+# synthesized and checked on the views of the routed partition, which take
+# under two minutes after placement. Without them the paths through the
+# partitions are not judged.
+ci-early: ci-early-quadrant ci-early-phasemeter
+
+ci-early-quadrant: ci-layout $(call lp_configuration,quadrant_lp)
+	signoff run $(call lp_configuration,quadrant_lp) --early $(LP_DIR)/quadrant/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/quadrant_lp_early
+
+ci-early-phasemeter: ci-layout $(call lp_configuration,phasemeter_lp)
+	$(LP_MAKE) views-quadrant synth-phasemeter
+	signoff run $(call lp_configuration,phasemeter_lp) --early $(LP_DIR)/phasemeter/synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/phasemeter_lp_early
+
+# Checks of the earlier releases, kept outside CI like answer-bench and
+# answer-bench-fails. Those releases build as signed off only at commit
+# 77d22c1, before the grade script's derate became 1.113. ci-layout-1.0
+# takes release 1.0's partition through placement.
+.PHONY: ci-function-quadrant ci-function-phasemeter ci-function-quadrant-eco ci-function-phasemeter-eco ci-function-phasemeter-metal ci-layout-1.0
 ci-function-phasemeter-metal: metal-source
 	signoff run signoff/phasemeter_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_metal_function
 
@@ -880,11 +910,7 @@ ci-function-quadrant: $(RELEASE_1_0_DESIGNS)/quadrant.json
 ci-function-phasemeter: $(RELEASE_1_0_DESIGNS)/phasemeter.json
 	signoff run signoff/phasemeter.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/phasemeter_function
 
-ci-layout: placed-quadrant check-floorplan-fails equivalence-quadrant
-
-ci-early: ci-layout views-quadrant synth-phasemeter
-	signoff run signoff/quadrant.toml --early $(QUADRANT_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/quadrant_early
-	signoff run signoff/phasemeter.toml --early $(PHASEMETER_DIR)/synth.v -j $(THREADS) --out $(SIGNOFF_OUT)/phasemeter_early
+ci-layout-1.0: placed-quadrant check-floorplan-fails equivalence-quadrant
 
 # FIR unit testbench at the smallest and largest FIR_MACS, with the coefficient
 # write that lands in a FIR read cycle
@@ -956,7 +982,7 @@ scan-shift-spare-fails:
 	@spare=$$(awk '{print $$2}' $(CHECK_DIR)/scan_spare_bad/case.log); \
 	grep "on no chain, first $$spare" $(CHECK_DIR)/scan_spare_bad/check.log > /dev/null || { echo "scan-shift-spare-fails: $$spare was not reported"; exit 1; }
 
-# Release 2.0's clock gates at scan mode changes: shift entry and exit in
+# The mainline's clock gates at scan mode changes: shift entry and exit in
 # both clock phases, capture, a reset pin in capture, and the ports after a
 # reset against an instance that never left functional mode
 .PHONY: scan-modes-quadrant scan-modes-phasemeter scan-modes-fails
@@ -1074,7 +1100,7 @@ metal-checks: metal metal-source
 metal-checks-fails: metal metal-source handoff-1.3
 	$(METAL_MAKE) project-checks-fails scan-shift-spare-fails HANDOFF=$(HANDOFF_1_3)
 
-# The project's checks on release 2.0's layouts and the mainline RTL, with
+# The project's checks on the mainline layouts and the mainline RTL, with
 # the scan mode check of its clock gates
 .PHONY: lp-checks lp-checks-fails
 lp-checks: lp-routed
@@ -1145,18 +1171,19 @@ endef
 SIGNOFF_CONFIGURATIONS := quadrant_lp phasemeter_lp quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares phasemeter_metal
 $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 
-# Sign-off of release 2.0 from a clean checkout: both levels are laid out
+# Sign-off of release 2.1 from a clean checkout: both levels are laid out
 # anew from the mainline RTL, signed off with their figures recorded and
 # handed off, and the project's checks, the spare coverage, the power
 # breakdown, the lock-step comparison and module proofs against release
-# 1.3, the answer time limit's runs and the release sources' checksums run
+# 1.3, the answer time limit's runs, the runs of release 2.0's faults and
+# the release sources' checksums run
 .PHONY: signoff signoff-1.3 signoff-1.2 signoff-earlier
 signoff:
 	$(MAKE) lp-signoff-quadrant SIGNOFF_FLAGS=--record
 	$(MAKE) lp-signoff-phasemeter SIGNOFF_FLAGS=--record
 	$(MAKE) handoff
 	$(MAKE) lp-checks lp-checks-fails lp-coverage lp-coverage-fails lp-power
-	$(MAKE) lockstep lockstep-fails rtl-equivalence rtl-equivalence-fails answer-bench-2.0 release-sources release-sources-fails
+	$(MAKE) lockstep lockstep-fails rtl-equivalence rtl-equivalence-fails answer-bench-lp fault-bench fault-bench-fails release-sources release-sources-fails
 
 # Sign-off of release 1.3: the layouts of release 1.0, the ECO of release
 # 1.1, the spares of release 1.2 and the top's metal-only change are built in
@@ -1204,7 +1231,7 @@ export STA_RUN
 
 .PHONY: handoff handoff-levels handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
 
-# The hand-off is that of release 2.0, both levels laid out anew from the
+# The hand-off is that of release 2.1, both levels laid out anew from the
 # mainline RTL; handoff-1.3, handoff-1.2 and handoff-1.1 give the earlier
 # releases in folders of their own. The top's hand-off goes on after a check
 # of the partition's fails.
@@ -1432,7 +1459,7 @@ lockstep-fails: $(lockstep_reference_source)
 	done; \
 	if [ $$missed -eq 0 ]; then echo "lockstep-fails: failure detected"; else echo "lockstep-fails: FAIL"; exit 1; fi
 
-# Equivalence of release 2.0's RTL with release 1.3's, module by module
+# Equivalence of the mainline RTL with release 1.3's, module by module
 #
 # Each module whose registers correspond in both releases is synthesized
 # from the new RTL with its submodules and proved against the reference RTL
