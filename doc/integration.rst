@@ -56,48 +56,44 @@ asynchronous. Each is a single pin with its own tree inside the block, so
 you drive it as a clock of your own tree and balance the insertion delays
 below against your launch and capture registers.
 
-The insertion delay is the mean clock arrival at the registers that launch or
-capture at the ports, and the skew is the spread of those registers around
-that mean. Both come from the sign-off of run PE1 (release 1.1).
+The insertion delay is the clock arrival at the registers from the block's
+pin, and the skew is the spread of those arrivals. The figures are release
+2.0's, from the project's floorplan figures on the layout of run PL2 (run
+C8) at the slow corner, over every register of the top's own logic on each
+clock. The Liberty view
+of each corner in the hand-off carries the port timing with the insertion
+included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 28
+   :widths: 20 30 20 30
 
    * - Clock
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
-     - Port skew, slow (ns)
-     - Port registers
+     - Insertion, slow (ns)
+     - Skew, slow (ns)
+     - Registers
    * - ``clk_core``
-     - 2.495
-     - 1.539
-     - 1.031
-     - 0.076
-     - 80
+     - 1.979 to 2.168
+     - 0.189
+     - 4,885
    * - ``clk_link``
-     - 0.517
-     - 0.322
-     - 0.217
-     - 0.005
-     - 37
+     - 0.696 to 0.741
+     - 0.045
+     - 128
 
-Across the whole ``clk_core`` tree, the partitions included, the skew is
-0.663 ns at the slow corner, most of it from the held halves of the wide
-registers, whose clock passes a leaf gate and two buffers. The clock slew at
-the registers is at most 134 ps at the typical corner (both PE1), and the
-transition at the clock pins must
-stay within the grade's 0.35 ns limit on clock nets.
+The tree reaches the four partitions' clock pins within 4 ps of each other
+(0.824 to 0.829 ns), and inside a partition the skew is 0.093 ns (run QL2).
+The clock transition at every register and clock pin stays within the
+grade's 0.35 ns limit on clock nets.
 
 Port budgets
 ============
 
 The budgets count from the block's mean clock arrival at its port registers,
-that is, from the clock edge at the block's pin plus the insertion delay in
-the table above. An input delay is the time after that edge at which your
-data must be stable at the pin, and the minimum is the time before which it
-must not change. An output delay is the time your side needs between the
+that is, from the clock edge at the block's pin plus an insertion delay
+within the range above. An input delay is the time after that edge at which
+your data must be stable at the pin, and the minimum is the time before
+which it must not change. An output delay is the time your side needs between the
 pin and your capture edge. The block assumes every input is driven by a cell
 as strong as ``sg13g2_buf_2`` and that every output sees at most 20 fF.
 
@@ -279,9 +275,12 @@ the transmit link so that responses always have room.
 
 The lowest legal ratio is therefore ``R = 128`` (``n = 7``), which is the
 reset value, and ``CIC_RATIO`` refuses a code below 7 or above 16. Frames
-that find the 256-word buffer full are dropped and counted. A response can
-wait behind a full buffer of frames, about 4,200 bytes or 110 us, so your
-timeout must be longer than that.
+that find the 256-word buffer full are dropped and counted. A response waits
+behind at most one frame, so at most 288 bytes leave before it (the longest
+frame packet of 279 bytes and the 9 bytes that the transmit FIFO and output
+register hold ahead of it), which take 7.2 us at 40 MB/s. Your time-out must
+be longer than that, and every link cycle in which you hold
+``link_tx_ready`` low adds to it.
 
 From release 1.3 the core puts its own time limit on a quadrant's answer
 ("Ports, registers and packets", section "Answer time limit"). A request to a
@@ -837,9 +836,8 @@ neighbours at the pins: the die area, the ports, their pins, layers and
 order are release 1.3's, taken from an extract of its routed layout
 (``flow/outline/``). Use release 2.0's views, since the internal delays,
 the partition's clock insertion and the power have changed. The power at
-the workload falls from 23.80 to about 18.7 mW per partition and from
-112.0 to about 84 mW for the block; the run record of release 2.0 gives the
-signed-off figures.
+the workload falls from 23.80 to 18.96 mW per partition and from 112.0 to
+85.20 mW for the block (runs QL2 and PL2).
 
 For test, many more registers sit behind clock gates. Every gate is the
 clock-gate wrapper, whose test enable is ``scan_en``, so shift opens it and
@@ -889,32 +887,28 @@ comes on top of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 40 20 20 20
 
    * - Level
      - Share (%)
-     - VDD (%)
-     - VSS (%)
+     - Worst rail (%)
      - Run
    * - top, pins to partition pins and band cells
      - 1.5
-     - 0.104
-     - 0.096
-     - PE1
+     - 0.069
+     - PL2
    * - partition, pins to cells
      - 1.0
-     - 0.077
-     - 0.043
-     - QE1
+     - 0.059
+     - QL2
    * - whole path
      - 2.5
-     - 0.18
-     - 0.14
+     - 0.13
      -
 
 Both figures are static and fed from ideal supplies at the pins. The top's
-figure counts each partition with the 23.79 mW of its own run (112.0 mW in
-all at the typical corner, PE1).
+figure counts each partition with the 18.955 mW of its own run (85.20 mW in
+all at the typical corner, PL2).
 
 Keep-outs and layers
 --------------------
@@ -973,32 +967,9 @@ The quadrant is hardened once and placed four times (``u_quadrant0`` to
      - The top's sign-off takes the partition's power and checks that its
        own run passed on the same GDS and RTL.
 
-The partition's insertion delay from ``clk_core`` to its registers, as its
-Liberty views give it for a 0.1 ns clock transition at the pin, and the mean
-arrival at its port registers from its sign-off (run QE1, release 1.1). The
-maximum is that of the held low halves, whose clock gates sit on the tree's
-leaves:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Corner
-     - Min (ns)
-     - Max (ns)
-     - Mean at port registers (ns)
-   * - slow
-     - 0.907
-     - 1.187
-     - 1.090
-   * - typical
-     - 0.593
-     - 0.776
-     - 0.671
-   * - fast
-     - 0.406
-     - 0.530
-     - 0.451
+The partition's insertion delay from its ``clk_core`` pin to its registers
+is 1.045 to 1.138 ns at the slow corner, by the project's floorplan figures
+on the layout of run QL2 (run C8).
 
 Every partition port is registered on both sides of the boundary, and each
 side has about half of the 7.35 ns period. The partition takes 3.5 ns outside

@@ -220,7 +220,7 @@ Each side of the boundary gets half the period (see the specification, section
    * - ``beat_run``
      - out
      - 1
-     - the beat loop ran when this error's sample entered stage 3
+     - run flag of this error's sample (see the timing table below)
    * - ``phase``
      - out
      - 32
@@ -302,6 +302,11 @@ and r the cycle in which ``cfg_write`` or ``cfg_read`` is high.
      - the register's value in cycle r+1
    * - Run bit of a ``CONTROL`` write
      - stages 8 and 10 use it from cycle r+2, for whichever context they hold
+   * - Run flag of a sample (``beat_run``, the lock and saturation tests, the
+       despreader)
+     - the run bit in the cycle in which that sample is in stage 3, so after
+       a ``CONTROL`` write in cycle r the samples at the input from cycle r+1
+       on carry the new bit
 
 ``readout_data`` is 0 outside bursts and read responses, and write and error
 responses carry 0.
@@ -350,7 +355,8 @@ Top registers
      - 0x0000_0007
      - [4:0] ``n``, ``R = 2^n``. A written value (all 32 bits) outside 7 to
        16 is refused with error code 3. Takes effect at the next telemetry
-       boundary.
+       boundary, whose strobe already carries the new code. A read returns
+       the value last written, also before it takes effect.
    * - 0x003
      - ``PILOT_SCALE``
      - RW
@@ -570,7 +576,8 @@ counts it, when its CRC is wrong, its type is unknown, or a new START cuts it
 short, unless no body byte has arrived since its START. Bytes after a complete
 packet and before the next START are discarded without counting. A byte after
 ESCAPE is always XORed with ``0x20``, and a START after ESCAPE cuts the packet
-short.
+short. An ESCAPE alone is not a body byte, so START, ESCAPE, START is not
+counted in ``rx_errors``.
 
 Responses
 ---------
@@ -676,10 +683,9 @@ A reset of one domain alone and a waiting request (see "Resets" below):
   reset gets the whole limit.
 - A link reset alone does not touch the request, which ends by its answer
   or in cycle r+15 exactly as without the reset. Its response is lost if the
-  transmit side is still in reset when the response is queued, like any
-  packet not yet fully sent, and is sent otherwise. A request whose bytes
-  are offered from the first cycle after the link reset ends is timed as any
-  other.
+  transmit side is still in reset when the response is queued, and is sent
+  otherwise. A request whose bytes are offered from the first cycle after the
+  link reset ends is timed as any other.
 
 Examples
 --------
@@ -752,20 +758,23 @@ others as their unfiltered readout.
      - ``2 * FIR_MACS``, the number of filtered channels
    * - [23:16]
      - ``ratio_code``
-     - ``n`` of the interval
+     - ``n`` sent with the strobe of the boundary that ends the interval, so
+       the new ``n`` from the boundary at which it takes effect
    * - [15:0]
      -
      - 0
 
-The flags are taken at the telemetry boundary that ends the interval.
+Cycle T below is the cycle in which the strobe of the telemetry boundary that
+ends the interval is at the partitions. The flags are the values of cycle T.
 ``refill`` is set until 35 readouts have arrived since reset or since a ratio
-change took effect. Between two frames that arrive, ``frame_counter`` advances
-by one more than the second frame's ``dropped``, unless a link reset lost
-frames.
+change took effect, the readout of that boundary included. Between two frames
+that arrive, ``frame_counter`` advances by one more than the second frame's
+``dropped``, unless a link reset lost frames.
 
-``TELEMETRY_ENABLE`` is taken at the start of each interval's results, and a
-frame that has begun is always completed. Frames already in the buffer are
-sent even after it is cleared.
+``TELEMETRY_ENABLE`` is taken in cycle T+175+2F (T+179 in the top as built,
+where ``FIR_MACS`` is 2), and the interval that ended at T gets a frame if the
+bit is set in that cycle. A frame that has begun is always completed. Frames
+already in the buffer are sent even after it is cleared.
 
 Frame buffer
 ------------
@@ -796,9 +805,11 @@ Collisions
    * - code memory (4)
      - despreader fetch, configuration read or write
      - The configuration access wins, and the fetch is retried in the next
-       cycle from the prefetch without any effect on the correlations. A
-       written word reaches the despreader when it is next fetched, and a copy
-       already in the three-word window keeps its old value.
+       cycle from the prefetch without any effect on the correlations. While
+       the despreader is stopped a written word of its window (255, 0 or 1)
+       is read again. While it runs, a written word reaches it when the word
+       next enters the window, and a copy already in the window keeps its old
+       value until it leaves (see the specification, section "Despreader").
    * - history (2)
      - FIR reads, history writes
      - History writes have fixed slots in the schedule, so they never meet a
@@ -845,8 +856,10 @@ Collisions
    * - transmit link
      - frame, response
      - Packets never interleave. At a packet boundary a frame whose words are
-       all in the buffer goes before a waiting response. Otherwise the order
-       is free.
+       all in the buffer goes before a waiting response, unless that response
+       has already waited through a frame. A response therefore waits for at
+       most one frame, the one being sent when it becomes pending or the one
+       that starts in that cycle, and is sent before the next frame.
 
 Resets
 ======
@@ -892,9 +905,10 @@ byte while either domain is in reset.
    * - transmit
      - a byte already on ``link_tx_data`` stays until it is accepted. After it
        the next byte is a START.
-     - ``link_tx_valid`` falls at once. Packets not yet fully sent are lost,
-       including the rest of a frame, whose words are freed. The next byte is
-       a START.
+     - ``link_tx_valid`` falls at once. The packet being sent is lost,
+       including the rest of a frame, whose words are freed, and so is a
+       waiting response. Frames already complete in the buffer are sent
+       after the reset. The next byte is a START.
 
 ``link_rx_ready`` rises a few link cycles after both domains are out of reset
 (the count is not specified). A byte offered from the first cycle after a
@@ -905,4 +919,7 @@ the processor cannot tell whether the command ran, so it must read the
 register back or repeat the command.
 
 While ``rst_n`` of a quadrant is low its outputs are 0. SRAM contents survive
-a reset, and the loops restart stopped.
+a reset, and the loops restart stopped. A memory's address, write data and
+address select do not follow a core reset, so a reset asserted between clock
+edges can only drop a write in progress, and only the word that it was writing
+can change.

@@ -226,8 +226,8 @@ and 10 of a stopped context load ``I = 0`` and ``P = 0``, so ``F = C + prop``
 and the table is read at address 0 with ``q = 0``. The filters, the error and
 the level keep computing. Writing the run bit to 1 lets the context run from
 the next cycle in which its stage 8 and stage 10 see the bit set. The
-``beat_run`` flag is the beat run bit ANDed with ``sample_valid``, sampled with
-the sample at stage 3 and carried to stage 7.
+``beat_run`` flag is the beat run bit ANDed with ``sample_valid`` in the cycle
+in which the sample is at stage 3, carried to stage 7.
 
 Each context has a sticky saturation flag, set whenever its ``e`` saturates
 in a sample whose run flag is set at stage 7 (a saturated ``a`` is not
@@ -270,9 +270,13 @@ The chip index is ``c = Z[31:20]`` (4096 chips), and chip ``c`` is bit
 0 as -1.
 
 Each of the accumulators ``EA``, ``PA`` and ``LA`` (48-bit signed) adds ``Qp``
-when its chip is 1 and subtracts it when its chip is 0. Code words are fetched
-into a window of three words (previous, current, next) when ``c`` crosses a
-word boundary.
+when its chip is 1 and subtracts it when its chip is 0. The chips come from a
+window of three code words (previous, current, next). While the despreader is
+stopped the window holds words 255, 0 and 1 as the memory holds them, and a
+word written there is read again. While it runs, a crossing of a word
+boundary by ``c`` shifts the window by one word and fetches only the word
+that enters it, so a copy already in the window keeps its old value until it
+leaves.
 
 CIC decimators
 --------------
@@ -296,25 +300,27 @@ The shift is logical and ``n = log2 R`` is the ratio code. The gain of the CIC
 is ``R^3 = 2^(3n)``, so the readout is the mean frequency word with 10
 fractional bits, and 102 bits hold 54 + 48 bits at ``n = 16``.
 
-When the ratio code at a readout differs from the one at the previous
-readout, ``i3_prev``, ``d1_prev`` and ``d2_prev`` are set to 0 and the new code
-is used. The integrators are cleared only by reset and are held at 0 while the
-context is stopped. The first three readouts after a ratio change, a reset or
-a loop start are therefore not valid, and the fourth is.
+When the ratio code at a readout differs from the one at the previous readout,
+``i3_prev``, ``d1_prev`` and ``d2_prev`` are set to 0 and the new code is
+used. A reset clears them too. The integrators are cleared only by reset and
+are held at 0 while the context is stopped. The first three readouts after a
+ratio change, a reset or a loop start are therefore not valid, and the fourth
+is.
 
 Readout intervals
 -----------------
 
-For the despreader, a readout interval begins with the beat sample that
-enters stage 3 together with the readout strobe and ends just before the one
-that enters with the next strobe. At each strobe the accumulators are
-snapshot and cleared, and the correlation readouts are ``acc >>> n``, low
-32 bits. The CIC combs take the integrators in the cycle after the strobe
-enters the partition, so the CIC's interval ends earlier by the fixed depth of
-the pipeline from stage 3 to the integrators. The top's wavefront
-accumulators are snapshot and cleared at the strobe with a fixed offset in the
-same way. Every interval of each of them holds exactly ``R`` samples of its
-context.
+For the despreader, a readout interval begins with the beat sample that enters
+stage 3 together with the readout strobe and ends just before the one that
+enters with the next strobe. At each strobe the accumulators are snapshot and
+cleared, and the correlation readouts are ``acc >>> n``, low 32 bits. The CIC
+combs take the integrators in the cycle after the strobe enters the partition,
+so the CIC's interval ends earlier by the fixed depth of the pipeline from
+stage 3 to the integrators. The top's wavefront interval begins in the same
+way with the phase word that the partitions send with ``beat_valid`` in cycle
+T+5, that of the beat sample at their inputs in cycle T, with T the cycle in
+which the strobe is at the partitions. Every interval of each of them holds
+exactly ``R`` samples of its context.
 
 After every strobe the partition sends a burst of 7 words on consecutive
 cycles, starting a fixed number of cycles (at most 32) after the strobe: beat
@@ -450,11 +456,13 @@ odd.
 Readout and telemetry rates
 ===========================
 
-The CIC ratio ``R = 2^n`` is held only at the top (register ``CIC_RATIO``)
-and goes to the partitions as ``ratio_code`` with every readout strobe. The
-strobe comes every ``2R`` core cycles, in a slot-0 cycle, and only once the
-toggle is aligned. Eight readouts make one telemetry interval of ``16R``
-cycles and one frame.
+The CIC ratio ``R = 2^n`` is held only at the top (register ``CIC_RATIO``) and
+goes to the partitions as ``ratio_code`` with every readout strobe. With A the
+cycle in which the first ``adc_frame = 1`` after a reset is at the west pins,
+the first strobe reaches the partitions in cycle A+2R+2 with the sample that
+was at the west pins in cycle A+2R, and the later strobes follow every ``2R``
+core cycles, each in a slot-0 cycle. Eight readouts make one telemetry
+interval of ``16R`` cycles and one frame.
 
 .. list-table::
    :header-rows: 1
@@ -477,13 +485,14 @@ cycles and one frame.
      - 15.05 us
      - 7.71 ms
 
-A new ratio takes effect at the next telemetry boundary. From then on the
-partitions get the new code, the FIR fill count restarts and frames carry the
-refill flag until 35 readouts have arrived since the change. Three readouts
-are invalid after the change (see CIC decimators) and a frame filters the 32
-newest, so the frame at 32 readouts would still include them. The flag
-therefore ends with the fifth frame (readouts 9 to 40), the first one sent
-unflagged. The same flag runs for 35 readouts after reset.
+A new ratio takes effect at the next telemetry boundary. The strobe of that
+boundary already carries the new code, so its readouts are the first of three
+invalid ones (see CIC decimators), and that boundary's frame carries the new
+``n`` and the refill flag. The FIR fill count restarts there, and frames carry
+the flag until 35 readouts have arrived, the boundary's own being readout 1. A
+frame filters the 32 newest readouts, so the first unflagged frame is the
+fifth after the boundary's own (readouts 10 to 41). The same flag runs for 35
+readouts after reset.
 
 FIR schedule
 ------------
@@ -602,10 +611,10 @@ Long-life grade
 ---------------
 
 A script of each level applies the grade from the installed kit at build time.
-It puts 5% OCV on early and late delays at every corner and adds the 6%
-end-of-life derate to late cell delays at the slow corner (1.08 V, 125 C),
-where setup binds. Hold binds at the fast corner, which carries no aging
-derate. The timing summary runs setup with the aged constraints and hold
+It puts 5% OCV on early and late delays at every corner and multiplies late
+cell delays at the slow corner (1.08 V, 125 C), where setup binds, by a
+further 1.06 for end of life. Hold binds at the fast corner, which carries no
+aging derate. The timing summary runs setup with the aged constraints and hold
 without them at both corners. The slow corner's hold check keeps the derate on
 its late clock path, which is stricter than required. The script also sets a
 maximum transition of 1.0 ns on data nets and 0.35 ns on clock nets and
