@@ -45,8 +45,10 @@ set ::env(SIGNOFF_CORNER) slow
 set ::env(SIGNOFF_ROLE) slow
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
-# Keep every clock gate, the always-enabled ones too
+# Keep every clock gate, the always-enabled ones too, and the reset
+# synchronizers' bypass muxes, the only muxes that the RTL instantiates
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *]
 
 synthesize -stages $out_dir/synth_stages
 report_results
