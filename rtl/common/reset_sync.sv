@@ -21,7 +21,14 @@ module reset_sync (
     end
   end
 
-  // Bypass in scan so that the reset pin controls every flop
-  assign rst_sync_n = scan_mode ? rst_async_n : stage2;
+  // Bypass in scan so that the reset pin controls every flop. The mux is a
+  // kit cell kept through synthesis, since a mux built from gates can take
+  // the pin on a second path around the synchronizer in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_async_n),
+    .S  (scan_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
