@@ -82,7 +82,7 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_response",
+      "+test=reset_response,response_wait",
       "+test=config",
       "+test=backpressure",
       "+test=ratio",

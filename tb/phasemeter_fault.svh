@@ -2,49 +2,6 @@
 
   // Response bound
 
-  // Slowed link: link_tx_ready high in one link cycle of six, at random
-  bit   throttle = 1'b0;
-  logic throttled_ready = 1'b0;
-  int   throttle_phase = 0;
-  int   throttle_slot = 0;
-
-  always @(posedge clk_link) begin
-    if (throttle) begin
-      if (throttle_phase == 0) throttle_slot = $urandom_range(5, 0);
-      throttled_ready <= (throttle_phase == throttle_slot);
-      throttle_phase = (throttle_phase + 1) % 6;
-    end
-  end
-
-  // Record the link cycle of every packet start on link_tx, by type
-  bit     tx_after_start = 1'b0;
-  longint tx_start_link = 0;
-  longint frame_start_links [$];
-  longint response_start_links [$];
-
-  always @(posedge clk_link) begin
-    if (!rst_link_n) begin
-      tx_after_start = 1'b0;
-    end else if (link_tx_valid && link_tx_ready) begin
-      if (tx_after_start && link_tx_data == 8'hA0) frame_start_links.push_back(tx_start_link);
-      else if (tx_after_start) response_start_links.push_back(tx_start_link);
-      tx_after_start = (link_tx_data == 8'h7E);
-      if (tx_after_start) tx_start_link = link_cycle;
-    end
-  end
-
-  // Record the link cycle in which the last byte of a command is taken
-  int     command_last_index = -1;
-  longint command_end_link = -1;
-  longint command_end_core = -1;
-
-  always @(posedge clk_link) begin
-    if (rst_link_n && link_rx_valid && link_rx_ready && rx_index - 1 == command_last_index) begin
-      command_end_link = link_cycle;
-      command_end_core = cycle;
-    end
-  end
-
   // Start up as the integration notes give it, steps 1 to 9
   task automatic integration_start_up();
     logic [31:0] value;
@@ -83,50 +40,6 @@
     repeat (80 * 128) @(negedge clk_core);
     write_reg(16'h0001, 32'h0000_010F);
   endtask
-
-  // Send one read, wait for its response within the window and count the
-  // frames that start between the command's last byte and the response
-  task automatic bounded_read(input logic [15:0] address, input logic [31:0] value, input int window,
-                              output bit answered, output int between);
-    byte unsigned response [$];
-    longint issued;
-    int starts;
-    answered = 1'b0;
-    between = 0;
-    starts = response_start_links.size();
-    command_end_link = -1;
-    push_read(address);
-    command_last_index = rx_stream.size() - 1;
-    issued = cycle;
-    while (responses.size() == 0 && cycle - issued < window) @(posedge clk_core);
-    if (responses.size() == 0) begin
-      fail($sformatf("no response to the read of %04h within %0d core cycles, %0d frames started meanwhile, frame_counter at %0d",
-                     address, window, frames_at(command_end_link), last_counter));
-      return;
-    end
-    answered = 1'b1;
-    wait_response(response);
-    check_packet(response, address, 8'h82, value, 1'b1);
-    if (response_start_links.size() != starts + 1 || command_end_link < 0) begin
-      fail($sformatf("response start or command end of the read of %04h not seen", address));
-      return;
-    end
-    between = frames_at(command_end_link) - frames_at(response_start_links[starts]);
-    $display("  read %04h: command end cycle %0d, response start +%0d cycles, %0d frame(s) started between",
-             address, command_end_core, response_start - command_end_core, between);
-    if (between > 1)
-      fail($sformatf("%0d frames started between the read of %04h and its response, at most 1 allowed", between,
-                     address));
-  endtask
-
-  // Count the frames that started at or after a link cycle
-  function automatic int frames_at(input longint link);
-    int count;
-    count = 0;
-    if (link < 0) return 0;
-    foreach (frame_start_links[i]) if (frame_start_links[i] >= link) count++;
-    return count;
-  endfunction
 
   task automatic response_bound_run();
     logic [15:0] addresses [8];

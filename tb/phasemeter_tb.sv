@@ -199,9 +199,24 @@ module phasemeter_tb;
   typedef enum int {WIDE_OFF, WIDE_CORRECTED, WIDE_READOUTS} wide_mode_t;
   wide_mode_t wide_mode = WIDE_OFF;
 
+  // Slowed link: link_tx_ready high in one link cycle of each period, at random
+  bit   throttle = 1'b0;
+  int   throttle_period = 6;
+  logic throttled_ready = 1'b0;
+  int   throttle_phase = 0;
+  int   throttle_slot = 0;
+
+  always @(posedge clk_link) begin
+    if (throttle) begin
+      if (throttle_phase == 0) throttle_slot = $urandom_range(throttle_period - 1, 0);
+      throttled_ready <= (throttle_phase == throttle_slot);
+      throttle_phase = (throttle_phase + 1) % throttle_period;
+    end
+  end
+
   // Transmit side: decode packets
 
-  typedef enum int {READY_HIGH, READY_TOGGLE, READY_LOW} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_LOW, READY_THROTTLED} ready_mode_t;
   ready_mode_t ready_mode = READY_HIGH;
 
   byte unsigned packet_body [$];
@@ -325,6 +340,7 @@ module phasemeter_tb;
     case (ready_mode)
       READY_HIGH: link_tx_ready <= 1'b1;
       READY_TOGGLE: link_tx_ready <= ~link_tx_ready;
+      READY_THROTTLED: link_tx_ready <= throttled_ready;
       default: link_tx_ready <= 1'b0;
     endcase
   end
@@ -1585,6 +1601,127 @@ module phasemeter_tb;
     read_reg(16'h2002, 32'h0000_0888);
   endtask
 
+  // Record the link cycle of every packet start on link_tx, by type
+  bit     tx_after_start = 1'b0;
+  longint tx_start_link = 0;
+  longint frame_start_links [$];
+  longint response_start_links [$];
+
+  always @(posedge clk_link) begin
+    if (!rst_link_n) begin
+      tx_after_start = 1'b0;
+    end else if (link_tx_valid && link_tx_ready) begin
+      if (tx_after_start && link_tx_data == 8'hA0) frame_start_links.push_back(tx_start_link);
+      else if (tx_after_start) response_start_links.push_back(tx_start_link);
+      tx_after_start = (link_tx_data == 8'h7E);
+      if (tx_after_start) tx_start_link = link_cycle;
+    end
+  end
+
+  // Record the link cycle in which the last byte of a command is taken
+  int     command_last_index = -1;
+  longint command_end_link = -1;
+  longint command_end_core = -1;
+
+  always @(posedge clk_link) begin
+    if (rst_link_n && link_rx_valid && link_rx_ready && rx_index - 1 == command_last_index) begin
+      command_end_link = link_cycle;
+      command_end_core = cycle;
+    end
+  end
+
+  // Send one read, wait for its response within the window and count the
+  // frames that start between the command's last byte and the response
+  task automatic bounded_read(input logic [15:0] address, input logic [31:0] value, input int window,
+                              output bit answered, output int between);
+    byte unsigned response [$];
+    longint issued;
+    int starts;
+    answered = 1'b0;
+    between = 0;
+    starts = response_start_links.size();
+    command_end_link = -1;
+    push_read(address);
+    command_last_index = rx_stream.size() - 1;
+    issued = cycle;
+    while (responses.size() == 0 && cycle - issued < window) @(posedge clk_core);
+    if (responses.size() == 0) begin
+      fail($sformatf("no response to the read of %04h within %0d core cycles, %0d frames started meanwhile, frame_counter at %0d",
+                     address, window, frames_at(command_end_link), last_counter));
+      return;
+    end
+    answered = 1'b1;
+    wait_response(response);
+    check_packet(response, address, 8'h82, value, 1'b1);
+    if (response_start_links.size() != starts + 1 || command_end_link < 0) begin
+      fail($sformatf("response start or command end of the read of %04h not seen", address));
+      return;
+    end
+    between = frames_at(command_end_link) - frames_at(response_start_links[starts]);
+    $display("  read %04h: command end cycle %0d, response start +%0d cycles, %0d frame(s) started between",
+             address, command_end_core, response_start - command_end_core, between);
+    if (between > 1)
+      fail($sformatf("%0d frames started between the read of %04h and its response, at most 1 allowed", between,
+                     address));
+  endtask
+
+  // Count the frames that started at or after a link cycle
+  function automatic int frames_at(input longint link);
+    int count;
+    count = 0;
+    if (link < 0) return 0;
+    foreach (frame_start_links[i]) if (frame_start_links[i] >= link) count++;
+    return count;
+  endfunction
+
+  // Frames back up on a link that takes one byte in twenty, so a read sent
+  // during the first frame finds the next one complete at the packet boundary
+  task automatic response_wait_run();
+    int window;
+    int waited;
+    bit answered;
+    int between;
+    int frame_starts;
+    longint answered_link;
+    frames_only = 1'b1;
+    held_sample = FRAME_SAMPLE;
+
+    $display("telemetry on at n = 7, link_tx_ready high in one link cycle of twenty");
+    write_reg(16'h0001, 32'h0000_010F);
+    throttle_period = 20;
+    throttle = 1'b1;
+    ready_mode = READY_THROTTLED;
+
+    // Wait for the first frame to start on the link
+    waited = 0;
+    while (!(in_packet && packet_body.size() > 0 && packet_body[0] == 8'hA0) && waited < 3 * INTERVAL) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited == 3 * INTERVAL) begin
+      fail("no frame started within three telemetry intervals");
+      return;
+    end
+
+    // The rest of one frame of at most 279 bytes and the response fit well
+    // within one and a half frame times
+    window = int'($ceil(1.5 * 279 * throttle_period * LINK_PERIOD / period_ns));
+    $display("first frame started at cycle %0d, read of ID with a window of %0d core cycles", packet_start, window);
+    bounded_read(16'h0000, 32'h4B50_0001, window, answered, between);
+    if (!answered) return;
+
+    // Check that a frame was waiting behind the response
+    frame_starts = frame_start_links.size();
+    answered_link = link_cycle;
+    while (frame_start_links.size() == frame_starts && link_cycle - answered_link < 4 * throttle_period + 4)
+      @(posedge clk_link);
+    if (frame_start_links.size() == frame_starts)
+      fail("no frame started right after the response, so no frame was waiting at its boundary");
+    else
+      $display("next frame started %0d link cycles after the response, %0d frames received by cycle %0d",
+               frame_start_links[frame_starts] - answered_link, frames, cycle);
+  endtask
+
 `ifdef ANSWER_PINS
   // The answer time limit runs force the quadrants' answer pins, so they
   // are built only into a bench of their own
@@ -1595,6 +1732,40 @@ module phasemeter_tb;
   // The fault runs reach into the RTL, so they cannot run on a netlist
   `include "phasemeter_fault.svh"
 `endif
+
+  // Run one test by name
+  task automatic run_test(input string name);
+    case (name)
+      "workload": workload();
+      "reset_core": reset_core_run();
+      "reset_link": reset_link_run();
+      "reset_response": reset_response_run();
+      "config": config_run();
+      "backpressure": backpressure_run();
+      "ratio": ratio_run();
+      "frame_align": frame_align_run();
+      "open_loop": open_loop_run();
+      "frame_data": frame_data_run();
+      "code_reads": code_reads_run();
+      "wide_registers": wide_registers_run();
+      "response_wait": response_wait_run();
+`ifdef ANSWER_PINS
+      "answer_silent": answer_silent_run();
+      "answer_limit": answer_limit_run();
+      "answer_broadcast": answer_broadcast_run();
+      "answer_late": answer_late_run();
+      "answer_reset": answer_reset_run();
+`endif
+`ifdef RTL_PROBES
+      "response_bound": response_bound_run();
+      "reset_coefficient_write": reset_coefficient_write_run();
+      "reset_sine_write": reset_sine_write_run();
+      "reset_code_write": reset_code_write_run();
+      "reset_refused_write": reset_refused_write_run();
+`endif
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1614,35 +1785,16 @@ module phasemeter_tb;
 `endif
     start_up();
 
-    case (test_name)
-      "workload": workload();
-      "reset_core": reset_core_run();
-      "reset_link": reset_link_run();
-      "reset_response": reset_response_run();
-      "config": config_run();
-      "backpressure": backpressure_run();
-      "ratio": ratio_run();
-      "frame_align": frame_align_run();
-      "open_loop": open_loop_run();
-      "frame_data": frame_data_run();
-      "code_reads": code_reads_run();
-      "wide_registers": wide_registers_run();
-`ifdef ANSWER_PINS
-      "answer_silent": answer_silent_run();
-      "answer_limit": answer_limit_run();
-      "answer_broadcast": answer_broadcast_run();
-      "answer_late": answer_late_run();
-      "answer_reset": answer_reset_run();
-`endif
-`ifdef RTL_PROBES
-      "response_bound": response_bound_run();
-      "reset_coefficient_write": reset_coefficient_write_run();
-      "reset_sine_write": reset_sine_write_run();
-      "reset_code_write": reset_code_write_run();
-      "reset_refused_write": reset_refused_write_run();
-`endif
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests in order in one simulation
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
 
     repeat (20) @(negedge clk_core);
     if (failures == 0) $display("BENCH PASS");
