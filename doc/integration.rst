@@ -58,11 +58,10 @@ below against your launch and capture registers.
 
 The insertion delay is the clock arrival at the registers from the block's
 pin, and the skew is the spread of those arrivals. The figures are release
-2.0's, from the project's floorplan figures on the layout of run PL2 (run
-C8) at the slow corner, over every register of the top's own logic on each
-clock. The Liberty view
-of each corner in the hand-off carries the port timing with the insertion
-included.
+2.1's, from the project's floorplan figures on the layout of run PL3 (run
+C10) at the slow corner, over every register of the top's own logic on each
+clock. The Liberty view of each corner in the hand-off carries the port
+timing with the insertion included.
 
 .. list-table::
    :header-rows: 1
@@ -73,16 +72,17 @@ included.
      - Skew, slow (ns)
      - Registers
    * - ``clk_core``
-     - 1.979 to 2.168
-     - 0.189
-     - 4,885
+     - 2.021 to 2.220
+     - 0.199
+     - 4,886
    * - ``clk_link``
-     - 0.696 to 0.741
-     - 0.045
+     - 0.676 to 0.730
+     - 0.054
      - 128
 
-The tree reaches the four partitions' clock pins within 4 ps of each other
-(0.824 to 0.829 ns), and inside a partition the skew is 0.093 ns (run QL2).
+The tree reaches the four partitions' clock pins within 0.050 ns of each
+other (0.874 to 0.924 ns), and inside a partition the skew is 0.120 ns (run
+QL3).
 The clock transition at every register and clock pin stays within the
 grade's 0.35 ns limit on clock nets.
 
@@ -826,18 +826,20 @@ flops, and the chains keep their lengths: 1,616, 1,617 and 1,650 flops in the
 top's core chains, 128 in its link chain, and 721 or 786 in each of the
 partitions' chains.
 
-Release 2.0
-===========
+Releases 2.0 and 2.1
+====================
 
-Release 2.0 is a new layout of both levels from the low-power RTL
-(section "Power" of the specification). It behaves exactly as release 1.3
-at every port, in every cycle from reset, so nothing changes for the
-neighbours at the pins: the die area, the ports, their pins, layers and
+Releases 2.0 and 2.1 are new layouts of both levels from the low-power RTL
+(section "Power" of the specification). Release 2.0 behaves exactly as
+release 1.3 at every port, in every cycle from reset, and release 2.1 does
+too but for the transmit link, where a response waits behind one frame at
+most ("Collisions" in "Ports, registers and packets"). Nothing changes for
+the neighbours at the pins: the die area, the ports, their pins, layers and
 order are release 1.3's, taken from an extract of its routed layout
-(``flow/outline/``). Use release 2.0's views, since the internal delays,
+(``flow/outline/``). Use release 2.1's views, since the internal delays,
 the partition's clock insertion and the power have changed. The power at
-the workload falls from 23.80 to 18.96 mW per partition and from 112.0 to
-85.20 mW for the block (runs QL2 and PL2).
+the workload falls from 23.80 to 18.85 mW per partition and from 112.0 to
+84.74 mW for the block (runs QL3 and PL3).
 
 For test, many more registers sit behind clock gates. Every gate is the
 clock-gate wrapper, whose test enable is ``scan_en``, so shift opens it and
@@ -851,16 +853,16 @@ The chains are stitched again, with these lengths:
 
    * - Chains
      - Release 1.3 (flops)
-     - Release 2.0 (flops)
+     - Release 2.1 (flops)
    * - Top's core chains, ``scan_in[2:0]``
      - 1,616, 1,617, 1,650
-     - 1,628, 1,628, 1,629
+     - 1,628, 1,629, 1,629
    * - Top's link chain, ``scan_in[3]``
      - 128
      - 128
    * - Each partition's four chains
      - 721 or 786
-     - 741 or 742
+     - 742
 
 The longest chain has 1,629 flops, so a full load takes 1,629 shift
 cycles. Apply a reset after a test, as before, because the gates' read-skip
@@ -895,20 +897,20 @@ comes on top of it.
      - Run
    * - top, pins to partition pins and band cells
      - 1.5
-     - 0.069
-     - PL2
+     - 0.084
+     - PL3
    * - partition, pins to cells
      - 1.0
-     - 0.059
-     - QL2
+     - 0.057
+     - QL3
    * - whole path
      - 2.5
-     - 0.13
+     - 0.14
      -
 
 Both figures are static and fed from ideal supplies at the pins. The top's
-figure counts each partition with the 18.955 mW of its own run (85.20 mW in
-all at the typical corner, PL2).
+figure counts each partition with the 18.85 mW of its own run (84.74 mW in
+all at the typical corner, PL3).
 
 Keep-outs and layers
 --------------------
@@ -968,8 +970,8 @@ The quadrant is hardened once and placed four times (``u_quadrant0`` to
        own run passed on the same GDS and RTL.
 
 The partition's insertion delay from its ``clk_core`` pin to its registers
-is 1.045 to 1.138 ns at the slow corner, by the project's floorplan figures
-on the layout of run QL2 (run C8).
+is 1.075 to 1.195 ns at the slow corner, by the project's floorplan figures
+on the layout of run QL3 (run C10).
 
 Every partition port is registered on both sides of the boundary, and each
 side has about half of the 7.35 ns period. The partition takes 3.5 ns outside

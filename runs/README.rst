@@ -574,6 +574,56 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QL2, PL2
+   * - C9
+     - ``make signoff THREADS=8`` at 6431f8e from a clean checkout into an empty build folder, release 2.1's first layout: ``quadrant_lp`` SIGNOFF PASS, then ``phasemeter_lp`` SIGNOFF FAIL on crossings (``rst_core_n`` reaching 3,161 clock gates and registers through synthesis' form of the reset bypass) and mutants (25 of 30, 83.3%), exit status 2
+     - 0.160 (quadrant, sign-off)
+     - 0.0
+     - 0.064 (quadrant, sign-off)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 367,371 (quadrant)
+   * - D1
+     - ``make signoff THREADS=8`` in a working build at 34911b0, the layouts of C10: every step passed, exit status 0 in 55 min; its spare coverage gave the open rows of commit 233a00d
+     - as QL3, PL3
+     - 0.0
+     - as QL3, PL3
+     - as QL3, PL3
+     - 0
+     - 0
+     - 0
+     - as QL3, PL3
+   * - QL3
+     - quadrant, release 2.1: whole sign-off of ``quadrant_lp`` with ``--record`` in C10: SIGNOFF PASS, 29 checks passed; power 18.848 mW; whole-tree skew 0.120 ns
+     - 0.160 (sign-off)
+     - 0.0
+     - 0.064 (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 367,371
+   * - PL3
+     - phasemeter, release 2.1: whole sign-off of ``phasemeter_lp`` with ``--record`` and QL3's report in C10: SIGNOFF PASS, 30 checks passed; power 84.737 mW; whole-tree skew 0.199 ns
+     - 0.321 (sign-off)
+     - 0.0
+     - 0.083 (sign-off)
+     - 1 (global route, free tracks)
+     - 0
+     - 0
+     - 0
+     - 606,775
+   * - C10
+     - ``make signoff THREADS=8`` at 233a00d from a clean checkout into an empty build folder: release 2.1, QL3 and PL3, hand-off, project checks with their 19 bad inputs detected, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs, the runs of release 2.0's faults and release sources, exit status 0 in 56 min; release 2.1 declared on it
+     - as QL3, PL3
+     - 0.0
+     - as QL3, PL3
+     - as QL3, PL3
+     - 0
+     - 0
+     - 0
+     - as QL3, PL3
 
 Records
 -------
@@ -656,3 +706,6 @@ Records
    * - ``power_release_2_0.rst``
      - L0, QT1, PT1, QL1, PL1, C5, R13, R14, CK1 to CK7, C6, C7, QL2, PL2, C8
      - Release 2.0's low-power revision, signed off at 18.96 and 85.20 mW with clock trees balanced under release 1.0's skew; the 40-cell fix radius open
+   * - ``release_2_1.rst``
+     - C9, D1, QL3, PL3, C10
+     - Release 2.1: a response bounded behind frames, memory writes safe from a core reset, the derate of 1.113 and CI on the delivered RTL, signed off; the partition's skew open

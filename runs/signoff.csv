@@ -31,19 +31,19 @@ phasemeter_eco,timed_endpoints,30530
 phasemeter_eco,wire_length_um,2.39779e+06
 phasemeter_lp,bench_lock_latency_cycles,10
 phasemeter_lp,bench_lock_rate_msps,68.03
-phasemeter_lp,cell_area_um2,606516
+phasemeter_lp,cell_area_um2,606775
 phasemeter_lp,core_area_um2,4.22009e+06
 phasemeter_lp,die_area_um2,4.25188e+06
-phasemeter_lp,excepted_endpoints,9664
+phasemeter_lp,excepted_endpoints,9586
 phasemeter_lp,exceptions,20
-phasemeter_lp,hold_slack_ns,0.078528
+phasemeter_lp,hold_slack_ns,0.082838
 phasemeter_lp,max_delays_ns,72.35
 phasemeter_lp,period_ns,7.35
-phasemeter_lp,power_mw,85.2013
-phasemeter_lp,setup_slack_ns,0.512433
-phasemeter_lp,synth_cells,26447
-phasemeter_lp,timed_endpoints,30600
-phasemeter_lp,wire_length_um,2.46663e+06
+phasemeter_lp,power_mw,84.7368
+phasemeter_lp,setup_slack_ns,0.320608
+phasemeter_lp,synth_cells,26674
+phasemeter_lp,timed_endpoints,30526
+phasemeter_lp,wire_length_um,2.53024e+06
 phasemeter_metal,bench_lock_latency_cycles,10
 phasemeter_metal,bench_lock_rate_msps,68.03
 phasemeter_metal,cell_area_um2,602677
@@ -104,18 +104,18 @@ quadrant_eco,timed_endpoints,18054
 quadrant_eco,wire_length_um,910858
 quadrant_lp,bench_loop_latency_cycles,10
 quadrant_lp,bench_loop_rate_msps,68.03
-quadrant_lp,cell_area_um2,368938
+quadrant_lp,cell_area_um2,367371
 quadrant_lp,core_area_um2,647059
 quadrant_lp,die_area_um2,658627
 quadrant_lp,excepted_endpoints,0
 quadrant_lp,exceptions,4
-quadrant_lp,hold_slack_ns,0.065749
+quadrant_lp,hold_slack_ns,0.063879
 quadrant_lp,period_ns,7.35
-quadrant_lp,power_mw,18.955
-quadrant_lp,setup_slack_ns,0.229231
-quadrant_lp,synth_cells,18215
-quadrant_lp,timed_endpoints,18200
-quadrant_lp,wire_length_um,976345
+quadrant_lp,power_mw,18.8485
+quadrant_lp,setup_slack_ns,0.160465
+quadrant_lp,synth_cells,18255
+quadrant_lp,timed_endpoints,18124
+quadrant_lp,wire_length_um,957153
 quadrant_spares,bench_loop_latency_cycles,10
 quadrant_spares,bench_loop_rate_msps,68.03
 quadrant_spares,cell_area_um2,352703
