@@ -116,7 +116,8 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
      - medium
      - The band alone is sized at 52%, giving a die of about 2992 x 1496 um,
        a band about 437 um high and partitions of about 718 x 1059 um.
-     - floorplan check in CI (band and partition utilization)
+     - floorplan check in CI (partition utilization) and the floorplan
+       figures of ``make signoff`` (band utilization)
    * - R11
      - The aging derate on late delays at the slow corner also lengthens the
        capture clock of that corner's hold check, so hold there is not
