@@ -615,7 +615,7 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 606,775
    * - C10
-     - ``make signoff THREADS=8`` at 233a00d from a clean checkout into an empty build folder: release 2.1, QL3 and PL3, hand-off, project checks with their 19 bad inputs detected, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs, the runs of release 2.0's faults and release sources, exit status 0 in 56 min; release 2.1 declared on it
+     - ``make signoff THREADS=8`` at 233a00d from a clean checkout into an empty build folder: release 2.1, QL3 and PL3, hand-off, project checks with their 19 bad inputs detected, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs, the runs of release 2.0's faults and release sources, exit status 0 in 56 min; ``--release`` on its build at e26529b: ``quadrant_lp`` SIGNOFF PASS (30 checks), ``phasemeter_lp`` SIGNOFF PASS (31); release 2.1 declared on it
      - as QL3, PL3
      - 0.0
      - as QL3, PL3

@@ -5,7 +5,21 @@ Release 2.1 changes the RTL of both levels, the grade script and the CI
 targets, and lays both levels out anew with release 2.0's flow inside
 release 1.3's outline and pins. Both levels give SIGNOFF PASS in one
 ``make signoff THREADS=8`` from a clean checkout of commit 233a00d into an
-empty build folder (run C10, runs QL3 and PL3).
+empty build folder (run C10, runs QL3 and PL3: exit status 0 in 56 min),
+and both pass the release run with nothing open on C10's build at commit
+e26529b (``make lp-release-quadrant``: SIGNOFF PASS, 30 checks; ``make
+lp-release-phasemeter``: SIGNOFF PASS, 31 checks). Release 2.1 is declared
+on run C10.
+
+::
+
+    SIGNOFF PASS quadrant_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS phasemeter_lp: 30 passed; not applicable: lock, rebuilt, faults, record
+    figures: clk_core, 2968 registers, insertion 1.075 to 1.195 ns, skew 0.120 ns
+    figures: clk_core, 4886 registers, insertion 2.021 to 2.220 ns, skew 0.199 ns
+    trunk: PASS every segment of 303 trunk nets on Metal4 or Metal5 under clock_trunk
+    rtl-equivalence: PASS, 19 modules proved, 22 left to lock-step, 22 s
+    lockstep: PASS, 27 runs
 
 The pictures come from run C10's layouts (``make lp-pictures``).
 
