@@ -143,11 +143,13 @@ it. The runs are named as ``phasemeter_tb +test=NAME`` and ``quadrant_tb
        contents. A flag that ends after 32 readouts leaves the fourth frame,
        which filters readouts 1 to 32, unflagged.
      - medium
-     - Frames are flagged until 35 readouts have arrived, so the fifth frame
-       (readouts 9 to 40) is the first unflagged one. The same holds after
-       reset.
-     - ``phasemeter_tb +test=ratio`` (four flagged frames after reset and
-       after the change, the fifth equal to the model)
+     - Frames are flagged until 35 readouts have arrived, so after reset the
+       fifth frame (readouts 9 to 40) is the first unflagged one, and after a
+       ratio change the fifth after the boundary's own (readouts 10 to 41).
+     - ``phasemeter_tb +test=ratio`` (after reset the first four frames sent
+       flagged; after the change the boundary's own frame, the first with the
+       new ``n``, and the four after it flagged, and the fifth after it
+       unflagged and equal to the model)
    * - S3
      - With ``link_tx_ready`` held low the framer fills the buffer in about
        ten intervals and then overwrites the frame being sent, which later

@@ -415,8 +415,9 @@ After both resets, with both clocks running and ADC frames arriving:
 #. Start the loops with a write of 3 to 0xF000 (or 1 for the beat loops
    only). ``lock_valid`` follows about ten cycles later.
 #. Set the ratio with a write of ``n`` to ``CIC_RATIO`` (0x0002). It takes
-   effect at the next telemetry boundary, and frames carry ``refill`` until
-   the fifth one.
+   effect at the next telemetry boundary, whose frame already carries the new
+   ``n`` and ``refill``, and the fifth frame after that one is the first
+   without ``refill``.
 #. Enable telemetry with a write of ``0x100 | SUM_MASK`` to ``CONTROL``
    (0x0001).
 
