@@ -51,6 +51,77 @@ if {$level eq "phasemeter"} {
 # spacing leave a pin no way out, so each trunk cell keeps four free sites
 # on either side.
 if {[info exists ::env(TRUNK_ROOM)] && $level in $::env(TRUNK_ROOM)} {
+    # A root beside its pin can stand far from the tree's first level. On
+    # the top that is 2.1 mm of trunk, which the kit's extraction rules, the
+    # ones sign-off reads, put at about 1.2 kohm and 0.3 pF: driven by the
+    # root's buf_8 alone, its far pin would see 0.43 ns of slew at the slow
+    # corner, over the SDC's 0.35 ns on clock paths, where the flow's own
+    # extraction reads 0.31 ns. So a root net that reaches farther than
+    # repeat_reach gets buf_16 repeaters spaced evenly along its way, east
+    # or west first and then north or south, as the plan draws it. Each
+    # piece is a trunk net. The root net has no branch ahead of the
+    # repeaters, so every sink of the clock gains the same delay.
+    set repeat_reach [ord::microns_to_dbu 1200]
+    set repeat_master [[ord::get_db] findMaster sg13g2_buf_16]
+    proc split_root_net {root} {
+        global block repeat_reach repeat_master
+        set net [[$root findITerm X] getNet]
+        set loads {}
+        set load_x 0
+        set load_y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                lassign [[$iterm getInst] getLocation] x y
+                incr load_x $x
+                incr load_y $y
+            }
+        }
+        if {![llength $loads] || [llength [$net getBTerms]]} {
+            return
+        }
+        set load_x [expr {$load_x / [llength $loads]}]
+        set load_y [expr {$load_y / [llength $loads]}]
+        lassign [$root getLocation] root_x root_y
+        set dx [expr {$load_x - $root_x}]
+        set dy [expr {$load_y - $root_y}]
+        set length [expr {abs($dx) + abs($dy)}]
+        set count [expr {int(ceil(double($length) / $repeat_reach)) - 1}]
+        if {$count < 1} {
+            puts [format "trunks: root net %s reaches %.1f um, no repeater" [$net getName] [ord::dbu_to_microns $length]]
+            return
+        }
+        set rule [$block findNonDefaultRule clock_trunk]
+        set input_net $net
+        for {set index 1} {$index <= $count} {incr index} {
+            set reach [expr {$length * $index / ($count + 1)}]
+            if {$reach <= abs($dx)} {
+                set x [expr {$root_x + ($dx < 0 ? -$reach : $reach)}]
+                set y $root_y
+            } else {
+                set x $load_x
+                set y [expr {$root_y + ($dy < 0 ? -1 : 1) * ($reach - abs($dx))}]
+            }
+            set repeater [odb::dbInst_create $block $repeat_master "[$root getName]_repeat_$index"]
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            set output_net [odb::dbNet_create $block "[$net getName]_repeat_$index"]
+            $output_net setSigType CLOCK
+            $output_net setNonDefaultRule $rule
+            [$repeater findITerm A] connect $input_net
+            [$repeater findITerm X] connect $output_net
+            puts [format "trunks: repeater %s at %.1f %.1f um" [$repeater getName] \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            set input_net $output_net
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        puts [format "trunks: root net %s reaches %.1f um, repeaters %d" [$net getName] \
+            [ord::dbu_to_microns $length] $count]
+    }
+
     set die [$block getDieArea]
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
@@ -70,6 +141,7 @@ if {[info exists ::env(TRUNK_ROOM)] && $level in $::env(TRUNK_ROOM)} {
         $root setLocation $x $pin_y
         $root setPlacementStatus PLACED
         puts "trunks: root [$root getName] of [$bterm getName] moved beside its pin"
+        split_root_net $root
     }
     set roomy {}
     foreach net [$block getNets] {
