@@ -1059,6 +1059,24 @@ floorplan-figures-fails:
 	$(call level_env,phasemeter) LEVEL_DIR=$(CHECK_DIR)/figures_bad STAGE_INPUT=$(call newest_database,phasemeter) $(PNR_RUN) tests/cases/wide_channel.tcl > $(CHECK_DIR)/figures_bad/make.log 2>&1
 	$(call expect_failure,$(call check_env,phasemeter,$(CHECK_DIR)/figures_bad/bad.odb) $(PNR_RUN) scripts/floorplan_figures.tcl,$(CHECK_DIR)/figures_bad/check.log)
 
+# Clock-path slew of the mainline's routed levels on sign-off's extracted
+# parasitics, each mode and corner, against the SDC's clock-path limit,
+# which sign-off's electrical check does not apply
+CLOCK_SLEW = $(PYTHON_EXE) scripts/clock_slew.py $(1) $(BUILD)/$(1)/route.odb $(SIGNOFF_FULL)/$(1)_lp/parasitics
+
+.PHONY: clock-slew-quadrant clock-slew-phasemeter clock-slew-fails
+clock-slew-quadrant:
+	$(call level_env,quadrant) $(call CLOCK_SLEW,quadrant) $(CHECK_DIR)/clock_slew_quadrant
+
+clock-slew-phasemeter:
+	$(call level_env,phasemeter) $(call CLOCK_SLEW,phasemeter) $(CHECK_DIR)/clock_slew_phasemeter
+
+# The top's functional mode at slow with the clock-path limit at 0.25 ns must fail
+clock-slew-fails:
+	$(call expect_failure,$(call level_env,phasemeter) $(call CLOCK_SLEW,phasemeter) $(CHECK_DIR)/clock_slew_bad \
+		--sdc-dir tests/cases/clock_slew --modes func --corners slow,$(CHECK_DIR)/clock_slew_bad.log)
+	@grep -q "over the SDC's clock-path limit of 0.2500 ns" $(CHECK_DIR)/clock_slew_bad.log || { echo "clock-slew-fails: no clock pin was reported over the lowered limit"; exit 1; }
+
 # The checks read release 1.0's layouts and release 1.1's hand-off, which
 # they build first. Under eco-checks the outer make builds the ECO layouts.
 CHECK_LAYOUTS ?= routed
@@ -1101,13 +1119,13 @@ metal-checks-fails: metal metal-source handoff-1.3
 	$(METAL_MAKE) project-checks-fails scan-shift-spare-fails HANDOFF=$(HANDOFF_1_3)
 
 # The project's checks on the mainline layouts and the mainline RTL, with
-# the scan mode check of its clock gates
+# the scan mode check of its clock gates and the clock-path slew
 .PHONY: lp-checks lp-checks-fails
 lp-checks: lp-routed
-	$(LP_MAKE) project-checks scan-modes-quadrant scan-modes-phasemeter
+	$(LP_MAKE) project-checks scan-modes-quadrant scan-modes-phasemeter clock-slew-quadrant clock-slew-phasemeter
 
 lp-checks-fails: lp-routed handoff
-	$(LP_MAKE) project-checks-fails scan-shift-spare-fails scan-modes-fails
+	$(LP_MAKE) project-checks-fails scan-shift-spare-fails scan-modes-fails clock-slew-fails
 
 # Sign-off runs
 #
