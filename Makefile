@@ -24,7 +24,7 @@ export SIGNOFF_ROLE := slow
 
 # Releases 1.0 to 1.3 build from a frozen copy of release 1.0's sources and
 # the patches in eco/. The mainline sources in rtl/, tb/, model/ and
-# designs/ are those of release 2.1. The project's checks of an earlier
+# designs/ are those of releases 2.1 and 2.2. The project's checks of an earlier
 # release read that release's copy of the RTL.
 RELEASE_1_0 := releases/1.0
 RTL_DIR ?= $(RELEASE_1_0)/rtl
@@ -62,7 +62,7 @@ trunks_SETTINGS = $(TRUNK_ROOM)
 route_SETTINGS = $(ROUTED_HOLD_MARGIN) $(CLOCK_BALANCE) $(quadrant_CLOCK_BALANCE_WINDOW) $(phasemeter_CLOCK_BALANCE_WINDOW) $(CLOCK_BALANCE_REACH)
 export CTS_MAX_SKEW HOLD_MARGIN ROUTED_HOLD_MARGIN
 
-# Clock balance when CLOCK_BALANCE is 1 (releases 2.0 and 2.1). The top's tree is
+# Clock balance when CLOCK_BALANCE is 1 (releases 2.0 to 2.2). The top's tree is
 # built on clock wire values from its routed extraction (trunk resistance
 # and capacitance per um on Metal4 and Metal5, then the leaves'), in the
 # kilohm and picofarad units of the platform's wire values. At routing each
@@ -77,12 +77,13 @@ CLOCK_BALANCE_REACH := 100
 clock_balance_env = $(if $(filter 1,$(CLOCK_BALANCE)),CTS_CLOCK_WIRES="$($(1)_CTS_CLOCK_WIRES)" CLOCK_BALANCE_WINDOW=$($(1)_CLOCK_BALANCE_WINDOW) CLOCK_BALANCE_REACH=$(CLOCK_BALANCE_REACH))
 
 # Levels whose trunk cells get room before the trunk plan, the clock roots
-# beside their pins and free sites beside every trunk cell (the low-power releases'
-# top); unset, the tree builder's places stay
+# beside their pins, repeaters on a root net longer than 1,200 um (release
+# 2.2) and free sites beside every trunk cell (the low-power releases' top);
+# unset, the tree builder's places stay
 TRUNK_ROOM ?=
 export TRUNK_ROOM
 
-# Spare islands made at placement when SPARE_ISLANDS is 1 (releases 2.0 and 2.1).
+# Spare islands made at placement when SPARE_ISLANDS is 1 (releases 2.0 to 2.2).
 # Unset, the place stage's inputs and settings are those of release 1.0.
 SPARE_ISLAND_SCRIPTS = $(if $(filter 1,$(SPARE_ISLANDS)),flow/spare_islands.tcl flow/spare_lattice.py flow/spare_plan.py scripts/def_layout.py)
 place_SETTINGS = $(if $(filter 1,$(SPARE_ISLANDS)),$(SPARE_RADIUS_CONTROL) $(SPARE_RADIUS_DATAPATH))
@@ -613,7 +614,7 @@ fault-bench-fails: $(RELEASE_2_0_PATCH)
 metal-source: $(METAL_SRC)/applied $(METAL_SRC)/phasemeter.metal.json
 metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/final/phasemeter.paired.v $(METAL_DIR)/quadrant
 
-# Releases 2.0 and 2.1: the low-power revision of both levels
+# Releases 2.0 to 2.2: the low-power revision of both levels
 #
 # The mainline RTL is laid out anew by the project's flow in build/lp/,
 # inside the die area and pins of release 1.2's partition and release 1.3's
@@ -623,7 +624,7 @@ metal: $(METAL_PHASEMETER_DIR)/final/phasemeter.gds $(METAL_PHASEMETER_DIR)/fina
 LP_DIR := $(BUILD)/lp
 LP_MAKE = $(MAKE) BUILD=$(LP_DIR) RTL_DIR=rtl OUTLINE_DIR=flow/outline SPARE_ISLANDS=1 TRUNK_ROOM=phasemeter CLOCK_BALANCE=1 SIGNOFF_FULL=$(LP_DIR)/signoff_full \
 	HANDOFF=$(HANDOFF) CHECK_DIR=$(CHECK_DIR)/lp CHECK_LAYOUTS= CHECK_HANDOFF= \
-	RELEASE=2.1 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
+	RELEASE=2.2 RELEASE_LAYOUT="Both levels are laid out anew from the low-power RTL, inside the outline and pins of release 1.3."
 
 quadrant_lp_SIGNOFF_FILES = designs/quadrant.json $(QUADRANT_DIR)/synth.v \
 	$(QUADRANT_DIR)/final/quadrant.def $(QUADRANT_GDS)
@@ -686,9 +687,9 @@ LP_POWER := $(LP_DIR)/power
 lp-power:
 	@mkdir -p $(LP_POWER)
 	$(PYTHON_EXE) scripts/power_breakdown.py breakdown $(LP_DIR)/signoff_full/quadrant_lp --output $(LP_POWER)/quadrant_lp.rst \
-		--run "release 2.1" --title "Partition quadrant, release 2.1"
+		--run "release 2.2" --title "Partition quadrant, release 2.2"
 	$(PYTHON_EXE) scripts/power_breakdown.py breakdown $(LP_DIR)/signoff_full/phasemeter_lp --output $(LP_POWER)/phasemeter_lp.rst \
-		--run "release 2.1" --title "Top phasemeter, release 2.1" --depth 2 --partition quadrant=$(LP_DIR)/signoff_full/quadrant_lp
+		--run "release 2.2" --title "Top phasemeter, release 2.2" --depth 2 --partition quadrant=$(LP_DIR)/signoff_full/quadrant_lp
 	$(PYTHON_EXE) scripts/power_breakdown.py compare runs/power_baseline/quadrant_spares.json $(LP_POWER)/quadrant_lp.json --output $(LP_POWER)/quadrant_compare.rst
 	$(PYTHON_EXE) scripts/power_breakdown.py compare runs/power_baseline/phasemeter_metal.json $(LP_POWER)/phasemeter_lp.json --output $(LP_POWER)/phasemeter_compare.rst
 
@@ -1189,7 +1190,7 @@ endef
 SIGNOFF_CONFIGURATIONS := quadrant_lp phasemeter_lp quadrant phasemeter quadrant_eco phasemeter_eco quadrant_spares phasemeter_spares phasemeter_metal
 $(foreach name,$(SIGNOFF_CONFIGURATIONS),$(eval $(call signoff_rules,$(name))))
 
-# Sign-off of release 2.1 from a clean checkout: both levels are laid out
+# Sign-off of release 2.2 from a clean checkout: both levels are laid out
 # anew from the mainline RTL, signed off with their figures recorded and
 # handed off, and the project's checks, the spare coverage, the power
 # breakdown, the lock-step comparison and module proofs against release
@@ -1249,7 +1250,7 @@ export STA_RUN
 
 .PHONY: handoff handoff-levels handoff-quadrant handoff-phasemeter handoff-check-fails handoff-summary-fails
 
-# The hand-off is that of release 2.1, both levels laid out anew from the
+# The hand-off is that of release 2.2, both levels laid out anew from the
 # mainline RTL; handoff-1.3, handoff-1.2 and handoff-1.1 give the earlier
 # releases in folders of their own. The top's hand-off goes on after a check
 # of the partition's fails.

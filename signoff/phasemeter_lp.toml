@@ -1,7 +1,8 @@
-# Phasemeter top-level sign-off, release 2.1
+# Phasemeter top-level sign-off, release 2.2
 #
 # The low-power revision ("Power" in the specification), laid out anew
-# within release 1.3's outline and pins, with the partitions of release 2.1
+# within release 1.3's outline and pins, with the partitions of release 2.1,
+# which release 2.2 keeps
 include = "signoff/phasemeter_lp.limits.toml"
 design = "designs/phasemeter.json"
 
@@ -112,4 +113,4 @@ reason = "a FIFO word is read only after the synchronized write pointer shows it
 [frozen]
 start = "flow/outline/phasemeter.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 lays the top out anew from the low-power netlist, inside release 1.3's die area and with its pins, taken from the committed extract of release 1.3's routed layout"
+reason = "releases 2.1 and 2.2 lay the top out anew from the low-power netlist, inside release 1.3's die area and with its pins, taken from the committed extract of release 1.3's routed layout"
