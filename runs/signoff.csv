@@ -31,19 +31,19 @@ phasemeter_eco,timed_endpoints,30530
 phasemeter_eco,wire_length_um,2.39779e+06
 phasemeter_lp,bench_lock_latency_cycles,10
 phasemeter_lp,bench_lock_rate_msps,68.03
-phasemeter_lp,cell_area_um2,606775
+phasemeter_lp,cell_area_um2,606957
 phasemeter_lp,core_area_um2,4.22009e+06
 phasemeter_lp,die_area_um2,4.25188e+06
 phasemeter_lp,excepted_endpoints,9586
 phasemeter_lp,exceptions,20
-phasemeter_lp,hold_slack_ns,0.082838
+phasemeter_lp,hold_slack_ns,0.088472
 phasemeter_lp,max_delays_ns,72.35
 phasemeter_lp,period_ns,7.35
-phasemeter_lp,power_mw,84.7368
-phasemeter_lp,setup_slack_ns,0.320608
+phasemeter_lp,power_mw,84.7545
+phasemeter_lp,setup_slack_ns,0.357853
 phasemeter_lp,synth_cells,26674
 phasemeter_lp,timed_endpoints,30526
-phasemeter_lp,wire_length_um,2.53024e+06
+phasemeter_lp,wire_length_um,2.52995e+06
 phasemeter_metal,bench_lock_latency_cycles,10
 phasemeter_metal,bench_lock_rate_msps,68.03
 phasemeter_metal,cell_area_um2,602677
