@@ -58,8 +58,8 @@ below against your launch and capture registers.
 
 The insertion delay is the clock arrival at the registers from the block's
 pin, and the skew is the spread of those arrivals. The figures are release
-2.1's, from the project's floorplan figures on the layout of run PL3 (run
-C10) at the slow corner, over every register of the top's own logic on each
+2.2's, from the project's floorplan figures on the layout of run PL4 (run
+C11) at the slow corner, over every register of the top's own logic on each
 clock. The Liberty view of each corner in the hand-off carries the port
 timing with the insertion included.
 
@@ -72,19 +72,21 @@ timing with the insertion included.
      - Skew, slow (ns)
      - Registers
    * - ``clk_core``
-     - 2.021 to 2.220
-     - 0.199
+     - 2.041 to 2.250
+     - 0.209
      - 4,886
    * - ``clk_link``
      - 0.676 to 0.730
      - 0.054
      - 128
 
-The tree reaches the four partitions' clock pins within 0.050 ns of each
-other (0.874 to 0.924 ns), and inside a partition the skew is 0.120 ns (run
-QL3).
-The clock transition at every register and clock pin stays within the
-grade's 0.35 ns limit on clock nets.
+The tree reaches the four partitions' clock pins within 0.054 ns of each
+other (0.893 to 0.946 ns), and inside a partition the skew is 0.120 ns (run
+QL4).
+The clock transition at every pin of the clock network stays within the
+grade's 0.35 ns limit on clock nets: at most 0.295 ns at the top and
+0.234 ns in the partition at the slow corner, on sign-off's parasitics of
+runs PL4 and QL4 (``make clock-slew-LEVEL``, run C11).
 
 Port budgets
 ============
@@ -827,20 +829,23 @@ flops, and the chains keep their lengths: 1,616, 1,617 and 1,650 flops in the
 top's core chains, 128 in its link chain, and 721 or 786 in each of the
 partitions' chains.
 
-Releases 2.0 and 2.1
-====================
+Releases 2.0 to 2.2
+===================
 
-Releases 2.0 and 2.1 are new layouts of both levels from the low-power RTL
+Releases 2.0 to 2.2 are new layouts of both levels from the low-power RTL
 (section "Power" of the specification). Release 2.0 behaves exactly as
-release 1.3 at every port, in every cycle from reset, and release 2.1 does
-too but for the transmit link, where a response waits behind one frame at
-most ("Collisions" in "Ports, registers and packets"). Nothing changes for
+release 1.3 at every port, in every cycle from reset, and releases 2.1 and
+2.2 do too but for the transmit link, where a response waits behind one
+frame at most ("Collisions" in "Ports, registers and packets"). Release 2.2
+has release 2.1's RTL and partition; its top has one more clock buffer, a
+repeater on the root net of ``clk_core``, which adds about 0.02 ns to the
+top's clock insertion. Nothing changes for
 the neighbours at the pins: the die area, the ports, their pins, layers and
 order are release 1.3's, taken from an extract of its routed layout
-(``flow/outline/``). Use release 2.1's views, since the internal delays,
-the partition's clock insertion and the power have changed. The power at
-the workload falls from 23.80 to 18.85 mW per partition and from 112.0 to
-84.74 mW for the block (runs QL3 and PL3).
+(``flow/outline/``). Use release 2.2's views, since the internal delays,
+the clock insertion and the power have changed. The power at the workload
+falls from 23.80 to 18.85 mW per partition and from 112.0 to 84.75 mW for
+the block (runs QL4 and PL4).
 
 For test, many more registers sit behind clock gates. Every gate is the
 clock-gate wrapper, whose test enable is ``scan_en``, so shift opens it and
@@ -854,7 +859,7 @@ The chains are stitched again, with these lengths:
 
    * - Chains
      - Release 1.3 (flops)
-     - Release 2.1 (flops)
+     - Releases 2.1 and 2.2 (flops)
    * - Top's core chains, ``scan_in[2:0]``
      - 1,616, 1,617, 1,650
      - 1,628, 1,629, 1,629
@@ -898,20 +903,20 @@ comes on top of it.
      - Run
    * - top, pins to partition pins and band cells
      - 1.5
-     - 0.084
-     - PL3
+     - 0.065
+     - PL4
    * - partition, pins to cells
      - 1.0
      - 0.057
-     - QL3
+     - QL4
    * - whole path
      - 2.5
-     - 0.14
+     - 0.12
      -
 
 Both figures are static and fed from ideal supplies at the pins. The top's
-figure counts each partition with the 18.85 mW of its own run (84.74 mW in
-all at the typical corner, PL3).
+figure counts each partition with the 18.85 mW of its own run (84.75 mW in
+all at the typical corner, PL4).
 
 Keep-outs and layers
 --------------------
@@ -972,7 +977,7 @@ The quadrant is hardened once and placed four times (``u_quadrant0`` to
 
 The partition's insertion delay from its ``clk_core`` pin to its registers
 is 1.075 to 1.195 ns at the slow corner, by the project's floorplan figures
-on the layout of run QL3 (run C10).
+on the layout of run QL4 (run C11).
 
 Every partition port is registered on both sides of the boundary, and each
 side has about half of the 7.35 ns period. The partition takes 3.5 ns outside
