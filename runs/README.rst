@@ -624,6 +624,36 @@ sign-off's ``cell_area_um2`` (no fill).
      - 0
      - 0
      - as QL3, PL3
+   * - QL4
+     - quadrant, release 2.2: whole sign-off of ``quadrant_lp`` with ``--record`` in C11: SIGNOFF PASS, 29 checks passed; every figure as QL3's; worst clock pin slew 0.234 ns at slow on its parasitics
+     - 0.160 (sign-off)
+     - 0.0
+     - 0.064 (sign-off)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 367,371
+   * - PL4
+     - phasemeter, release 2.2: the top with its clock root net split by a repeater; whole sign-off of ``phasemeter_lp`` with ``--record`` and QL4's report in C11: SIGNOFF PASS, 30 checks passed; power 84.754 mW; whole-tree skew 0.209 ns; worst clock pin slew 0.295 ns at slow on its parasitics (PL3's layout: 0.433 ns)
+     - 0.358 (sign-off)
+     - 0.0
+     - 0.088 (sign-off)
+     - 3 (global route, free tracks)
+     - 0
+     - 0
+     - 0
+     - 606,957
+   * - C11
+     - ``make signoff THREADS=8`` at d3842d9 from a clean checkout into an empty build folder: release 2.2, QL4 and PL4, hand-off, project checks with their 20 bad inputs detected, spare coverage, power breakdown, lock-step and module proofs against release 1.3, answer runs, the runs of release 2.0's faults and release sources, exit status 0 in 76 min; ``--release`` on its build at 39e6de4: ``quadrant_lp`` SIGNOFF PASS (30 checks), ``phasemeter_lp`` SIGNOFF PASS (31); release 2.2 declared on it
+     - as QL4, PL4
+     - 0.0
+     - as QL4, PL4
+     - as QL4, PL4
+     - 0
+     - 0
+     - 0
+     - as QL4, PL4
 
 Records
 -------
@@ -709,3 +739,6 @@ Records
    * - ``release_2_1.rst``
      - C9, D1, QL3, PL3, C10
      - Release 2.1: a response bounded behind frames, memory writes safe from a core reset, the derate of 1.113 and CI on the delivered RTL, signed off; the partition's skew open
+   * - ``release_2_2.rst``
+     - QL4, PL4, C11
+     - Release 2.2: the top's clock root net split by a repeater for the SDC's clock-path slew limit, which sign-off's electrical check does not apply, and the project's clock-slew check, signed off
