@@ -36,7 +36,8 @@ both modes:
 
 The grade script sets ``set_max_transition -clock_path 0.35`` on every
 clock. Sign-off's electrical check holds clock pins to Liberty's limits and
-the design-wide 1.0 ns only, so run PL3 passed it (worst pin
+the design-wide 1.0 ns only, so it passed PL3 and passes that layout
+rebuilt at 903d2b7 (``signoff run ... --only electrical``: worst pin
 ``rebuffer3198/A``, 0.7778 ns against 1.0 ns). Timed in the layout tool on
 sign-off's own slow-corner SPEF of that layout, the pin reads 0.4326 ns
 against 0.3500 (``scripts/clock_slew.py``, below); the two figures differ
